@@ -49,7 +49,7 @@ early: $(RESULTS)/3_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
 # CI: every step runs, each is counted, and the last line gives the totals
-CI_STEPS := bench mutants fourstate fourstate-selftest test-unit check-floorplan-selftest flow-ci early
+CI_STEPS := bench mutants coverage fourstate fourstate-selftest test-unit check-floorplan-selftest flow-ci early
 ci:
 	@mkdir -p build/ci
 	@passed=0; failed=0; \

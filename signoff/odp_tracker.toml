@@ -57,3 +57,24 @@ reason = "the flow swaps in scan flops and stitches the chains after synthesis; 
 what = "unread_input"
 names = ["hsize", "htrans[0]", "haddr[1]", "haddr[0]"]
 reason = "every register is a 32-bit word: transfer size, SEQ against NONSEQ and the byte address are not needed"
+
+# coverage: code that no input reaches in this configuration
+[[coverage.exclude]]
+module = "odp_reset_sync"
+text = ["scan_mode ?"]
+reason = "scan_mode is high only in scan test, where the reset is taken straight from the pin; functional operation holds it low"
+
+[[coverage.exclude]]
+module = "odp_miss_decide"
+text = ["DECIDE_HOLD: begin", "if (hold_count == '0) begin"]
+reason = "HOLD_CYCLES is 0 at PARK_HELD_DELAY = 2, so DECIDE_OPEN always moves to DECIDE_ANSWER and the hold state is never entered"
+
+[[coverage.exclude]]
+module = "odp_park_store"
+text = ["available_q[7] ?"]
+reason = "a ticket is opened only when seg_free covers its segments, and the decision opens one ticket at a time after the count has settled, so the free-segment count never goes below zero"
+
+[[coverage.exclude]]
+module = "odp_park"
+text = ["query_match_q[t] <= opening[t] ?"]
+reason = "the decision sends its query in DECIDE_QUERY and opens a ticket in DECIDE_OPEN, so no query arrives in the cycle in which a ticket opens"
