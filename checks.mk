@@ -32,7 +32,7 @@ FOURSTATE_BAD := build/fourstate-selftest
 fourstate-selftest:
 	rm -rf $(FOURSTATE_BAD)
 	mkdir -p $(FOURSTATE_BAD)/source
-	cp -r rtl $(FOURSTATE_BAD)/source/
+	cp -r design.json rtl $(FOURSTATE_BAD)/source/
 	sed -i "/main_valid_q <= 1'b0;/d" $(FOURSTATE_BAD)/source/rtl/odp_slice.sv
 	! cmp -s rtl/odp_slice.sv $(FOURSTATE_BAD)/source/rtl/odp_slice.sv
 	if bash scripts/fourstate.sh $(FOURSTATE_BAD)/source $(FOURSTATE_BAD)/unreset > $(FOURSTATE_BAD)/unreset.log 2>&1; then \

@@ -25,12 +25,12 @@ cell_model=$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220
 [ -f "$cell_liberty" ] || fail "missing $cell_liberty"
 [ -f "$cell_model" ] || fail "missing $cell_model"
 
-# sources named by design.json, read from the source root
+# sources named by the design.json of the source root
 files=$(python3 -c '
 import json, sys
 design = json.load(open(sys.argv[1] + "/design.json"))
-print(" ".join(sys.argv[2] + "/" + name for name in design["files"]))
-' "$root" "$source_root") || fail "cannot read design.json"
+print(" ".join(sys.argv[1] + "/" + name for name in design["files"]))
+' "$source_root") || fail "cannot read $source_root/design.json"
 for file in $files "$source_root/rtl/models/fakeram_256x128.sv"; do
   [ -f "$file" ] || fail "missing $file"
 done
