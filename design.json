@@ -67,6 +67,7 @@
       "+test=park",
       "+test=core_reset",
       "+test=ahb_reset",
+      "+test=fence_upstream",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

@@ -41,7 +41,11 @@ module odp_bank
   output logic         dirty_in_ready,
   output odp_dirty_t   dirty_out,
   output logic         dirty_out_valid,
-  input  logic         dirty_out_ready
+  input  logic         dirty_out_ready,
+
+  // fence markers on their way west to the first hop
+  input  logic [3:0]   fence_from_east,
+  output logic [3:0]   fence_to_west
 );
 
   localparam logic [2:0] BANK_INDEX = 3'(BANK_ID);
@@ -521,7 +525,7 @@ module odp_bank
   odp_dirty_t own_dirty;
   logic dirty_push;
 
-  assign dirty_push = late_stall | (c_host_q & c_op_q.mark);
+  assign dirty_push = late_stall | (c_host_q & c_op_q.mark & (c_op_q.mask != '0));
   assign own_dirty.key = c_op_q.key;
   assign own_dirty.mask = c_op_q.mark ? c_op_q.mask : (op_mask & ~line_dirty);
 
@@ -666,10 +670,54 @@ module odp_bank
   logic dirty_out_valid_q;
   logic dirty_last_up_q;
 
+  // fence markers. A MARK with an empty mask is an invalidation's fence, and its marker
+  // must reach the dirty log behind every record that entered the chain before it. We send
+  // it west to the first hop, one hop per cycle, and let it in there as an upstream record,
+  // so on its way east it can meet older records only in a hop's own queue, which that hop
+  // sees. The first hop keeps the markers that wait for its upstream queue.
+  localparam bit WEST_END = BANK_ID == 0;
+
+  logic [3:0] own_fence;
+  logic [3:0] fence_q;
+  logic [3:0] fence_pick;
+  logic [3:0] fence_taken;
+  logic [1:0] fence_slot;
+  odp_dirty_t up_record;
+  logic up_valid;
+
+  assign own_fence = (c_host_q & c_op_q.mark & (c_op_q.mask == '0)) ? 4'(1 << c_op_q.key[1:0]) : '0;
+  assign fence_pick = fence_q & (~fence_q + 4'd1);
+  assign fence_slot = {fence_pick[3] | fence_pick[2], fence_pick[3] | fence_pick[1]};
+  assign fence_taken = WEST_END & dirty_up_push ? fence_pick : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fence_q <= '0;
+    end else if (WEST_END) begin
+      fence_q <= (fence_q & ~fence_taken) | fence_from_east | own_fence;
+    end else begin
+      fence_q <= fence_from_east | own_fence;
+    end
+  end
+
+  assign fence_to_west = WEST_END ? '0 : fence_q;
+  assign up_valid = WEST_END ? fence_q != '0 : dirty_in_valid;
+  assign up_record.key = WEST_END ? KEY_BITS'(fence_slot) : dirty_in.key;
+  assign up_record.mask = WEST_END ? '0 : dirty_in.mask;
+
   assign dirty_in_ready = dirty_up_count_q != 2'd2;
-  assign dirty_up_push = dirty_in_valid & dirty_in_ready;
-  assign dirty_from_up = (dirty_up_count_q != '0) & ((dirty_own_count_q == '0) | !dirty_last_up_q);
-  assign dirty_move = (!dirty_out_valid_q | dirty_out_ready) & ((dirty_own_count_q != '0) | (dirty_up_count_q != '0));
+  assign dirty_up_push = up_valid & dirty_in_ready;
+
+  // An upstream marker counts the own records queued when it arrives and waits for them.
+  // Records queued later are younger and may go either side of it. A record counts nothing.
+  logic [1:0] dirty_own_next;
+  logic [1:0] up_ahead [CHAIN_DEPTH];
+  logic up_head_free;
+
+  assign dirty_own_next = dirty_own_count_q + 2'(dirty_push) - 2'(dirty_own_pop);
+  assign up_head_free = (dirty_up_count_q != '0) & (up_ahead[dirty_up_read_q] == '0);
+  assign dirty_from_up = up_head_free & ((dirty_own_count_q == '0) | !dirty_last_up_q);
+  assign dirty_move = (!dirty_out_valid_q | dirty_out_ready) & ((dirty_own_count_q != '0) | up_head_free);
   assign dirty_own_pop = dirty_move & !dirty_from_up;
   assign dirty_up_pop = dirty_move & dirty_from_up;
 
@@ -693,6 +741,16 @@ module odp_bank
       .gclk    (up_clk)
     );
 
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        up_ahead[entry] <= '0;
+      end else if (dirty_up_push & (dirty_up_write_q == 1'(entry))) begin
+        up_ahead[entry] <= up_record.mask == '0 ? dirty_own_next : '0;
+      end else if (dirty_own_pop & (up_ahead[entry] != '0)) begin
+        up_ahead[entry] <= up_ahead[entry] - 2'd1;
+      end
+    end
+
     always_ff @(posedge own_clk) begin
       if (rst) begin
         own_q <= '0;
@@ -705,7 +763,7 @@ module odp_bank
       if (rst) begin
         up_q <= '0;
       end else begin
-        up_q <= dirty_in;
+        up_q <= up_record;
       end
     end
 

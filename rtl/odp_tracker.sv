@@ -287,11 +287,13 @@ module odp_tracker
   odp_dirty_t dirty_chain [NUM_BANKS+1];
   logic       dirty_chain_valid [NUM_BANKS+1];
   logic       dirty_chain_ready [NUM_BANKS+1];
+  logic [3:0] fence_west [NUM_BANKS+1];
 
   assign note_chain[0] = '0;
   assign note_chain_valid[0] = 1'b0;
   assign dirty_chain[0] = '0;
   assign dirty_chain_valid[0] = 1'b0;
+  assign fence_west[NUM_BANKS] = '0;
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
     odp_bank #(
@@ -320,7 +322,9 @@ module odp_tracker
       .dirty_in_ready  (dirty_chain_ready[bank]),
       .dirty_out       (dirty_chain[bank+1]),
       .dirty_out_valid (dirty_chain_valid[bank+1]),
-      .dirty_out_ready (dirty_chain_ready[bank+1])
+      .dirty_out_ready (dirty_chain_ready[bank+1]),
+      .fence_from_east (fence_west[bank+1]),
+      .fence_to_west   (fence_west[bank])
     );
   end
 

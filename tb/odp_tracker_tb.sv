@@ -1482,9 +1482,8 @@ module odp_tracker_tb;
     if (!chain_full) model.error("the dirty chain took 28 records behind a held log, so no fence met a record at hop 1");
   endtask
 
-  // Listed miss, not among the design's runs: the fence of an invalidation of a
-  // bank 1 line enters the chain at hop 1 and can pass the records of older
-  // writes to bank 0 lines that wait upstream of it.
+  // The fence of an invalidation of a bank 1 line meets the records of older
+  // writes to bank 0 lines that wait upstream of hop 1.
   task automatic test_fence_upstream();
     fence_sweep(0);
     case_done("inval_fence_upstream");

@@ -44,6 +44,8 @@ module odp_bank_tb
   odp_dirty_t dirty_out;
   logic dirty_out_valid;
   logic dirty_out_ready;
+  logic [3:0] fence_from_east;
+  logic [3:0] fence_to_west;
 
   odp_bank #(
     .BANK_ID   (BANK_ID),
@@ -71,7 +73,9 @@ module odp_bank_tb
     .dirty_in_ready  (dirty_in_ready),
     .dirty_out       (dirty_out),
     .dirty_out_valid (dirty_out_valid),
-    .dirty_out_ready (dirty_out_ready)
+    .dirty_out_ready (dirty_out_ready),
+    .fence_from_east (fence_from_east),
+    .fence_to_west   (fence_to_west)
   );
 
   initial begin
@@ -106,6 +110,7 @@ module odp_bank_tb
   int note_ready_rate = 100;
   int dirty_ready_rate = 100;
   int upstream_rate = 100;
+  int east_fence_rate = 0;
   bit auto_credit = 1'b1;
   int manual_credits = 0;
 
@@ -125,6 +130,11 @@ module odp_bank_tb
   odp_note_t expect_up_notes [$];
   odp_dirty_t expect_own_dirty [$];
   odp_dirty_t expect_up_dirty [$];
+  logic [3:0] expect_fence [int];
+  int own_made;
+  int own_made_before;
+  int own_left;
+  int marker_wait [$];
   int pipe_credit [NUM_PIPES];
   int host_credit;
   int bank_credit;
@@ -150,6 +160,8 @@ module odp_bank_tb
   int count_fill_evict;
   int count_host;
   int count_stall_after_write;
+  int count_fence;
+  int count_marker_held;
 
   function automatic logic [KEY_BITS-1:0] make_key(input int tag, input int set);
     logic [KEY_BITS-1:0] key;
@@ -210,6 +222,7 @@ module odp_bank_tb
         record.key = item.key;
         record.mask = mask & ~model_ways[set][way].dirty;
         expect_own_dirty.push_back(record);
+        own_made++;
         model_ways[set][way].dirty = model_ways[set][way].dirty | mask;
         count_dirty_set++;
       end
@@ -272,9 +285,17 @@ module odp_bank_tb
         if (way >= 0) begin
           model_ways[set][way].dirty = model_ways[set][way].dirty | (op.mask & model_ways[set][way].present);
         end
-        record.key = op.key;
-        record.mask = op.mask;
-        expect_own_dirty.push_back(record);
+        // an empty mask is a fence, sent west one cycle after the compare stage
+        if (op.mask == '0) begin
+          expect_fence[cycle + 2] = (expect_fence.exists(cycle + 2) ? expect_fence[cycle + 2] : 4'd0)
+                                  | 4'(1 << op.key[1:0]);
+          count_fence++;
+        end else begin
+          record.key = op.key;
+          record.mask = op.mask;
+          expect_own_dirty.push_back(record);
+          own_made++;
+        end
       end
       default: begin
       end
@@ -337,6 +358,11 @@ module odp_bank_tb
     end
     dirty_in_valid = dirty_in_held && !rst;
     dirty_in = dirty_in_held ? send_up_dirty[0] : '0;
+
+    fence_from_east = '0;
+    if (!rst && $urandom_range(0, 99) < east_fence_rate) begin
+      fence_from_east = 4'(1 << $urandom_range(0, 3));
+    end
   endtask
 
   always @(posedge clk) begin
@@ -353,6 +379,17 @@ module odp_bank_tb
     bit writes;
     int requester;
     take_t entry;
+
+    own_made_before = own_made;
+
+    // fences: our own and those from the east pass on west after one register
+    expect_true(fence_to_west === (expect_fence.exists(cycle) ? expect_fence[cycle] : 4'd0),
+                $sformatf("fence_to_west %b, expected %b", fence_to_west, expect_fence.exists(cycle) ? expect_fence[cycle] : 4'd0));
+    expect_fence.delete(cycle);
+    expect_fence[cycle + 1] = (expect_fence.exists(cycle + 1) ? expect_fence[cycle + 1] : 4'd0) | fence_from_east;
+    if (expect_fence[cycle + 1] == '0) begin
+      expect_fence.delete(cycle + 1);
+    end
 
     // credits back to the senders
     expect_true(slot_free === expect_slot_free, $sformatf("slot_free %b, expected %b", slot_free, expect_slot_free));
@@ -464,6 +501,11 @@ module odp_bank_tb
           fail($sformatf("unexpected upstream record %p", dirty_out));
         end else begin
           expect_true(dirty_out === expect_up_dirty.pop_front(), $sformatf("upstream record %p out of order", dirty_out));
+          if (dirty_out.mask == '0) begin
+            expect_true(own_left >= marker_wait[0],
+                        $sformatf("upstream marker passed %0d own records queued before it", marker_wait[0] - own_left));
+            void'(marker_wait.pop_front());
+          end
         end
       end else if (expect_own_dirty.size() == 0) begin
         fail($sformatf("unexpected dirty record %p", dirty_out));
@@ -471,6 +513,7 @@ module odp_bank_tb
         odp_dirty_t expected;
         expected = expect_own_dirty.pop_front();
         expect_true(dirty_out === expected, $sformatf("dirty record %p, expected %p", dirty_out, expected));
+        own_left++;
       end
     end
 
@@ -480,8 +523,14 @@ module odp_bank_tb
       note_in_held = 1'b0;
     end
     if (dirty_in_valid && dirty_in_ready) begin
+      if (dirty_in.mask == '0) begin
+        marker_wait.push_back(own_made_before);
+      end
       expect_up_dirty.push_back(send_up_dirty.pop_front());
       dirty_in_held = 1'b0;
+    end
+    if (dut.dirty_up_count_q != '0 && dut.up_ahead[dut.dirty_up_read_q] != '0) begin
+      count_marker_held++;
     end
   endtask
 
@@ -525,7 +574,7 @@ module odp_bank_tb
     end
     empty = empty && expect_rsp.size() == 0 && expect_own_notes.size() == 0 && expect_up_notes.size() == 0;
     empty = empty && expect_own_dirty.size() == 0 && expect_up_dirty.size() == 0;
-    empty = empty && send_up_notes.size() == 0 && send_up_dirty.size() == 0;
+    empty = empty && send_up_notes.size() == 0 && send_up_dirty.size() == 0 && expect_fence.size() == 0;
     return empty;
   endfunction
 
@@ -610,6 +659,10 @@ module odp_bank_tb
     expect_up_notes.delete();
     expect_own_dirty.delete();
     expect_up_dirty.delete();
+    expect_fence.delete();
+    marker_wait.delete();
+    own_made = 0;
+    own_left = 0;
     host_credit = HOST_SLOT_DEPTH;
     bank_credit = 0;
     credit_return_now = 1'b0;
@@ -1073,6 +1126,7 @@ module odp_bank_tb
     note_ready_rate = 70;
     dirty_ready_rate = 70;
     upstream_rate = 20;
+    east_fence_rate = 2;
     for (int step = 0; step < cycles; step++) begin
       @(posedge clk);
       #2;
@@ -1100,7 +1154,8 @@ module odp_bank_tb
         if (op == 3'd0 && $urandom_range(0, 3) != 0) begin
           op = OP_FILL;
         end
-        send_host(op, lines[$urandom_range(0, 11)], 16'($urandom()) & 16'($urandom()), $urandom_range(0, 15));
+        send_host(op, lines[$urandom_range(0, 11)], op == OP_MARK && $urandom_range(0, 4) == 0 ? 16'd0 : 16'($urandom()) & 16'($urandom()),
+                  $urandom_range(0, 15));
       end
       if (send_up_notes.size() < 2 && $urandom_range(0, 99) < 5) begin
         odp_note_t note;
@@ -1110,7 +1165,7 @@ module odp_bank_tb
       if (send_up_dirty.size() < 2 && $urandom_range(0, 99) < 5) begin
         odp_dirty_t record;
         record.key = {1'b1, 39'($urandom())};
-        record.mask = 16'($urandom());
+        record.mask = $urandom_range(0, 3) == 0 ? 16'd0 : 16'($urandom());
         send_up_dirty.push_back(record);
       end
     end
@@ -1118,6 +1173,7 @@ module odp_bank_tb
     note_ready_rate = 100;
     dirty_ready_rate = 100;
     upstream_rate = 100;
+    east_fence_rate = 0;
     levels = 10'h255;
     wait_idle(20000);
     check_memory();
@@ -1136,6 +1192,7 @@ module odp_bank_tb
     note_in_valid = 1'b0;
     dirty_in = '0;
     dirty_in_valid = 1'b0;
+    fence_from_east = '0;
     note_out_ready = 1'b1;
     dirty_out_ready = 1'b1;
 
@@ -1163,6 +1220,8 @@ module odp_bank_tb
     $display("counts: hit %0d miss %0d absent %0d dirty-set %0d host %0d fill match %0d free %0d evict %0d grant after write %0d",
              count_hit, count_miss, count_absent, count_dirty_set, count_host, count_fill_match, count_fill_free,
              count_fill_evict, count_stall_after_write);
+    $display("counts: fences %0d, cycles with an upstream marker held %0d", count_fence, count_marker_held);
+    expect_true(count_fence > 0 && count_marker_held > 0, "no fence or no held marker in the random traffic");
     if (errors == 0) begin
       $display("PASS odp_bank_tb: %0d ops checked at %0d banks", take_log.size(), 1 << BANK_BITS);
     end else begin
