@@ -252,14 +252,17 @@ first placement, and rows R11 and R20 give their fixes as changed by it.
      - serious
      - A completion fence. After the tails and busy tickets have drained and
        every MARK pending at the INVALIDATED notice has been sent,
-       ``odp_miss`` sends an empty MARK to the line's bank. The bank queues a
-       marker behind its earlier records, ``odp_dirty_log`` drops the marker
-       at the head of its queue and reports it, and only then does INV_DONE
-       leave.
+       ``odp_miss`` sends an empty MARK to the line's bank. The bank sends a
+       marker west to the first hop of the dirty chain, and each hop lets it
+       pass only after the records that its own queue held when the marker
+       came, so the marker follows every record that entered the chain before
+       it. ``odp_dirty_log`` drops the marker at the head of its queue and
+       reports it, and only then does INV_DONE leave.
      - message model, ``msgs_done_ignores_records``,
        ``msgs_done_ignores_marks``, ``msgs_fence_skips_marking_entry`` and
        ``msgs_fence_at_notice``; ``odp_miss`` unit bench,
-       ``completion_marks``
+       ``completion_marks``; ``odp_bank`` unit bench (markers at a hop);
+       ``tb inval_fence_own_record``, ``tb inval_fence_upstream``
    * - R25
      - A pipe takes a bank's miss response in a later cycle than the bank
        operation, and the fill's answer to the piece arrives first, so the

@@ -216,6 +216,16 @@ operation only when its queue can take the record that the operation may
 produce, so the notices of one bank arrive in the order of its operations, and
 so do its dirty records. Records of different banks can overtake each other.
 
+An invalidation's marker (a record with an empty mask, see below) must not
+overtake any record that entered the chain before it. Its bank therefore does
+not queue it but sends it west, one hop a cycle, to hop 0, which takes it in
+as an upstream record. When a marker arrives in a hop's upstream queue, the
+hop notes how many records its own queue holds and lets the marker out only
+after those. Every older record is then either ahead of the marker in an
+upstream queue or counted in an own queue, so no hop needs to know what waits
+further west. A marker holds back at most two own records at each hop, and
+records other than markers keep their free order.
+
 A miss answer never reaches a pipe ahead of the miss response that it
 answers. The response leaves the bank's response register and reaches the
 pipe through ``odp_rsp_xbar`` without a register, while the answer follows the
@@ -274,19 +284,25 @@ It goes through these steps, each after the one before:
    its key, to the bank of the invalidated line. It needs a host queue credit
    like any host operation.
 3. The bank performs it after every operation ahead of it in its host queue,
-   which holds the recorded MARKs, and pushes a marker (a record with an
-   empty mask) behind the bank's earlier records.
+   which holds the recorded MARKs of that bank, and sends a marker (a record
+   with an empty mask) along the dirty chain behind every record that entered
+   the chain before it.
 4. ``odp_dirty_log`` never sends a marker on ``dl_``. When the marker reaches
    the head of its queue, every record ahead of it has left, so the log drops
    it and reports its slot.
 5. The slot queues INV_DONE.
 
-Every record of a line comes from the line's bank, and the records of one
-bank keep their order along the chain, so no record of a write that the
-INV_DONE waits for can still be on its way. For example, a WRITE answered by
-a fill can leave while the fill's MARK still waits in its miss entry for a
-host queue entry. Step 1 waits until that MARK is sent, and the marker then
-follows its record to ``dl_``. ``odp_miss`` sends an empty MARK for no other
+A WRITE on a hit puts its record into the chain before its verdict leaves,
+and a recorded MARK to the invalidated line's bank is performed before the
+fence, so the marker follows the records of both. For example, a WRITE
+answered by a fill can leave while the fill's MARK still waits in its miss
+entry for a host queue entry. Step 1 waits until that MARK is sent, and if
+the fill's line is in the invalidated line's bank, the marker then follows its
+record to ``dl_``. A recorded MARK to another bank (a
+fill's MARK or a replay's mark for a line of that bank) is only known to have
+been sent. It can still wait in that bank's host queue when the marker is
+made, and its record is then not fenced. This case is open, and no bench case
+covers it yet. ``odp_miss`` sends an empty MARK for no other
 purpose, and it drops an empty mark from ``odp_park``.
 
 ``odp_park`` keeps 16 tickets (free, open, released), each with its

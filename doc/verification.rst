@@ -129,6 +129,12 @@ line when it ends.
        ``reset_ahb_alone`` (reset values, counters kept, arbitration by the
        reset levels).
      - R11, R12, R21, Registers, Resets
+   * - ``+test=fence_upstream``
+     - ``inval_fence_upstream``: with ``dl_ready`` low, records of writes to
+       bank 0 lines fill the dirty chain from 8 records up to a full chain,
+       then a line of bank 1 is invalidated and the log is released at two
+       successive edges. The INV_DONE must follow every one of those records.
+     - R24
    * - ``+test=random +seed=1``, ``+seed=2``, ``+seed=3``
      - Mixed traffic on twelve lines, some sharing a set, with malformed and
        two-line placements, random invalidations, unknown host messages and
@@ -145,8 +151,6 @@ transfer after a reset may have wait states.
 
 A run prints a ``case`` line at the end of each case, and ``+trace`` added
 to a run prints every transfer on the core ports with its cycle.
-``+test=fence_upstream`` is a further run that is not in the design's list,
-because it fails on the current RTL (see Results).
 
 Figures
 -------
@@ -183,10 +187,11 @@ Figures
 Results
 -------
 
-On the current RTL (``NUM_BANKS`` = 4) all ten runs pass in the sign-off's
-bench check, and they take about 7 s of Verilator time together.
+On the current RTL (``NUM_BANKS`` = 4) all eleven runs pass in the sign-off's
+bench check, and they take about 14 s of Verilator time together on a shared
+machine.
 
-The runs found two faults, both in the invalidation completion, and the RTL
+The first runs found two faults, both in the invalidation completion, and the RTL
 now counts placements and verdicts at the ports to fix them. An INV_DONE left
 before the verdict of a placement that had been accepted before the
 INVALIDATE while it waited in front of a pipe's full tracker, and, once the
@@ -313,24 +318,45 @@ candidates, that still leaves a valid candidate in every cycle in which a beat
 needs one, and the check is never false when it matters. A copy of the RTL
 with this mutant passed the ten runs and two more random seeds.
 
-Listed miss
-~~~~~~~~~~~
+Fence order on the dirty chain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``+test=fence_upstream`` fails on the current RTL, and it is kept out of the
-design's runs for that reason. With ``dl_ready`` low, records of writes to
-bank 0 lines queue in the dirty chain, and then a line of bank 1 is
-invalidated. Its fence enters the chain at hop 1, where the round robin
-between the hop's own queue and the upstream queue can send it ahead of the
-bank 0 records. The dirty log completes the fence, and the INV_DONE leaves
+``+test=fence_upstream`` found that an INV_DONE could leave before dirty
+records of other banks. With ``dl_ready`` low, records of writes to bank 0
+lines queue in the dirty chain, and then a line of bank 1 is invalidated. The
+fence marker used to enter the chain in bank 1's own queue at hop 1, where the
+round robin between the own and the upstream queue could send it ahead of the
+bank 0 records. The dirty log then completed the fence, and the INV_DONE left
 before records of writes accepted before the INVALIDATE, which "odp_tracker
-interface" (section Host port) does not allow. Records of the invalidated
-line itself are not affected, since they share the fence's queue. Ten rounds
-of the run fail, with lines of this form.
+interface" (section Host port) does not allow. The bench lines were of this
+form.
 
 .. code-block:: text
 
    ERROR at cycle 9105: invalidation 21 (taken at cycle 8932) completes before
    the dirty record of page 12000007b62, written at cycle 8887
+
+A bank now sends its marker west, one hop a cycle, to hop 0, which lets it in
+as an upstream record. On its way east a marker can then meet an older record
+only in a hop's own queue, and each hop holds an upstream marker until the own
+records that it had queued when the marker arrived have gone ahead. Other
+records still pass each other as before. The ``odp_bank`` unit bench checks
+the rule at a hop with random upstream markers, and it fails when the hold is
+taken out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``+test=fence_upstream``
+     - before
+     - after
+   * - result
+     - FAIL, 10 errors
+     - PASS
+   * - INV_DONE ahead of an older record
+     - 10 of 30 invalidations
+     - none
 
 Limits of the bench
 -------------------
@@ -342,5 +368,8 @@ in flight as a possible ticket, so under heavy traffic it accepts almost any
 NAK, and the directed store-full cases carry the real check. The arbitration
 is seen only through writes that set dirty bits, with the host's grants
 inferred from gaps. An output's data is checked only while its valid is high,
-since the specification leaves it free otherwise. Scan, the ECO revisions and
-gate-level behaviour are not covered here.
+since the specification leaves it free otherwise. No case holds a fill's or a
+replay's MARK in the host queue of another bank while an invalidation's
+marker passes, which "odp_tracker plan" (section Misses, faults and parking)
+lists as open. Scan, the ECO revisions and gate-level behaviour are not
+covered here.
