@@ -246,7 +246,8 @@ control logic. Every survivor was answered with a case that checks the
 changed behaviour at the ports, and the check was then run again on the
 committed tree. The RTL changed between the runs (the east slices and the park
 store), so the draw moved a little. Two survivors of the first run were not
-drawn again, and two new ones appeared.
+drawn again, and two new ones appeared. The last row is the run on the RTL
+with the fence markers sent to hop 0.
 
 .. list-table:: Mutant check, figures from the sign-off report
    :header-rows: 1
@@ -268,6 +269,10 @@ drawn again, and two new ones appeared.
      - 30 of 30 (100 %), 1 set aside
      - 18 of 20 (90 %), 1 proved equivalent
      - 2
+   * - with the fence change and ``fence_upstream``
+     - 29 of 30 (96.7 %)
+     - 17 of 20 (85 %), 1 proved equivalent
+     - 4
 
 .. list-table:: Survivors and their answers
    :header-rows: 1
@@ -305,8 +310,15 @@ drawn again, and two new ones appeared.
    * - Park store takes a new segment without a free one
      - Nothing
      - stays
+   * - Reset value of one payload bit in the ``pk_`` input slice
+     - Nothing
+     - stays
+   * - Round robin of dirty-chain hop 1 inverted, after the fence change
+     - Only the order of records of different banks
+     - stays
 
-Two survivors stay, because no legal input makes them visible. Pipe 3's
+Four survivors stay, because no legal input makes them visible, or none that
+the specification constrains. Pipe 3's
 decision fields load from the answer bus whenever a DECISION for the pipe is
 on it, not only in the wait state. A pipe has at most one fault report
 outstanding, and the DECISION for it comes some cycles after the report was
@@ -317,6 +329,18 @@ reserved and not yet taken. With the one-cycle lag of the registered
 candidates, that still leaves a valid candidate in every cycle in which a beat
 needs one, and the check is never false when it matters. A copy of the RTL
 with this mutant passed the ten runs and two more random seeds.
+
+The hop 1 mutant makes the hop keep taking from the side it took last while
+that side has records. Before the fence change this let a marker pass an older
+bank 1 record, and ``inval_fence_own_record`` caught it. Now a marker waits for
+the older own records whatever the turn, and the turn decides only the order
+of records of different banks, which the interface leaves free. Each side
+brings at most one record every two cycles, so neither waits long while
+``dl_ready`` is high. A host that takes ``dl_`` at a steady rate near one
+record in two cycles could hold one bank's records back for long stretches,
+and no case drives that. The ``pk_`` input slice reloads its data register in
+every cycle in which it is empty, so the reset value lasts one cycle and is
+never read with a valid beat.
 
 Fence order on the dirty chain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
