@@ -42,3 +42,36 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Clock arrival at the port registers, one session a corner
+SKEW_DB ?= $(RESULTS)/4_cts.odb
+SKEW_SPEF ?=
+SKEW_CORNERS := slow fast
+SKEW_REPORTS := $(REPORTS)/skew
+
+.PHONY: skew skew-selftest
+skew:
+	@test -f $(SKEW_DB) || { echo "skew: no database $(SKEW_DB)"; exit 1; }
+	mkdir -p $(SKEW_REPORTS)
+	for corner in $(SKEW_CORNERS); do \
+		rm -f $(SKEW_REPORTS)/$$corner.txt; \
+		env ODP_SKEW_DB=$(abspath $(SKEW_DB)) ODP_SKEW_CORNER=$$corner ODP_SKEW_SPEF=$(SKEW_SPEF) \
+			ODP_SKEW_REPORT=$(SKEW_REPORTS)/$$corner.txt timeout 1800 \
+			$(call ORFS_RUN,scripts/port_skew.tcl,skew_$$corner) > /dev/null || { \
+			tail -20 $(LOGS)/skew_$$corner.log; echo "skew: the $$corner session failed"; exit 1; }; \
+	done
+	$(PYTHON) scripts/check_skew.py $(foreach corner,$(SKEW_CORNERS),$(SKEW_REPORTS)/$(corner).txt)
+
+# The skew check must reject each of these reports, with the miss that the
+# report's "# expect:" line names, and pass the one that has none.
+skew-selftest:
+	mkdir -p $(WORK)
+	for report in tests/cases/skew_*.txt; do \
+		expect=$$(sed -n 's/^# expect: //p' $$report); \
+		if $(PYTHON) scripts/check_skew.py $$report > $(WORK)/skew_selftest.out 2>&1; then \
+			if [ -z "$$expect" ]; then echo "$$report passed"; continue; fi; \
+			echo "check_skew passed $$report"; exit 1; fi; \
+		if [ -z "$$expect" ]; then echo "check_skew failed $$report"; cat $(WORK)/skew_selftest.out; exit 1; fi; \
+		grep -qF "$$expect" $(WORK)/skew_selftest.out || { echo "$$report failed without: $$expect"; cat $(WORK)/skew_selftest.out; exit 1; }; \
+		echo "$$report rejected: $$expect"; \
+	done
