@@ -43,6 +43,32 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Scan shift through every chain of a gate netlist (Verilator)
+NETLIST ?= $(RESULTS)/6_final.v
+SCAN_WORK := $(WORK)/scan
+SCAN_THREADS ?= 3
+
+.PHONY: scan-shift scan-shift-selftest
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --netlist $(NETLIST) --work $(SCAN_WORK)/$(notdir $(basename $(NETLIST))) \
+		--threads $(SCAN_THREADS)
+
+# The shift check must reject each broken copy of the netlist with the miss
+# that scripts/scan_mutate.py names for it.
+SCAN_MUTANTS := swap skip sync_end enable gate
+scan-shift-selftest:
+	mkdir -p $(SCAN_WORK)/selftest
+	for mutant in $(SCAN_MUTANTS); do \
+		copy=$(SCAN_WORK)/selftest/$$mutant.v; \
+		expect=$$($(PYTHON) scripts/scan_mutate.py --netlist $(NETLIST) --mutant $$mutant --out $$copy); \
+		if $(PYTHON) scripts/scan_shift.py --netlist $$copy --work $(SCAN_WORK)/selftest/$$mutant \
+			--threads $(SCAN_THREADS) > $(SCAN_WORK)/selftest/$$mutant.out 2>&1; then \
+			echo "scan_shift passed the $$mutant mutant"; exit 1; fi; \
+		grep -qF "$$expect" $(SCAN_WORK)/selftest/$$mutant.out || { \
+			echo "$$mutant mutant failed without: $$expect"; cat $(SCAN_WORK)/selftest/$$mutant.out; exit 1; }; \
+		echo "$$mutant mutant rejected: $$(grep -F "$$expect" $(SCAN_WORK)/selftest/$$mutant.out | head -1)"; \
+	done
+
 # Clock arrival at the port registers, one session a corner
 SKEW_DB ?= $(RESULTS)/4_cts.odb
 SKEW_SPEF ?=
