@@ -48,7 +48,9 @@ class Netlist:
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rd_out"}
 
 
-def read_netlist(path):
+def read_netlist(path, outputs=None):
+    """Instances, assigns and the nets' drivers and loads; outputs maps a cell to its output pins"""
+    outputs = outputs or {}
     with open(path) as handle:
         text = handle.read()
     netlist = Netlist(text)
@@ -79,13 +81,12 @@ def read_netlist(path):
         netlist.instances[name] = Instance(name, cell, pins, match.span())
         netlist.statements.append(("instance", name))
     for inst in netlist.instances.values():
-        if inst.pins and not OUTPUT_PINS.intersection(inst.pins):
-            raise ValueError(f"{inst.cell} {inst.name} has no known output pin")
+        output_pins = outputs.get(inst.cell, OUTPUT_PINS)
         for pin, nets in inst.pins.items():
             for net in nets if isinstance(nets, list) else [nets]:
                 if net is None:
                     continue
-                if pin in OUTPUT_PINS:
+                if pin in output_pins:
                     netlist.drivers.setdefault(net, []).append((inst.name, pin))
                 else:
                     netlist.add_load(net, inst.name, pin)

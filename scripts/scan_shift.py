@@ -43,8 +43,8 @@ def run(command, log, timeout, cwd=None):
     return time.time() - started
 
 
-def write_models(netlist, kept, platform, work):
-    """Cell models from the kit's Liberty, the clock gate's own model, and empty physical cells"""
+def write_cell_models(platform, work):
+    """Cell models from the kit's Liberty, and each modelled cell's output pins"""
     script = []
     for vt in VT_FLAVORS:
         for pattern in CELL_LIBRARIES:
@@ -57,11 +57,16 @@ def write_models(netlist, kept, platform, work):
     script.append(f"write_verilog -noattr {work / 'cells.v'}")
     run(["yosys", "-q", "-p", "; ".join(script)], work / "cells.log", 300)
 
-    modelled = set(re.findall(r"^module\s+(\S+?)\s*\(", (work / "cells.v").read_text(), re.M))
-    for model in MACRO_MODELS + [CLOCK_GATE_MODEL]:
-        modelled |= set(re.findall(r"^\s*module\s+(\w+)", model.read_text(), re.M))
+    outputs = {}
+    for model in [work / "cells.v", CLOCK_GATE_MODEL] + MACRO_MODELS:
+        for name, body in re.findall(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", model.read_text(), re.M | re.S):
+            outputs[name] = set(re.findall(r"^\s*output\s+(?:logic\s+)?(?:\[[^]]*\]\s*)?(\w+)", body, re.M))
+    return outputs
 
-    # Physical cells (taps, fill) are instantiated without pins and get an empty module.
+
+def write_stubs(netlist, kept, outputs, work):
+    """Empty modules for the physical cells, which are instantiated without pins"""
+    modelled = set(outputs)
     stubs = []
     for cell in sorted({netlist.instances[name].cell for name in kept} - modelled):
         users = [netlist.instances[name] for name in kept if netlist.instances[name].cell == cell]
@@ -118,9 +123,10 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
 
     # trace
+    outputs = write_cell_models(Path(args.platform), work)
     started = time.time()
     try:
-        netlist = read_netlist(netlist_path)
+        netlist = read_netlist(netlist_path, outputs)
         chains = trace_chains(netlist, args.chains)
     except (ChainError, ValueError) as error:
         fail(str(error))
@@ -139,7 +145,7 @@ def main():
           f"{flops} flops and ENA on {len(ties) - tied} clock gates, whose SE is a buffered scan_en")
 
     # build, skipped when its sources are unchanged
-    sources = write_models(netlist, kept, Path(args.platform), work) + [work / "shift_cone.v", HARNESS]
+    sources = write_stubs(netlist, kept, outputs, work) + [work / "shift_cone.v", HARNESS]
     digest = hashlib.sha256(b"".join(Path(source).read_bytes() for source in sources)).hexdigest()
     stamp = work / "obj" / "sources.sha256"
     if stamp.exists() and stamp.read_text() == digest and (work / "obj" / "shift").exists():
