@@ -81,7 +81,7 @@ skew:
 	mkdir -p $(SKEW_REPORTS)
 	for corner in $(SKEW_CORNERS); do \
 		rm -f $(SKEW_REPORTS)/$$corner.txt; \
-		env ODP_SKEW_DB=$(abspath $(SKEW_DB)) ODP_SKEW_CORNER=$$corner ODP_SKEW_SPEF=$(SKEW_SPEF) \
+		env ODP_SKEW_DB=$(abspath $(SKEW_DB)) ODP_SKEW_CORNER=$$corner ODP_SKEW_SPEF=$(if $(SKEW_SPEF),$(abspath $(SKEW_SPEF))) \
 			ODP_SKEW_REPORT=$(SKEW_REPORTS)/$$corner.txt timeout 1800 \
 			$(call ORFS_RUN,scripts/port_skew.tcl,skew_$$corner) > /dev/null || { \
 			tail -20 $(LOGS)/skew_$$corner.log; echo "skew: the $$corner session failed"; exit 1; }; \
