@@ -64,3 +64,62 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Scan shift through every chain of a gate netlist (Verilator)
+NETLIST ?= $(RESULTS)/6_final.v
+SCAN_WORK := $(WORK)/scan
+SCAN_THREADS ?= 3
+
+.PHONY: scan-shift scan-shift-selftest
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --netlist $(NETLIST) --work $(SCAN_WORK)/$(notdir $(basename $(NETLIST))) \
+		--threads $(SCAN_THREADS)
+
+# The shift check must reject each broken copy of the netlist with the miss
+# that scripts/scan_mutate.py names for it.
+SCAN_MUTANTS := swap skip sync_end enable gate
+scan-shift-selftest:
+	mkdir -p $(SCAN_WORK)/selftest
+	for mutant in $(SCAN_MUTANTS); do \
+		copy=$(SCAN_WORK)/selftest/$$mutant.v; \
+		expect=$$($(PYTHON) scripts/scan_mutate.py --netlist $(NETLIST) --mutant $$mutant --out $$copy); \
+		if $(PYTHON) scripts/scan_shift.py --netlist $$copy --work $(SCAN_WORK)/selftest/$$mutant \
+			--threads $(SCAN_THREADS) > $(SCAN_WORK)/selftest/$$mutant.out 2>&1; then \
+			echo "scan_shift passed the $$mutant mutant"; exit 1; fi; \
+		grep -qF "$$expect" $(SCAN_WORK)/selftest/$$mutant.out || { \
+			echo "$$mutant mutant failed without: $$expect"; cat $(SCAN_WORK)/selftest/$$mutant.out; exit 1; }; \
+		echo "$$mutant mutant rejected: $$(grep -F "$$expect" $(SCAN_WORK)/selftest/$$mutant.out | head -1)"; \
+	done
+
+# Clock arrival at the port registers, one session a corner
+SKEW_DB ?= $(RESULTS)/4_cts.odb
+SKEW_SPEF ?=
+SKEW_CORNERS := slow fast
+SKEW_REPORTS := $(REPORTS)/skew
+
+.PHONY: skew skew-selftest
+skew:
+	@test -f $(SKEW_DB) || { echo "skew: no database $(SKEW_DB)"; exit 1; }
+	mkdir -p $(SKEW_REPORTS)
+	for corner in $(SKEW_CORNERS); do \
+		rm -f $(SKEW_REPORTS)/$$corner.txt; \
+		env ODP_SKEW_DB=$(abspath $(SKEW_DB)) ODP_SKEW_CORNER=$$corner ODP_SKEW_SPEF=$(if $(SKEW_SPEF),$(abspath $(SKEW_SPEF))) \
+			ODP_SKEW_REPORT=$(SKEW_REPORTS)/$$corner.txt timeout 1800 \
+			$(call ORFS_RUN,scripts/port_skew.tcl,skew_$$corner) > /dev/null || { \
+			tail -20 $(LOGS)/skew_$$corner.log; echo "skew: the $$corner session failed"; exit 1; }; \
+	done
+	$(PYTHON) scripts/check_skew.py $(foreach corner,$(SKEW_CORNERS),$(SKEW_REPORTS)/$(corner).txt)
+
+# The skew check must reject each of these reports, with the miss that the
+# report's "# expect:" line names, and pass the one that has none.
+skew-selftest:
+	mkdir -p $(WORK)
+	for report in tests/cases/skew_*.txt; do \
+		expect=$$(sed -n 's/^# expect: //p' $$report); \
+		if $(PYTHON) scripts/check_skew.py $$report > $(WORK)/skew_selftest.out 2>&1; then \
+			if [ -z "$$expect" ]; then echo "$$report passed"; continue; fi; \
+			echo "check_skew passed $$report"; exit 1; fi; \
+		if [ -z "$$expect" ]; then echo "check_skew failed $$report"; cat $(WORK)/skew_selftest.out; exit 1; fi; \
+		grep -qF "$$expect" $(WORK)/skew_selftest.out || { echo "$$report failed without: $$expect"; cat $(WORK)/skew_selftest.out; exit 1; }; \
+		echo "$$report rejected: $$expect"; \
+	done
