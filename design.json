@@ -18,6 +18,7 @@
     "rtl/odp_miss_inval.sv",
     "rtl/odp_miss_decide.sv",
     "rtl/odp_miss.sv",
+    "rtl/odp_park_intake.sv",
     "rtl/odp_park_store.sv",
     "rtl/odp_park.sv",
     "rtl/odp_dirty_log.sv",

@@ -110,7 +110,7 @@ Ports
      - 1
      - ``clk``
      - west
-     - the store takes a beat
+     - the store takes a beat, asserted at most on every other cycle
    * - ``vdN_valid``
      - out
      - 1
@@ -461,6 +461,9 @@ last beat has been transferred.
    * - order
      - beats of one payload back to back, payloads not interleaved
      - one replay at a time, beats back to back
+   * - rate
+     - at most one beat every two cycles
+     - up to one beat a cycle
 
 Beats past the payload's length or past its ``tlast`` are accepted and dropped,
 and so is a beat whose ``tid`` has no open ticket awaiting payload. A payload
@@ -947,8 +950,9 @@ the case comes from.
      - NAK. Its absent pages are requested as for a PARK.
      - R13
    * - Park writes and replay reads at the store
-     - Arbitrated every cycle. Each direction reaches 32 bytes a cycle, and a
-       lone last beat writes only its half of a row.
+     - Parked beats take the store first, at most one every two cycles, and
+       replay reads use the other cycles. A replay keeps one beat a cycle
+       while a payload is parked.
      - R15
    * - The host side and the pipes at one bank
      - As under Arbitration.

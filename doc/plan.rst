@@ -81,9 +81,13 @@ Units
      - east
    * - ``odp_slice``
      - 5
-     - two-entry register slice, one on each pipe's verdicts and one on the
-       parked payload
-     - verdicts at the east edge, payload at the west edge
+     - two-entry register slice, one on each pipe's verdicts
+     - verdicts at the east edge
+   * - ``odp_park_intake``
+     - 1
+     - takes a parked beat every other cycle and sends it east in two 128-bit
+       halves
+     - west edge
    * - ``odp_regs``
      - 1
      - AHB-Lite registers and interrupt, on ``hclk``
@@ -319,9 +323,12 @@ store spreads a 512-bit row over its four SRAMs in two 256-bit halves, SRAMs 0
 and 1 for the low half and 2 and 3 for the high half, each half with a separate
 enable. Its 64 segments of 256 bytes are four rows each, and beat k of a
 payload goes to segment k / 8 of its chain, row (k / 2) mod 4, half k mod 2.
-Writes gather two beats into a row, and a lone last beat writes only its half.
-A replay reads one row (two beats) per access. Writes and reads are arbitrated
-every cycle, so each direction reaches 32 bytes a cycle.
+A parked beat reaches the store as two 128-bit halves on consecutive cycles.
+The low half waits in a 128-bit register, and with the high half the beat is
+written into its half of the row, so no row is gathered. A replay reads one row
+(two beats) per access. Writes come at most every other cycle and take the
+SRAMs first, and replay reads use the cycles between them. The store therefore
+takes 16 bytes a cycle and replays 32 bytes a cycle, also both at once.
 
 Clocks, resets and modes
 ------------------------
@@ -393,7 +400,7 @@ The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz
 and ``scan_mode`` and ``scan_en`` are 1. The eight chains are stitched in the
 flow, seven on ``core_clk`` and one on ``ahb_clk``. Clock gating uses
 ``ICGx1_ASAP7_75t_R`` behind ``odp_icg`` on register groups of 32 bits or more
-that load together (descriptor stores, slots, the gather buffer), with the
+that load together (descriptor stores, slots, the park store's half register), with the
 test enable on ``scan_en``.
 
 Sizes and margins
@@ -455,9 +462,9 @@ About 1,510 horizontal tracks cross each SRAM column.
    * - Bus over the west pair
      - Direction
      - Wires
-   * - park write (data, last, id, valid and ready, without ``tkeep``)
+   * - park write halves (data, last, id and valid)
      - east
-     - 263
+     - 134
    * - lookup requests, four pipes of 53
      - east
      - 212
@@ -494,15 +501,15 @@ About 1,510 horizontal tracks cross each SRAM column.
      - about 20
    * - total
      -
-     - about 1,030
+     - about 900
 
-That is 68% of the tracks over the west bank pair and about 980 (65%) over
+That is 60% of the tracks over the west bank pair and about 850 (56%) over
 the east bank pair, where no responses or levels of further banks pass. At 8
-banks the west pair would carry about 1,120 (74%). The crossing is the first
-thing to check at global routing. If the SRAM columns overflow, the internal
-park write transport is narrowed to 128 bits at half rate (``pk_tready`` every
-other cycle), which takes 128 wires off every pair, before the outline is
-changed.
+banks the west pair would carry about 990 (66%). The first global route
+overflowed over the first park pair with the full 256-bit write bus (263
+wires), so the park write transport is now 128 bits at half rate
+(``pk_tready`` on every other cycle). That takes 129 wires off every pair, and
+the outline stays as it is.
 
 Compare window
 ~~~~~~~~~~~~~~
@@ -559,8 +566,8 @@ Port budgets
 
 Every port therefore has its register next to its pin, and so does the
 enable that gates its ready or valid. The verdicts, which are made at the west
-end, and the parked payload, which is stored at the east end, each pass a
-register slice at the edge of their pins. Every input is driven by
+end, pass a register slice at the edge of their pins, and the parked payload,
+which is stored at the east end, passes the registers of the park intake. Every input is driven by
 ``BUFx4_ASAP7_75t_R`` and every output loads 5 fF.
 
 Throughput
@@ -619,8 +626,9 @@ The testbench measures these rates at four banks in its ``workload`` and
 one line per pipe 2.0, three pipes into one bank 1.0 and four pipes on one
 line 1.0.
 
-The park store moves 32 bytes a cycle each way, so a 4,096-byte payload takes
-128 cycles to park and 128 to replay.
+The park store takes a beat every other cycle (16 bytes a cycle) and replays
+32 bytes a cycle, so a 4,096-byte payload takes 256 cycles to park and 128 to
+replay.
 
 Floorplan
 ---------
@@ -637,7 +645,7 @@ verdicts, replays and host traffic leave at the east.
      - Contents
    * - 0 to 165 µm
      - the four pipes, stacked north to south beside their ``plN_`` pins, the
-       payload slice and bank 0's logic. ``odp_regs`` and ``odp_cdc`` in the
+       park intake and bank 0's logic. ``odp_regs`` and ``odp_cdc`` in the
        north-west corner under the AHB pins.
    * - 165 to 199 µm
      - bank pair 0-1, SRAM 0 in R0 and SRAM 1 in MY
@@ -670,7 +678,7 @@ facing west and the MY macro to the east with its pins facing east, so each
 bank's logic sits on the pin side of its macro. Rows stop 2.16 µm from the
 sides of each column, which leaves room for the pin escapes on M2 and M3, and
 they are cut over the channel above it. The park write bus runs from the
-payload slice through the channel and on M6 over the bank columns, while the
+park intake through the channel and on M6 over the bank columns, while the
 replay, host and request buses stay at the east end.
 
 .. list-table::

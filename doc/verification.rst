@@ -176,7 +176,10 @@ Figures
    * - ``three_pipes_one_bank_placements_per_ns``
      - ``arbitration``
      - reported
-   * - ``park_write_beats_per_cycle``, ``replay_beats_per_cycle``
+   * - ``park_write_beats_per_cycle``
+     - ``park``
+     - one beat every two cycles
+   * - ``replay_beats_per_cycle``
      - ``park``
      - one beat a cycle
 

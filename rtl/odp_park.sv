@@ -13,16 +13,11 @@ module odp_park
   input  logic         run,
   input  logic         test_en,
 
-  // parked payload
-  input  logic         pk_tvalid,
-  output logic         pk_tready,
-  input  logic [255:0] pk_tdata,
-  // tkeep of a parked beat is not stored, the replay regenerates it from the length
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0]  pk_tkeep,
-  /* verilator lint_on UNUSEDSIGNAL */
-  input  logic         pk_tlast,
-  input  logic [3:0]   pk_tid,
+  // parked payload halves from odp_park_intake
+  input  logic         pk_half_valid,
+  input  logic         pk_half_last,
+  input  logic [3:0]   pk_half_tid,
+  input  logic [127:0] pk_half_data,
 
   // replay
   output logic         rp_tvalid,
@@ -92,13 +87,14 @@ module odp_park
   } line_match_t;
 
   // b == a + 1 without a carry chain: bit 0 differs, and above it a bit is equal exactly when
-  // a is 1 or b is 0 in the bit below
-  function automatic logic follows(input logic [31:0] a, input logic [31:0] b);
+  // a is 1 or b is 0 in the bit below. The test comes in 16-bit halves, like the line compares,
+  // and holds when both do.
+  function automatic logic [1:0] follows(input logic [31:0] a, input logic [31:0] b);
     logic [31:0] same;
     logic [30:0] carry;
     same = ~(a ^ b);
     carry = b[30:0] | ~a[30:0];
-    follows = !same[0] & (same[31:1] == carry);
+    follows = {same[31:16] == carry[30:15], !same[0] & (same[15:1] == carry[14:0])};
   endfunction
 
   // The line next to a line, x + 1 or x - 1, is x with its lowest `step + 1` bits inverted, where
@@ -270,9 +266,9 @@ module odp_park
   line_match_t query_match_q [TICKETS];
   logic query_answer_q;
   logic [TICKETS-1:0] query_live_q;
-  logic query_opened_up;
-  logic query_opened_down;
-  logic query_pending_neighbour;
+  logic [1:0] query_opened_up;
+  logic [1:0] query_opened_down;
+  logic [1:0] query_pending_neighbour;
 
   assign queried = query_desc;
   assign queried_two = two_pages(queried);
@@ -281,8 +277,8 @@ module odp_park
   assign query_pending_neighbour = pending_up_q ? follows(pending_line_q, queried.vpn[35:4])
                                                 : follows(queried.vpn[35:4], pending_line_q);
 
-  // the neighbour compare of the opened ticket is folded into pages[1], whose conditions say which
-  // direction applies
+  // the neighbour of the opened ticket is the line after it or before it, as the page conditions
+  // of pages[1] say
   always_comb begin
     logic same_region;
     logic [3:0] i;
@@ -291,16 +287,16 @@ module odp_park
     i = open_fields.vpn[3:0];
     j = queried.vpn[3:0];
     query_opened.line = halves_equal(open_fields.vpn[35:4], queried.vpn[35:4]);
-    query_opened.neighbour = 2'b11;
+    query_opened.neighbour = (i == 4'd15) ? query_opened_up : query_opened_down;
     query_opened.pages[0] = same_region & meets_same_line(i, opened.two, j, queried_two);
-    query_opened.pages[1] = same_region & ((opened.two & (i == 4'd15) & (j == 4'd0) & query_opened_up)
-                                           | (queried_two & (j == 4'd15) & (i == 4'd0) & query_opened_down));
+    query_opened.pages[1] = same_region & ((opened.two & (i == 4'd15) & (j == 4'd0))
+                                           | (queried_two & (j == 4'd15) & (i == 4'd0)));
   end
 
   for (genvar t = 0; t < TICKETS; t++) begin : g_query
     logic [1:0] neighbour;
 
-    assign neighbour = pending_select_q[t] ? {2{query_pending_neighbour}}
+    assign neighbour = pending_select_q[t] ? query_pending_neighbour
                                            : halves_equal(ticket_q[t].desc.vpn[35:4] ^ step_mask(step_q[t]),
                                                           queried.vpn[35:4]);
 
@@ -356,18 +352,18 @@ module odp_park
   logic ready_q;
   logic inval_q;
   logic [TICKETS-1:0] event_live_q;
-  logic event_opened_neighbour;
-  logic event_pending_neighbour;
+  logic [1:0] event_opened_neighbour;
+  logic [1:0] event_pending_neighbour;
 
   // an event needs the neighbour only of a ticket whose second page starts the next line
   assign event_opened_neighbour = follows(open_fields.vpn[35:4], event_key[31:0]);
   assign event_pending_neighbour = follows(pending_line_q, event_key[31:0]);
-  assign event_opened = event_match(opened, {2{event_opened_neighbour}}, event_key, event_mask);
+  assign event_opened = event_match(opened, event_opened_neighbour, event_key, event_mask);
 
   for (genvar t = 0; t < TICKETS; t++) begin : g_event
     logic [1:0] neighbour;
 
-    assign neighbour = pending_select_q[t] ? {2{event_pending_neighbour}}
+    assign neighbour = pending_select_q[t] ? event_pending_neighbour
                                            : halves_equal(ticket_q[t].desc.vpn[35:4] ^ step_mask(step_q[t]),
                                                           event_key[31:0]);
 
@@ -762,35 +758,33 @@ module odp_park
 
   // payload store and replay
   odp_park_store u_store (
-    .clk          (clk),
-    .rst          (rst),
-    .run          (run),
-    .test_en      (test_en),
-    .pk_tvalid    (pk_tvalid),
-    .pk_tready    (pk_tready),
-    .pk_tdata     (pk_tdata),
-    .pk_tlast     (pk_tlast),
-    .pk_tid       (pk_tid),
-    .rp_tvalid    (rp_tvalid),
-    .rp_tready    (rp_tready),
-    .rp_tdata     (rp_tdata),
-    .rp_tkeep     (rp_tkeep),
-    .rp_tlast     (rp_tlast),
-    .rp_tid       (rp_tid),
-    .rp_tuser     (rp_tuser),
-    .open_valid   (open_valid),
-    .open_ticket  (open_ticket),
-    .open_length  (open_fields.length),
-    .awaiting     (awaiting),
-    .stored       (stored),
-    .start_valid  (start),
-    .start_ticket (mark_ticket_q),
-    .start_desc   (marked.desc),
-    .replay_idle  (replay_idle),
-    .finished     (finished),
-    .replayed     (replayed),
-    .seg_free     (seg_free)
+    .clk           (clk),
+    .rst           (rst),
+    .run           (run),
+    .test_en       (test_en),
+    .pk_half_valid (pk_half_valid),
+    .pk_half_last  (pk_half_last),
+    .pk_half_tid   (pk_half_tid),
+    .pk_half_data  (pk_half_data),
+    .rp_tvalid     (rp_tvalid),
+    .rp_tready     (rp_tready),
+    .rp_tdata      (rp_tdata),
+    .rp_tkeep      (rp_tkeep),
+    .rp_tlast      (rp_tlast),
+    .rp_tid        (rp_tid),
+    .rp_tuser      (rp_tuser),
+    .open_valid    (open_valid),
+    .open_ticket   (open_ticket),
+    .open_length   (open_fields.length),
+    .awaiting      (awaiting),
+    .stored        (stored),
+    .start_valid   (start),
+    .start_ticket  (mark_ticket_q),
+    .start_desc    (marked.desc),
+    .replay_idle   (replay_idle),
+    .finished      (finished),
+    .replayed      (replayed),
+    .seg_free      (seg_free)
   );
-
 
 endmodule

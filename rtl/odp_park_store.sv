@@ -1,11 +1,10 @@
 // Park store: parked payload intake, segment chains in four SRAMs, and the replay stream
 //
-// Parked beats wait in a two-entry queue and are written two to a 512-bit row. An even beat waits
-// in the gather register for its odd partner, and a last even beat is written alone into the low
-// half. Each ticket's rows live in a chain of 256-byte segments, taken from the free map when the
-// first beat of a segment arrives. A replay reads one row per access into the output beat and a
-// held second beat. Row writes and replay reads share the SRAM port, and when both want it the
-// one not served last gets it, so each direction keeps up with one beat a cycle.
+// A parked beat arrives as two 128-bit halves on consecutive cycles, and with the second half it is
+// written straight into its half of a 512-bit row (SRAMs 0 and 1 take even beats, 2 and 3 odd ones).
+// Each ticket's rows live in a chain of 256-byte segments, taken from the free map when the first
+// beat of a segment arrives. A replay reads one row per access into the output beat and a held
+// second beat. Writes have the SRAM port first, and replay reads fill the cycles between them.
 module odp_park_store
   import odp_pkg::*;
 (
@@ -15,11 +14,10 @@ module odp_park_store
   input  logic                test_en,
 
   // parked payload
-  input  logic                pk_tvalid,
-  output logic                pk_tready,
-  input  logic [255:0]        pk_tdata,
-  input  logic                pk_tlast,
-  input  logic [3:0]          pk_tid,
+  input  logic                pk_half_valid,
+  input  logic                pk_half_last,
+  input  logic [3:0]          pk_half_tid,
+  input  logic [127:0]        pk_half_data,
 
   // replay
   output logic                rp_tvalid,
@@ -47,42 +45,17 @@ module odp_park_store
 
   localparam int ROWS_PER_SEGMENT = 4;
 
-  typedef struct packed {
-    logic last;
-    logic [3:0] tid;
-    logic [TICKETS-1:0] select;
-  } control_t;
-
-  // The lowest and second lowest set bits of a 64-bit map as {found, index}, from groups of eight
-  // searched side by side: the second is the first group's second bit, or the next group's first.
-  function automatic logic [13:0] first_two_set(input logic [63:0] map);
+  // lowest set bit of a 64-bit map as {found, index}, from groups of eight searched side by side
+  function automatic logic [6:0] first_set(input logic [63:0] map);
     logic [7:0] group_any;
-    logic [7:0] group_two;
     logic [2:0] group_first [8];
-    logic [2:0] group_second [8];
-    logic [7:0] after_first;
     logic [2:0] first_group;
-    logic [2:0] next_group;
-    logic next_found;
-    logic [6:0] first;
-    logic [6:0] second;
     for (int g = 0; g < 8; g++) begin
-      logic [7:0] bits;
-      logic [7:0] rest;
-      bits = map[8*g +: 8];
-      group_any[g] = |bits;
+      group_any[g] = |map[8*g +: 8];
       group_first[g] = '0;
       for (int b = 7; b >= 0; b--) begin
-        if (bits[b]) begin
+        if (map[8*g+b]) begin
           group_first[g] = 3'(b);
-        end
-      end
-      rest = bits & ~(8'd1 << group_first[g]);
-      group_two[g] = |rest;
-      group_second[g] = '0;
-      for (int b = 7; b >= 0; b--) begin
-        if (rest[b]) begin
-          group_second[g] = 3'(b);
         end
       end
     end
@@ -92,21 +65,7 @@ module odp_park_store
         first_group = 3'(g);
       end
     end
-    after_first = group_any & ~((8'd2 << first_group) - 8'd1);
-    next_group = '0;
-    for (int g = 7; g >= 0; g--) begin
-      if (after_first[g]) begin
-        next_group = 3'(g);
-      end
-    end
-    next_found = |after_first;
-    first = {|group_any, first_group, group_first[first_group]};
-    if (group_two[first_group]) begin
-      second = {1'b1, first_group, group_second[first_group]};
-    end else begin
-      second = {next_found, next_group, group_first[next_group]};
-    end
-    first_two_set = {second, first};
+    first_set = {|group_any, first_group, group_first[first_group]};
   endfunction
 
   // per-ticket payload state
@@ -126,91 +85,53 @@ module odp_park_store
   logic [5:0] link_to_q;
   logic [7:0] available_q;
 
-  // intake queue: data in two entries, and a copy of the control fields with the head always
-  // in place 0 and its ticket also one-hot, so that decoding the head is a one-hot table read
-  logic [255:0] queue [2];
-  logic queue_write_q;
-  logic queue_read_q;
-  logic [1:0] queue_count_q;
-  control_t control_q [2];
-  control_t incoming;
-  logic push;
-  logic pop;
-  logic head_valid;
-  logic [255:0] head_data;
-
-  assign pk_tready = run & (queue_count_q != 2'd2);
-  assign push = pk_tvalid & pk_tready;
-  assign incoming.last = pk_tlast;
-  assign incoming.tid = pk_tid;
-  assign incoming.select = TICKETS'(1) << pk_tid;
-
-  for (genvar entry = 0; entry < 2; entry++) begin : g_queue
-    logic entry_clk;
-    logic [255:0] entry_q;
-
-    odp_icg u_gate (
-      .clk     (clk),
-      .en      (rst | (push & (queue_write_q == 1'(entry)))),
-      .test_en (test_en),
-      .gclk    (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      if (rst) begin
-        entry_q <= '0;
-      end else begin
-        entry_q <= pk_tdata;
-      end
-    end
-
-    assign queue[entry] = entry_q;
-  end
+  // Beat arrival. The low half comes with the beat's id and is kept, the high half follows on the
+  // next cycle, and the row write takes both then. Beats are at least two cycles apart.
+  logic beat_valid_q;
+  logic beat_last_q;
+  logic [TICKETS-1:0] selected;
+  logic low_clk;
+  logic [127:0] low_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_write_q <= 1'b0;
-      queue_read_q <= 1'b0;
-      queue_count_q <= '0;
-      control_q[0] <= '0;
-      control_q[1] <= '0;
+      beat_valid_q <= 1'b0;
+      beat_last_q <= 1'b0;
+      selected <= '0;
     end else begin
-      if (push) begin
-        queue_write_q <= !queue_write_q;
-      end
-      if (pop) begin
-        queue_read_q <= !queue_read_q;
-      end
-      queue_count_q <= queue_count_q + 2'(push) - 2'(pop);
-      if (pop) begin
-        control_q[0] <= (queue_count_q == 2'd2) ? control_q[1] : incoming;
-        control_q[1] <= incoming;
-      end else if (push & (queue_count_q == 2'd0)) begin
-        control_q[0] <= incoming;
-      end else if (push) begin
-        control_q[1] <= incoming;
-      end
+      beat_valid_q <= pk_half_valid;
+      beat_last_q <= pk_half_last;
+      selected <= TICKETS'(1) << pk_half_tid;
     end
   end
 
-  assign head_valid = queue_count_q != '0;
-  assign head_data = queue[queue_read_q];
+  odp_icg u_low_gate (
+    .clk     (clk),
+    .en      (rst | pk_half_valid),
+    .test_en (test_en),
+    .gclk    (low_clk)
+  );
 
-  // head beat against its ticket
-  logic [3:0] ticket;
-  logic [TICKETS-1:0] selected;
+  always_ff @(posedge low_clk) begin
+    if (rst) begin
+      low_q <= '0;
+    end else begin
+      low_q <= pk_half_data;
+    end
+  end
+
+  // beat against its ticket
   logic accepting;
+  logic accept;
   logic [7:0] beat;
-  logic odd;
   logic last_beat;
   logic new_segment;
   logic [5:0] segment;
   logic [5:0] tail_segment;
   logic [6:0] ticket_last_beat;
   logic [TICKETS-1:0] at_last;
-
-  assign ticket = control_q[0].tid;
-  assign selected = control_q[0].select;
+  logic allocate;
+  logic complete;
 
   always_comb begin
     beat = '0;
@@ -226,91 +147,15 @@ module odp_park_store
     end
   end
 
+  // A beat of an open ticket always finds a free segment, as the open reserved its segments. The
+  // check only keeps a stray beat from writing over a segment in use.
   assign accepting = (selected & awaiting & ~complete_q) != '0;
-  assign odd = beat[0];
-  assign last_beat = control_q[0].last | ((selected & at_last) != '0);
+  assign accept = beat_valid_q & accepting & (!new_segment | next_free_valid);
+  assign last_beat = beat_last_q | ((selected & at_last) != '0);
   assign new_segment = beat[2:0] == 3'd0;
   assign segment = new_segment ? next_free : tail_segment;
-
-  // gather register
-  logic gather_valid_q;
-  logic gather_lone_q;
-  logic [3:0] gather_ticket_q;
-  logic [7:0] gather_row_q;
-  logic [255:0] gather_data_q;
-  logic partner;
-
-  assign partner = gather_valid_q & !gather_lone_q & (gather_ticket_q == ticket);
-
-  // SRAM port
-  logic write_want;
-  logic write_pair;
-  logic read_want;
-  logic grant_write;
-  logic grant_read;
-  logic last_write_q;
-
-  // A gathered beat waits for its partner, which in a well-formed stream is always the next beat.
-  // Any other beat behind it writes it alone, so the request depends on flops only.
-  assign write_want = gather_valid_q & (gather_lone_q | head_valid);
-  assign write_pair = head_valid & accepting & odd & partner;
-  assign grant_write = write_want & (!read_want | !last_write_q);
-  assign grant_read = read_want & !grant_write;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      last_write_q <= 1'b0;
-    end else if (grant_write | grant_read) begin
-      last_write_q <= grant_write;
-    end
-  end
-
-  // head beat disposal
-  logic even_ready;
-  logic accept;
-  logic gather_load;
-  logic allocate;
-  logic complete;
-
-  assign even_ready = (!gather_valid_q | grant_write) & (!new_segment | next_free_valid);
-  assign pop = head_valid & (!accepting | (odd & (!partner | grant_write)) | (!odd & even_ready));
-  assign accept = pop & accepting;
-  assign gather_load = accept & !odd;
-  assign allocate = gather_load & new_segment;
+  assign allocate = accept & new_segment;
   assign complete = accept & last_beat;
-
-  logic gather_clk;
-
-  odp_icg u_gather_gate (
-    .clk     (clk),
-    .en      (rst | gather_load),
-    .test_en (test_en),
-    .gclk    (gather_clk)
-  );
-
-  always_ff @(posedge gather_clk) begin
-    if (rst) begin
-      gather_data_q <= '0;
-    end else begin
-      gather_data_q <= head_data;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      gather_valid_q <= 1'b0;
-      gather_lone_q <= 1'b0;
-      gather_ticket_q <= '0;
-      gather_row_q <= '0;
-    end else if (gather_load) begin
-      gather_valid_q <= 1'b1;
-      gather_lone_q <= last_beat;
-      gather_ticket_q <= ticket;
-      gather_row_q <= {segment, beat[2:1]};
-    end else if (grant_write) begin
-      gather_valid_q <= 1'b0;
-    end
-  end
 
   // A new segment enters its ticket's head and tail a cycle after the allocation. The next beat
   // that reads the tail segment is the next even one, at least two cycles later.
@@ -368,7 +213,7 @@ module odp_park_store
       end
     end
 
-    assign stored[t] = complete_q[t] & !(gather_valid_q & (gather_ticket_q == 4'(t)));
+    assign stored[t] = complete_q[t];
   end
 
   // replay reads
@@ -403,6 +248,8 @@ module odp_park_store
   logic free_pending_q;
   logic [5:0] free_seg_q;
   logic read_pending;
+  logic read_want;
+  logic grant_read;
   logic data_row;
   logic issue;
   logic capture;
@@ -519,43 +366,47 @@ module odp_park_store
   logic high_ce;
   logic [511:0] sram_rdata;
 
-  assign sram_addr = grant_write ? gather_row_q : {read_q.seg, read_q.row[1:0]};
-  assign low_ce = grant_write | grant_read;
-  assign high_ce = (grant_write & write_pair) | grant_read;
+  // Writes take the port whenever a beat's high half arrives, at most every other cycle, and a
+  // replay read waits a cycle behind one. Reads are at most every other cycle too, so after one
+  // such wait they fall between the writes and each direction keeps its full rate.
+  assign grant_read = read_want & !beat_valid_q;
+  assign sram_addr = beat_valid_q ? {segment, beat[2:1]} : {read_q.seg, read_q.row[1:0]};
+  assign low_ce = (accept & !beat[0]) | grant_read;
+  assign high_ce = (accept & beat[0]) | grant_read;
 
   odp_sram_256x128 u_sram_0 (
     .clk   (clk),
     .ce    (low_ce),
-    .we    (grant_write),
+    .we    (accept),
     .addr  (sram_addr),
-    .wdata (gather_data_q[127:0]),
+    .wdata (low_q),
     .rdata (sram_rdata[127:0])
   );
 
   odp_sram_256x128 u_sram_1 (
     .clk   (clk),
     .ce    (low_ce),
-    .we    (grant_write),
+    .we    (accept),
     .addr  (sram_addr),
-    .wdata (gather_data_q[255:128]),
+    .wdata (pk_half_data),
     .rdata (sram_rdata[255:128])
   );
 
   odp_sram_256x128 u_sram_2 (
     .clk   (clk),
     .ce    (high_ce),
-    .we    (grant_write),
+    .we    (accept),
     .addr  (sram_addr),
-    .wdata (head_data[127:0]),
+    .wdata (low_q),
     .rdata (sram_rdata[383:256])
   );
 
   odp_sram_256x128 u_sram_3 (
     .clk   (clk),
     .ce    (high_ce),
-    .we    (grant_write),
+    .we    (accept),
     .addr  (sram_addr),
-    .wdata (head_data[255:128]),
+    .wdata (pk_half_data),
     .rdata (sram_rdata[511:384])
   );
 
@@ -674,26 +525,18 @@ module odp_park_store
   assign finished = finished_q;
   assign replayed = replayed_q;
 
-  // Segment map and chains. The two lowest free segments of the map are registered each cycle,
-  // and an allocation takes the first unless the previous cycle allocated it, so that neither
-  // the candidates nor the choice wait for this cycle's allocation.
-  logic [6:0] first_free;
-  logic [6:0] second_free;
+  // Segment map and chains. The lowest free segment of the map is registered each cycle. Beats
+  // are at least two cycles apart, so the register has dropped a taken segment before the next
+  // allocation can come.
   logic [6:0] first_free_q;
-  logic [6:0] second_free_q;
-  logic allocated_q;
-  logic [5:0] allocated_seg_q;
-  logic first_taken;
   logic [6:0] reserve;
   logic complete_q2;
   logic [3:0] reserved_q;
   logic [3:0] used_q;
   logic [3:0] unused;
 
-  assign {second_free, first_free} = first_two_set(free_map_q);
-  assign first_taken = allocated_q & (first_free_q[5:0] == allocated_seg_q);
-  assign next_free_valid = first_taken ? second_free_q[6] : first_free_q[6];
-  assign next_free = first_taken ? second_free_q[5:0] : first_free_q[5:0];
+  assign next_free_valid = first_free_q[6];
+  assign next_free = first_free_q[5:0];
   // ceil(length / 256) for a length of 1 to 4096
   assign reserve = open_valid ? {2'd0, open_length[12:8]} + 7'(open_length[7:0] != 8'd0) : 7'd0;
 
@@ -701,9 +544,6 @@ module odp_park_store
     if (rst) begin
       free_map_q <= '1;
       first_free_q <= '0;
-      second_free_q <= '0;
-      allocated_q <= 1'b0;
-      allocated_seg_q <= '0;
       available_q <= 8'd64;
       complete_q2 <= 1'b0;
       reserved_q <= '0;
@@ -714,10 +554,7 @@ module odp_park_store
       complete_q2 <= complete;
       reserved_q <= ticket_last_beat[6:3];
       used_q <= beat[6:3];
-      first_free_q <= first_free;
-      second_free_q <= second_free;
-      allocated_q <= allocate;
-      allocated_seg_q <= next_free;
+      first_free_q <= first_set(free_map_q);
       if (allocate) begin
         free_map_q[next_free] <= 1'b0;
       end

@@ -497,28 +497,27 @@ module odp_tracker
   );
 
   // parked-packet store
-  // parked payload: taken at the west edge, carried east in the next cycle
-  logic         park_tvalid;
-  logic         park_tready;
-  logic [255:0] park_tdata;
-  logic [31:0]  park_tkeep;
-  logic         park_tlast;
-  logic [3:0]   park_tid;
+  // parked payload: a beat every other cycle at the west edge, carried east in 128-bit halves
+  logic         park_half_valid;
+  logic         park_half_last;
+  logic [3:0]   park_half_tid;
+  logic [127:0] park_half_data;
 
-  odp_slice #(
-    .WIDTH (256 + 32 + 1 + 4)
-  ) u_payload_slice (
-    .clk       (clk),
-    .rst       (rst),
-    .rst_next  (rst_next),
-    .enable    (initialised),
-    .in_valid  (pk_tvalid),
-    .in_data   ({pk_tdata, pk_tkeep, pk_tlast, pk_tid}),
-    .in_ready  (pk_tready),
-    .out_valid (park_tvalid),
-    .out_data  ({park_tdata, park_tkeep, park_tlast, park_tid}),
-    .out_ready (park_tready),
-    .empty     ()
+  odp_park_intake u_park_intake (
+    .clk        (clk),
+    .rst        (rst),
+    .rst_next   (rst_next),
+    .enable     (initialised),
+    .pk_tvalid  (pk_tvalid),
+    .pk_tready  (pk_tready),
+    .pk_tdata   (pk_tdata),
+    .pk_tkeep   (pk_tkeep),
+    .pk_tlast   (pk_tlast),
+    .pk_tid     (pk_tid),
+    .half_valid (park_half_valid),
+    .half_last  (park_half_last),
+    .half_tid   (park_half_tid),
+    .half_data  (park_half_data)
   );
 
   odp_park u_park (
@@ -526,12 +525,10 @@ module odp_tracker
     .rst           (rst),
     .run           (run_east),
     .test_en       (scan_en),
-    .pk_tvalid     (park_tvalid),
-    .pk_tready     (park_tready),
-    .pk_tdata      (park_tdata),
-    .pk_tkeep      (park_tkeep),
-    .pk_tlast      (park_tlast),
-    .pk_tid        (park_tid),
+    .pk_half_valid (park_half_valid),
+    .pk_half_last  (park_half_last),
+    .pk_half_tid   (park_half_tid),
+    .pk_half_data  (park_half_data),
     .rp_tvalid     (rp_tvalid),
     .rp_tready     (rp_tready),
     .rp_tdata      (rp_tdata),

@@ -2095,8 +2095,9 @@ module odp_tracker_tb;
     pk_hold = 0;
     while (pk_queue.size() > 0) @(posedge clk);
     $display("FIGURE park_write_beats_per_cycle %0.3f", real'(pk_beats) / real'(pk_last_beat - pk_first_beat + 1));
-    if (pk_last_beat - pk_first_beat + 1 > longint'(pk_beats)) model.error($sformatf("%0d one-beat payloads took %0d cycles", pk_beats,
-                                                                                    pk_last_beat - pk_first_beat + 1));
+    // pk_tready is asserted on every other cycle
+    if (pk_last_beat - pk_first_beat + 1 > 2 * longint'(pk_beats) - 1) model.error($sformatf("%0d one-beat payloads took %0d cycles",
+                                                                                            pk_beats, pk_last_beat - pk_first_beat + 1));
     replay_beats = 0;
     hold_page.delete();
     send_ready(line, 16'hFFFE);

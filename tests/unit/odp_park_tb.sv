@@ -40,6 +40,7 @@ module odp_park_tb
   logic clk = 1'b0;
   logic rst = 1'b1;
   logic run = 1'b0;
+  logic run_ahead = 1'b0;
   logic pk_tvalid = 1'b0;
   logic pk_tready;
   logic [255:0] pk_tdata = '0;
@@ -75,20 +76,40 @@ module odp_park_tb
   logic [15:0] mark_mask;
   logic mark_ready = 1'b0;
   logic replayed;
+  logic half_valid;
+  logic half_last;
+  logic [3:0] half_tid;
+  logic [127:0] half_data;
 
   always #5 clk = ~clk;
+
+  // the intake's port enable follows its input a cycle later, so it is fed a cycle ahead of run
+  odp_park_intake u_intake (
+    .clk        (clk),
+    .rst        (rst),
+    .rst_next   (1'b0),
+    .enable     (run_ahead),
+    .pk_tvalid  (pk_tvalid),
+    .pk_tready  (pk_tready),
+    .pk_tdata   (pk_tdata),
+    .pk_tkeep   (pk_tkeep),
+    .pk_tlast   (pk_tlast),
+    .pk_tid     (pk_tid),
+    .half_valid (half_valid),
+    .half_last  (half_last),
+    .half_tid   (half_tid),
+    .half_data  (half_data)
+  );
 
   odp_park u_dut (
     .clk           (clk),
     .rst           (rst),
     .run           (run),
     .test_en       (1'b0),
-    .pk_tvalid     (pk_tvalid),
-    .pk_tready     (pk_tready),
-    .pk_tdata      (pk_tdata),
-    .pk_tkeep      (pk_tkeep),
-    .pk_tlast      (pk_tlast),
-    .pk_tid        (pk_tid),
+    .pk_half_valid (half_valid),
+    .pk_half_last  (half_last),
+    .pk_half_tid   (half_tid),
+    .pk_half_data  (half_data),
     .rp_tvalid     (rp_tvalid),
     .rp_tready     (rp_tready),
     .rp_tdata      (rp_tdata),
@@ -427,6 +448,7 @@ module odp_park_tb
   logic last_mark_ready = 1'b0;
   logic [55:0] last_mark = '0;
   logic last_run = 1'b0;
+  bit last_beat_valid = 1'b0;
   bit query_due = 1'b0;
   odp_desc_t query_seen;
   bit event_due = 1'b0;
@@ -536,6 +558,16 @@ module odp_park_tb
       end
       if (tk_free && used[tk_next]) begin
         fail($sformatf("tk_next %0d is in use", tk_next));
+      end
+      // the store takes beats at most every other cycle and cannot hold one back, so a segment
+      // must be free for every beat that needs one
+      if (u_dut.u_store.beat_valid_q && last_beat_valid) begin
+        fail("beats reach the store in consecutive cycles");
+      end
+      last_beat_valid = u_dut.u_store.beat_valid_q;
+      if (u_dut.u_store.beat_valid_q && u_dut.u_store.accepting && u_dut.u_store.new_segment
+          && !u_dut.u_store.next_free_valid) begin
+        fail("a beat found no free segment");
       end
       if ((int'(seg_free) < 64 - segment_need()) || (seg_free > 7'd64)) begin
         fail($sformatf("seg_free %0d with %0d segments reserved", seg_free, segment_need()));
@@ -729,6 +761,8 @@ module odp_park_tb
   // Controls change between edges, so that gated and ungated flops see one value at an edge.
   task automatic set_run(input logic value);
     @(negedge clk);
+    run_ahead = value;
+    @(negedge clk);
     run = value;
   endtask
 
@@ -917,7 +951,8 @@ module odp_park_tb
     span = last_pk_edge - first_pk_edge + 1;
     $display("FIGURE park_write_beats_per_cycle_one_beat_payloads %0.3f (%0d beats in %0d cycles)",
              real'(TICKETS) / real'(span), TICKETS, span);
-    if (span != TICKETS) begin
+    // pk_tready is asserted every other cycle
+    if (span != 2 * TICKETS - 1) begin
       fail($sformatf("16 one-beat payloads took %0d cycles", span));
     end
     if (seg_free != 7'd48) begin
@@ -958,8 +993,8 @@ module odp_park_tb
              128.0 / real'(write_span), write_span);
     $display("FIGURE park_replay_beats_per_cycle_with_writes %0.3f (128 beats in %0d cycles)",
              128.0 / real'(read_span), read_span);
-    if ((write_span > 132) || (read_span > 132)) begin
-      fail("simultaneous streams fall below 32 bytes a cycle");
+    if ((write_span > 260) || (read_span > 132)) begin
+      fail("simultaneous streams fall below 16 bytes a cycle written or 32 read");
     end
     ready_all();
     drain(2000);
@@ -991,7 +1026,7 @@ module odp_park_tb
     span = last_pk_edge - first_pk_edge + 1;
     $display("FIGURE park_write_beats_per_cycle_replay_stalled %0.3f (%0d beats in %0d cycles)",
              real'(TICKETS - 1) / real'(span), TICKETS - 1, span);
-    if (span > TICKETS) begin
+    if (span > 2 * (TICKETS - 1)) begin
       fail($sformatf("one-beat payloads took %0d cycles beside a stalled replay", span));
     end
     rp_ready_percent = 100;

@@ -27,6 +27,7 @@ need() {
 
 park_sources=("$rtl/odp_pkg.sv" "$rtl/odp_icg.sv" "$rtl/odp_sram_256x128.sv" "$rtl/odp_park_store.sv"
   "$rtl/odp_park.sv")
+bench_sources=("${park_sources[@]}" "$rtl/odp_park_intake.sv")
 
 # lint, with a stand-in for the kit's clock gate, whose cell model Verilator cannot read
 if wants lint; then
@@ -47,6 +48,14 @@ MODEL
   else
     cat "$build/logs/lint.log"
     echo "lint odp_park: FAIL"
+    failures+=(lint)
+  fi
+  if verilator --lint-only -Wall --top-module odp_park_intake "$rtl/odp_park_intake.sv" \
+      > "$build/logs/lint_intake.log" 2>&1; then
+    echo "lint odp_park_intake: clean"
+  else
+    cat "$build/logs/lint_intake.log"
+    echo "lint odp_park_intake: FAIL"
     failures+=(lint)
   fi
 fi
@@ -72,7 +81,7 @@ module ICGx1_ASAP7_75t_R (
 endmodule
 MODEL
   if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
-      --top-module odp_park_tb -Mdir "$build/obj" -o odp_park_tb "${park_sources[@]}" \
+      --top-module odp_park_tb -Mdir "$build/obj" -o odp_park_tb "${bench_sources[@]}" \
       "$rtl/models/fakeram_256x128.sv" "$build/icg_cell_model.sv" "$root/tests/unit/odp_park_tb.sv" \
       > "$build/logs/verilate.log" 2>&1; then
     tail -40 "$build/logs/verilate.log"
@@ -169,7 +178,6 @@ set_load 5 [all_outputs]
 set_input_delay 50 -clock core_clk [get_ports {rst run}]
 set_input_delay 200 -clock core_clk [get_ports test_en]
 set_input_delay 450 -clock core_clk [get_ports {pk_*}]
-set_output_delay 450 -clock core_clk [get_ports pk_tready]
 set_input_delay 550 -clock core_clk [get_ports rp_tready]
 set_output_delay 500 -clock core_clk [get_ports {rp_tvalid rp_tdata* rp_tkeep* rp_tlast rp_tid* rp_tuser*}]
 set_input_delay 150 -clock core_clk [get_ports {open_* query_valid query_desc* event_valid event_inval event_key* event_mask*}]
@@ -250,10 +258,10 @@ release_during_inval#odp_park.sv#  assign release_allowed = (mark_phase_q == MAR
 release_after_inval#odp_park.sv#  assign release_allowed = (mark_phase_q == MARK_IDLE) & !inval_q & !inval_q2;#  assign release_allowed = (mark_phase_q == MARK_IDLE) & !inval_q;
 youngest_first#odp_park.sv#      oldest[t] = eligible_q[t] & ((eligible_q & older_q[t]) == '0);#      oldest[t] = eligible_q[t] & ((eligible_q & ~older_q[t] & ~(TICKETS'(1) << t)) == '0);
 no_wait_for_at_open#odp_park.sv#        wait_for_q[t] <= overlap & ~(TICKETS'(1) << t);#        wait_for_q[t] <= '0;
-open_bypass_up#odp_park.sv#  assign query_opened_up = follows(open_fields.vpn[35:4], queried.vpn[35:4]);#  assign query_opened_up = 1'b0;
-open_bypass_down#odp_park.sv#  assign query_opened_down = follows(queried.vpn[35:4], open_fields.vpn[35:4]);#  assign query_opened_down = 1'b0;
-pending_query_neighbour#odp_park.sv#    assign neighbour = pending_select_q[t] ? {2{query_pending_neighbour}}#    assign neighbour = 1'b0 ? {2{query_pending_neighbour}}
-pending_event_neighbour#odp_park.sv#    assign neighbour = pending_select_q[t] ? {2{event_pending_neighbour}}#    assign neighbour = 1'b0 ? {2{event_pending_neighbour}}
+open_bypass_up#odp_park.sv#  assign query_opened_up = follows(open_fields.vpn[35:4], queried.vpn[35:4]);#  assign query_opened_up = 2'b00;
+open_bypass_down#odp_park.sv#  assign query_opened_down = follows(queried.vpn[35:4], open_fields.vpn[35:4]);#  assign query_opened_down = 2'b00;
+pending_query_neighbour#odp_park.sv#    assign neighbour = pending_select_q[t] ? query_pending_neighbour#    assign neighbour = 1'b0 ? query_pending_neighbour
+pending_event_neighbour#odp_park.sv#    assign neighbour = pending_select_q[t] ? event_pending_neighbour#    assign neighbour = 1'b0 ? event_pending_neighbour
 opened_event_bypass#odp_park.sv#        event_match_q[t] <= opening[t] ? event_opened : event_match(ticket_q[t], neighbour, event_key, event_mask);#        event_match_q[t] <= event_match(ticket_q[t], neighbour, event_key, event_mask);
 covered_of_released#odp_park.sv#      if (event_live_q[t] & event_hit[t][0]) begin#      if (event_hit[t][0]) begin
 held_pending_missing#odp_park.sv#    assign held[i] = (held_count_q[i] != '0) | held_add[i];#    assign held[i] = held_count_q[i] != '0;
@@ -264,7 +272,7 @@ step_off_by_one#odp_park.sv#      step_mask[i] = 6'(i) <= step;#      step_mask[
 absent_bit_unmasked#odp_park.sv#        pending_absent_q <= open_absent & {opened.two, 1'b1};#        pending_absent_q <= open_absent;
 busy_missing#odp_park.sv#  assign busy = busy_q;#  assign busy = '0;
 unknown_tid_taken#odp_park_store.sv#  assign accepting = (selected & awaiting & ~complete_q) != '0;#  assign accepting = (selected & ~complete_q) != '0;
-tlast_ignored#odp_park_store.sv#  assign last_beat = control_q[0].last | ((selected & at_last) != '0);#  assign last_beat = (selected & at_last) != '0;
+tlast_ignored#odp_park_store.sv#  assign last_beat = beat_last_q | ((selected & at_last) != '0);#  assign last_beat = (selected & at_last) != '0;
 reservation_kept#odp_park_store.sv#  assign unused = complete_q2 ? reserved_q - used_q : 4'd0;#  assign unused = 4'd0;
 capture_without_room#odp_park_store.sv#  assign capture = in_flight_q & (!out_valid_q | (!held_valid_q & transfer));#  assign capture = in_flight_q;
 keep_off_by_one#odp_park_store.sv#(5'(b) < replay_desc_q.length[4:0]);#(5'(b) <= replay_desc_q.length[4:0]);
@@ -276,7 +284,7 @@ LIST
     dir=$build/mutants/$name
     rm -rf "$dir"
     mkdir -p "$dir"
-    cp "${park_sources[@]}" "$dir/"
+    cp "${bench_sources[@]}" "$dir/"
     if ! python3 - "$dir/$file" "$old" "$new" <<'EDIT'
 import sys
 path, old, new = sys.argv[1], sys.argv[2], sys.argv[3]
@@ -291,7 +299,7 @@ EDIT
       continue
     fi
     sources=()
-    for source in "${park_sources[@]}"; do
+    for source in "${bench_sources[@]}"; do
       sources+=("$dir/$(basename "$source")")
     done
     if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
