@@ -126,13 +126,10 @@ module odp_park
     end
   endfunction
 
-  // held_index of a page key changes by this when the line bits under step_mask are inverted
-  function automatic logic [5:0] step_hash(input logic [5:0] step);
-    step_hash = '0;
+  // the bits that x + 1 inverts, each the AND of the bits below it, so no carry chain is built
+  function automatic logic [31:0] carry_mask(input logic [31:0] x);
     for (int i = 0; i < 32; i++) begin
-      if (6'(i) <= step) begin
-        step_hash[(i + 4) % 6] = !step_hash[(i + 4) % 6];
-      end
+      carry_mask[i] = (x & ((32'd1 << i) - 32'd1)) == ((32'd1 << i) - 32'd1);
     end
   endfunction
 
@@ -165,14 +162,15 @@ module odp_park
     query_match.pages[1] = same_region & meets_across(vpn[3:0], two, q_vpn[3:0], q_two);
   endfunction
 
-  // pages[1:0] are the ticket's pages under the mask, its second page in the neighbour line when
-  // the first is index 15
+  // pages[1:0] are the ticket's pages under the mask. The neighbour field holds the compare of the
+  // second page's line, the neighbour line when the first page is index 15 and the first line
+  // otherwise.
   function automatic line_match_t event_match(input ticket_desc_t ticket, input logic [1:0] neighbour,
                                               input logic [KEY_BITS-1:0] key, input logic [15:0] mask);
     logic same_region;
     same_region = ticket.desc.region == key[39:32];
     event_match.line = halves_equal(ticket.desc.vpn[35:4], key[31:0]);
-    event_match.neighbour = neighbour;
+    event_match.neighbour = ticket.first_page[15] ? neighbour : event_match.line;
     event_match.pages[0] = same_region & ((ticket.first_page & mask) != '0);
     event_match.pages[1] = same_region & ticket.two & (({ticket.first_page[14:0], ticket.first_page[15]} & mask) != '0);
   endfunction
@@ -206,49 +204,54 @@ module odp_park
   // before it otherwise), its absent bits, its age and its held counts follow a cycle later from
   // the pending registers, so that no adder sits behind the open's inputs. Meanwhile compares use
   // the pending line, and held shows the pending hashes.
-  logic pending_q;
   logic [TICKETS-1:0] pending_select_q;
   logic [31:0] pending_line_q;
   logic pending_up_q;
   logic [5:0] pending_step_q;
   logic [5:0] opened_step;
   logic [1:0] pending_absent_q;
-  logic [5:0] pending_hash0_q;
-  logic [5:0] pending_hash1_q;
-  logic pending_two_q;
+  logic [7:0] pending_low0_q;
+  logic [7:0] pending_high0_q;
+  logic [7:0] pending_low1_q;
+  logic [7:0] pending_high1_q;
   logic [PAGE_KEY_BITS-1:0] opened_page0;
+  logic [5:0] opened_hash0;
   logic [5:0] opened_hash1;
+  logic [31:0] opened_next_line;
 
-  // The second page is the next index, or index 0 of the following line after index 15. Its held
-  // index follows from the first line's by the step, as held_index is an XOR fold.
+  // The second page is the next index, or index 0 of the following line after index 15. The held
+  // indexes are kept as two one-hot groups of eight, high group zero without an open, so that held
+  // takes a pending page through one AND-OR.
   assign opened_step = run_length(opened_up ? open_fields.vpn[35:4] : ~open_fields.vpn[35:4]);
   assign opened_page0 = page_key(open_fields.region, open_fields.vpn);
-  assign opened_hash1 = opened_up ? held_index({open_fields.region, open_fields.vpn[35:4], 4'd0}) ^ step_hash(opened_step)
+  assign opened_next_line = open_fields.vpn[35:4] ^ carry_mask(open_fields.vpn[35:4]);
+  assign opened_hash0 = held_index(opened_page0);
+  assign opened_hash1 = opened_up ? held_index({open_fields.region, opened_next_line, 4'd0})
                                   : held_index({open_fields.region, open_fields.vpn[35:4], open_fields.vpn[3:0] + 4'd1});
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pending_q <= 1'b0;
       pending_select_q <= '0;
       pending_line_q <= '0;
       pending_up_q <= 1'b0;
       pending_step_q <= '0;
       pending_absent_q <= '0;
-      pending_hash0_q <= '0;
-      pending_hash1_q <= '0;
-      pending_two_q <= 1'b0;
+      pending_low0_q <= '0;
+      pending_high0_q <= '0;
+      pending_low1_q <= '0;
+      pending_high1_q <= '0;
     end else begin
-      pending_q <= open_valid;
       pending_select_q <= opening;
+      pending_low0_q <= 8'd1 << opened_hash0[2:0];
+      pending_high0_q <= open_valid ? 8'd1 << opened_hash0[5:3] : 8'd0;
+      pending_low1_q <= 8'd1 << opened_hash1[2:0];
+      pending_high1_q <= (open_valid & opened.two) ? 8'd1 << opened_hash1[5:3] : 8'd0;
       if (open_valid) begin
         pending_line_q <= open_fields.vpn[35:4];
         pending_up_q <= opened_up;
         pending_step_q <= opened_step;
         // a page the placement does not cover is never waited for
         pending_absent_q <= open_absent & {opened.two, 1'b1};
-        pending_hash0_q <= held_index(opened_page0);
-        pending_hash1_q <= opened_hash1;
-        pending_two_q <= opened.two;
       end
     end
   end
@@ -304,37 +307,50 @@ module odp_park
       if (rst) begin
         query_match_q[t] <= '0;
       end else if (query_valid) begin
-        query_match_q[t] <= opening[t] ? query_opened
-                                       : query_match(ticket_q[t].desc.region, ticket_q[t].desc.vpn, ticket_q[t].two,
-                                                     neighbour, queried.region, queried.vpn, queried_two);
+        query_match_q[t] <= query_match(ticket_q[t].desc.region, ticket_q[t].desc.vpn, ticket_q[t].two, neighbour,
+                                        queried.region, queried.vpn, queried_two);
       end
     end
   end
 
-  // the tickets in use in the answer's cycle, so that the answer needs no state decode
+  // The tickets in use in the answer's cycle, so that the answer needs no state decode. The
+  // ticket opened in the query's cycle answers from a single register of its own rather than
+  // through every ticket's match register.
+  line_match_t query_opened_q;
+  logic [TICKETS-1:0] query_opening_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       query_answer_q <= 1'b0;
       query_live_q <= '0;
+      query_opened_q <= '0;
+      query_opening_q <= '0;
     end else begin
       query_answer_q <= query_valid;
-      query_live_q <= (in_use & ~finishing) | opening;
+      query_live_q <= in_use & ~finishing;
+      query_opened_q <= query_opened;
+      query_opening_q <= opening;
     end
   end
 
   // query, second cycle; the overlap vector is kept for the open that follows
+  logic query_opened_meets;
   logic [TICKETS-1:0] query_meets;
   logic [TICKETS-1:0] overlap;
   logic [TICKETS-1:0] overlap_q;
 
+  assign query_opened_meets = ((query_opened_q.line == 2'b11) & query_opened_q.pages[0])
+                              | ((query_opened_q.neighbour == 2'b11) & query_opened_q.pages[1]);
+
   always_comb begin
     for (int t = 0; t < TICKETS; t++) begin
-      query_meets[t] = ((query_match_q[t].line == 2'b11) & query_match_q[t].pages[0])
-                       | ((query_match_q[t].neighbour == 2'b11) & query_match_q[t].pages[1]);
+      query_meets[t] = (query_live_q[t] & (((query_match_q[t].line == 2'b11) & query_match_q[t].pages[0])
+                                           | ((query_match_q[t].neighbour == 2'b11) & query_match_q[t].pages[1])))
+                       | (query_opening_q[t] & query_opened_meets);
     end
   end
 
-  assign overlap = (query_answer_q ? query_meets & query_live_q : overlap_q) & ~finishing;
+  assign overlap = (query_answer_q ? query_meets : overlap_q) & ~finishing;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -351,7 +367,11 @@ module odp_park
   line_match_t event_match_q [TICKETS];
   logic ready_q;
   logic inval_q;
-  logic [TICKETS-1:0] event_live_q;
+  logic [TICKETS-1:0] event_cover_q;
+  line_match_t event_opened_q;
+  logic [TICKETS-1:0] event_opening_q;
+  logic event_cover_opened_q;
+  logic [15:0] event_opened_page_q;
   logic [1:0] event_opened_neighbour;
   logic [1:0] event_pending_neighbour;
 
@@ -371,21 +391,31 @@ module odp_park
       if (rst) begin
         event_match_q[t] <= '0;
       end else if (event_valid) begin
-        event_match_q[t] <= opening[t] ? event_opened : event_match(ticket_q[t], neighbour, event_key, event_mask);
+        event_match_q[t] <= event_match(ticket_q[t], neighbour, event_key, event_mask);
       end
     end
   end
 
+  // The ticket opened in the event's cycle is matched from registers of its own, which keeps the
+  // open's inputs away from every ticket's match register.
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q <= 1'b0;
       inval_q <= 1'b0;
-      event_live_q <= '0;
+      event_cover_q <= '0;
+      event_opened_q <= '0;
+      event_opening_q <= '0;
+      event_cover_opened_q <= 1'b0;
+      event_opened_page_q <= '0;
     end else begin
       ready_q <= event_valid & !event_inval;
       inval_q <= event_valid & event_inval;
-      // the tickets in OPEN in the second cycle
-      event_live_q <= (awaiting & ~releasing) | opening;
+      // the tickets in OPEN in the second cycle of an invalidation, the opened one aside
+      event_cover_q <= {TICKETS{event_valid & event_inval}} & awaiting & ~releasing;
+      event_opened_q <= event_opened;
+      event_opening_q <= {TICKETS{event_valid}} & opening;
+      event_cover_opened_q <= event_valid & event_inval & open_valid;
+      event_opened_page_q <= opened.first_page;
     end
   end
 
@@ -393,25 +423,34 @@ module odp_park
   logic [1:0] event_hit [TICKETS];
   logic [15:0] covered;
 
+  logic [1:0] opened_hit;
+
+  assign opened_hit[0] = (event_opened_q.line == 2'b11) & event_opened_q.pages[0];
+  assign opened_hit[1] = (event_opened_q.neighbour == 2'b11) & event_opened_q.pages[1];
+
   always_comb begin
     covered = '0;
     for (int t = 0; t < TICKETS; t++) begin
-      logic first_line;
-      logic second_line;
-      first_line = event_match_q[t].line == 2'b11;
-      second_line = ticket_q[t].first_page[15] ? (event_match_q[t].neighbour == 2'b11) : first_line;
-      event_hit[t][0] = first_line & event_match_q[t].pages[0];
-      event_hit[t][1] = second_line & event_match_q[t].pages[1];
-      if (event_live_q[t] & event_hit[t][0]) begin
+      logic [1:0] hit;
+      hit[0] = (event_match_q[t].line == 2'b11) & event_match_q[t].pages[0];
+      hit[1] = (event_match_q[t].neighbour == 2'b11) & event_match_q[t].pages[1];
+      event_hit[t] = event_opening_q[t] ? opened_hit : hit;
+      if (event_cover_q[t] & hit[0]) begin
         covered = covered | ticket_q[t].first_page;
       end
-      if (event_live_q[t] & event_hit[t][1]) begin
+      if (event_cover_q[t] & hit[1]) begin
         covered = covered | {ticket_q[t].first_page[14:0], ticket_q[t].first_page[15]};
       end
     end
+    if (event_cover_opened_q & opened_hit[0]) begin
+      covered = covered | event_opened_page_q;
+    end
+    if (event_cover_opened_q & opened_hit[1]) begin
+      covered = covered | {event_opened_page_q[14:0], event_opened_page_q[15]};
+    end
   end
 
-  assign event_covered = inval_q ? covered : '0;
+  assign event_covered = covered;
 
   // Release, oldest first, from eligibility registered a cycle before. It can only be stale in
   // the safe direction, except for absent bits that an invalidation sets, so no ticket is
@@ -463,6 +502,7 @@ module odp_park
 
   for (genvar t = 0; t < TICKETS; t++) begin : g_ticket
     logic desc_clk;
+    logic desc_reset_q;
     ticket_desc_t desc_q;
     logic [1:0] absent_base;
 
@@ -473,15 +513,25 @@ module odp_park
     assign releasing[t] = release_allowed & oldest[t];
     assign starting[t] = start & mark_select_q[t];
 
+    // The descriptor store resets from a copy of rst a cycle behind, which keeps the wide reset
+    // tree off its data inputs. No ticket opens in the cycle after reset, as run is still low.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        desc_reset_q <= 1'b1;
+      end else begin
+        desc_reset_q <= 1'b0;
+      end
+    end
+
     odp_icg u_desc_gate (
       .clk     (clk),
-      .en      (rst | opening[t]),
+      .en      (desc_reset_q | opening[t]),
       .test_en (test_en),
       .gclk    (desc_clk)
     );
 
     always_ff @(posedge desc_clk) begin
-      if (rst) begin
+      if (desc_reset_q) begin
         desc_q <= '0;
       end else begin
         desc_q <= opened;
@@ -539,14 +589,29 @@ module odp_park
         wait_for_q[t] <= wait_for_q[t] & ~finishing;
       end
     end
+  end
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        older_q[t] <= '0;
-      end else if (pending_select_q[t]) begin
-        older_q[t] <= ~(TICKETS'(1) << t);
-      end else begin
-        older_q[t] <= older_q[t] & ~pending_select_q;
+  // Age order: older_q[t] holds the tickets opened before t. One flop per pair of tickets is
+  // enough, as the order of i and j is the complement of that of j and i.
+  for (genvar i = 0; i < TICKETS; i++) begin : g_age
+    for (genvar j = 0; j < TICKETS; j++) begin : g_pair
+      if (j > i) begin : g_stored
+        logic before_q;
+
+        always_ff @(posedge clk) begin
+          if (rst) begin
+            before_q <= 1'b0;
+          end else if (pending_select_q[i]) begin
+            before_q <= 1'b1;
+          end else if (pending_select_q[j]) begin
+            before_q <= 1'b0;
+          end
+        end
+
+        assign older_q[i][j] = before_q;
+        assign older_q[j][i] = !before_q;
+      end else if (j == i) begin : g_self
+        assign older_q[i][i] = 1'b0;
       end
     end
   end
@@ -702,13 +767,9 @@ module odp_park
                                             : {mark_fields_q.region, mark_fields_q.vpn[35:4], mark_index + 4'd1};
 
   always_comb begin
-    held_add = '0;
     held_remove = '0;
-    if (pending_q) begin
-      held_add[pending_hash0_q] = 1'b1;
-      if (pending_two_q) begin
-        held_add[pending_hash1_q] = 1'b1;
-      end
+    for (int i = 0; i < HELD_BITS; i++) begin
+      held_add[i] = (pending_high0_q[i / 8] & pending_low0_q[i % 8]) | (pending_high1_q[i / 8] & pending_low1_q[i % 8]);
     end
     if (held_finish_q) begin
       held_remove[replay_hash0_q] = 1'b1;

@@ -93,15 +93,35 @@ module odp_park_store
   logic low_clk;
   logic [127:0] low_q;
 
+  // The ticket's count and state are looked up as the low half arrives. The beat before has
+  // updated them by then, and a ticket never gets a beat in the cycle of its open, as the payload
+  // follows the PARK verdict.
+  logic [7:0] beat;
+  logic accepting;
+  logic at_last_q;
+  logic [TICKETS-1:0] at_last;
+
+  always_comb begin
+    for (int t = 0; t < TICKETS; t++) begin
+      at_last[t] = beats_q[t][6:0] == last_beat_q[t];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_valid_q <= 1'b0;
       beat_last_q <= 1'b0;
       selected <= '0;
+      beat <= '0;
+      accepting <= 1'b0;
+      at_last_q <= 1'b0;
     end else begin
       beat_valid_q <= pk_half_valid;
       beat_last_q <= pk_half_last;
       selected <= TICKETS'(1) << pk_half_tid;
+      beat <= beats_q[pk_half_tid];
+      accepting <= awaiting[pk_half_tid] & !complete_q[pk_half_tid];
+      at_last_q <= at_last[pk_half_tid];
     end
   end
 
@@ -121,26 +141,20 @@ module odp_park_store
   end
 
   // beat against its ticket
-  logic accepting;
   logic accept;
-  logic [7:0] beat;
   logic last_beat;
   logic new_segment;
   logic [5:0] segment;
   logic [5:0] tail_segment;
   logic [6:0] ticket_last_beat;
-  logic [TICKETS-1:0] at_last;
   logic allocate;
   logic complete;
 
   always_comb begin
-    beat = '0;
     tail_segment = '0;
     ticket_last_beat = '0;
     for (int t = 0; t < TICKETS; t++) begin
-      at_last[t] = beats_q[t][6:0] == last_beat_q[t];
       if (selected[t]) begin
-        beat = beat | beats_q[t];
         tail_segment = tail_segment | tail_seg_q[t];
         ticket_last_beat = ticket_last_beat | last_beat_q[t];
       end
@@ -149,9 +163,8 @@ module odp_park_store
 
   // A beat of an open ticket always finds a free segment, as the open reserved its segments. The
   // check only keeps a stray beat from writing over a segment in use.
-  assign accepting = (selected & awaiting & ~complete_q) != '0;
   assign accept = beat_valid_q & accepting & (!new_segment | next_free_valid);
-  assign last_beat = beat_last_q | ((selected & at_last) != '0);
+  assign last_beat = beat_last_q | at_last_q;
   assign new_segment = beat[2:0] == 3'd0;
   assign segment = new_segment ? next_free : tail_segment;
   assign allocate = accept & new_segment;

@@ -262,17 +262,17 @@ open_bypass_up#odp_park.sv#  assign query_opened_up = follows(open_fields.vpn[35
 open_bypass_down#odp_park.sv#  assign query_opened_down = follows(queried.vpn[35:4], open_fields.vpn[35:4]);#  assign query_opened_down = 2'b00;
 pending_query_neighbour#odp_park.sv#    assign neighbour = pending_select_q[t] ? query_pending_neighbour#    assign neighbour = 1'b0 ? query_pending_neighbour
 pending_event_neighbour#odp_park.sv#    assign neighbour = pending_select_q[t] ? event_pending_neighbour#    assign neighbour = 1'b0 ? event_pending_neighbour
-opened_event_bypass#odp_park.sv#        event_match_q[t] <= opening[t] ? event_opened : event_match(ticket_q[t], neighbour, event_key, event_mask);#        event_match_q[t] <= event_match(ticket_q[t], neighbour, event_key, event_mask);
-covered_of_released#odp_park.sv#      if (event_live_q[t] & event_hit[t][0]) begin#      if (event_hit[t][0]) begin
+opened_event_bypass#odp_park.sv#      event_opened_q <= event_opened;#      event_opened_q <= '0;
+covered_of_released#odp_park.sv#      event_cover_q <= {TICKETS{event_valid & event_inval}} & awaiting & ~releasing;#      event_cover_q <= {TICKETS{event_valid & event_inval}} & in_use;
 held_pending_missing#odp_park.sv#    assign held[i] = (held_count_q[i] != '0) | held_add[i];#    assign held[i] = held_count_q[i] != '0;
 start_in_finish#odp_park.sv#  assign start = (mark_phase_q == MARK_DONE) & replay_idle & !finished;#  assign start = (mark_phase_q == MARK_DONE) & replay_idle;
-held_second_page#odp_park.sv#        pending_hash1_q <= opened_hash1;#        pending_hash1_q <= held_index(opened_page0);
+held_second_page#odp_park.sv#      pending_low1_q <= 8'd1 << opened_hash1[2:0];#      pending_low1_q <= 8'd1 << opened_hash0[2:0];
 second_mark_dropped#odp_park.sv#            if (mark_crosses & !mark_second_q) begin#            if (1'b0) begin
 step_off_by_one#odp_park.sv#      step_mask[i] = 6'(i) <= step;#      step_mask[i] = 6'(i) < step;
 absent_bit_unmasked#odp_park.sv#        pending_absent_q <= open_absent & {opened.two, 1'b1};#        pending_absent_q <= open_absent;
 busy_missing#odp_park.sv#  assign busy = busy_q;#  assign busy = '0;
-unknown_tid_taken#odp_park_store.sv#  assign accepting = (selected & awaiting & ~complete_q) != '0;#  assign accepting = (selected & ~complete_q) != '0;
-tlast_ignored#odp_park_store.sv#  assign last_beat = beat_last_q | ((selected & at_last) != '0);#  assign last_beat = (selected & at_last) != '0;
+unknown_tid_taken#odp_park_store.sv#      accepting <= awaiting[pk_half_tid] & !complete_q[pk_half_tid];#      accepting <= !complete_q[pk_half_tid];
+tlast_ignored#odp_park_store.sv#  assign last_beat = beat_last_q | at_last_q;#  assign last_beat = at_last_q;
 reservation_kept#odp_park_store.sv#  assign unused = complete_q2 ? reserved_q - used_q : 4'd0;#  assign unused = 4'd0;
 capture_without_room#odp_park_store.sv#  assign capture = in_flight_q & (!out_valid_q | (!held_valid_q & transfer));#  assign capture = in_flight_q;
 keep_off_by_one#odp_park_store.sv#(5'(b) < replay_desc_q.length[4:0]);#(5'(b) <= replay_desc_q.length[4:0]);
