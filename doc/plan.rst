@@ -361,6 +361,9 @@ every reset path is an ordinary timed path.
 In the shift mode (``scan_mode``) the reset is taken straight from the pin
 through a multiplexer. Every other flop resets synchronously, because no ASAP7
 scan flop has an asynchronous reset.
+``odp_park`` resets its flops from local copies of the reset that follow it
+one edge later, so that its own reset trees start beside its flops. Its ports
+are closed by then, because the enables fall with the reset.
 
 The core ports are enabled by two flops, ``run_west`` for the pipes and the
 park input and ``run_east`` for the verdict, replay, host, request and

@@ -58,6 +58,17 @@ module odp_park
   output logic         replayed
 );
 
+  // Local copies of rst, a cycle behind, for the ticket logic and for the store, so that each
+  // reset tree starts beside its own flops. run stays low for many cycles after a reset, so the
+  // extra cycle is never seen at the ports.
+  (* keep *) logic reset_q;
+  (* keep *) logic store_reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= rst;
+    store_reset_q <= rst;
+  end
+
   typedef enum logic [1:0] {
     TICKET_FREE,
     TICKET_OPEN,
@@ -202,12 +213,11 @@ module odp_park
   // An open takes two steps. The descriptor, state and wait-for set are written at the open. The
   // ticket's neighbour line (the line after its first page's when that page is index 15, the line
   // before it otherwise), its absent bits, its age and its held counts follow a cycle later from
-  // the pending registers, so that no adder sits behind the open's inputs. Meanwhile compares use
-  // the pending line, and held shows the pending hashes.
+  // the pending registers, so that no adder sits behind the open's inputs. Meanwhile compares take
+  // the pending step, and held shows the pending hashes.
   logic [TICKETS-1:0] pending_select_q;
-  logic [31:0] pending_line_q;
-  logic pending_up_q;
   logic [5:0] pending_step_q;
+  logic [5:0] step_now [TICKETS];
   logic [5:0] opened_step;
   logic [1:0] pending_absent_q;
   logic [7:0] pending_low0_q;
@@ -230,10 +240,8 @@ module odp_park
                                   : held_index({open_fields.region, open_fields.vpn[35:4], open_fields.vpn[3:0] + 4'd1});
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       pending_select_q <= '0;
-      pending_line_q <= '0;
-      pending_up_q <= 1'b0;
       pending_step_q <= '0;
       pending_absent_q <= '0;
       pending_low0_q <= '0;
@@ -247,8 +255,6 @@ module odp_park
       pending_low1_q <= 8'd1 << opened_hash1[2:0];
       pending_high1_q <= (open_valid & opened.two) ? 8'd1 << opened_hash1[5:3] : 8'd0;
       if (open_valid) begin
-        pending_line_q <= open_fields.vpn[35:4];
-        pending_up_q <= opened_up;
         pending_step_q <= opened_step;
         // a page the placement does not cover is never waited for
         pending_absent_q <= open_absent & {opened.two, 1'b1};
@@ -260,7 +266,7 @@ module odp_park
   // request. The first cycle compares the request with every ticket and registers a match per
   // ticket. The second combines the registered halves, drives the answer from those flops and
   // updates absent bits. The ticket opened in the request's cycle is compared with the open's
-  // inputs, and the neighbour lines of that ticket and of the pending one by the carry-free test.
+  // inputs, its neighbour line by the carry-free test.
 
   // query, first cycle
   odp_desc_t queried;
@@ -271,14 +277,11 @@ module odp_park
   logic [TICKETS-1:0] query_live_q;
   logic [1:0] query_opened_up;
   logic [1:0] query_opened_down;
-  logic [1:0] query_pending_neighbour;
 
   assign queried = query_desc;
   assign queried_two = two_pages(queried);
   assign query_opened_up = follows(open_fields.vpn[35:4], queried.vpn[35:4]);
   assign query_opened_down = follows(queried.vpn[35:4], open_fields.vpn[35:4]);
-  assign query_pending_neighbour = pending_up_q ? follows(pending_line_q, queried.vpn[35:4])
-                                                : follows(queried.vpn[35:4], pending_line_q);
 
   // the neighbour of the opened ticket is the line after it or before it, as the page conditions
   // of pages[1] say
@@ -296,15 +299,17 @@ module odp_park
                                            | (queried_two & (j == 4'd15) & (i == 4'd0)));
   end
 
+  for (genvar t = 0; t < TICKETS; t++) begin : g_step
+    assign step_now[t] = pending_select_q[t] ? pending_step_q : step_q[t];
+  end
+
   for (genvar t = 0; t < TICKETS; t++) begin : g_query
     logic [1:0] neighbour;
 
-    assign neighbour = pending_select_q[t] ? query_pending_neighbour
-                                           : halves_equal(ticket_q[t].desc.vpn[35:4] ^ step_mask(step_q[t]),
-                                                          queried.vpn[35:4]);
+    assign neighbour = halves_equal(ticket_q[t].desc.vpn[35:4] ^ step_mask(step_now[t]), queried.vpn[35:4]);
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (reset_q) begin
         query_match_q[t] <= '0;
       end else if (query_valid) begin
         query_match_q[t] <= query_match(ticket_q[t].desc.region, ticket_q[t].desc.vpn, ticket_q[t].two, neighbour,
@@ -320,7 +325,7 @@ module odp_park
   logic [TICKETS-1:0] query_opening_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       query_answer_q <= 1'b0;
       query_live_q <= '0;
       query_opened_q <= '0;
@@ -353,7 +358,7 @@ module odp_park
   assign overlap = (query_answer_q ? query_meets : overlap_q) & ~finishing;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       overlap_q <= '0;
     end else begin
       overlap_q <= overlap;
@@ -373,22 +378,18 @@ module odp_park
   logic event_cover_opened_q;
   logic [15:0] event_opened_page_q;
   logic [1:0] event_opened_neighbour;
-  logic [1:0] event_pending_neighbour;
 
   // an event needs the neighbour only of a ticket whose second page starts the next line
   assign event_opened_neighbour = follows(open_fields.vpn[35:4], event_key[31:0]);
-  assign event_pending_neighbour = follows(pending_line_q, event_key[31:0]);
   assign event_opened = event_match(opened, event_opened_neighbour, event_key, event_mask);
 
   for (genvar t = 0; t < TICKETS; t++) begin : g_event
     logic [1:0] neighbour;
 
-    assign neighbour = pending_select_q[t] ? event_pending_neighbour
-                                           : halves_equal(ticket_q[t].desc.vpn[35:4] ^ step_mask(step_q[t]),
-                                                          event_key[31:0]);
+    assign neighbour = halves_equal(ticket_q[t].desc.vpn[35:4] ^ step_mask(step_now[t]), event_key[31:0]);
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (reset_q) begin
         event_match_q[t] <= '0;
       end else if (event_valid) begin
         event_match_q[t] <= event_match(ticket_q[t], neighbour, event_key, event_mask);
@@ -399,7 +400,7 @@ module odp_park
   // The ticket opened in the event's cycle is matched from registers of its own, which keeps the
   // open's inputs away from every ticket's match register.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       ready_q <= 1'b0;
       inval_q <= 1'b0;
       event_cover_q <= '0;
@@ -475,7 +476,7 @@ module odp_park
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       eligible_q <= '0;
       inval_q2 <= 1'b0;
     end else begin
@@ -541,7 +542,7 @@ module odp_park
     assign ticket_q[t] = desc_q;
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (reset_q) begin
         step_q[t] <= '0;
       end else if (pending_select_q[t]) begin
         step_q[t] <= pending_step_q;
@@ -549,7 +550,7 @@ module odp_park
     end
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (reset_q) begin
         state_q[t] <= TICKET_FREE;
       end else if (opening[t]) begin
         state_q[t] <= TICKET_OPEN;
@@ -567,7 +568,7 @@ module odp_park
     assign absent_base = pending_select_q[t] ? pending_absent_q : absent_q[t];
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (reset_q) begin
         absent_q[t] <= '0;
       end else if (ready_q) begin
         absent_q[t] <= absent_base & ~event_hit[t];
@@ -581,7 +582,7 @@ module odp_park
     // A new ticket waits for the queried overlap. It is younger than every other ticket from the
     // cycle after the open, which is early enough because it cannot be released before its payload.
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (reset_q) begin
         wait_for_q[t] <= '0;
       end else if (opening[t]) begin
         wait_for_q[t] <= overlap & ~(TICKETS'(1) << t);
@@ -599,7 +600,7 @@ module odp_park
         logic before_q;
 
         always_ff @(posedge clk) begin
-          if (rst) begin
+          if (reset_q) begin
             before_q <= 1'b0;
           end else if (pending_select_q[i]) begin
             before_q <= 1'b1;
@@ -639,7 +640,7 @@ module odp_park
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       tk_free_q <= 1'b0;
       tk_next_q <= '0;
       busy_q <= '0;
@@ -692,7 +693,7 @@ module odp_park
   assign start = (mark_phase_q == MARK_DONE) & replay_idle & !finished;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       mark_phase_q <= MARK_IDLE;
       mark_ticket_q <= '0;
       mark_select_q <= '0;
@@ -780,7 +781,7 @@ module odp_park
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       held_finish_q <= 1'b0;
     end else begin
       held_finish_q <= finished;
@@ -788,7 +789,7 @@ module odp_park
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       replay_select_q <= '0;
       replay_hash0_q <= '0;
       replay_hash1_q <= '0;
@@ -807,7 +808,7 @@ module odp_park
     assign count_next = held_count_q[i] + 5'(held_add[i]) - 5'(held_remove[i]);
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (reset_q) begin
         held_count_q[i] <= '0;
       end else begin
         held_count_q[i] <= count_next;
@@ -820,7 +821,7 @@ module odp_park
   // payload store and replay
   odp_park_store u_store (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (store_reset_q),
     .run           (run),
     .test_en       (test_en),
     .pk_half_valid (pk_half_valid),

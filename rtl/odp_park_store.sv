@@ -93,10 +93,9 @@ module odp_park_store
   logic low_clk;
   logic [127:0] low_q;
 
-  // The ticket's count and state are looked up as the low half arrives. The beat before has
-  // updated them by then, and a ticket never gets a beat in the cycle of its open, as the payload
-  // follows the PARK verdict.
-  logic [7:0] beat;
+  // Whether the ticket takes the beat, and whether it is its last, is looked up as the low half
+  // arrives. The beat before has updated the ticket by then, and a ticket never gets a beat in the
+  // cycle of its open, as the payload follows the PARK verdict.
   logic accepting;
   logic at_last_q;
   logic [TICKETS-1:0] at_last;
@@ -112,14 +111,12 @@ module odp_park_store
       beat_valid_q <= 1'b0;
       beat_last_q <= 1'b0;
       selected <= '0;
-      beat <= '0;
       accepting <= 1'b0;
       at_last_q <= 1'b0;
     end else begin
       beat_valid_q <= pk_half_valid;
       beat_last_q <= pk_half_last;
       selected <= TICKETS'(1) << pk_half_tid;
-      beat <= beats_q[pk_half_tid];
       accepting <= awaiting[pk_half_tid] & !complete_q[pk_half_tid];
       at_last_q <= at_last[pk_half_tid];
     end
@@ -141,6 +138,7 @@ module odp_park_store
   end
 
   // beat against its ticket
+  logic [7:0] beat;
   logic accept;
   logic last_beat;
   logic new_segment;
@@ -151,10 +149,12 @@ module odp_park_store
   logic complete;
 
   always_comb begin
+    beat = '0;
     tail_segment = '0;
     ticket_last_beat = '0;
     for (int t = 0; t < TICKETS; t++) begin
       if (selected[t]) begin
+        beat = beat | beats_q[t];
         tail_segment = tail_segment | tail_seg_q[t];
         ticket_last_beat = ticket_last_beat | last_beat_q[t];
       end

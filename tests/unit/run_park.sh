@@ -260,8 +260,7 @@ youngest_first#odp_park.sv#      oldest[t] = eligible_q[t] & ((eligible_q & olde
 no_wait_for_at_open#odp_park.sv#        wait_for_q[t] <= overlap & ~(TICKETS'(1) << t);#        wait_for_q[t] <= '0;
 open_bypass_up#odp_park.sv#  assign query_opened_up = follows(open_fields.vpn[35:4], queried.vpn[35:4]);#  assign query_opened_up = 2'b00;
 open_bypass_down#odp_park.sv#  assign query_opened_down = follows(queried.vpn[35:4], open_fields.vpn[35:4]);#  assign query_opened_down = 2'b00;
-pending_query_neighbour#odp_park.sv#    assign neighbour = pending_select_q[t] ? query_pending_neighbour#    assign neighbour = 1'b0 ? query_pending_neighbour
-pending_event_neighbour#odp_park.sv#    assign neighbour = pending_select_q[t] ? event_pending_neighbour#    assign neighbour = 1'b0 ? event_pending_neighbour
+pending_neighbour#odp_park.sv#    assign step_now[t] = pending_select_q[t] ? pending_step_q : step_q[t];#    assign step_now[t] = step_q[t];
 opened_event_bypass#odp_park.sv#      event_opened_q <= event_opened;#      event_opened_q <= '0;
 covered_of_released#odp_park.sv#      event_cover_q <= {TICKETS{event_valid & event_inval}} & awaiting & ~releasing;#      event_cover_q <= {TICKETS{event_valid & event_inval}} & in_use;
 held_pending_missing#odp_park.sv#    assign held[i] = (held_count_q[i] != '0) | held_add[i];#    assign held[i] = held_count_q[i] != '0;
