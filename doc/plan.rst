@@ -239,7 +239,10 @@ of the entry.
 
 ``odp_miss`` takes a FILLED notice at once, whether or not the bank's host
 queue has room. It walks the entry's waiters one a cycle, answers each, and
-gathers their present pages into the fill's MARK. The entry keeps that MARK in
+gathers their present pages into the fill's MARK. A waiter is written in the
+cycle after its MISS notice is taken, which keeps the key compare of the merge
+and the write of the 64 slots in separate cycles, and a FILLED notice right
+behind that MISS waits for the write. The entry keeps that MARK in
 the marking state until the MARK operation has been sent, and then frees (at
 once when the mask is empty). A MISS notice never joins a marking entry. If
 FILLED waited for a host queue entry instead, a full notice queue and a full

@@ -101,6 +101,7 @@ module odp_miss
   logic table_note_take;
   logic table_merged;
   logic table_allocated;
+  logic [BANK_BITS-1:0] table_miss_bank;
   logic piece_valid;
   logic [5:0] piece_id;
   logic [1:0] piece_absent;
@@ -505,6 +506,7 @@ module odp_miss
     .note_take     (table_note_take),
     .merged        (table_merged),
     .allocated     (table_allocated),
+    .miss_bank     (table_miss_bank),
     .piece_valid   (piece_valid),
     .piece_id      (piece_id),
     .piece_absent  (piece_absent),
@@ -575,7 +577,7 @@ module odp_miss
         give_after_q <= ~((give << 1) - NUM_BANKS'(1));
       end
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        credits_out[bank] <= credits_out[bank] + 2'(give[bank]) - 2'(note_miss && (note_bank == BANK_BITS'(bank)));
+        credits_out[bank] <= credits_out[bank] + 2'(give[bank]) - 2'(note_miss && (table_miss_bank == BANK_BITS'(bank)));
       end
     end
   end

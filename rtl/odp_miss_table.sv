@@ -22,6 +22,7 @@ module odp_miss_table
   output logic                 note_take,
   output logic                 merged,
   output logic                 allocated,
+  output logic [BANK_BITS-1:0] miss_bank,
 
   // piece answers
   output logic                 piece_valid,
@@ -101,6 +102,9 @@ module odp_miss_table
   waiter_t waiter [WAITERS];
 
   logic walking;
+  logic waiter_write;
+  logic [5:0] waiter_slot;
+  waiter_t waiter_data;
   logic [WAITERS-1:0] walk_vector;
   logic [3:0] walk_entry;
   logic [15:0] walk_present;
@@ -130,6 +134,8 @@ module odp_miss_table
   logic [MISS_ENTRIES-1:0] free_pick;
   logic [MISS_ENTRIES-1:0] alloc_pick;
   logic merge_hit;
+  logic merge_take;
+  logic alloc_take;
   logic any_free;
   logic [3:0] merge_entry;
   logic [3:0] alloc_entry;
@@ -146,13 +152,27 @@ module odp_miss_table
   assign any_free = is_free != '0;
   assign alloc_entry = encode16(free_pick);
 
-  // A MISS with no entry to join and none free would break the credit count, so it waits.
+  // A MISS with no entry to join and none free would break the credit count, so it waits. A
+  // FILLED waits while a waiter write is still on its way, so that its walk sees every waiter.
   assign take_miss = note_valid & ~walking & (note.kind == NOTE_MISS) & (merge_hit | any_free);
-  assign take_filled = note_valid & ~walking & (note.kind == NOTE_FILLED);
+  assign take_filled = note_valid & ~walking & ~waiter_write & (note.kind == NOTE_FILLED);
   assign note_take = take_miss | take_filled;
-  assign merged = take_miss & merge_hit;
-  assign allocated = take_miss & ~merge_hit;
-  assign alloc_pick = free_pick & {MISS_ENTRIES{allocated}};
+  assign merge_take = take_miss & merge_hit;
+  assign alloc_take = take_miss & ~merge_hit;
+  assign alloc_pick = free_pick & {MISS_ENTRIES{alloc_take}};
+
+  // The credit counts follow the notice a cycle later, off the path of the key compare.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      merged <= 1'b0;
+      allocated <= 1'b0;
+      miss_bank <= '0;
+    end else begin
+      merged <= merge_take;
+      allocated <= alloc_take;
+      miss_bank <= note_bank;
+    end
+  end
 
   // piece of the notice
   logic [15:0] note_below;
@@ -243,6 +263,20 @@ module odp_miss_table
     end
   end
 
+  // The waiter is written a cycle after its notice is taken, so the merge compare and the
+  // write decode of the 64 slots are timed apart. A walk never runs in that cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiter_write <= 1'b0;
+      waiter_slot <= '0;
+      waiter_data <= '0;
+    end else begin
+      waiter_write <= take_miss;
+      waiter_slot <= note.id;
+      waiter_data <= waiter_in;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int slot = 0; slot < WAITERS; slot++) begin
@@ -250,8 +284,8 @@ module odp_miss_table
       end
     end else begin
       for (int slot = 0; slot < WAITERS; slot++) begin
-        if (take_miss && (note.id == 6'(slot))) begin
-          waiter[slot] <= waiter_in;
+        if (waiter_write && (waiter_slot == 6'(slot))) begin
+          waiter[slot] <= waiter_data;
         end else if (walk_step && walk_pick[slot]) begin
           waiter[slot].valid <= 1'b0;
         end
