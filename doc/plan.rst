@@ -263,6 +263,10 @@ and a park mark taken but not yet sent). A pipe's tail counts the placements
 transferred on its ``plN_`` port and its head the verdicts transferred on
 ``vdN_``, so a placement counts from its transfer until its verdict has left,
 also while it waits in the pipe's input register or in the verdict slice.
+Each transfer is registered beside its pins and counted in the next cycle, so
+a tail reaches ``odp_miss`` three cycles after its transfer. An INVALIDATED
+notice reaches the slot four cycles after its bank operation at the earliest,
+so the recorded tail holds every placement transferred before that operation.
 When the INVALIDATE is decoded, ``odp_park`` marks the invalidated pages
 absent again in unreleased tickets and returns the pages that such tickets
 cover, which ``odp_miss`` requests again.

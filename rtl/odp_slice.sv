@@ -17,9 +17,12 @@ module odp_slice #(
 );
 
   // Each slice keeps its own copy of the port enable, so the copy sits beside
-  // its port. It follows the reset in step (see odp_reset_sync).
-  (* keep *) logic run_q;
+  // its port. It follows the reset in step (see odp_reset_sync). Synthesis
+  // would merge the equal copies into one flop; keep on the process reaches
+  // the flop cell and stops that, where keep on the variable does not.
+  logic run_q;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     run_q <= ~rst & ~rst_next & enable;
   end

@@ -176,8 +176,13 @@ module odp_tracker
 
   assign initialised = cfg_loaded & (&bank_init_done);
 
+  (* keep *)
   always_ff @(posedge clk) begin
     run_west <= ~rst & ~rst_next & initialised;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
     run_east <= ~rst & ~rst_next & initialised;
   end
 
@@ -341,18 +346,29 @@ module odp_tracker
   logic [3:0] port_tail [4];
   logic [3:0] port_head [4];
 
+  // Each transfer is registered beside its pins and counted a cycle later, because
+  // plN_valid and vdN_ready arrive late and the counters sit near the crossbar.
   for (genvar pipe = 0; pipe < 4; pipe++) begin : g_port_count
+    logic placement_taken;
+    logic verdict_given;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        placement_taken <= 1'b0;
+        verdict_given <= 1'b0;
+      end else begin
+        placement_taken <= pl_valid[pipe] & pl_ready[pipe];
+        verdict_given <= vd_valid[pipe] & vd_ready[pipe];
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (rst) begin
         port_tail[pipe] <= '0;
         port_head[pipe] <= '0;
       end else begin
-        if (pl_valid[pipe] & pl_ready[pipe]) begin
-          port_tail[pipe] <= port_tail[pipe] + 4'd1;
-        end
-        if (vd_valid[pipe] & vd_ready[pipe]) begin
-          port_head[pipe] <= port_head[pipe] + 4'd1;
-        end
+        port_tail[pipe] <= port_tail[pipe] + 4'(placement_taken);
+        port_head[pipe] <= port_head[pipe] + 4'(verdict_given);
       end
     end
   end
