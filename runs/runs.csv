@@ -7,3 +7,6 @@ r04,7266da7 (NUM_BANKS 4),global route,-393.9,-175178.2,-10.7,4249,,16377.8,9990
 r05,a68317e (NUM_BANKS 4 and port slices),synthesis,,,,,,,103330,,r05_port_slices.rst
 r05,a68317e (NUM_BANKS 4 and port slices),placement,-264.0,-275580.6,,,,16856.6,102963,47.7,r05_port_slices.rst
 r05,a68317e (NUM_BANKS 4 and port slices),placement and repair_timing,-111.8,-144602.3,,,,,,,r05_port_slices.rst
+r06,f42c17e (registered port counts and miss waiter writes),synthesis,,,,,,25889.8,104499,,r06_registered_counts.rst
+r06,f42c17e (registered port counts and miss waiter writes),placement,-308.7,-49575.4,,,,28060,,47,r06_registered_counts.rst
+r06,f42c17e (registered port counts and miss waiter writes),placement and repair_timing,-138.9,-2301.1,,,,28343,,48,r06_registered_counts.rst
