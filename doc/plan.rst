@@ -253,7 +253,10 @@ of the entry.
 
 ``odp_miss`` takes a FILLED notice at once, whether or not the bank's host
 queue has room. It walks the entry's waiters one a cycle, answers each, and
-gathers their present pages into the fill's MARK. The entry keeps that MARK in
+gathers their present pages into the fill's MARK. A waiter is written in the
+cycle after its MISS notice is taken, which keeps the key compare of the merge
+and the write of the 64 slots in separate cycles, and a FILLED notice right
+behind that MISS waits for the write. The entry keeps that MARK in
 the marking state until the MARK operation has been sent, and then frees (at
 once when the mask is empty). A MISS notice never joins a marking entry. If
 FILLED waited for a host queue entry instead, a full notice queue and a full
@@ -274,6 +277,10 @@ and a park mark taken but not yet sent). A pipe's tail counts the placements
 transferred on its ``plN_`` port and its head the verdicts transferred on
 ``vdN_``, so a placement counts from its transfer until its verdict has left,
 also while it waits in the pipe's input register or in the verdict slice.
+Each transfer is registered beside its pins and counted in the next cycle, so
+a tail reaches ``odp_miss`` three cycles after its transfer. An INVALIDATED
+notice reaches the slot four cycles after its bank operation at the earliest,
+so the recorded tail holds every placement transferred before that operation.
 When the INVALIDATE is decoded, ``odp_park`` marks the invalidated pages
 absent again in unreleased tickets and returns the pages that such tickets
 cover, which ``odp_miss`` requests again.
