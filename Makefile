@@ -36,7 +36,7 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
 LIB_TCL := $(wildcard flow/lib/*.tcl) flow/odp_tracker/setup.tcl
 
-.PHONY: all synth floorplan place groute flow-ci pictures check-floorplan check-floorplan-selftest clean FORCE
+.PHONY: all synth floorplan place groute cts grt route final flow-ci pictures check-floorplan check-floorplan-selftest clean FORCE
 all: groute
 
 # Each stage stamp holds a hash of the stage's own inputs: its scripts, its
@@ -90,6 +90,36 @@ groute: $(RESULTS)/3_7_groute.odb
 $(RESULTS)/3_7_groute.odb: $(RESULTS)/3_place.odb $(STAMPS)/groute.sha
 	$(call ORFS_RUN,flow/scripts/groute.tcl,3_7_groute)
 	$(call ORFS_RUN,flow/scripts/groute_report.tcl,3_7_groute_report)
+
+$(STAMPS)/cts.sha: FORCE
+	$(call stamp,$(LIB_TCL) flow/odp_tracker/clock.tcl flow/scripts/flow.sdc,clock tree,routing)
+
+$(STAMPS)/route.sha: FORCE
+	$(call stamp,$(LIB_TCL) flow/scripts/fastroute.tcl,routing,finishing)
+
+$(STAMPS)/final.sha: FORCE
+	$(call stamp,$(LIB_TCL),finishing,end)
+
+# clock tree, with the SRAM clock pins hung on the register tree and timing
+# repaired at both corners against the SDC read again on the built tree
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
+	$(ORFS) do-cts
+
+# global route with repair and antennas, then detailed route and fill cells
+grt: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
+	$(ORFS) do-5_1_grt
+
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# metal fill, final database, netlist and the GDS
+final: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 
 # CI: through placement, then the gates. A name in the SDC that matches
 # nothing is only a warning to the timer, so its log is searched for them.

@@ -49,7 +49,7 @@ early: $(RESULTS)/3_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
 # CI: every step runs, each is counted, and the last line gives the totals
-CI_STEPS := bench mutants coverage fourstate fourstate-selftest test-unit check-floorplan-selftest flow-ci early
+CI_STEPS := bench mutants coverage fourstate fourstate-selftest test-unit check-floorplan-selftest skew-selftest flow-ci scan-shift-placed early
 ci:
 	@mkdir -p build/ci
 	@passed=0; failed=0; \
@@ -70,7 +70,11 @@ NETLIST ?= $(RESULTS)/6_final.v
 SCAN_WORK := $(WORK)/scan
 SCAN_THREADS ?= 3
 
-.PHONY: scan-shift scan-shift-selftest
+.PHONY: scan-shift scan-shift-selftest scan-shift-placed
+# CI flushes the chains of the placed netlist that flow-ci leaves
+scan-shift-placed: $(RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(RESULTS)/3_place.v
+
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py --netlist $(NETLIST) --work $(SCAN_WORK)/$(notdir $(basename $(NETLIST))) \
 		--threads $(SCAN_THREADS)

@@ -96,3 +96,31 @@ proc odp_via_layers {sbox} {
   }
   return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
 }
+
+# 1 when a clock gate lies between the net and its clock port
+proc odp_clock_gated {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![odp_is_buffer $master] && ![odp_is_inverter $master]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}

@@ -18,8 +18,8 @@ if {![info exists ::odp_sram_clocks]} {
   }
 } else {
   # after the tree
-  # Each SRAM clock pin joins the leaf net of the register tree whose buffer
-  # is nearest to the pin, so the SRAM is clocked like the flops beside it.
+  # Each SRAM clock pin joins the ungated leaf net of the register tree whose
+  # buffer is nearest to the pin, so the SRAM is clocked like the flops beside it.
   foreach pair $::odp_sram_clocks {
     lassign $pair inst port
     set pin [$inst findITerm clk]
@@ -35,6 +35,9 @@ if {![info exists ::odp_sram_clocks]} {
         continue
       }
       set leaf [$output getNet]
+      if {[odp_clock_gated $leaf]} {
+        continue
+      }
       set drives_flops 0
       foreach sink [$leaf getITerms] {
         if {[string match SDFH* [[[$sink getInst] getMaster] getName]]} {
@@ -59,4 +62,18 @@ if {![info exists ::odp_sram_clocks]} {
     puts "clock: [$inst getName] on [$best getName], [odp_um $best_distance] um from its buffer"
   }
   estimate_parasitics -placement
+
+  # The port budgets count from the mean clock arrival, so the SDC is read
+  # again on the built tree before timing is repaired at both corners.
+  set ::clock_tree_built 1
+  source $::env(ODP_FLOW_SDC)
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  repair_timing_helper
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
 }

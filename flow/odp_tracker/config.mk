@@ -63,5 +63,25 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_connect.tcl
 
 # clock tree
+# The stock repair after the tree is skipped: the hook reads the SDC again on
+# the built tree first, since the port budgets follow its mean arrival.
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export ODP_FLOW_SDC = $(FLOW_SCRIPTS)/flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 0
+# fakeram inputs want 50 ps of hold at every corner
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+# Over an SRAM only M5 to M7 are open, and there are no pins to reach, so the
+# upper layers keep more of their tracks than the stock 25% derating leaves.
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iterations 5 -verbose
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# finishing
+
+# end
