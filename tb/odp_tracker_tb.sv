@@ -1482,11 +1482,88 @@ module odp_tracker_tb;
     if (!chain_full) model.error("the dirty chain took 28 records behind a held log, so no fence met a record at hop 1");
   endtask
 
+  // A fill's MARK waits in the host queue of the last bank while an invalidation
+  // of a bank 0 line completes. Writes to lines of the last bank fill the dirty
+  // chain behind a held log, so once the fill arrives its MARK finds no room for
+  // its record. The INV_DONE must follow that record, since the fill's placement
+  // was accepted before the INVALIDATE. chain_full is set once the writes stall.
+  task automatic fence_mark_round(input int count, inout bit chain_full);
+    logic [39:0] written [2];
+    logic [39:0] filled;
+    logic [39:0] invalidated;
+    int last_bank;
+    int fill_tag;
+    int tags [$];
+    int id;
+    int waited;
+    bit all_decided;
+    last_bank = num_banks - 1;
+    written[0] = fresh_line(last_bank, 24);
+    written[1] = fresh_line(last_bank, 24);
+    filled = fresh_line(last_bank, 24);
+    invalidated = fresh_line(0, 24);
+    preload_line(written[0], 16'hFFFF);
+    preload_line(written[1], 16'hFFFF);
+    preload_line(filled, 16'hFFFF);
+    preload_line(invalidated, 16'hFFFF);
+    void'(place(1, page_in_line(written[0], 15), 0, 64));
+    void'(place(2, page_in_line(written[1], 15), 0, 64));
+    void'(place(3, page_in_line(invalidated, 15), 0, 64));
+    wait_idle(2000, "warming for a held MARK");
+
+    // a write that misses, its fill kept back
+    hold_line[filled] = 1;
+    fill_tag = place(0, page_in_line(filled, 5), 0, 64);
+    wait_fill_request(filled, 500, "write to a cold line");
+
+    // the other pipes fill the dirty chain
+    dl_hold = 1;
+    for (int index = 0; index < count; index++) begin
+      tags.push_back(place(1 + index % 3, page_in_line(written[index / 14], index % 14), 0, 64));
+    end
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      all_decided = 1;
+      foreach (tags[index]) all_decided = all_decided && decided(tags[index]);
+    end while (!all_decided && waited < 300);
+    if (!all_decided) begin
+      chain_full = 1;
+      hold_line.delete(filled);
+      dl_hold = 0;
+      wait_idle(3000, "dirty chain full");
+      return;
+    end
+
+    // the fill and its MARK, then the invalidation; the log lets out only the older writes' records
+    hold_line.delete(filled);
+    expect_kind(fill_tag, KIND_WRITE, "write answered by the fill");
+    cycles(20);
+    id = send_invalidate(invalidated, 16'h0008);
+    wait_host_sent(200);
+    cycles(150);
+    if (!model.invalidation_pending(id)) model.error("invalidation completed while a MARK record waited for dl_ready");
+    dl_budget = count;
+    dl_hold = 0;
+    cycles(100);
+    dl_budget = -1;
+    wait_invalidation(id, 2000, "fence and a MARK of another bank");
+    send_ready(invalidated, 16'h0008);
+    wait_idle(3000, $sformatf("held MARK with %0d records ahead", count));
+  endtask
+
   // The fence of an invalidation of a bank 1 line meets the records of older
   // writes to bank 0 lines that wait upstream of hop 1.
   task automatic test_fence_upstream();
+    bit chain_full;
     fence_sweep(0);
     case_done("inval_fence_upstream");
+
+    chain_full = 0;
+    for (int count = 6; count <= 24 && !chain_full; count++) fence_mark_round(count, chain_full);
+    if (!chain_full) model.error("the dirty chain took 24 records behind a held log, so no MARK was held");
+    case_done("inval_fence_held_mark");
   endtask
 
   task automatic test_invalidation();
