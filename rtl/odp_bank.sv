@@ -708,14 +708,16 @@ module odp_bank
   assign dirty_in_ready = dirty_up_count_q != 2'd2;
   assign dirty_up_push = up_valid & dirty_in_ready;
 
-  // An upstream marker counts the own records queued when it arrives and waits for them.
-  // Records queued later are younger and may go either side of it. A record counts nothing.
+  // An upstream marker waits for the own records queued when it arrives, and for the host
+  // ops queued then, counting every own record made until those ops are done, because a MARK
+  // among them owes a record older than the marker. Later records may go either side of it.
   logic [1:0] dirty_own_next;
   logic [1:0] up_ahead [CHAIN_DEPTH];
+  logic [2:0] up_host [CHAIN_DEPTH];
   logic up_head_free;
 
   assign dirty_own_next = dirty_own_count_q + 2'(dirty_push) - 2'(dirty_own_pop);
-  assign up_head_free = (dirty_up_count_q != '0) & (up_ahead[dirty_up_read_q] == '0);
+  assign up_head_free = (dirty_up_count_q != '0) & (up_ahead[dirty_up_read_q] == '0) & (up_host[dirty_up_read_q] == '0);
   assign dirty_from_up = up_head_free & ((dirty_own_count_q == '0) | !dirty_last_up_q);
   assign dirty_move = (!dirty_out_valid_q | dirty_out_ready) & ((dirty_own_count_q != '0) | up_head_free);
   assign dirty_own_pop = dirty_move & !dirty_from_up;
@@ -744,8 +746,13 @@ module odp_bank
     always_ff @(posedge clk) begin
       if (rst) begin
         up_ahead[entry] <= '0;
+        up_host[entry] <= '0;
       end else if (dirty_up_push & (dirty_up_write_q == 1'(entry))) begin
         up_ahead[entry] <= up_record.mask == '0 ? dirty_own_next : '0;
+        up_host[entry] <= up_record.mask == '0 ? host_count_q : '0;
+      end else if (up_host[entry] != '0) begin
+        up_ahead[entry] <= dirty_own_next;
+        up_host[entry] <= up_host[entry] - 3'(c_host_q);
       end else if (dirty_own_pop & (up_ahead[entry] != '0)) begin
         up_ahead[entry] <= up_ahead[entry] - 2'd1;
       end

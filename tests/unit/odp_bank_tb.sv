@@ -135,6 +135,7 @@ module odp_bank_tb
   int own_made_before;
   int own_left;
   int marker_wait [$];
+  int marker_hosts [$];
   int pipe_credit [NUM_PIPES];
   int host_credit;
   int bank_credit;
@@ -162,6 +163,7 @@ module odp_bank_tb
   int count_stall_after_write;
   int count_fence;
   int count_marker_held;
+  int count_marker_host;
 
   function automatic logic [KEY_BITS-1:0] make_key(input int tag, input int set);
     logic [KEY_BITS-1:0] key;
@@ -448,6 +450,14 @@ module odp_bank_tb
           op = model_host_slot.pop_front();
           apply_host(op);
           entry.key = op.key;
+          foreach (marker_hosts[index]) begin
+            if (marker_hosts[index] > 0) begin
+              marker_hosts[index]--;
+              if (marker_hosts[index] == 0) begin
+                marker_wait[index] = own_made;
+              end
+            end
+          end
         end
         next_host_free = 1'b1;
       end
@@ -502,9 +512,12 @@ module odp_bank_tb
         end else begin
           expect_true(dirty_out === expect_up_dirty.pop_front(), $sformatf("upstream record %p out of order", dirty_out));
           if (dirty_out.mask == '0) begin
+            expect_true(marker_hosts[0] == 0,
+                        $sformatf("upstream marker passed %0d host ops queued before it", marker_hosts[0]));
             expect_true(own_left >= marker_wait[0],
                         $sformatf("upstream marker passed %0d own records queued before it", marker_wait[0] - own_left));
             void'(marker_wait.pop_front());
+            void'(marker_hosts.pop_front());
           end
         end
       end else if (expect_own_dirty.size() == 0) begin
@@ -523,8 +536,16 @@ module odp_bank_tb
       note_in_held = 1'b0;
     end
     if (dirty_in_valid && dirty_in_ready) begin
+      // A marker also waits for the host ops queued when it arrives and the records they
+      // make. The model applies an op at its grant, so one granted now counts as queued.
       if (dirty_in.mask == '0) begin
-        marker_wait.push_back(own_made_before);
+        int queued;
+        queued = model_host_slot.size() - int'(hostop.valid && hostop.bank == 3'(BANK_ID));
+        marker_wait.push_back(queued == 0 && dut.take && dut.grant[4] ? own_made : own_made_before);
+        marker_hosts.push_back(queued);
+        if (queued > 0) begin
+          count_marker_host++;
+        end
       end
       expect_up_dirty.push_back(send_up_dirty.pop_front());
       dirty_in_held = 1'b0;
@@ -661,6 +682,7 @@ module odp_bank_tb
     expect_up_dirty.delete();
     expect_fence.delete();
     marker_wait.delete();
+    marker_hosts.delete();
     own_made = 0;
     own_left = 0;
     host_credit = HOST_SLOT_DEPTH;
@@ -1220,8 +1242,10 @@ module odp_bank_tb
     $display("counts: hit %0d miss %0d absent %0d dirty-set %0d host %0d fill match %0d free %0d evict %0d grant after write %0d",
              count_hit, count_miss, count_absent, count_dirty_set, count_host, count_fill_match, count_fill_free,
              count_fill_evict, count_stall_after_write);
-    $display("counts: fences %0d, cycles with an upstream marker held %0d", count_fence, count_marker_held);
-    expect_true(count_fence > 0 && count_marker_held > 0, "no fence or no held marker in the random traffic");
+    $display("counts: fences %0d, cycles with an upstream marker held %0d, markers behind queued host ops %0d", count_fence,
+             count_marker_held, count_marker_host);
+    expect_true(count_fence > 0 && count_marker_held > 0 && count_marker_host > 0,
+                "no fence, no held marker or no marker behind a host op in the random traffic");
     if (errors == 0) begin
       $display("PASS odp_bank_tb: %0d ops checked at %0d banks", take_log.size(), 1 << BANK_BITS);
     end else begin
