@@ -255,14 +255,17 @@ first placement, and rows R11 and R20 give their fixes as changed by it.
        ``odp_miss`` sends an empty MARK to the line's bank. The bank sends a
        marker west to the first hop of the dirty chain, and each hop lets it
        pass only after the records that its own queue held when the marker
-       came, so the marker follows every record that entered the chain before
-       it. ``odp_dirty_log`` drops the marker at the head of its queue and
-       reports it, and only then does INV_DONE leave.
+       came and after the host operations then queued there, with the records
+       they make. The marker so follows every record that entered the chain
+       before it and the record of every MARK sent before the fence, also to
+       another bank. ``odp_dirty_log`` drops the marker at the head of its
+       queue and reports it, and only then does INV_DONE leave.
      - message model, ``msgs_done_ignores_records``,
        ``msgs_done_ignores_marks``, ``msgs_fence_skips_marking_entry`` and
        ``msgs_fence_at_notice``; ``odp_miss`` unit bench,
        ``completion_marks``; ``odp_bank`` unit bench (markers at a hop);
-       ``tb inval_fence_own_record``, ``tb inval_fence_upstream``
+       ``tb inval_fence_own_record``, ``tb inval_fence_upstream``,
+       ``tb inval_fence_held_mark``
    * - R25
      - A pipe takes a bank's miss response in a later cycle than the bank
        operation, and the fill's answer to the piece arrives first, so the

@@ -217,14 +217,19 @@ produce, so the notices of one bank arrive in the order of its operations, and
 so do its dirty records. Records of different banks can overtake each other.
 
 An invalidation's marker (a record with an empty mask, see below) must not
-overtake any record that entered the chain before it. Its bank therefore does
-not queue it but sends it west, one hop a cycle, to hop 0, which takes it in
-as an upstream record. When a marker arrives in a hop's upstream queue, the
-hop notes how many records its own queue holds and lets the marker out only
-after those. Every older record is then either ahead of the marker in an
-upstream queue or counted in an own queue, so no hop needs to know what waits
-further west. A marker holds back at most two own records at each hop, and
-records other than markers keep their free order.
+overtake any record that entered the chain before it, nor the record of a MARK
+that was sent to any bank before the fence. Its bank therefore does not queue
+it but sends it west, one hop a cycle, to hop 0, which takes it in as an
+upstream record. When a marker arrives in a hop's upstream queue, the hop notes
+how many records its own queue holds and how many operations wait in its host
+queue. It lets the marker out only once those operations have been performed
+and every own record made until then has gone ahead. Every older record is
+then either ahead of the marker in an upstream queue or counted in an own
+queue, so no hop needs to know what waits further west. The host bus reaches
+every bank through the same register, so a MARK sent before the fence is in
+its bank's host queue before the fence is in its own, and the marker reaches
+every hop later still. A marker waits at a hop for at most four host
+operations, and records other than markers keep their free order.
 
 A miss answer never reaches a pipe ahead of the miss response that it
 answers. The response leaves the bank's response register and reaches the
@@ -298,12 +303,12 @@ fence, so the marker follows the records of both. For example, a WRITE
 answered by a fill can leave while the fill's MARK still waits in its miss
 entry for a host queue entry. Step 1 waits until that MARK is sent, and if
 the fill's line is in the invalidated line's bank, the marker then follows its
-record to ``dl_``. A recorded MARK to another bank (a
-fill's MARK or a replay's mark for a line of that bank) is only known to have
-been sent. It can still wait in that bank's host queue when the marker is
-made, and its record is then not fenced. This case is open, and no bench case
-covers it yet. ``odp_miss`` sends an empty MARK for no other
-purpose, and it drops an empty mark from ``odp_park``.
+record to ``dl_``. A recorded MARK to another bank (a fill's MARK or a
+replay's mark for a line of that bank) is only known to have been sent, and it
+can still wait in that bank's host queue when the marker is made. The marker
+then waits at that bank's hop until the MARK has been performed, so it follows
+that record as well. ``odp_miss`` sends an empty MARK for no other purpose,
+and it drops an empty mark from ``odp_park``.
 
 ``odp_park`` keeps 16 tickets (free, open, released), each with its
 descriptor, absent pages, payload state, segment chain and the set of older

@@ -134,6 +134,12 @@ line when it ends.
        bank 0 lines fill the dirty chain from 8 records up to a full chain,
        then a line of bank 1 is invalidated and the log is released at two
        successive edges. The INV_DONE must follow every one of those records.
+       ``inval_fence_held_mark``: a write misses in the last bank, writes to
+       other lines of that bank fill the dirty chain behind a held log, from 6
+       records up to a full chain, and then the fill arrives, so its MARK
+       waits in the last bank's host queue while a bank 0 line is
+       invalidated. The log lets out only the older writes' records, and the
+       INV_DONE must wait for the MARK's record.
      - R24
    * - ``+test=random +seed=1``, ``+seed=2``, ``+seed=3``
      - Mixed traffic on twelve lines, some sharing a set, with malformed and
@@ -188,7 +194,7 @@ Results
 -------
 
 On the current RTL (``NUM_BANKS`` = 4) all eleven runs pass in the sign-off's
-bench check, and they take about 14 s of Verilator time together on a shared
+bench check, and their simulations take about 8 s together on a shared
 machine.
 
 The first runs found two faults, both in the invalidation completion, and the RTL
@@ -246,8 +252,10 @@ control logic. Every survivor was answered with a case that checks the
 changed behaviour at the ports, and the check was then run again on the
 committed tree. The RTL changed between the runs (the east slices and the park
 store), so the draw moved a little. Two survivors of the first run were not
-drawn again, and two new ones appeared. The last row is the run on the RTL
-with the fence markers sent to hop 0.
+drawn again, and two new ones appeared. The last two rows are the runs on the
+RTL with the fence markers sent to hop 0, and then also held behind queued
+host operations. The second of these drew the same four survivors, and none
+of its mutants fell in the new hold, which the ``odp_bank`` unit bench covers.
 
 .. list-table:: Mutant check, figures from the sign-off report
    :header-rows: 1
@@ -270,6 +278,10 @@ with the fence markers sent to hop 0.
      - 18 of 20 (90 %), 1 proved equivalent
      - 2
    * - with the fence change and ``fence_upstream``
+     - 29 of 30 (96.7 %)
+     - 17 of 20 (85 %), 1 proved equivalent
+     - 4
+   * - with the host operation hold and ``inval_fence_held_mark``
      - 29 of 30 (96.7 %)
      - 17 of 20 (85 %), 1 proved equivalent
      - 4
@@ -382,6 +394,39 @@ taken out.
      - 10 of 30 invalidations
      - none
 
+A fence could still leave ahead of a MARK sent to another bank before it.
+In ``inval_fence_held_mark`` a fill for a line of the last bank answers a
+write, and the fill's MARK finds that bank's own record queue full, because
+records of older writes fill the dirty chain behind a held log. The marker of
+a bank 0 invalidation reached the last hop, counted the two own records there,
+and left right behind them, ahead of the MARK's record, which the bank made
+only once its queue had room. A hop now also notes the host operations queued
+when a marker arrives, and it holds the marker until they have been performed
+and every own record made until then has gone ahead. A MARK sent before the
+fence is always in its bank's host queue by then. The ``odp_bank`` unit bench
+checks this at a hop with random upstream markers and host traffic, and on
+the RTL without the change it reports markers that passed queued host
+operations.
+
+.. code-block:: text
+
+   ERROR at cycle 17013: invalidation 38 (taken at cycle 16844) completes
+   before the dirty record of page 180000054d5, written at cycle 16751
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``inval_fence_held_mark``
+     - before
+     - after
+   * - result
+     - FAIL, 1 error
+     - PASS
+   * - INV_DONE ahead of the MARK's record
+     - 1 of 8 invalidations (13 records, a full chain)
+     - none
+
 Limits of the bench
 -------------------
 
@@ -392,8 +437,7 @@ in flight as a possible ticket, so under heavy traffic it accepts almost any
 NAK, and the directed store-full cases carry the real check. The arbitration
 is seen only through writes that set dirty bits, with the host's grants
 inferred from gaps. An output's data is checked only while its valid is high,
-since the specification leaves it free otherwise. No case holds a fill's or a
-replay's MARK in the host queue of another bank while an invalidation's
-marker passes, which "odp_tracker plan" (section Misses, faults and parking)
-lists as open. Scan, the ECO revisions and gate-level behaviour are not
-covered here.
+since the specification leaves it free otherwise. A replay's MARK held in
+another bank's host queue is not driven at the top, only a fill's, since the
+bank treats both alike. Scan, the ECO revisions and gate-level behaviour are
+not covered here.

@@ -28,7 +28,7 @@ Figures come from the runs named in the last column; `runs/` keeps a record of e
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the protocol models (`doc/models.rst`, `make model`), the reference model and the top-level bench with its eleven runs (`doc/verification.rst`), the mutant check (29 of 30 and 17 of 20 caught; the four survivors change nothing at the ports that the specification constrains, see `doc/verification.rst`), the full RTL at `NUM_BANKS` = 4, constraints for the `func` and `shift` modes (`doc/constraints.rst`), and the flow through synthesis, scan, floorplan, power grid, placement and global routing.
 
-Open: an INV_DONE can still leave before the record of a fill's or a replay's MARK that waits in another bank's host queue (no bench case yet, see `doc/plan.rst`), timing closure (placement misses setup by 112 ps after timing repair, run r05), routing congestion over the first park SRAM pair (run r04), clock tree synthesis, detailed routing, GDS and the full `signoff run`, coverage (from RTL freeze), the project's own scan-shift and four-state checks, and the cell count, which at 103,330 is twice the planned 50,000 even at the smallest bank count (the estimate assumed far smaller miss, park and tracker state; no function was cut to reach a size). Every open sign-off item stands in `signoff/pending` with its figure. The design is flat, so the check of flat timing across a hierarchy does not apply.
+Open: timing closure (placement misses setup by 112 ps after timing repair, run r05), routing congestion over the first park SRAM pair (run r04), clock tree synthesis, detailed routing, GDS and the full `signoff run`, coverage (from RTL freeze), the project's own scan-shift and four-state checks, and the cell count, which at 103,330 is twice the planned 50,000 even at the smallest bank count (the estimate assumed far smaller miss, park and tracker state; no function was cut to reach a size). Every open sign-off item stands in `signoff/pending` with its figure. The design is flat, so the check of flat timing across a hierarchy does not apply.
 
 ## Tools
 
