@@ -816,7 +816,7 @@ column gives the values it measures with four banks.
        clock edges from the edge that transfers the descriptor to the edge
        that loads the verdict, after which ``vdN_valid`` is high
      - at most 12
-     - 7
+     - 9
 
 A testbench that samples at rising edges first sees ``vdN_valid`` high one
 edge after the one that loads it, and subtracts one.

@@ -165,24 +165,33 @@ single-page hit from the edge that takes the descriptor.
    * - 5
      - response in the pipe's tracker, after one cycle of wire
    * - 6
-     - verdict register in the pipe
+     - head judged in the pipe (entry select and state decode)
    * - 7
+     - verdict register in the pipe, pointers advanced
+   * - 8
+     - verdict in its slice beside the pipe
+   * - 9
      - verdict in its slice at the east edge, ``vdN_valid`` high
 
 Each pipe keeps its placements in an eight-entry ring in acceptance order.
 Bank responses and miss answers go straight into their entries, in any order,
 but only the head can leave. When all its pieces are answered it gets WRITE at
-once, or it sends one fault report and waits for the decision, and a one-deep
-verdict register with valid and ready passes the verdict on. The verdict then
-crosses the block to a two-entry register slice (``odp_slice``) beside the
-east pins. The run across the block is then flop to flop in both directions,
+once, or it sends one fault report and waits for the decision. The judgement
+is a flop of its own, and in the next cycle it loads a one-deep verdict
+register with valid and ready and moves the head pointers. The entry select
+and the state decode therefore never drive the load of about 45 flops in the
+same cycle, which in the placed r06 design stretched across the block with
+three long wires. The head still gets a verdict every other cycle. The verdict
+then passes a two-entry register slice (``odp_slice``) beside the pipe and
+crosses the block to a second slice beside the east pins. The run across the block is then flop to flop in both directions,
 and ``vdN_valid`` and ``vdN_ready`` meet flops near their pins. The slice takes
 a verdict every cycle.
 
-The hit takes 7 cycles against the limit of 12, and the testbench measures 7.
+The hit takes 9 cycles against the limit of 12, and the testbench measures 9.
 The first placement showed that the verdict needs its own cycle to the east
-edge, so the seventh cycle is the slice. The margin of five cycles leaves room
-for a register stage on any other long crossing.
+edge, hence the two slices, and the later ones that the verdict stage needs
+its judgement registered. The margin of three cycles leaves room for a
+register stage on another long crossing.
 
 A bank operation reads one set, and in the next cycle compares and merges. A
 lookup that changes nothing (all its pages present and already dirty, a page
@@ -607,7 +616,7 @@ banks would give twice as many.
 A pipe takes at most one descriptor and issues at most one lookup a cycle, so
 it can run at up to one placement a cycle, less the second lookup of a
 placement that crosses a line (one page crossing in 16). Its eight tracker
-entries cover the 7-cycle hit latency. The specified rate of one placement in
+entries cover the seven cycles from intake to the verdict register. The specified rate of one placement in
 3 cycles is a third of this.
 
 The slot credits set the rate of one pipe into one bank. A credit is taken at
@@ -801,8 +810,8 @@ banks, the later ones (runs r04 and r05) at 4.
        ``repair_timing`` (r05)
    * - ``hit_latency_cycles``
      - 6, or 7 with a verdict register
-     - 8 (testbench, ``workload`` run), with a slice at each end of the
-       verdict's run to the east edge
+     - 9 (testbench, ``workload`` run), with a slice at each end of the
+       verdict's run to the east edge and the judgement registered
    * - ``placements_per_ns``
      - 1.6
      - 1.49 to 1.66 at 4 banks over the last runs of the testbench's

@@ -343,8 +343,13 @@ module odp_pipe
   logic [1:0] judge_absent;
   logic [5:0] judge_held_first;
   logic [5:0] judge_held_second;
+  logic next_two;
+  logic [5:0] next_held_first;
+  logic [5:0] next_held_second;
+  logic [5:0] lookup_first;
+  logic [5:0] lookup_second;
+  logic lookup_two;
   logic judge_held;
-  logic judge_moved;
   logic judge_clean;
   logic judge_ready;
   logic raise_fault;
@@ -358,6 +363,8 @@ module odp_pipe
   logic verdict_valid;
   logic [15:0] verdict_data;
   logic leave;
+  logic room;
+  logic judged;
   logic load;
 
   // The entry fields are picked with a one-hot copy of the judge pointer, and the fault report's
@@ -371,6 +378,9 @@ module odp_pipe
     judge_absent_second = 1'b0;
     judge_held_first = '0;
     judge_held_second = '0;
+    next_two = 1'b0;
+    next_held_first = '0;
+    next_held_second = '0;
     report_desc = '0;
     for (int entry = 0; entry < TRACKER_DEPTH; entry++) begin
       if (judge_select[entry]) begin
@@ -382,6 +392,11 @@ module odp_pipe
         judge_absent_second = judge_absent_second | entry_absent_second[entry];
         judge_held_first = judge_held_first | entry_record[entry].held_first;
         judge_held_second = judge_held_second | entry_record[entry].held_second;
+      end
+      if (judge_select[(entry + TRACKER_DEPTH - 1) % TRACKER_DEPTH]) begin
+        next_two = next_two | entry_record[entry].two;
+        next_held_first = next_held_first | entry_record[entry].held_first;
+        next_held_second = next_held_second | entry_record[entry].held_second;
       end
       if (report_select[entry]) begin
         report_desc = report_desc | entry_record[entry].desc;
@@ -395,20 +410,27 @@ module odp_pipe
 
   // The held filter is looked up a cycle ahead, which keeps the 64-way select out of the verdict
   // path. It is safe because a decision never arrives before held shows the pages of its ticket.
+  // In the cycle the pointer moves the lookup already takes the next entry's pages, so the first
+  // cycle at a new entry sees its own held flag.
+  assign lookup_first = load ? next_held_first : judge_held_first;
+  assign lookup_second = load ? next_held_second : judge_held_second;
+  assign lookup_two = load ? next_two : judge_two;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       judge_held <= 1'b0;
     end else begin
-      judge_held <= held[judge_held_first] | (judge_two & held[judge_held_second]);
+      judge_held <= held[lookup_first] | (lookup_two & held[lookup_second]);
     end
   end
 
   assign judge_clean = (judge_absent == 2'b00) & ~judge_held;
 
-  // A malformed entry is done from allocation and never leaves the idle state. Right after the
-  // pointer moves the held lookup is stale, so no report is raised in that cycle.
+  // A malformed entry is done from allocation and never leaves the idle state. Once judged, the
+  // entry waits a cycle for its load with the held lookup still running, so no report is raised
+  // in that cycle.
   assign judge_ready = (judge_busy & judge_malformed) | (judge_busy & judge_done & (judge_state == JUDGE_IDLE) & judge_clean) | (judge_state == JUDGE_DECIDED);
-  assign raise_fault = judge_busy & ~judge_malformed & judge_done & (judge_state == JUDGE_IDLE) & ~judge_clean & ~judge_moved;
+  assign raise_fault = judge_busy & ~judge_malformed & judge_done & (judge_state == JUDGE_IDLE) & ~judge_clean & ~judged;
   assign decision = answer.valid && (answer.pipe == PIPE) && (answer.kind == ANSWER_DECISION);
 
   always_comb begin
@@ -420,11 +442,22 @@ module odp_pipe
     end
   end
 
-  // The verdict register loads only when empty, so vd_ready reaches nothing but its valid flag and
-  // head. One verdict every other cycle is above the intake rate.
+  // The judgement is registered and the verdict register, pointers and sequence count load from
+  // that flop a cycle later, so the entry select and state decode never meet the wide load fanout.
+  // A verdict is judged only when the register will be empty at its load, and never in the cycle
+  // of a load, which still gives one verdict every other cycle, above the intake rate.
   assign vd_valid = verdict_valid & run;
   assign leave = vd_valid & vd_ready;
-  assign load = judge_ready & ~verdict_valid;
+  assign room = ~verdict_valid | leave;
+  assign load = judged;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      judged <= 1'b0;
+    end else begin
+      judged <= judge_ready & room & ~judged;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -474,14 +507,6 @@ module odp_pipe
       judge_select <= {judge_select[TRACKER_DEPTH-2:0], judge_select[TRACKER_DEPTH-1]};
       report_select <= {report_select[TRACKER_DEPTH-2:0], report_select[TRACKER_DEPTH-1]};
       sequence_count <= sequence_count + 8'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      judge_moved <= 1'b0;
-    end else begin
-      judge_moved <= load;
     end
   end
 

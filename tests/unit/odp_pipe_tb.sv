@@ -598,7 +598,7 @@ module odp_pipe_tb
     send_queue.push_back(make_desc(8'h3c, 36'h1_2345_6782, 100, 200));
     drain("hit");
     check(lookups_seen - lookups_before == 1, "single-page hit made one lookup");
-    check(verdict_rise_cycle - 1 - take_cycle == 6, "hit latency is 6 cycles");
+    check(verdict_rise_cycle - 1 - take_cycle == 7, "hit latency is 7 cycles");
     $display("hit latency %0d cycles", verdict_rise_cycle - 1 - take_cycle);
 
     // two pages in one line
