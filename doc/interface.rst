@@ -809,7 +809,7 @@ column gives the values it measures with four banks.
        present and written once before, every output port ready and the host
        side answering at once
      - at least 1.33
-     - 1.57
+     - 1.35
    * - ``hit_latency_cycles``
      - the largest latency of an uncontended single-page hit (line cached,
        page present, block otherwise idle, ``vdN_ready`` high), counted in

@@ -183,9 +183,10 @@ and the state decode therefore never drive the load of about 45 flops in the
 same cycle, which in the placed r06 design stretched across the block with
 three long wires. The head still gets a verdict every other cycle. The verdict
 then passes a two-entry register slice (``odp_slice``) beside the pipe and
-crosses the block to a second slice beside the east pins. The run across the block is then flop to flop in both directions,
-and ``vdN_valid`` and ``vdN_ready`` meet flops near their pins. The slice takes
-a verdict every cycle.
+crosses the block to a second slice beside the east pins. The run across the
+block is then flop to flop in both directions, and ``vdN_valid`` and
+``vdN_ready`` meet flops near their pins. Each slice takes a verdict every
+cycle.
 
 The hit takes 9 cycles against the limit of 12, and the testbench measures 9.
 The first placement showed that the verdict needs its own cycle to the east
@@ -615,9 +616,10 @@ banks would give twice as many.
 
 A pipe takes at most one descriptor and issues at most one lookup a cycle, so
 it can run at up to one placement a cycle, less the second lookup of a
-placement that crosses a line (one page crossing in 16). Its eight tracker
-entries cover the seven cycles from intake to the verdict register. The specified rate of one placement in
-3 cycles is a third of this.
+placement that crosses a line (one page crossing in 16). A hit holds its
+tracker entry for seven cycles, until its verdict leaves the pipe, so the eight
+entries cover it. The specified rate of one placement in 3 cycles is a third
+of this.
 
 The slot credits set the rate of one pipe into one bank. A credit is taken at
 edge 1 and comes back with the grant's ``slot_free``, which reaches the pipe
@@ -814,8 +816,9 @@ banks, the later ones (runs r04 and r05) at 4.
        verdict's run to the east edge and the judgement registered
    * - ``placements_per_ns``
      - 1.6
-     - 1.49 to 1.66 at 4 banks over the last runs of the testbench's
-       ``workload`` (the figure moves with the park store's timing changes)
+     - 1.35 at 4 banks in the testbench's ``workload`` with the registered
+       judgement, 1.49 to 1.66 in earlier runs (the figure moves with the park
+       store's timing changes)
    * - wires over the west bank pair
      - about 1,030 of 1,510 tracks at 4 banks
      - 916 nets, 56% of the tracks (r04); over the first park pair 1,287
