@@ -809,14 +809,14 @@ column gives the values it measures with four banks.
        present and written once before, every output port ready and the host
        side answering at once
      - at least 1.33
-     - 1.57
+     - 1.35
    * - ``hit_latency_cycles``
      - the largest latency of an uncontended single-page hit (line cached,
        page present, block otherwise idle, ``vdN_ready`` high), counted in
        clock edges from the edge that transfers the descriptor to the edge
        that loads the verdict, after which ``vdN_valid`` is high
      - at most 12
-     - 7
+     - 9
 
 A testbench that samples at rising edges first sees ``vdN_valid`` high one
 edge after the one that loads it, and subtracts one.
