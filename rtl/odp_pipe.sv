@@ -74,12 +74,50 @@ module odp_pipe
   logic take;
   logic intake_clock;
 
-  assign pl_ready = run & ~intake_valid;
+  // A spare register beside the input register takes a descriptor while the input register is
+  // still issuing, so that a pipe can accept one placement a cycle. pl_ready comes from flops only.
+  logic spare_valid;
+  odp_desc_t spare_desc;
+  logic spare_clock;
+  logic release_intake;
+  logic intake_open;
+  logic load_intake;
+  logic load_spare;
+
+  assign pl_ready = run & ~spare_valid;
   assign take = pl_valid & pl_ready;
+  assign intake_open = ~intake_valid | release_intake;
+  assign load_intake = intake_open & (spare_valid | take);
+  assign load_spare = take & ~intake_open;
+
+  odp_icg u_spare_gate (
+    .clk     (clk),
+    .en      (load_spare | rst),
+    .test_en (test_en),
+    .gclk    (spare_clock)
+  );
+
+  always_ff @(posedge spare_clock) begin
+    if (rst) begin
+      spare_desc <= '0;
+    end else begin
+      spare_desc <= pl_desc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spare_valid <= 1'b0;
+    end else if (load_spare) begin
+      spare_valid <= 1'b1;
+    end else if (load_intake) begin
+      spare_valid <= 1'b0;
+    end
+  end
 
   odp_icg u_intake_gate (
     .clk     (clk),
-    .en      (take | rst),
+    .en      (load_intake | rst),
     .test_en (test_en),
     .gclk    (intake_clock)
   );
@@ -87,6 +125,8 @@ module odp_pipe
   always_ff @(posedge intake_clock) begin
     if (rst) begin
       intake_desc <= '0;
+    end else if (spare_valid) begin
+      intake_desc <= spare_desc;
     end else begin
       intake_desc <= pl_desc;
     end
@@ -150,7 +190,6 @@ module odp_pipe
   logic place;
   logic send;
   logic last_piece;
-  logic release_intake;
 
   assign place = intake_valid & ~intake_placed & ~full;
   assign send = intake_valid & ~malformed_in & (intake_placed | ~full) & credit_ok;
@@ -163,7 +202,7 @@ module odp_pipe
       intake_placed <= 1'b0;
       intake_entry <= '0;
       intake_piece <= 1'b0;
-    end else if (take) begin
+    end else if (load_intake) begin
       intake_valid <= 1'b1;
       intake_placed <= 1'b0;
       intake_piece <= 1'b0;

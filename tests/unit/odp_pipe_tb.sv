@@ -704,7 +704,7 @@ module odp_pipe_tb
       send_queue.push_back(make_desc(8'h45, 36'h0_0070_0000 + 36'(index * 16), 0, 512));
     end
     step(60);
-    check(accepted_count - accepted_before == TRACKER_DEPTH + 1, "eight entries and the input register filled");
+    check(accepted_count - accepted_before == TRACKER_DEPTH + 2, "eight entries, the input and the spare register filled");
     check(!pl_ready, "pl_ready low with the tracker full");
     check(4'(tail - head) == 4'd8, "tail and head eight apart");
     check(vd_valid, "oldest verdict waits");
