@@ -169,6 +169,11 @@ single-page hit from the edge that takes the descriptor.
    * - 7
      - verdict in its slice at the east edge, ``vdN_valid`` high
 
+Behind ``plN_ready`` sits a spare register, so a pipe takes a placement every
+cycle while its input register waits for a credit or issues a second piece.
+``plN_ready`` falls only when the spare register is full, and it comes from
+flops.
+
 Each pipe keeps its placements in an eight-entry ring in acceptance order.
 Bank responses and miss answers go straight into their entries, in any order,
 but only the head can leave. When all its pieces are answered it gets WRITE at
@@ -266,7 +271,9 @@ A pipe sends a fault report when its head placement has an absent page or a
 page flagged by the held filter. The decision in ``odp_miss`` adds the pages
 that match an invalidation slot not yet complete, asks ``odp_park`` whether an
 open ticket shares a page, and gives WRITE, PARK or NAK. The choice between
-PARK and NAK is a small separate signal, so that ECO 2 can gate it. Page
+PARK and NAK is a small separate signal, so that ECO 2 can gate it. A decision
+holds the unit for five cycles, and the next report starts in the cycle its
+answer leaves, or straight from the report bus when none is queued. Page
 requests are raised only here and at invalidations, and a 16-entry table
 merges them into requests that the host has not yet answered.
 
@@ -276,7 +283,7 @@ the MARKs still waiting in ``odp_miss`` (miss entries in the marking state,
 and a park mark taken but not yet sent). A pipe's tail counts the placements
 transferred on its ``plN_`` port and its head the verdicts transferred on
 ``vdN_``, so a placement counts from its transfer until its verdict has left,
-also while it waits in the pipe's input register or in the verdict slice.
+also while it waits in the pipe's spare or input register or in the verdict slice.
 Each transfer is registered beside its pins and counted in the next cycle, so
 a tail reaches ``odp_miss`` three cycles after its transfer. An INVALIDATED
 notice reaches the slot four cycles after its bank operation at the earliest,

@@ -138,7 +138,14 @@ module odp_miss_decide
   report_t current;
   logic current_clk;
 
-  assign start = (state == DECIDE_IDLE) & (queue_count != '0) & (request_valid == '0);
+  // A report may start in the answer cycle of the one before, and straight from the fault bus when
+  // the queue is empty, so a decision takes five cycles and a lone report waits for none.
+  logic ready_to_start;
+  logic queue_empty;
+
+  assign ready_to_start = (state == DECIDE_IDLE) | (state == DECIDE_ANSWER);
+  assign queue_empty = queue_count == '0;
+  assign start = ready_to_start & (~queue_empty | fault.valid) & (request_valid == '0);
 
   odp_icg u_current_gate (
     .clk     (clk),
@@ -151,7 +158,7 @@ module odp_miss_decide
     if (rst) begin
       current <= '0;
     end else begin
-      current <= queue[queue_read];
+      current <= queue_empty ? fault_report : queue[queue_read];
     end
   end
 
@@ -191,7 +198,7 @@ module odp_miss_decide
           end
         end
         default: begin
-          state <= DECIDE_IDLE;
+          state <= start ? DECIDE_QUERY : DECIDE_IDLE;
         end
       endcase
     end
