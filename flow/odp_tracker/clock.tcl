@@ -61,6 +61,7 @@ if {![info exists ::odp_sram_clocks]} {
     $pin connect $best
     puts "clock: [$inst getName] on [$best getName], [odp_um $best_distance] um from its buffer"
   }
+  source [file join [file dirname [info script]] .. scripts scan_reorder.tcl]
   estimate_parasitics -placement
 
   # The port budgets count from the mean clock arrival, so the SDC is read

@@ -71,6 +71,9 @@ export ODP_FLOW_SDC = $(FLOW_SCRIPTS)/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 0
+# Repair aims at the worst 30% of the failing endpoints; a full pass over
+# every endpoint took over half an hour at this size without moving the WNS.
+export TNS_END_PERCENT = 30
 # fakeram inputs want 50 ps of hold at every corner
 export HOLD_SLACK_MARGIN = 10
 
@@ -78,7 +81,7 @@ export HOLD_SLACK_MARGIN = 10
 # Over an SRAM only M5 to M7 are open, and there are no pins to reach, so the
 # upper layers keep more of their tracks than the stock 25% derating leaves.
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iterations 5 -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
