@@ -775,6 +775,17 @@ tree after clock tree synthesis, so that the compare stage sees the same clock
 at the SRAM and at its registers. ``hclk`` has a small separate tree in the
 north-west corner. No more than 25% of the cells may be SLVT.
 
+The flow's tree builder puts the clock gates on a tree of their own and builds
+one below each gate. On the trial placement (run r07) the registers behind
+gates and the ungated ones arrived within about 90 ps of each other, but the
+gates' own clock pins arrived about 270 ps earlier, and the gate enables lose
+that time. Once the tree is built, the scan chains are stitched again leaf net
+by leaf net within the same slices of the core, so that most shift paths begin
+and end on one leaf (6,934 hold misses before repair fell to 1,477 on the
+trial placement). The SDC is then read again, so that the port budgets follow
+the built tree's mean arrival, and setup and hold are repaired at the slow and
+fast corners together.
+
 ECO provisions
 --------------
 
