@@ -55,7 +55,7 @@ $(STAMPS)/synth.sha: FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_SOURCES),sources,floorplan)
 
 $(STAMPS)/floorplan.sha: FORCE
-	$(call stamp,$(LIB_TCL) flow/odp_tracker/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/floorplan_check.tcl,floorplan,placement)
+	$(call stamp,$(LIB_TCL) flow/odp_tracker/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/floorplan_check.tcl flow/scripts/fastroute.tcl,floorplan,placement)
 
 $(STAMPS)/place.sha: FORCE
 	$(call stamp,$(LIB_TCL) flow/scripts/scan_stitch.tcl flow/scripts/place_connect.tcl,placement,clock tree)

@@ -73,8 +73,3 @@ reason = "HOLD_CYCLES is 0 at PARK_HELD_DELAY = 2, so DECIDE_OPEN always moves t
 module = "odp_park_store"
 text = ["available_q[7] ?"]
 reason = "a ticket is opened only when seg_free covers its segments, and the decision opens one ticket at a time after the count has settled, so the free-segment count never goes below zero"
-
-[[coverage.exclude]]
-module = "odp_park"
-text = ["query_match_q[t] <= opening[t] ?"]
-reason = "the decision sends its query in DECIDE_QUERY and opens a ticket in DECIDE_OPEN, so no query arrives in the cycle in which a ticket opens"
