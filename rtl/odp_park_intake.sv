@@ -26,8 +26,11 @@ module odp_park_intake (
 );
 
   // port enable, a copy beside the pins that follows the reset in step
+  // The copy would be merged with the other ports' equal copies, so the
+  // process keeps it (see odp_slice).
   logic run_q;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     run_q <= ~rst & ~rst_next & enable;
   end
