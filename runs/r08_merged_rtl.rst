@@ -1,0 +1,79 @@
+Merged RTL through placement and on to the routed database
+==========================================================
+
+This run takes the RTL of commit 64bd7da through the whole flow in variant
+``base`` (``make final VARIANT=base NUM_CORES=6``). Against r05 the RTL has
+the park payload carried east in 128-bit halves at half rate, registered port
+counts, the miss unit's waiter write a cycle after its notice, separate port
+enable flops, the registered verdict judgement in the pipes (9-cycle hit), the
+pipes' spare intake register, and the fence fixes in the banks. The bench
+gives 1.453 placements per ns and a 9-cycle hit on this RTL.
+
+Synthesis and placement
+-----------------------
+
+.. code-block:: text
+
+   LVT=24951 RVT=64644 SLVT=12222 cells=101817
+   SLVT share 12.0% (limit 25%)
+   cells 99579 16351.412                (placed, without taps)
+   utilization 46.7% (target 46 +/- 3)
+   chains {'clk': 7, 'hclk': 1}, 23511 of 23511 scan flops
+   check_floorplan: PASS
+
+Synthesis took 7 minutes, the floorplan 8 and placement 18 at 6 threads.
+
+Timing at placement
+-------------------
+
+The placed database was timed at the slow corner in a separate session
+(``estimate_parasitics -placement``), then given
+``repair_timing -setup -setup_margin 0 -max_passes 100`` as in r05 and r06.
+
+.. code-block:: text
+
+   before repair   worst slack max -147.4   tns max -1346.4   28 endpoints
+   after repair    worst slack max  -64.9   tns max   -99.3    2 endpoints
+
+   pk_tready (output)                          520.0  584.9  -64.9 (VIOLATED)
+   u_park.u_store.u_keep_gate.u_cell/ENA       892.9  927.3  -34.4 (VIOLATED)
+
+==========================  ==============  ==============
+figure                      r05             r08
+==========================  ==============  ==============
+setup WNS, before repair    -264 ps         -147 ps
+setup TNS, before repair    -275,581 ps     -1,346 ps
+endpoints that miss         4,068           28
+setup WNS, after repair     -112 ps         -65 ps
+==========================  ==============  ==============
+
+Before repair the misses were the ``plN_ready`` and ``pk_tready`` outputs
+(-84 to -120 ps), the park's pending compare (``pending_high1_q``, -60 ps),
+the park store's replay beat count and its ``keep`` clock gate enable (-147
+ps), and the pipes' new ``judged`` flops (-17 to -50 ps). After repair only
+``pk_tready`` is beyond -50 ps. Its path starts at
+``g_pipe[3].u_verdict_east.run_q`` at the east end and crosses the block
+through three repeaters: synthesis had merged the park intake's enable flop,
+which has no ``keep``, with the equal enable flops of the verdict slices. The
+intake's flop now has ``keep`` on its process like the slices' (commit after
+this run); that RTL is placed again in run r09.
+
+Clock tree
+----------
+
+The clock stage hung the SRAM clock pins on register leaves 2 to 26 um from
+their buffers and stitched the chains again (239 to 420 leaf nets a chain,
+1,580 buffers of the old chain nets removed). Timed on the built tree before
+repair, the clock gate enables lead the misses:
+
+.. code-block:: text
+
+   worst slack max -572.9    worst slack min -132.4   (after the tree, before repair)
+   u_park.u_store.u_out_gate.u_cell/ENA               -450.3 (VIOLATED)
+   u_miss.u_note_intake.u_head_gate.u_cell/ENA        -416.9 (VIOLATED)
+   u_park.u_store.u_keep_gate.u_cell/ENA              -333.7 (VIOLATED)
+   g_pipe[0].u_pipe.g_entry[0].u_store_gate.u_cell/ENA -166.2 (VIOLATED)
+   u_miss.u_table.g_marks[12].u_gate.u_cell/ENA       -150.3 (VIOLATED)
+
+As in r07, a gate's clock pin is reached about 270 ps before the registers,
+so every enable that is computed in the cycle before loses that time.
