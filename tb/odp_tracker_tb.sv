@@ -195,6 +195,7 @@ module odp_tracker_tb;
   int dl_ready_pct;
   bit dl_hold;
   int dl_budget;
+  int dl_period;
 
   // parked payloads to send
   typedef struct {
@@ -278,6 +279,7 @@ module odp_tracker_tb;
     dl_ready_pct = 100;
     dl_hold = 0;
     dl_budget = -1;
+    dl_period = 0;
     pk_hold = 0;
     pk_gap = 0;
     hp_gap = 0;
@@ -608,7 +610,8 @@ module odp_tracker_tb;
     end
 
     pr_ready <= ready_draw(pr_ready_pct, pr_hold);
-    dl_ready <= ready_draw(dl_ready_pct, dl_hold || dl_budget == 0);
+    if (dl_period > 0) dl_ready <= !dl_hold && cycle % longint'(dl_period) == 0;
+    else dl_ready <= ready_draw(dl_ready_pct, dl_hold || dl_budget == 0);
     rp_tready <= ready_draw(rp_ready_pct, rp_hold);
   end
 
@@ -1553,6 +1556,56 @@ module odp_tracker_tb;
     wait_idle(3000, $sformatf("held MARK with %0d records ahead", count));
   endtask
 
+  // Pipes 0 to 2 write clean pages of bank 1 lines without pause while dl_ready is high
+  // on every third cycle, so bank 1 always has a record ready for hop 1. Pipe 3 writes
+  // twelve clean pages of a bank 0 line, whose records reach hop 1 from upstream. The log
+  // keeps taking records, so the bank 0 writes must all get their verdicts while bank 1
+  // is still busy, well within DIRTY_SHARE_LIMIT cycles.
+  localparam int DIRTY_SHARE_LIMIT = 600;
+
+  task automatic dirty_chain_share();
+    logic [39:0] lines [$];
+    logic [39:0] upstream;
+    int tags [$];
+    int written;
+    longint offered;
+    longint latest;
+    for (int index = 0; index < 36; index++) lines.push_back(fresh_line(1 % num_banks, 27));
+    upstream = fresh_line(0, 27);
+    lines.push_back(upstream);
+    prime_lines(lines);
+    void'(lines.pop_back());
+
+    dl_period = 3;
+    written = 0;
+    offered = 0;
+    for (int step = 0; step < 1500; step++) begin
+      for (int pipe = 0; pipe < 3; pipe++) begin
+        if (pl_queue[pipe].size() < 2 && written < 15 * lines.size()) begin
+          void'(place(pipe, page_in_line(lines[written / 15], written % 15), 0, 64));
+          written++;
+        end
+      end
+      if (step == 100) begin
+        offered = cycle;
+        for (int index = 0; index < 12; index++) tags.push_back(place(3, page_in_line(upstream, index), 0, 64));
+      end
+      @(posedge clk);
+    end
+    latest = 0;
+    foreach (tags[index]) begin
+      if (!decided(tags[index]) || tag_verdict_time[tags[index]] - offered > DIRTY_SHARE_LIMIT) begin
+        model.error($sformatf("bank 0 write %0d of 12 has no verdict %0d cycles after it was offered, with bank 1 writing and dl_ready high every third cycle",
+                              index + 1, DIRTY_SHARE_LIMIT));
+        break;
+      end
+      if (tag_verdict_time[tags[index]] - offered > latest) latest = tag_verdict_time[tags[index]] - offered;
+    end
+    $display("bench: %0d bank 1 writes offered, the last bank 0 verdict %0d cycles after its offer", written, latest);
+    dl_period = 0;
+    wait_idle(6000, "bank 1 writes behind a slow log");
+  endtask
+
   // The fence of an invalidation of a bank 1 line meets the records of older
   // writes to bank 0 lines that wait upstream of hop 1.
   task automatic test_fence_upstream();
@@ -1564,6 +1617,9 @@ module odp_tracker_tb;
     for (int count = 6; count <= 24 && !chain_full; count++) fence_mark_round(count, chain_full);
     if (!chain_full) model.error("the dirty chain took 24 records behind a held log, so no MARK was held");
     case_done("inval_fence_held_mark");
+
+    dirty_chain_share();
+    case_done("dirty_chain_share");
   endtask
 
   task automatic test_invalidation();
@@ -2032,6 +2088,38 @@ module odp_tracker_tb;
       wait_idle(3000, $sformatf("ready %0d cycles into a decision", shift));
     end
     case_done("ready_before_decision");
+
+    // A placement from page 15 of a line into page 0 of the next finds page 0 absent, with a
+    // PAGE_REQ for it already outstanding for an older ticket. The PAGE_READY that answers that
+    // request comes from before the new placement's decision to after its ticket opens, so at
+    // one shift the new request merges into the answered one. The ticket must still replay.
+    for (int shift = 4; shift <= 20; shift++) begin
+      logic [39:0] first_line;
+      logic [39:0] second_line;
+      logic [43:0] second_key;
+      first_line = fresh_line(0, 26);
+      second_line = first_line + 40'd1;
+      second_key = page_in_line(second_line, 0);
+      preload_line(first_line, 16'hFFFF);
+      preload_line(second_line, 16'hFFFE);
+      tags.delete();
+      tags.push_back(place(0, page_in_line(first_line, 3), 0, 64));
+      tags.push_back(place(1, page_in_line(second_line, 3), 0, 64));
+      foreach (tags[index]) expect_kind(tags[index], KIND_WRITE, "warming");
+      wait_idle(2000, "warming");
+      hold_page[second_key] = 1;
+      other = place(2, second_key, 0, 64);
+      expect_fault(other, 2'b01, "older ticket on an absent page");
+      wait_page_request(second_key, tag_accepted[other] - 1, 500, "older ticket on an absent page");
+      tag = place(3, page_in_line(first_line, 15), 4000, 1000);
+      cycles(shift);
+      hold_page.delete();
+      send_ready(second_line, 16'h0001);
+      wait_replay(other, 2000, "older ticket");
+      wait_replay(tag, 2000, $sformatf("split placement with the PAGE_READY %0d cycles after it", shift));
+      wait_idle(3000, $sformatf("PAGE_READY %0d cycles after a split placement", shift));
+    end
+    case_done("ready_at_split_open");
 
     // the store runs out of tickets
     tags.delete();
