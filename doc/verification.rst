@@ -52,7 +52,7 @@ present bits and each PAGE_REQ with a PAGE_READY once the page is mapped, keeps
 at most four invalidations outstanding (one case offers a fifth behind four
 held ones), and sends every parked payload. Tests hold or release single lines
 and pages, and can let ``dl_`` take a given number of records and then hold
-it, to build the cases below.
+it, or take one record every few cycles, to build the cases below.
 
 Runs
 ----
@@ -112,8 +112,10 @@ line when it ends.
        against none), ``held_second_page`` (a placement on the second page of
        each of sixteen two-page tickets), ``inval_every_ticket`` (the second
        pages of those tickets invalidated while each waits for its first),
-       ``park_single_beat_rate``, long replays, an early ``tlast`` and extra
-       beats
+       ``ready_at_split_open`` (a placement from page 15 into the next line,
+       with the PAGE_READY of its absent second page from 4 to 20 cycles
+       after it), ``park_single_beat_rate``, long replays, an early
+       ``tlast`` and extra beats
      - R5, R6, R13, R15, R16, R17, R19
    * - ``+test=core_reset``
      - ``reset_core_entry``: ``rst_n`` falls while a placement is being
@@ -139,7 +141,11 @@ line when it ends.
        records up to a full chain, and then the fill arrives, so its MARK
        waits in the last bank's host queue while a bank 0 line is
        invalidated. The log lets out only the older writes' records, and the
-       INV_DONE must wait for the MARK's record.
+       INV_DONE must wait for the MARK's record. ``dirty_chain_share``:
+       three pipes write clean pages of bank 1 lines without pause while
+       ``dl_ready`` is high every third cycle, and pipe 3 writes twelve clean
+       pages of a bank 0 line. Every bank 0 write must get its verdict within
+       600 cycles of its offer, while bank 1 is still writing.
      - R24
    * - ``+test=random +seed=1``, ``+seed=2``, ``+seed=3``
      - Mixed traffic on twelve lines, some sharing a set, with malformed and
@@ -197,7 +203,7 @@ Results
 -------
 
 On the current RTL (``NUM_BANKS`` = 4) all eleven runs pass in the sign-off's
-bench check, and their simulations take about 8 s together on a shared
+bench check, and their simulations take about 10 s together on a shared
 machine.
 
 The first runs found two faults, both in the invalidation completion, and the RTL
@@ -259,6 +265,8 @@ drawn again, and two new ones appeared. The last two rows are the runs on the
 RTL with the fence markers sent to hop 0, and then also held behind queued
 host operations. The second of these drew the same four survivors, and none
 of its mutants fell in the new hold, which the ``odp_bank`` unit bench covers.
+The current RTL drew three survivors, and with ``dirty_chain_share`` and
+``ready_at_split_open`` the same draw leaves two, both explained below.
 
 .. list-table:: Mutant check, figures from the sign-off report
    :header-rows: 1
@@ -288,6 +296,14 @@ of its mutants fell in the new hold, which the ``odp_bank`` unit bench covers.
      - 29 of 30 (96.7 %)
      - 17 of 20 (85 %), 1 proved equivalent
      - 4
+   * - on the current RTL, before the two cases below
+     - 29 of 30 (96.7 %)
+     - 18 of 20 (90 %), 1 proved equivalent
+     - 3
+   * - with ``dirty_chain_share`` and ``ready_at_split_open``
+     - 29 of 30 (96.7 %)
+     - 19 of 20 (95 %), 1 proved equivalent
+     - 2
 
 .. list-table:: Survivors and their answers
    :header-rows: 1
@@ -329,33 +345,74 @@ of its mutants fell in the new hold, which the ``odp_bank`` unit bench covers.
      - Nothing
      - stays
    * - Round robin of dirty-chain hop 1 inverted, after the fence change
-     - Only the order of records of different banks
+     - Bank 0 stops while bank 1 keeps hop 1 busy behind a slow log
+     - ``dirty_chain_share``
+   * - Pipe 3 loads its decision fields in every cycle of the wait state
+     - Nothing
      - stays
+   * - Park misses the neighbour line of a ticket opened in the cycle of a
+       page event
+     - Another PAGE_READY releases the ticket
+     - ``ready_at_split_open``, stays
 
-Four survivors stay, because no legal input makes them visible, or none that
-the specification constrains. Pipe 3's
-decision fields load from the answer bus whenever a DECISION for the pipe is
-on it, not only in the wait state. A pipe has at most one fault report
-outstanding, and the DECISION for it comes some cycles after the report was
-taken, while the pipe waits, so every load is the one the RTL makes anyway. The park store's even beat checks that the next free segment is
+The other survivors stay, because no legal input makes them visible, or none
+that the specification constrains. Pipe 3's decision fields are read only in the
+decided state, as the low byte of the verdict. In the first form of that
+mutant they load whenever a DECISION for the pipe is on the answer bus, and in
+the second in every cycle of the wait state. A pipe has at most one fault
+report outstanding, and the DECISION for it comes while the pipe waits, so the
+pipe reaches the decided state only through the cycle that loads the fields
+from that DECISION, in the RTL and in either form alike. A k-induction proof of
+the judge state and the fields, with every other input of that logic left
+free, shows the verdict unchanged by the second form. It fails, as it should,
+when the fields also load in the decided state. The proof was run on a copy of
+that part of the RTL and is not part of the sign-off.
+
+The park store's even beat checks that the next free segment is
 valid before it starts a segment. The decision parks only when the free count
 covers the placement, so the free map always holds at least the segments
 reserved and not yet taken. With the one-cycle lag of the registered
 candidates, that still leaves a valid candidate in every cycle in which a beat
 needs one, and the check is never false when it matters. A copy of the RTL
-with this mutant passed the ten runs and two more random seeds.
+with this mutant passed the ten runs and two more random seeds. The ``pk_``
+input slice reloads its data register in every cycle in which it is empty, so
+the reset value lasts one cycle and is never read with a valid beat.
+
+The park compares a page event with the line after a new ticket's first line
+in the cycle the ticket opens, and the neighbour mutant makes that compare
+fail. Only a PAGE_READY can meet an open, because no INVALIDATE starts in the
+cycle in which a decision compares its pages with the invalidation slots. With
+the mutant, a PAGE_READY for page 0 of the next line that reaches park as the
+ticket of a placement from page 15 opens leaves that page absent for the
+ticket. That PAGE_READY has already answered every outstanding request for the
+page, so the decision's PAGE_REQ is sent and not merged, and the ticket is
+released by its answer instead. "odp_tracker interface" (section Requests that
+meet, a lookup and a PAGE_READY of the same line) lets either PAGE_READY
+release the ticket. ``ready_at_split_open`` reaches this cycle with the
+PAGE_READY 11 cycles after the placement. There the replay started 99 cycles
+after the placement on the mutant, after the answer to the new PAGE_REQ at
+cycle 86, and 97 cycles after it on the RTL, once the payload was complete.
+Both are correct, so the mutant stays.
 
 The hop 1 mutant makes the hop keep taking from the side it took last while
 that side has records. Before the fence change this let a marker pass an older
 bank 1 record, and ``inval_fence_own_record`` caught it. Now a marker waits for
-the older own records whatever the turn, and the turn decides only the order
-of records of different banks, which the interface leaves free. Each side
-brings at most one record every two cycles, so neither waits long while
-``dl_ready`` is high. A host that takes ``dl_`` at a steady rate near one
-record in two cycles could hold one bank's records back for long stretches,
-and no case drives that. The ``pk_`` input slice reloads its data register in
-every cycle in which it is empty, so the reset value lasts one cycle and is
-never read with a valid beat.
+the older own records whatever the turn, and the turn decides the order of
+records of different banks, which the interface leaves free, and how long each
+bank waits. ``dirty_chain_share`` drives the case in which that wait has no
+end. Bank 1 makes a record whenever its queue has room and ``dl_ready`` rises
+every third cycle, so hop 1 holds an own record whenever it moves. On the
+mutant hop 1 then passes only bank 1's records, bank 0 stops after five writes,
+and pipe 3 gets no further verdict for as long as bank 1 keeps writing. The
+interface makes progress rest only on the host rules, which this host keeps,
+and names a ``dl_ready`` that stays low as what stops the banks. A bench can check
+progress only within a bound, and the case allows 600 cycles, against the 56
+cycles the RTL takes for all twelve verdicts.
+
+.. code-block:: text
+
+   ERROR at cycle 19496: bank 0 write 6 of 12 has no verdict 600 cycles after
+   it was offered, with bank 1 writing and dl_ready high every third cycle
 
 Fence order on the dirty chain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
