@@ -82,6 +82,10 @@ export HOLD_SLACK_MARGIN = 10
 # upper layers keep more of their tracks than the stock 25% derating leaves.
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
+# No repair at global route in this pass: the worst setup paths after the tree
+# are clock gate enables that sizing cannot mend (run r08), and a repair over
+# them took over half an hour after the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
