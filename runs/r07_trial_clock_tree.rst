@@ -89,3 +89,27 @@ Global route
 The first global route stopped after 22 minutes of pin access on a flag that
 the installed router does not take (``-congestion_report_iterations``); the
 flags were corrected.
+
+The second global route (8 threads, repair skipped, overflow allowed) ran 30
+overflow passes in 65 minutes, after 22 minutes of pin access, and ended
+congested. This database still had the old derating of 0.25 on every layer,
+which the floorplan step stores, and the 13,106 hold buffers:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1291901        548548           42.46%             6 /  0 / 808
+   M3             1764876        559628           31.71%             0 /  1 /  2
+   M4             1370534        566677           41.35%             6 /  0 / 4815
+   M5             1415173        157330           11.12%             1 /  2 / 43
+   M6             1094038        405690           37.08%            10 /  0 / 13618
+   M7             1078306         12553            1.16%             2 /  0 / 45
+   Total          8014828       2250426           28.08%            25 /  3 / 19331
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The overflow is horizontal: M6, the only horizontal layer over the SRAMs, and
+M4 carry it, while M5 and M7 are barely used. The stock script's last
+incremental route does not take ``-allow_congestion`` and stopped the step.
+The trial database was not routed further; the merged RTL of r08, with the
+128-bit park transport, the derating of 0.10 on M5 to M7 and the chains
+stitched by leaf, went on instead.

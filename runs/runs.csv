@@ -10,3 +10,9 @@ r05,a68317e (NUM_BANKS 4 and port slices),placement and repair_timing,-111.8,-14
 r06,f42c17e (registered port counts and miss waiter writes),synthesis,,,,,,25889.8,104499,,r06_registered_counts.rst
 r06,f42c17e (registered port counts and miss waiter writes),placement,-308.7,-49575.4,,,,28060,,47,r06_registered_counts.rst
 r06,f42c17e (registered port counts and miss waiter writes),placement and repair_timing,-138.9,-2301.1,,,,28343,,48,r06_registered_counts.rst
+r07,a68317e (trial placement of r05),clock tree,-258.8,-165236.1,-104.6,,,,,,r07_trial_clock_tree.rst
+r07,a68317e (trial placement of r05),global route,,,,19331,,,,,r07_trial_clock_tree.rst
+r08,64bd7da (merged RTL),synthesis,,,,,,,101817,,r08_merged_rtl.rst
+r08,64bd7da (merged RTL),placement,-147.4,-1346.4,,,,16351.4,99579,46.7,r08_merged_rtl.rst
+r08,64bd7da (merged RTL),placement and repair_timing,-64.9,-99.3,,,,,,,r08_merged_rtl.rst
+r08,64bd7da (merged RTL),clock tree,-262.1,-987.2,3.9,,,,,,r08_merged_rtl.rst
