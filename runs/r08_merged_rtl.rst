@@ -77,3 +77,21 @@ repair, the clock gate enables lead the misses:
 
 As in r07, a gate's clock pin is reached about 270 ps before the registers,
 so every enable that is computed in the cycle before loses that time.
+
+Repair at the slow and fast corners together (``repair_timing`` with a setup
+margin of 0 on the worst 30% of the 2,074 failing endpoints, then hold with a
+margin of 10 ps) gave:
+
+.. code-block:: text
+
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 4690 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 9025 hold buffers.
+   worst slack max -262.1
+   tns max -987.2
+   worst slack min 3.9
+
+The clock stage took 39 minutes at 6 threads, 33 of them in repair. The
+chains stitched by leaf left 4,690 hold misses against 15,560 on the trial
+database and 9,025 hold buffers against 13,106, still about 9% of the cells,
+so the design is over the 100,000-cell ceiling after the tree.
