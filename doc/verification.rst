@@ -366,7 +366,8 @@ from that DECISION, in the RTL and in either form alike. A k-induction proof of
 the judge state and the fields, with every other input of that logic left
 free, shows the verdict unchanged by the second form. It fails, as it should,
 when the fields also load in the decided state. The proof was run on a copy of
-that part of the RTL and is not part of the sign-off.
+that part of the RTL (``tests/proofs/pipe_decision``, ``sby pair.sby`` and
+``sby bad.sby``) and is not part of the sign-off.
 
 The park store's even beat checks that the next free segment is
 valid before it starts a segment. The decision parks only when the free count
