@@ -801,11 +801,31 @@ most 200 cells and move at most 1,000. The two touch disjoint logic, so
 ``eco1`` and ``eco2`` each start from the routed base, and the delivered ECO
 revision runs the ECO 2 script on the routed ``eco1``.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 64bd7da, the revision that run r08 took through
+the clock tree to routing. The outline at the freeze is a die of 671.706 x
+93.420 µm and a core of 667.386 x 89.100 µm (7.5:1), at 46.7% placed
+utilization (``make check-floorplan``, r08). A later RTL change needs a
+reason from a report, a review or a failing test, and is listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Commit
+     - Change and reason
+   * - 7652ba6
+     - The park intake's port enable flop is kept apart from the other ports'
+       copies. At placement synthesis had merged it with an east-end copy, and
+       ``pk_tready`` missed by 64.9 ps after repair (r08).
+
 Measured figures
 ----------------
 
 The first synthesis (run r01) and the first placement (run r02) were made at 8
-banks, the later ones (runs r04 and r05) at 4.
+banks, the later ones (runs r04, r05 and r08) at 4.
 
 .. list-table::
    :header-rows: 1
@@ -817,10 +837,13 @@ banks, the later ones (runs r04 and r05) at 4.
    * - standard cells
      - about 50,000
      - 121,698 at 8 banks (28,378 flops, r01); 100,960 at 4 banks (23,278
-       flops, r04); 103,330 with the port slices (r05)
+       flops, r04); 103,330 with the port slices (r05); 101,817 from
+       synthesis and 99,579 placed for the merged RTL (r08), and 9,025 hold
+       buffers more after the clock tree
    * - standard-cell area
      - about 7,000 µm²
-     - 17,278 µm² at 8 banks (r01), 14,431 µm² at 4 (r04)
+     - 17,278 µm² at 8 banks (r01), 14,431 µm² at 4 (r04), 16,351 µm²
+       placed (r08)
    * - ``NUM_BANKS``
      - 8 (4 accepted)
      - 4, with eight SRAMs
@@ -832,16 +855,18 @@ banks, the later ones (runs r04 and r05) at 4.
      - at least -50 ps
      - -639 ps at 8 banks (r02) and -303 ps at 4 (r04), both before
        repair; -264 ps with the port slices, and -112 ps after
-       ``repair_timing`` (r05)
+       ``repair_timing`` (r05); -147 ps before and -65 ps after repair for the
+       merged RTL, the one endpoint beyond -50 ps being ``pk_tready``, whose
+       enable flop synthesis had merged with an east-end copy (r08)
    * - ``hit_latency_cycles``
      - 6, or 7 with a verdict register
      - 9 (testbench, ``workload`` run), with a slice at each end of the
        verdict's run to the east edge and the judgement registered
    * - ``placements_per_ns``
      - 1.6
-     - 1.35 at 4 banks in the testbench's ``workload`` with the registered
-       judgement, 1.49 to 1.66 in earlier runs (the figure moves with the park
-       store's timing changes)
+     - 1.453 at 4 banks in the testbench's ``workload`` with the registered
+       judgement, the 128-bit park transport and the pipes' spare intake
+       register; 1.29 to 1.66 in earlier revisions
    * - wires over the west bank pair
      - about 1,030 of 1,510 tracks at 4 banks
      - 916 nets, 56% of the tracks (r04); over the first park pair 1,287
