@@ -4,45 +4,56 @@
 
 ![Placed layout](runs/placed.png)
 
-The design is **not signed off**. It has been taken through global placement and global routing for the congestion map; clock tree, detailed routing, GDS and the full sign-off are the next work (see Status).
+The design is **not signed off**. The RTL is frozen (commit 64bd7da, see `doc/plan.rst`), and the first full pass of the flow has taken it through placement and the clock tree to routing (run r08). The results below name the run that gave each.
 
 ## Targets and measured results
 
 | Target (statement of work) | Limit | Measured | Run |
 |---|---|---|---|
-| Placements per ns, sustained, four pipes | at least 1.33 | 1.493 | bench `workload` (sign-off `--only bench`) |
-| Uncontended hit latency | at most 12 cycles | 8 cycles | bench `workload` |
-| Core clock at the slow corner (SS, 0.63 V, 100 C) | 1.0 GHz, setup WNS >= 0 (placed: -50 ps) | -264 ps WNS at placement before timing repair, -112 ps after `repair_timing` | run r05 (`make place`) |
-| Cells | about 50,000 planned, 100,000 ceiling | 103,330 at `NUM_BANKS` = 4 (121,698 at 8) | `make synth`, runs r01, r04, r05 |
-| SLVT share of cells | at most 25% | 13.2% after synthesis, 8.1% placed | `scripts/slvt_share.py`, run r04 |
-| Starting utilization | 46% | 46.7% (r04), 47.7% (r05) placed | `make check-floorplan` |
-| Outline | about 7:1, long axis east-west | core 667.4 x 89.1 um (7.5:1) | `flow/odp_tracker/config.mk` |
-| Global-route overflow over the SRAM columns | none | 4,249 segments, over park SRAMs 0 and 1 (79% of the tracks) | run r04 (`make groute`) |
-| Static IR drop | under 3% per rail | not run yet | |
-| Setup and hold, every mode and corner, routed | no violation | not run yet | |
-| DRC and LVS | clean | not run yet | |
+| Placements per ns, sustained, four pipes | at least 1.33 | 1.453 | bench `workload` (sign-off `--only bench`) |
+| Uncontended hit latency | at most 12 cycles | 9 cycles | bench `workload` |
+| Core clock at the slow corner (SS, 0.63 V, 100 C), placed | setup WNS no worse than -50 ps | -147 ps before repair, -65 ps after `repair_timing` (`pk_tready` alone beyond -50 ps; its cause is fixed in the RTL, not yet placed again) | r08 |
+| Core clock after the clock tree | setup and hold WNS >= 0 | setup -262 ps (clock gate enables), hold +3.9 ps, placement parasitics | r08 |
+| Cells | about 50,000 planned, 100,000 ceiling | 101,817 from synthesis, 99,579 placed, and 9,025 hold buffers after the tree | r08 |
+| SLVT share of cells | at most 25% | 12.0% after synthesis | r08, `scripts/slvt_share.py` |
+| Starting utilization | 46% | 46.7% placed | r08, `make check-floorplan` |
+| Outline | about 7:1, long axis east-west | core 667.386 x 89.1 um (7.5:1), die 671.706 x 93.42 um | `flow/odp_tracker/config.mk` |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | `make coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `make mutants` |
 
 Figures come from the runs named in the last column; `runs/` keeps a record of each run that decided something.
 
 ## Status
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the protocol models (`doc/models.rst`, `make model`), the reference model and the top-level bench with its eleven runs (`doc/verification.rst`), the mutant check (29 of 30 and 17 of 20 caught; the four survivors change nothing at the ports that the specification constrains, see `doc/verification.rst`), the full RTL at `NUM_BANKS` = 4, constraints for the `func` and `shift` modes (`doc/constraints.rst`), and the flow through synthesis, scan, floorplan, power grid, placement and global routing.
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the protocol models (`doc/models.rst`, `make model`), the reference model and the top-level bench with its eleven runs (`doc/verification.rst`), coverage and mutants in CI, the full RTL at `NUM_BANKS` = 4 and its freeze, constraints for the `func` and `shift` modes (`doc/constraints.rst`), the flow through synthesis, scan, floorplan, power grid, placement and clock tree, and the project's own checks listed below.
 
-Open: timing closure (placement misses setup by 112 ps after timing repair, run r05), routing congestion over the first park SRAM pair (run r04), clock tree synthesis, detailed routing, GDS and the full `signoff run`, coverage (from RTL freeze), the project's own scan-shift and four-state checks, and the cell count, which at 103,330 is twice the planned 50,000 even at the smallest bank count (the estimate assumed far smaller miss, park and tracker state; no function was cut to reach a size). Every open sign-off item stands in `signoff/pending` with its figure. The design is flat, so the check of flat timing across a hierarchy does not apply.
+Open: every open sign-off item stands in `signoff/pending` with its figure. The main ones are timing after the clock tree (the clock gates' own clock pins are reached about 270 ps before their registers, so their enables miss setup, run r08), the cell count over the 100,000 ceiling (hold buffers after the tree), and the routing of the full design. The design is flat, so the check of flat timing across a hierarchy does not apply.
+
+## The project's own checks
+
+| Check | Command | What it holds |
+|---|---|---|
+| Floorplan and scan targets | `make check-floorplan` (self-test `make check-floorplan-selftest`) | utilization, keep-outs, pin sides, macro orientation, chains, routing layers |
+| SLVT share | `scripts/slvt_share.py NETLIST` | at most 25% of the cells |
+| Four-state reset | `make fourstate` (self-test `make fourstate-selftest`) | no control output is X or Z after reset (Icarus) |
+| Scan shift | `make scan-shift NETLIST=...` (self-test `make scan-shift-selftest`) | every chain traced and a pattern flushed through it on the gate netlist |
+| Skew at port registers | `make skew SKEW_DB=...` (self-test `make skew-selftest`) | port registers within 30 ps of their clock's mean arrival, at each corner |
+
+Each self-test shows its check failing on a bad input.
 
 ## Tools
 
-The project's sign-off is the machine's `signoff` command; only `SIGNOFF PASS` is signed off. The flow needs OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator and KLayout. `make model` also needs the Debian package `rumur` and a C compiler.
+The project's sign-off is the machine's `signoff` command; only `SIGNOFF PASS` is signed off. The flow needs OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog and KLayout. `make model` also needs the Debian package `rumur` and a C compiler; the proof in `tests/proofs` needs SymbiYosys.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench and mutants through `signoff`, the unit benches, the floorplan check's own test, the flow through placement with its gates, and `signoff run --early` on the placed database; its last line gives the totals |
+| `make ci` | the test command: bench, mutants and coverage through `signoff`, the four-state check and its self-test, the unit benches, the self-tests of the floorplan and skew checks, the flow through placement with its gates, the scan shift on the placed netlist, and `signoff run --early` on the placed database; its last line gives the totals |
+| `make signoff` | the design rebuilt to GDS, the whole `signoff run`, and the project's own checks on the final database and netlist, each step timed |
 | `make bench` | `signoff run signoff/odp_tracker.toml --only lock,design,bench` |
 | `make test-unit` | the unit benches of the RTL units |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make synth`, `make floorplan`, `make place`, `make groute` | the flow, each stage saving its database under `build/flow` |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow, each stage saving its database under `build/flow` |
 
 `build/` should be a link to a folder outside the checkout; every result is rebuilt from committed files by `make`.
