@@ -857,7 +857,8 @@ banks, the later ones (runs r04, r05 and r08) at 4.
        repair; -264 ps with the port slices, and -112 ps after
        ``repair_timing`` (r05); -147 ps before and -65 ps after repair for the
        merged RTL, the one endpoint beyond -50 ps being ``pk_tready``, whose
-       enable flop synthesis had merged with an east-end copy (r08)
+       enable flop synthesis had merged with an east-end copy (r08); with
+       that flop kept, -118 ps before and +0.1 ps after repair (r09)
    * - ``hit_latency_cycles``
      - 6, or 7 with a verdict register
      - 9 (testbench, ``workload`` run), with a slice at each end of the

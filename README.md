@@ -12,7 +12,7 @@ The design is **not signed off**. The RTL is frozen (commit 64bd7da, see `doc/pl
 |---|---|---|---|
 | Placements per ns, sustained, four pipes | at least 1.33 | 1.453 | bench `workload` (sign-off `--only bench`) |
 | Uncontended hit latency | at most 12 cycles | 9 cycles | bench `workload` |
-| Core clock at the slow corner (SS, 0.63 V, 100 C), placed | setup WNS no worse than -50 ps | -147 ps before repair, -65 ps after `repair_timing` (`pk_tready` alone beyond -50 ps; its cause is fixed in the RTL, not yet placed again) | r08 |
+| Core clock at the slow corner (SS, 0.63 V, 100 C), placed | setup WNS no worse than -50 ps | -118 ps before repair, +0.1 ps after `repair_timing` | r09 (r08: -147 and -65 ps before the park intake's enable was kept) |
 | Core clock after the clock tree | setup and hold WNS >= 0 | setup -262 ps (clock gate enables), hold +3.9 ps, placement parasitics | r08 |
 | Cells | about 50,000 planned, 100,000 ceiling | 101,817 from synthesis, 99,579 placed, and 9,025 hold buffers after the tree | r08 |
 | SLVT share of cells | at most 25% | 12.0% after synthesis | r08, `scripts/slvt_share.py` |
