@@ -95,7 +95,7 @@ $(STAMPS)/cts.sha: FORCE
 	$(call stamp,$(LIB_TCL) flow/odp_tracker/clock.tcl flow/scripts/scan_reorder.tcl flow/scripts/flow.sdc,clock tree,routing)
 
 $(STAMPS)/route.sha: FORCE
-	$(call stamp,$(LIB_TCL) flow/scripts/fastroute.tcl,routing,finishing)
+	$(call stamp,$(LIB_TCL) flow/scripts/fastroute.tcl flow/scripts/global_route.tcl,routing,finishing)
 
 $(STAMPS)/final.sha: FORCE
 	$(call stamp,$(LIB_TCL),finishing,end)
@@ -109,7 +109,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 # global route with repair and antennas, then detailed route and fill cells
 grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
-	$(ORFS) do-5_1_grt
+	$(call ORFS_RUN,flow/scripts/global_route.tcl,5_1_grt)
 
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb

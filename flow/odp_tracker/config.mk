@@ -81,12 +81,9 @@ export HOLD_SLACK_MARGIN = 10
 # Over an SRAM only M5 to M7 are open, and there are no pins to reach, so the
 # upper layers keep more of their tracks than the stock 25% derating leaves.
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
-# No repair at global route in this pass: the worst setup paths after the tree
-# are clock gate enables that sizing cannot mend (run r08), and a repair over
-# them took over half an hour after the tree.
-export SKIP_INCREMENTAL_REPAIR = 1
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# Global route is the project's own step (flow/scripts/global_route.tcl).
+# No repair runs there in this pass: the worst setup paths after the tree are
+# clock gate enables that sizing cannot mend (run r08).
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # finishing
