@@ -95,3 +95,52 @@ The clock stage took 39 minutes at 6 threads, 33 of them in repair. The
 chains stitched by leaf left 4,690 hold misses against 15,560 on the trial
 database and 9,025 hold buffers against 13,106, still about 9% of the cells,
 so the design is over the 100,000-cell ceiling after the tree.
+
+Global route
+------------
+
+The stock global route step (``do-5_1_grt``, 10 threads, repair skipped)
+spent 20 minutes in its pin-access pass and 30 overflow passes, and stopped
+with 13 overflowed segments:
+
+.. code-block:: text
+
+   M4             1370534        482974           35.24%             1 /  0 /  1
+   M5             1603422        133721            8.34%             0 /  2 /  8
+   M6             1433278        490940           34.25%             1 /  0 /  2
+   M7             1410125          6031            0.43%             0 /  1 /  2
+   Total          8877645       2092219           23.57%             2 /  3 / 13
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The same route without the pin-access pass (now ``flow/scripts/global_route.tcl``,
+4 threads, in a copy of the clock-tree database) took 16 minutes and ended
+with none:
+
+.. code-block:: text
+
+   M2             1295410        515372           39.78%             0 /  0 /  0
+   M4             1370534        461020           33.64%             0 /  0 /  0
+   M6             1433278        493937           34.46%             0 /  0 /  0
+   Total          8877645       2081526           23.45%             0 /  0 /  0
+   worst slack max -267.3
+   worst slack min -76.4
+
+The derating of 0.10 on M5 to M7 gives M6 1,433,278 tracks against the
+1,094,038 of the trial database. Wires crossing the middle of each SRAM
+column, against 1,392 M6 tracks over the column and 141 M2 and 106 M4 tracks
+in the channel:
+
+==============  =====  ===  ===  =====  ========
+column (um)     nets   M2   M4   M6     of tracks
+==============  =====  ===  ===  =====  ========
+banks 0 and 1   898    80   68   750    55%
+banks 2 and 3   732    50   57   625    45%
+park SRAMs 0-1  1410   163  126  1123   86%
+park SRAMs 2-3  1065   156  126  783    65%
+==============  =====  ===  ===  =====  ========
+
+The narrower park transport took the bank columns down (916 and 843 nets in
+r04), but the first park pair carries more than before, since its wires are
+the park's own: the park's logic lies on both sides of it
+(``runs/congestion.png``). Hold is not repaired at global route in this pass,
+so the fast corner misses by 76 ps on global-route parasitics.

@@ -19,3 +19,5 @@ r08,64bd7da (merged RTL),clock tree,-262.1,-987.2,3.9,,,,,,r08_merged_rtl.rst
 r09,7652ba6 (park intake enable kept),synthesis,,,,,,,101343,,r09_intake_enable.rst
 r09,7652ba6 (park intake enable kept),placement,-117.6,-7445.2,,,,16297.0,99164,46.6,r09_intake_enable.rst
 r09,7652ba6 (park intake enable kept),placement and repair_timing,0.1,0.0,,,,,,,r09_intake_enable.rst
+r08,64bd7da (merged RTL),global route (stock step),,,,13,,,,,r08_merged_rtl.rst
+r08,64bd7da (merged RTL),global route,-267.3,,-76.4,0,,,,,r08_merged_rtl.rst
