@@ -14,6 +14,7 @@ The design is **not signed off**. The RTL is frozen (commit 64bd7da, see `doc/pl
 | Uncontended hit latency | at most 12 cycles | 9 cycles | bench `workload` |
 | Core clock at the slow corner (SS, 0.63 V, 100 C), placed | setup WNS no worse than -50 ps | -118 ps before repair, +0.1 ps after `repair_timing` | r09 (r08: -147 and -65 ps before the park intake's enable was kept) |
 | Core clock after the clock tree | setup and hold WNS >= 0 | setup -262 ps (clock gate enables), hold +3.9 ps, placement parasitics | r08 |
+| Global-route overflow over the SRAM columns | none | none; the first park SRAM pair carries 1,410 crossing nets, 86% of its tracks | r08 |
 | Cells | about 50,000 planned, 100,000 ceiling | 101,817 from synthesis, 99,579 placed, and 9,025 hold buffers after the tree | r08 |
 | SLVT share of cells | at most 25% | 12.0% after synthesis | r08, `scripts/slvt_share.py` |
 | Starting utilization | 46% | 46.7% placed | r08, `make check-floorplan` |
@@ -27,7 +28,7 @@ Figures come from the runs named in the last column; `runs/` keeps a record of e
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the protocol models (`doc/models.rst`, `make model`), the reference model and the top-level bench with its eleven runs (`doc/verification.rst`), coverage and mutants in CI, the full RTL at `NUM_BANKS` = 4 and its freeze, constraints for the `func` and `shift` modes (`doc/constraints.rst`), the flow through synthesis, scan, floorplan, power grid, placement and clock tree, and the project's own checks listed below.
 
-Open: every open sign-off item stands in `signoff/pending` with its figure. The main ones are timing after the clock tree (the clock gates' own clock pins are reached about 270 ps before their registers, so their enables miss setup, run r08), the cell count over the 100,000 ceiling (hold buffers after the tree), and the routing of the full design. The design is flat, so the check of flat timing across a hierarchy does not apply.
+Open: every open sign-off item stands in `signoff/pending` with its figure. The main ones are timing after the clock tree (the clock gates' own clock pins are reached about 270 ps before their registers, so their enables miss setup, run r08), hold at global route (not repaired there in this pass), the cell count over the 100,000 ceiling (hold buffers after the tree), and detailed routing, GDS and the whole `signoff run` of the full design. The design is flat, so the check of flat timing across a hierarchy does not apply.
 
 ## The project's own checks
 
