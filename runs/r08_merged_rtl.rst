@@ -144,3 +144,32 @@ r04), but the first park pair carries more than before, since its wires are
 the park's own: the park's logic lies on both sides of it
 (``runs/congestion.png``). Hold is not repaired at global route in this pass,
 so the fast corner misses by 76 ps on global-route parasitics.
+
+Project checks on the clock-tree database
+-----------------------------------------
+
+``make scan-shift NETLIST=.../4_cts.v`` (a netlist written from the clock-tree
+database) traced the chains stitched by leaf and flushed them:
+
+.. code-block:: text
+
+   chain 0: pass, 3449 bits out 3319 cycles after in, inverted
+   ...
+   chain 7: pass, 6492 bits out 276 cycles after in, true
+   scan-shift: PASS, 8 chains, 23511 flops
+
+``make skew SKEW_DB=.../4_cts.odb`` (placement parasitics, one corner a
+session) finds the port registers too far from the mean arrival:
+
+.. code-block:: text
+
+   corner group clock     regs   min ps   max ps  mean ps  spread off mean
+   slow   west  core_clk  1065    479.3    567.4    504.6    88.1     62.8
+   slow   east  core_clk   774    431.9    548.7    504.6   116.8     72.7
+   slow   ahb   ahb_clk    216    121.6    126.5    123.8     4.9      2.7
+   fast   west  core_clk  1065    286.1    355.1    299.6    69.0     55.6
+   fast   east  core_clk   774    256.9    330.8    299.6    73.9     42.7
+   check_skew: FAIL (4)
+
+The tree builder balances the register groups only to about 90 ps, and the
+port registers at both ends fall on either side of the mean.
