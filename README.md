@@ -14,6 +14,8 @@ The design is **not signed off**. The RTL is frozen (commit 64bd7da, see `doc/pl
 | Uncontended hit latency | at most 12 cycles | 9 cycles | bench `workload` |
 | Core clock at the slow corner (SS, 0.63 V, 100 C), placed | setup WNS no worse than -50 ps | -118 ps before repair, +0.1 ps after `repair_timing` | r09 (r08: -147 and -65 ps before the park intake's enable was kept) |
 | Core clock after the clock tree | setup and hold WNS >= 0 | setup -262 ps (clock gate enables), hold +3.9 ps, placement parasitics | r08 |
+| Scan | 8 chains, 7 on `core_clk` and 1 on `ahb_clk` | 8 chains, 23,511 flops, all flushed on the clock-tree netlist | r08, `make scan-shift` |
+| Skew at port registers | within 30 ps of the mean arrival | up to 72.7 ps (slow) and 55.6 ps (fast) on the clock-tree database | r08, `make skew` |
 | Global-route overflow over the SRAM columns | none | none; the first park SRAM pair carries 1,410 crossing nets, 86% of its tracks | r08 |
 | Cells | about 50,000 planned, 100,000 ceiling | 101,817 from synthesis, 99,579 placed, and 9,025 hold buffers after the tree | r08 |
 | SLVT share of cells | at most 25% | 12.0% after synthesis | r08, `scripts/slvt_share.py` |
