@@ -21,3 +21,4 @@ r09,7652ba6 (park intake enable kept),placement,-117.6,-7445.2,,,,16297.0,99164,
 r09,7652ba6 (park intake enable kept),placement and repair_timing,0.1,0.0,,,,,,,r09_intake_enable.rst
 r08,64bd7da (merged RTL),global route (stock step),,,,13,,,,,r08_merged_rtl.rst
 r08,64bd7da (merged RTL),global route,-267.3,,-76.4,0,,,,,r08_merged_rtl.rst
+r10,64bd7da (merged RTL),clock tree (gates split; experiment),-614,-82000,,,,,,,r10_gate_split.rst
