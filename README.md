@@ -30,7 +30,7 @@ Figures come from the runs named in the last column; `runs/` keeps a record of e
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the protocol models (`doc/models.rst`, `make model`), the reference model and the top-level bench with its eleven runs (`doc/verification.rst`), coverage and mutants in CI, the full RTL at `NUM_BANKS` = 4 and its freeze, constraints for the `func` and `shift` modes (`doc/constraints.rst`), the flow through synthesis, scan, floorplan, power grid, placement and clock tree, and the project's own checks listed below.
 
-Open: every open sign-off item stands in `signoff/pending` with its figure. The main ones are timing after the clock tree (the clock gates' own clock pins are reached about 270 ps before their registers, so their enables miss setup, run r08), hold at global route (not repaired there in this pass), the cell count over the 100,000 ceiling (hold buffers after the tree), and detailed routing, GDS and the whole `signoff run` of the full design. The design is flat, so the check of flat timing across a hierarchy does not apply.
+Open: every open sign-off item stands in `signoff/pending` with its figure. The main ones are timing after the clock tree (the clock gates' own clock pins are reached about 270 ps before their registers, so their enables miss setup, run r08; splitting the gates before the tree did not help, run r10, and the enables need shorter paths in the RTL), hold at global route (not repaired there in this pass), the cell count over the 100,000 ceiling (hold buffers after the tree), and detailed routing, GDS and the whole `signoff run` of the full design. The design is flat, so the check of flat timing across a hierarchy does not apply.
 
 ## The project's own checks
 
