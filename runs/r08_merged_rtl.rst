@@ -173,3 +173,27 @@ session) finds the port registers too far from the mean arrival:
 
 The tree builder balances the register groups only to about 90 ps, and the
 port registers at both ends fall on either side of the mean.
+
+Detailed routing (not finished)
+-------------------------------
+
+Detailed routing was started from the global route without overflow, at 13
+threads, with the router stopped after its first pass
+(``DETAILED_ROUTE_END_ITERATION=0`` on the command line, so that a routed
+database could come within the session; the flow's own setting runs every
+pass). Pin access took 6.5 minutes. The first pass had not finished when the
+session ended:
+
+.. code-block:: text
+
+   Completing 50% with 10652 violations.
+   Completing 60% with 20925 violations.
+   Completing 70% with 20925 violations.
+       elapsed time = 00:33:11, memory = 39699.04 (MB).
+   Completing 80% with 27294 violations.
+       elapsed time = 00:42:42, memory = 44061.34 (MB).
+
+The router's memory grows with the threads and reached 44 GB of the
+machine's 47 GB at 80%, so the next run of this stage uses fewer threads.
+No routed database, GDS or sign-off run on a final database came from this
+pass.
