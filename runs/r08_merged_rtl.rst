@@ -179,10 +179,9 @@ Detailed routing (not finished)
 
 Detailed routing was started from the global route without overflow, at 13
 threads, with the router stopped after its first pass
-(``DETAILED_ROUTE_END_ITERATION=0`` on the command line, so that a routed
-database could come within the session; the flow's own setting runs every
-pass). Pin access took 6.5 minutes. The first pass had not finished when the
-session ended:
+(``DETAILED_ROUTE_END_ITERATION=0`` on the command line, to reach a routed
+database sooner; the flow's own setting runs every pass). Pin access took 6.5
+minutes. The first pass had not finished when the run was stopped:
 
 .. code-block:: text
 
