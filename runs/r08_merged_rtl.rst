@@ -174,25 +174,27 @@ session) finds the port registers too far from the mean arrival:
 The tree builder balances the register groups only to about 90 ps, and the
 port registers at both ends fall on either side of the mean.
 
-Detailed routing (not finished)
--------------------------------
+Detailed routing, first pass only
+---------------------------------
 
 Detailed routing was started from the global route without overflow, at 13
 threads, with the router stopped after its first pass
 (``DETAILED_ROUTE_END_ITERATION=0`` on the command line, to reach a routed
 database sooner; the flow's own setting runs every pass). Pin access took 6.5
-minutes. The first pass had not finished when the run was stopped:
+minutes and the first pass about an hour:
 
 .. code-block:: text
 
    Completing 50% with 10652 violations.
-   Completing 60% with 20925 violations.
    Completing 70% with 20925 violations.
        elapsed time = 00:33:11, memory = 39699.04 (MB).
    Completing 80% with 27294 violations.
        elapsed time = 00:42:42, memory = 44061.34 (MB).
+   Completing 100% with 33389 violations.
+   [INFO DRT-0199]   Number of violations = 46262.
 
-The router's memory grows with the threads and reached 44 GB of the
-machine's 47 GB at 80%, so the next run of this stage uses fewer threads.
-No routed database, GDS or sign-off run on a final database came from this
-pass.
+The database after that pass and the fill cells (``5_route.odb``) was saved,
+but with 46,262 router violations it is not a routed design: the later
+passes, the final database, the GDS and the sign-off on them were not run.
+The router's memory grows with the threads and peaked at 47 GB, the whole of the
+machine's memory, so the next run of this stage uses fewer threads.

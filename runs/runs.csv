@@ -22,4 +22,4 @@ r09,7652ba6 (park intake enable kept),placement and repair_timing,0.1,0.0,,,,,,,
 r08,64bd7da (merged RTL),global route (stock step),,,,13,,,,,r08_merged_rtl.rst
 r08,64bd7da (merged RTL),global route,-267.3,,-76.4,0,,,,,r08_merged_rtl.rst
 r10,64bd7da (merged RTL),clock tree (gates split; experiment),-614,-82000,,,,,,,r10_gate_split.rst
-r08,64bd7da (merged RTL),detailed route (first pass at 80%),,,,,27294,,,,r08_merged_rtl.rst
+r08,64bd7da (merged RTL),detailed route (first pass only),,,,,46262,,,,r08_merged_rtl.rst

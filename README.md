@@ -4,7 +4,7 @@
 
 ![Placed layout](runs/placed.png)
 
-The design is **not signed off**. The RTL is frozen (commit 64bd7da, see `doc/plan.rst`), and the first full pass of the flow has taken it through placement, the clock tree and global routing with no overflow (run r08). Its detailed routing was started but had not finished, so there is no routed database, GDS or whole `signoff run` yet. The results below name the run that gave each.
+The design is **not signed off**. The RTL is frozen (commit 64bd7da, see `doc/plan.rst`), and the first full pass of the flow has taken it through placement, the clock tree and global routing with no overflow (run r08). Its detailed routing ran only the router's first pass, which left 46,262 violations, so there is no routed design, GDS or whole `signoff run` yet. The results below name the run that gave each.
 
 ## Targets and measured results
 
