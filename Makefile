@@ -10,6 +10,8 @@ KLAYOUT ?= klayout
 BUILD ?= build/flow
 VARIANT ?= base
 NUM_CORES ?= 8
+# The detailed router alone gets more threads; at 13 it took 47 GB (run r08).
+ROUTE_CORES ?= 10
 
 CONFIG := flow/odp_tracker/config.mk
 RTL_FILES ?= $(shell $(PYTHON) flow/scripts/rtl_files.py .)
@@ -113,7 +115,8 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # metal fill, final database, netlist and the GDS
 final: $(RESULTS)/6_final.gds

@@ -81,10 +81,16 @@ export HOLD_SLACK_MARGIN = 10
 # Over an SRAM only M5 to M7 are open, and there are no pins to reach, so the
 # upper layers keep more of their tracks than the stock 25% derating leaves.
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
-# Global route is the project's own step (flow/scripts/global_route.tcl).
-# No repair runs there in this pass: the worst setup paths after the tree are
-# clock gate enables that sizing cannot mend (run r08).
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# Global route is the project's own step (flow/scripts/global_route.tcl): it
+# repairs hold and antennas, not setup (the worst setup paths after the tree
+# are clock gate enables that sizing cannot mend, runs r08 and r10).
+# The detailed router's own antenna loop reruns the whole router for each
+# round; antennas are repaired on the global routes instead.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# The first pass of run r08 took an hour at 13 threads and left 46,262
+# violations; the router stops after this many passes and the database keeps
+# what is left, for sign-off to count.
+export DETAILED_ROUTE_END_ITERATION = 4
 
 # finishing
 
