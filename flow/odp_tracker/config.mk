@@ -90,7 +90,7 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The first pass of run r08 took an hour at 13 threads and left 46,262
 # violations; the router stops after this many passes and the database keeps
 # what is left, for sign-off to count.
-export DETAILED_ROUTE_END_ITERATION = 2
+export DETAILED_ROUTE_END_ITERATION = 1
 
 # finishing
 
