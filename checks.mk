@@ -49,9 +49,9 @@ early: $(RESULTS)/3_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
 # The whole sign-off: the design rebuilt to GDS, the signoff command on it,
-# and the project's own checks on the final database and netlist. Every step
-# runs, each is counted, and the last lines give the totals and the time.
-SIGNOFF_STEPS := final signoff-full scan-shift skew-final fourstate slvt-final check-floorplan
+# and the project's own checks on the final database and netlist. The signoff
+# run goes beside the own checks; every step runs, each is timed and counted,
+# and the last line gives the totals and the time (scripts/signoff_steps.sh).
 signoff-full: $(RESULTS)/6_final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full
 
@@ -64,19 +64,7 @@ slvt-final: $(RESULTS)/6_final.gds
 
 .PHONY: signoff signoff-full skew-final slvt-final
 signoff:
-	@mkdir -p build/signoff-steps
-	@begin=$$(date +%s); passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-		start=$$(date +%s); \
-		if $(MAKE) --no-print-directory $$step > build/signoff-steps/$$step.log 2>&1; then \
-			passed=$$((passed + 1)); verdict=pass; \
-		else \
-			failed=$$((failed + 1)); verdict=FAIL; tail -20 build/signoff-steps/$$step.log; \
-		fi; \
-		echo "signoff: $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
-	done; \
-	echo "$$passed passed, $$failed failed, $$(( $$(date +%s) - begin )) s in all"; \
-	test $$failed -eq 0
+	bash scripts/signoff_steps.sh "$(MAKE)" build/signoff-steps
 
 # CI: every step runs, each is counted, and the last line gives the totals
 CI_STEPS := bench mutants coverage fourstate fourstate-selftest test-unit check-floorplan-selftest skew-selftest flow-ci scan-shift-placed early
