@@ -23,3 +23,7 @@ r08,64bd7da (merged RTL),global route (stock step),,,,13,,,,,r08_merged_rtl.rst
 r08,64bd7da (merged RTL),global route,-267.3,,-76.4,0,,,,,r08_merged_rtl.rst
 r10,64bd7da (merged RTL),clock tree (gates split; experiment),-614,-82000,,,,,,,r10_gate_split.rst
 r08,64bd7da (merged RTL),detailed route (first pass only),,,,,46262,,,,r08_merged_rtl.rst
+r11,7652ba6 (flow 3d66805),synthesis,,,,,,,101343,,r11_first_full_pass.rst
+r11,7652ba6 (flow 3d66805),placement,,,,,,,,46.6,r11_first_full_pass.rst
+r11,7652ba6 (flow 3d66805),clock tree,-428.7,-6236.9,2.1,,,,,,r11_first_full_pass.rst
+r11,7652ba6 (flow 3d66805),global route with hold repair,-337.0,-53868.8,5.5,0,,,114045,,r11_first_full_pass.rst

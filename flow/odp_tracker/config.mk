@@ -88,9 +88,10 @@ export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 # round; antennas are repaired on the global routes instead.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The first pass of run r08 took an hour at 13 threads and left 46,262
-# violations; the router stops after this many passes and the database keeps
-# what is left, for sign-off to count.
-export DETAILED_ROUTE_END_ITERATION = 1
+# violations. In this first full pass the router stops after that first pass
+# (iteration 0) and the database keeps what is left, for sign-off to count;
+# the later passes are closure work.
+export DETAILED_ROUTE_END_ITERATION = 0
 
 # finishing
 
