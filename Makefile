@@ -97,7 +97,10 @@ $(STAMPS)/cts.sha: FORCE
 	$(call stamp,$(LIB_TCL) flow/odp_tracker/clock.tcl flow/scripts/scan_reorder.tcl flow/scripts/flow.sdc,clock tree,routing)
 
 $(STAMPS)/route.sha: FORCE
-	$(call stamp,$(LIB_TCL) flow/scripts/fastroute.tcl flow/scripts/global_route.tcl,routing,finishing)
+	$(call stamp,$(LIB_TCL) flow/scripts/fastroute.tcl flow/scripts/global_route.tcl,routing,detailed routing)
+
+$(STAMPS)/drt.sha: FORCE
+	$(call stamp,$(LIB_TCL),detailed routing,finishing)
 
 $(STAMPS)/final.sha: FORCE
 	$(call stamp,$(LIB_TCL),finishing,end)
@@ -114,7 +117,7 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(call ORFS_RUN,flow/scripts/global_route.tcl,5_1_grt)
 
 route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.sha
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 

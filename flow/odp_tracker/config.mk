@@ -84,6 +84,8 @@ export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 # Global route is the project's own step (flow/scripts/global_route.tcl): it
 # repairs hold and antennas, not setup (the worst setup paths after the tree
 # are clock gate enables that sizing cannot mend, runs r08 and r10).
+
+# detailed routing
 # The detailed router's own antenna loop reruns the whole router for each
 # round; antennas are repaired on the global routes instead.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
