@@ -38,7 +38,7 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
 LIB_TCL := $(wildcard flow/lib/*.tcl) flow/odp_tracker/setup.tcl
 
-.PHONY: all synth floorplan place groute cts grt route final flow-ci pictures check-floorplan check-floorplan-selftest clean FORCE
+.PHONY: all synth floorplan place groute cts grt route final flow-ci pictures picture-final check-floorplan check-floorplan-selftest clean FORCE
 all: groute
 
 # Each stage stamp holds a hash of the stage's own inputs: its scripts, its
@@ -162,6 +162,12 @@ pictures: $(RESULTS)/3_7_groute.odb
 		test $$(stat -c %s $(REPORTS)/$$picture.png) -lt 300000 || { echo "$$picture.png is over 300 KB"; exit 1; }; \
 		cp $(REPORTS)/$$picture.png runs/$$picture.png; \
 	done
+
+# a small picture of the final GDS (routing layers and outlines), kept in runs/
+picture-final: $(RESULTS)/6_final.gds
+	$(KLAYOUT) -zz -r flow/scripts/gds_picture.py -rd gds=$(RESULTS)/6_final.gds -rd out=$(REPORTS)/routed.png
+	test $$(stat -c %s $(REPORTS)/routed.png) -lt 300000 || { echo "routed.png is over 300 KB"; exit 1; }
+	cp $(REPORTS)/routed.png runs/routed.png
 
 clean:
 	rm -rf $(WORK)

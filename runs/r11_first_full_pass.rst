@@ -1,0 +1,135 @@
+First full pass to GDS
+======================
+
+This run takes the RTL of commit 7652ba6 through every stage of the flow in
+variant ``base``, from an empty build folder: ``make place``, then ``make cts``,
+``make grt``, ``make route`` and ``make final`` in turn, at 8 threads (the
+detailed router at 10). The flow files are those of commit 3d66805: global
+route repairs hold and antennas, and the detailed router stops after two
+passes. The whole ``signoff run`` and the project's own checks then ran on the
+final database and GDS.
+
+Synthesis and placement
+-----------------------
+
+.. code-block:: text
+
+   LVT=24550 RVT=66808 SLVT=9985 cells=101343
+   SLVT share 9.9% (limit 25%)
+   utilization 46.6% (target 46 +/- 3)
+   chains {'clk': 7, 'hclk': 1}, 23512 of 23512 scan flops
+   check_floorplan: PASS
+
+Synthesis took 8 minutes, the floorplan 5 and placement 23.
+
+Clock tree
+----------
+
+The SRAM clock pins were hung on register leaves 6 to 24 um from their
+buffers, and the chains were stitched again leaf by leaf (246 to 416 leaf nets
+for each ``core_clk`` chain, 23 for the ``ahb_clk`` chain; 1,581 buffers of
+the old chain nets removed). The stage took 80 minutes at 8 threads.
+
+.. code-block:: text
+
+   after the tree, before repair   worst slack max -762.2   worst slack min -157.0
+   setup repair                    5,625 endpoints failing, 1,687 repaired;
+                                   473 buffers, 2,126 cells resized, 11 cloned
+   hold repair                     4,712 endpoints failing; 9,251 hold buffers
+   after repair                    worst slack max -428.7   tns max -6,236.9
+                                   worst slack min +2.1
+
+The worst setup endpoint before repair was the ``scan_out[6]`` output, and
+after it the scan input ``SI`` of ``u_dirty_log.u_out_slice.out_data[51]``,
+whose path starts at the ``scan_in[6]`` port:
+
+.. code-block:: text
+
+   scan_in[6] (in)                                    975.9
+   wire23820/Y (BUFx24_ASAP7_75t_SL)   98.9 fF   40.9  1016.8
+   u_dirty_log.u_out_slice.out_data[51]/SI       669.2  1686.0
+   required (capture clock 1501.5, setup 224.0)        1247.5
+   slack                                               -438.5
+
+The chain's first flop lies far from its scan input pin, and the flow's SDC,
+which leaves ``scan_en`` free so that shift paths get hold repair, times
+that path at the functional period. Repair could not mend it and spent its
+passes there. In the functional mode of sign-off ``scan_en`` is held at 0;
+the shift mode times the path at 10 ns. A copy of the placed database was
+taken through the same clock stage with a setup false path into every
+``SI`` pin (23,512 pins) and stopped after 2,020 repair passes, when the
+detailed router needed the memory: its worst endpoint by then was the park
+store's ``keep`` clock gate enable at -238.6 ps, against -436.6 ps on the
+``SI`` pin in the main run at the same point. Only one ``SI`` endpoint failed
+setup (5,625 endpoints against 5,624).
+
+The worst hold endpoint, ``u_cdc.counter[122]/SI`` from ``scan_in[0]``, has a
+capture clock through ``clkbuf_leaf_122_clk_regs``, whose stage alone takes
+195 ps at the fast corner (other leaf buffers take 20 to 60 ps).
+
+Global route
+------------
+
+The project's own step (``flow/scripts/global_route.tcl``) routed with no
+overflow, then repaired hold at both corners and looked for antenna
+violations. The platform has no diode cell of class ``CORE ANTENNACELL``, so
+``repair_antennas`` could add none; ``check_antennas`` found no violation on
+the global routes. The step took 55 minutes, 40 of them in hold repair.
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage   Overflow
+   M2      1295233    501556   38.72%  0
+   M3      1764876    456791   25.88%  0
+   M4      1370534    443738   32.38%  0
+   M5      1603422    128468    8.01%  0
+   M6      1433278    509662   35.56%  0
+   M7      1410125      8017    0.57%  0
+   Total wirelength 1,397,361 um, 113,495 nets
+
+   after global route   worst slack max -337.0   tns max -52,822.8   worst slack min -151.1
+   after hold repair    worst slack max -337.0   tns max -53,868.8   worst slack min +5.5
+   cells 114,045 (with taps), no placement failure
+
+Skew at the port registers after the tree (``make skew`` on ``4_cts.odb``,
+placement parasitics, one session a corner):
+
+.. code-block:: text
+
+   corner group clock     regs   min ps   max ps  mean ps  spread off mean
+   slow   west  core_clk  1065    438.9    583.7    488.4   144.7     95.3
+   slow   east  core_clk   774    439.0    531.5    488.4    92.6     49.4
+   slow   ahb   ahb_clk    216    122.6    129.6    125.7     7.0      3.8
+   fast   west  core_clk  1065    264.8    368.4    292.4   103.6     76.0
+   fast   east  core_clk   774    265.0    320.1    292.4    55.1     27.7
+   fast   ahb   ahb_clk    216     69.0     74.5     71.3     5.6      3.2
+   check_skew: FAIL (3)
+
+The latest port registers are the park intake's ``high_q`` (``pk_tdata``),
+behind a clock gate, at 583.7 ps against a mean of 488.4 ps; the earliest
+are the park store's ``rp_tuser`` registers at 439.0 ps.
+
+Detailed route
+--------------
+
+The router ran its first pass only (``DETAILED_ROUTE_END_ITERATION = 0``) at
+10 threads: pin access 9 minutes, the pass 68 minutes, 78 minutes for the
+step, with a peak of 44.8 GB of the machine's 47 GB (so no other run went
+beside it). ``check_antennas`` found no violation on the routed wires.
+
+.. code-block:: text
+
+   Number of violations = 47066
+   Viol/Layer      M1     M2    V2     M3   V3     M4   V4    M5  V5    M6  V6  M7
+   CutSpcTbl        0      0     0      0  613      0  337     0  41     0  28   0
+   EOL              0   2596     0    469    0    322    0    24   0    17   0   3
+   Metal Spacing  391   1122     0   2520    0   1080    0   248   0   102   0  42
+   Recheck         20   7165     0   4708    0   1224    0   168   0    15   0   0
+   Short            0   4528   168   1077   36    889   53   180   7   153   2  12
+   eolKeepOut       0  13248     0   1645    0   1600    0   123   0    72   0  18
+   Total wire length 1,192,745 um (M2 251,253, M3 285,007, M4 289,029,
+   M5 71,288, M6 291,446, M7 4,718); 1,380,798 vias
+
+M2 holds 28,659 of the 47,066 violations, half of them end-of-line keep-outs.
+The later passes, which rip up and reroute around each violation, are
+closure work.
