@@ -55,9 +55,14 @@ early: $(RESULTS)/3_place.odb
 signoff-full: $(RESULTS)/6_final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full
 
+# The signoff run extracts one SPEF a corner (SS, TT, FF); each skew session
+# reads its own corner's.
+SIGNOFF_SPEF := build/signoff/full/parasitics
 skew-final: $(RESULTS)/6_final.odb
+	@test -f $(SIGNOFF_SPEF)/SS.spef -a -f $(SIGNOFF_SPEF)/FF.spef || { \
+		echo "skew-final: no SS.spef and FF.spef in $(SIGNOFF_SPEF)"; exit 1; }
 	$(MAKE) --no-print-directory skew SKEW_DB=$(RESULTS)/6_final.odb \
-		SKEW_SPEF=$(firstword $(wildcard build/signoff/full/parasitics/*slow*.spef))
+		SKEW_SPEF_SLOW=$(SIGNOFF_SPEF)/SS.spef SKEW_SPEF_FAST=$(SIGNOFF_SPEF)/FF.spef
 
 slvt-final: $(RESULTS)/6_final.gds
 	$(PYTHON) scripts/slvt_share.py $(RESULTS)/6_final.v
@@ -115,7 +120,10 @@ scan-shift-selftest:
 
 # Clock arrival at the port registers, one session a corner
 SKEW_DB ?= $(RESULTS)/4_cts.odb
+# one SPEF for both corners, or one a corner; none: placement estimates
 SKEW_SPEF ?=
+SKEW_SPEF_SLOW ?= $(SKEW_SPEF)
+SKEW_SPEF_FAST ?= $(SKEW_SPEF)
 SKEW_CORNERS := slow fast
 SKEW_REPORTS := $(REPORTS)/skew
 
@@ -125,7 +133,9 @@ skew:
 	mkdir -p $(SKEW_REPORTS)
 	for corner in $(SKEW_CORNERS); do \
 		rm -f $(SKEW_REPORTS)/$$corner.txt; \
-		env ODP_SKEW_DB=$(abspath $(SKEW_DB)) ODP_SKEW_CORNER=$$corner ODP_SKEW_SPEF=$(if $(SKEW_SPEF),$(abspath $(SKEW_SPEF))) \
+		case $$corner in slow) spef="$(if $(SKEW_SPEF_SLOW),$(abspath $(SKEW_SPEF_SLOW)))";; \
+			fast) spef="$(if $(SKEW_SPEF_FAST),$(abspath $(SKEW_SPEF_FAST)))";; *) spef="";; esac; \
+		env ODP_SKEW_DB=$(abspath $(SKEW_DB)) ODP_SKEW_CORNER=$$corner ODP_SKEW_SPEF=$$spef \
 			ODP_SKEW_REPORT=$(SKEW_REPORTS)/$$corner.txt timeout 1800 \
 			$(call ORFS_RUN,scripts/port_skew.tcl,skew_$$corner) > /dev/null || { \
 			tail -20 $(LOGS)/skew_$$corner.log; echo "skew: the $$corner session failed"; exit 1; }; \
