@@ -839,7 +839,9 @@ banks, the later ones (runs r04, r05 and r08) at 4.
      - 121,698 at 8 banks (28,378 flops, r01); 100,960 at 4 banks (23,278
        flops, r04); 103,330 with the port slices (r05); 101,817 from
        synthesis and 99,579 placed for the merged RTL (r08), and 9,025 hold
-       buffers more after the clock tree
+       buffers more after the clock tree; 101,343 from synthesis and 114,045
+       in the final database of the first full pass, with 9,251 hold buffers
+       after the tree and 345 at global route (r11)
    * - standard-cell area
      - about 7,000 µm²
      - 17,278 µm² at 8 banks (r01), 14,431 µm² at 4 (r04), 16,351 µm²
@@ -859,6 +861,12 @@ banks, the later ones (runs r04, r05 and r08) at 4.
        merged RTL, the one endpoint beyond -50 ps being ``pk_tready``, whose
        enable flop synthesis had merged with an east-end copy (r08); with
        that flop kept, -118 ps before and +0.1 ps after repair (r09)
+   * - slack of the final database (extracted, sign-off)
+     - setup and hold at least 0 in both modes at every corner
+     - ``func``: setup -363 ps at SS (977 endpoints, led by clock gate
+       enables), -107 ps at TT, -26 ps at FF; hold -2.4 ps at SS and
+       -21.7 ps at FF (387 endpoints); ``shift``: setup met, hold as in
+       ``func`` (r11, first detailed-routing pass only)
    * - ``hit_latency_cycles``
      - 6, or 7 with a verdict register
      - 9 (testbench, ``workload`` run), with a slice at each end of the

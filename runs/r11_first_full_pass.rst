@@ -133,3 +133,90 @@ beside it). ``check_antennas`` found no violation on the routed wires.
 M2 holds 28,659 of the 47,066 violations, half of them end-of-line keep-outs.
 The later passes, which rip up and reroute around each violation, are
 closure work.
+
+Fill and GDS
+------------
+
+Fill cells went in before the detailed-routing database was written
+(``5_3_fillcell``, 27 s); ``make final`` wrote ``6_final.odb``, its SPEF and
+netlist, and the 184 MB GDS in 13 minutes. ``runs/routed.png`` shows M5 to M7
+of that GDS (``make picture-final``).
+
+Sign-off
+--------
+
+``make signoff`` ran on this build folder at commit 28499b9: ``final`` was up
+to date, the whole ``signoff run`` went beside the project's own checks, and
+the skew check was to come after it. The own checks, each on the final
+netlist or database:
+
+.. code-block:: text
+
+   scan-shift     PASS, 8 chains, 23512 flops (Verilator build 94 s, 105 s in all)
+   fourstate      PASS: 18 control outputs known in every sample of 600 core cycles after reset
+   slvt-final     LVT=35140 RVT=72356 SLVT=6549 cells=114045, SLVT share 5.7% (limit 25%)
+   check-floorplan  utilization 46.6%, 8 chains (7 clk, 1 hclk), 23512 of 23512 scan flops: PASS
+
+The skew check was run by hand (``make skew-final``) once the signoff run had
+written its SPEF, after its per-corner SPEF fix (commit 12b66a1):
+
+.. code-block:: text
+
+   corner group clock     regs   min ps   max ps  mean ps  spread off mean
+   slow   west  core_clk  1065    430.6    570.4    497.8   139.8     72.6
+   slow   east  core_clk   774    461.3    571.7    497.8   110.4     73.9
+   slow   ahb   ahb_clk    216    109.5    116.7    112.8     7.2      4.0
+   fast   west  core_clk  1065    260.0    356.7    302.6    96.7     54.2
+   fast   east  core_clk   774    286.4    354.2    302.6    67.8     51.6
+   fast   ahb   ahb_clk    216     62.8     68.9     65.4     6.2      3.5
+   check_skew: FAIL (4)
+
+The whole ``signoff run`` (both modes, SS, TT and FF), as far as it had come
+when the session ended; each line gives the check's own time:
+
+.. code-block:: text
+
+   PASS  lock, design (108 s), bench (175 s), coverage (331 s), mutants (498 s), size (70 s)
+   pass but for a stale pending row: antenna, structure, placement, grid, equiv,
+         crossings, macros, gatesim (596 s), parasitics, corners, power, ir (1690 s)
+   OPEN  electrical   6 of 13: 483 pins over the slew limit at SS; 3 scan ports unbuffered
+   OPEN  slack        26 of 36 items passed
+   OPEN  lvs          6 of 7: 2746 shorts
+   OPEN  drc          3 of 18: judged rules on M2 to M7 and V3; 53464 markers in 14 rules
+                      that stock blocks break too; deck on 136 of 680 windows
+   N/A   frozen, rebuilt
+   still running: routing, clocks, sdc, constrained, exceptions, goals, faults,
+         levels, record, rtl
+
+Slack from the signoff run:
+
+.. code-block:: text
+
+   setup/func/SS   -363.0 ps  u_park.event_match_q[0][1] to u_miss.u_covered_gate ENA; 977 of 48358 endpoints, -34.09 ns
+   output_setup/func/SS  -58.5 ps  run_east to rp_tvalid; 4 of 636
+   hold/func/SS      -2.4 ps  2 of 48350
+   setup/func/TT   -107.2 ps  rp_tready to u_park.u_store.u_out_gate ENA; 3
+   hold/func/TT     -10.8 ps  7
+   setup/func/FF    -26.1 ps  rp_tready to u_park.u_store.u_out_gate ENA; 1
+   hold/func/FF     -21.7 ps  u_host_slice.out_data[14] to u_miss.u_host_intake.skid[16]; 387, -3.245 ns
+   hold/shift/SS, TT, FF  as in func; setup in shift met
+
+The ``rtl`` check was also run on the placed database earlier in the session
+(variant pointing at ``3_place.odb``): it took 8,242 s and failed on register
+names (see ``signoff/pending``), while equiv, structure, crossings, size and
+gatesim passed on that netlist.
+
+Findings for closure
+--------------------
+
+- The detailed router's later passes: M2 holds most violations
+  (end-of-line keep-outs); 44.8 GB at 10 threads leaves no room beside it.
+- Clock gate enables and the outputs behind late clock gates set the setup
+  slack; they need RTL change (enables a cycle earlier) or the gates placed
+  later in the tree.
+- The flow's SDC times ``SI`` paths at the functional period with
+  ``scan_en`` free; one path from ``scan_in[6]`` took the setup repair's
+  passes. A setup false path into ``SI`` pins, kept for hold, is the
+  candidate (sign-off times shift at 10 ns).
+- Register names of unpacked arrays (the ``rtl`` check).
+- Port registers behind clock gates run up to 74 ps late.

@@ -28,3 +28,4 @@ r11,7652ba6 (flow 3d66805),placement,,,,,,,,46.6,r11_first_full_pass.rst
 r11,7652ba6 (flow 3d66805),clock tree,-428.7,-6236.9,2.1,,,,,,r11_first_full_pass.rst
 r11,7652ba6 (flow 3d66805),global route with hold repair,-337.0,-53868.8,5.5,0,,,114045,,r11_first_full_pass.rst
 r11,7652ba6 (flow eccef92),detailed route (first pass only),,,,,47066,,,,r11_first_full_pass.rst
+r11,7652ba6 (flow eccef92),sign-off (extracted; setup func SS, hold func FF),-363.0,-34090,-21.7,,,,,114045,,r11_first_full_pass.rst

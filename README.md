@@ -2,35 +2,47 @@
 
 `odp_tracker` is the on-demand-paging receive page tracker of an 800 Gb/s RDMA NIC. It sits between the receive packet buffer (west edge) and the DMA write engine and host interface (east edge), and decides for every receive placement whether the DMA engine may write it now. Four placement pipes split each placement into 4 KB pages and look them up in a page-present bitmap cached in SRAM banks. Hits on present pages are marked dirty and logged, a miss fetches the bitmap line from the host, and an absent page raises a page request while the payload is parked on chip or refused with an RNR NAK. The block is built in ASAP7 for a 1.0 GHz core clock and a 250 MHz AHB-Lite register clock.
 
-![Placed layout](runs/placed.png)
+![Routed layout, M5 to M7](runs/routed.png)
 
-The design is **not signed off**. The RTL is frozen (commit 64bd7da, see `doc/plan.rst`), and the first full pass of the flow has taken it through placement, the clock tree and global routing with no overflow (run r08). Its detailed routing ran only the router's first pass, which left 46,262 violations, so there is no routed design, GDS or whole `signoff run` yet. The results below name the run that gave each.
+The design is **not signed off**. The RTL is frozen (commit 64bd7da, with one later change listed in `doc/plan.rst`). The first full pass (run r11) took it from an empty build folder through synthesis, scan, placement, the clock tree, global routing with no overflow, one detailed-routing pass, fill and the GDS, and `make signoff` then ran the whole `signoff run` beside the project's own checks. The pass is dirty on purpose: the router stopped after its first pass with 47,066 violations, so routing, DRC and LVS fail, and setup misses by up to 363 ps at the slow corner. Every miss stands in `signoff/pending` with its figure; the results below name the run that gave each.
 
 ## Targets and measured results
 
 | Target (statement of work) | Limit | Measured | Run |
 |---|---|---|---|
-| Placements per ns, sustained, four pipes | at least 1.33 | 1.453 | bench `workload` (sign-off `--only bench`) |
-| Uncontended hit latency | at most 12 cycles | 9 cycles | bench `workload` |
-| Core clock at the slow corner (SS, 0.63 V, 100 C), placed | setup WNS no worse than -50 ps | -118 ps before repair, +0.1 ps after `repair_timing` | r09 (r08: -147 and -65 ps before the park intake's enable was kept) |
-| Core clock after the clock tree | setup and hold WNS >= 0 | setup -262 ps (clock gate enables), hold +3.9 ps, placement parasitics | r08 |
-| Scan | 8 chains, 7 on `core_clk` and 1 on `ahb_clk` | 8 chains, 23,511 flops, all flushed on the clock-tree netlist | r08, `make scan-shift` |
-| Skew at port registers | within 30 ps of the mean arrival | up to 72.7 ps (slow) and 55.6 ps (fast) on the clock-tree database | r08, `make skew` |
-| Global-route overflow over the SRAM columns | none | none; the first park SRAM pair carries 1,410 crossing nets, 86% of its tracks | r08 |
-| Cells | about 50,000 planned, 100,000 ceiling | 101,817 from synthesis, 99,579 placed, and 9,025 hold buffers after the tree | r08 |
-| SLVT share of cells | at most 25% | 12.0% after synthesis | r08, `scripts/slvt_share.py` |
-| Starting utilization | 46% | 46.7% placed | r08, `make check-floorplan` |
+| Placements per ns, sustained, four pipes | at least 1.33 | 1.453 | bench `workload`, whole `signoff run` of r11 |
+| Uncontended hit latency | at most 12 cycles | 9 cycles | bench `workload`, r11 |
+| Core clock, `func` mode, extracted, slow corner (SS) | setup and hold slack >= 0 | setup -363 ps (977 endpoints, a clock gate enable), output setup -58.5 ps (`rp_tvalid`), hold -2.4 ps (2 endpoints) | r11, `signoff run` (slack) |
+| Core clock, `func` mode, typical (TT) and fast (FF) corners | setup and hold slack >= 0 | TT: setup -107 ps (3), hold -10.8 ps (7); FF: setup -26 ps (1), hold -21.7 ps (387 endpoints) | r11, `signoff run` (slack) |
+| Scan shift, `shift` mode, 100 MHz | setup and hold slack >= 0 | setup met; hold -2.4 ps (SS), -10.8 ps (TT), -21.7 ps (FF), the same scan paths as in `func` | r11, `signoff run` (slack) |
+| Core clock after the tree, flow estimate | setup and hold WNS >= 0 | setup -428.7 ps (a scan input path), hold +2.1 ps, 9,251 hold buffers | r11, clock stage |
+| Scan | 8 chains, 7 on `core_clk` and 1 on `ahb_clk` | 8 chains, 23,512 flops, a pattern flushed through each on the final netlist | r11, `make scan-shift` |
+| Skew at port registers | within 30 ps of the mean arrival | up to 73.9 ps (slow) and 54.2 ps (fast) on the final database with the sign-off SPEF | r11, `make skew-final` |
+| Global-route overflow over the SRAM columns | none | none | r11 |
+| Detailed routing, DRC and LVS | no violation | 47,066 router violations after its first pass; LVS: 2,746 shorts | r11 |
+| Cells | about 50,000 planned, 100,000 ceiling | 101,343 from synthesis, 114,045 in the final database (9,251 hold buffers after the tree, 345 at global route) | r11 |
+| SLVT share of cells | at most 25% | 9.9% after synthesis, 5.7% in the final netlist | r11, `scripts/slvt_share.py` |
+| Starting utilization | 46% | 46.6% placed | r11, `make check-floorplan` |
 | Outline | about 7:1, long axis east-west | core 667.386 x 89.1 um (7.5:1), die 671.706 x 93.42 um | `flow/odp_tracker/config.mk` |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | `make coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `make mutants` |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | `make coverage`; passed again in r11 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `make mutants`; passed again in r11 |
 
 Figures come from the runs named in the last column; `runs/` keeps a record of each run that decided something.
 
 ## Status
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the protocol models (`doc/models.rst`, `make model`), the reference model and the top-level bench with its eleven runs (`doc/verification.rst`), coverage and mutants in CI, the full RTL at `NUM_BANKS` = 4 and its freeze, constraints for the `func` and `shift` modes (`doc/constraints.rst`), the flow through synthesis, scan, floorplan, power grid, placement and clock tree, and the project's own checks listed below.
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the protocol models (`doc/models.rst`, `make model`), the reference model and the top-level bench with its eleven runs (`doc/verification.rst`), coverage and mutants in CI, the full RTL at `NUM_BANKS` = 4 and its freeze, constraints for the `func` and `shift` modes (`doc/constraints.rst`), the flow from synthesis to GDS, and the project's own checks listed below. In the whole `signoff run` of r11 these passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement, macros, grid, antenna, power, static IR drop, corners and parasitics (see `runs/r11_first_full_pass.rst` for the rest of its verdicts).
 
-Open: every open sign-off item stands in `signoff/pending` with its figure. The main ones are timing after the clock tree (the clock gates' own clock pins are reached about 270 ps before their registers, so their enables miss setup, run r08; splitting the gates before the tree did not help, run r10, and the enables need shorter paths in the RTL), hold at global route (not repaired there in this pass), the cell count over the 100,000 ceiling (hold buffers after the tree), and detailed routing, GDS and the whole `signoff run` of the full design. The design is flat, so the check of flat timing across a hierarchy does not apply.
+Open: every open sign-off item stands in `signoff/pending` with its figure. The main ones are:
+
+- detailed routing: the router ran only its first pass (47,066 violations, half of them on M2), so routing, DRC (judged rules on M4 and a few vias) and LVS (2,746 shorts) fail; the later passes are the next work;
+- setup at the slow corner (-363 ps, 977 endpoints): the clock gate enables, whose gates' clock pins are reached about 270 ps before their registers (runs r08, r10), and output paths such as `rp_tvalid`; the enables need shorter paths in the RTL;
+- hold at the fast corner (-21.7 ps, 387 endpoints, in both modes), and 483 pins over the slew limit, led by the clock gates' test enables and the first scan input of chain 6, whose flop lies far from its `scan_in` pin;
+- skew at the port registers (up to 73.9 ps against 30), where the registers behind clock gates run late;
+- the `rtl` check, which fails on register names: synthesis names the elements of unpacked arrays by one flat index (`waiter[0][N]` for the RTL's `waiter[51][9]`), so 2,568 RTL registers find no partner (on the placed netlist it ran 8,242 s);
+- the cell count: 114,045 in the final database against the 100,000 ceiling, 9,596 of them hold buffers.
+
+The design is flat, so the check of flat timing across a hierarchy does not apply.
 
 ## The project's own checks
 
@@ -53,7 +65,8 @@ The project's sign-off is the machine's `signoff` command; only `SIGNOFF PASS` i
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, mutants and coverage through `signoff`, the four-state check and its self-test, the unit benches, the self-tests of the floorplan and skew checks, the flow through placement with its gates, the scan shift on the placed netlist, and `signoff run --early` on the placed database; its last line gives the totals |
-| `make signoff` | the design rebuilt to GDS, the whole `signoff run`, and the project's own checks on the final database and netlist, each step timed |
+| `make signoff` | the design rebuilt to GDS, then the whole `signoff run` beside the project's own checks on the final database and netlist (scan shift, four-state, SLVT share, floorplan), and the skew check on the sign-off SPEF last; each step timed and counted (`scripts/signoff_steps.sh`) |
+| `make picture-final` | `runs/routed.png`, M5 to M7 of the final GDS |
 | `make bench` | `signoff run signoff/odp_tracker.toml --only lock,design,bench` |
 | `make test-unit` | the unit benches of the RTL units |
 | `make model` | the Murphi protocol models (outside CI) |
