@@ -172,7 +172,7 @@ written its SPEF, after its per-corner SPEF fix (commit 12b66a1):
    check_skew: FAIL (4)
 
 The whole ``signoff run`` (both modes, SS, TT and FF), as far as it had come
-when the session ended; each line gives the check's own time:
+when it was stopped; each line gives the check's own time:
 
 .. code-block:: text
 
@@ -201,7 +201,11 @@ Slack from the signoff run:
    hold/func/FF     -21.7 ps  u_host_slice.out_data[14] to u_miss.u_host_intake.skid[16]; 387, -3.245 ns
    hold/shift/SS, TT, FF  as in func; setup in shift met
 
-The ``rtl`` check was also run on the placed database earlier in the session
+Static IR drop (ir check logs, ideal supplies over each rail's 62 pin shapes
+on M7): VDD worst 6.53 mV of 0.70 V (0.93%), VSS 6.27 mV (0.90%), against the
+limit of 3%.
+
+The ``rtl`` check was also run on the placed database before routing
 (variant pointing at ``3_place.odb``): it took 8,242 s and failed on register
 names (see ``signoff/pending``), while equiv, structure, crossings, size and
 gatesim passed on that netlist.
