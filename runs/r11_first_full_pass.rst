@@ -184,8 +184,10 @@ when it was stopped; each line gives the check's own time:
    OPEN  lvs          6 of 7: 2746 shorts
    OPEN  drc          3 of 18: judged rules on M2 to M7 and V3; 53464 markers in 14 rules
                       that stock blocks break too; deck on 136 of 680 windows
+   OPEN  routing      4 of 42 (3191 s): 31,618 violations, 13,086 of them
+                      Lef58EolKeepOut on M2; shorts 4,423 on M2, 982 on M3, 872 on M4
    N/A   frozen, rebuilt
-   still running: routing, clocks, sdc, constrained, exceptions, goals, faults,
+   still running: clocks, sdc, constrained, exceptions, goals, faults,
          levels, record, rtl
 
 Slack from the signoff run:

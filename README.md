@@ -20,7 +20,7 @@ The design is **not signed off**. The RTL is frozen (commit 64bd7da, with one la
 | Skew at port registers | within 30 ps of the mean arrival | up to 73.9 ps (slow) and 54.2 ps (fast) on the final database with the sign-off SPEF | r11, `make skew-final` |
 | Global-route overflow over the SRAM columns | none | none | r11 |
 | Static IR drop | under 3% per rail, 5 mW per SRAM | VDD 0.93% (6.53 mV of 0.70 V), VSS 0.90%, fed over the rails' M7 pin shapes | r11, `signoff run` (ir) |
-| Detailed routing, DRC and LVS | no violation | 47,066 router violations after its first pass; LVS: 2,746 shorts | r11 |
+| Detailed routing, DRC and LVS | no violation | 47,066 router violations after its first pass; the routing check counts 31,618 (13,086 end-of-line keep-outs on M2, 6,609 shorts); LVS: 2,746 shorts | r11 |
 | Cells | about 50,000 planned, 100,000 ceiling | 101,343 from synthesis, 114,045 in the final database (9,251 hold buffers after the tree, 345 at global route) | r11 |
 | SLVT share of cells | at most 25% | 9.9% after synthesis, 5.7% in the final netlist | r11, `scripts/slvt_share.py` |
 | Starting utilization | 46% | 46.6% placed | r11, `make check-floorplan` |
@@ -45,7 +45,7 @@ Open: every open sign-off item stands in `signoff/pending` with its figure. The 
 
 The design is flat, so the check of flat timing across a hierarchy does not apply.
 
-`make signoff` has run once (run r11), on the build folder whose stages the per-stage targets had just built from an empty folder at the same inputs: the flow took about 4.4 hours (synthesis 8 minutes, floorplan 5, placement 23, clock tree 80, global route 55, detailed route 78, final and GDS 13), and the own checks passed in 222 s beside the signoff run (scan shift 105 s, four-state 59, SLVT 3, floorplan 55). The signoff run's checks other than routing, clocks, sdc, constrained, exceptions, goals, faults, levels, record and rtl had given their verdicts after 50 minutes; the run was stopped before the rest had; the `rtl` check alone took 8,242 s on the placed netlist. The skew step, which follows the signoff run, was run by hand on its SPEF (`make skew-final`).
+`make signoff` has run once (run r11), on the build folder whose stages the per-stage targets had just built from an empty folder at the same inputs: the flow took about 4.4 hours (synthesis 8 minutes, floorplan 5, placement 23, clock tree 80, global route 55, detailed route 78, final and GDS 13), and the own checks passed in 222 s beside the signoff run (scan shift 105 s, four-state 59, SLVT 3, floorplan 55). The signoff run's checks other than clocks, sdc, constrained, exceptions, goals, faults, levels, record and rtl had given their verdicts after 50 minutes; the run was stopped before the rest had; the `rtl` check alone took 8,242 s on the placed netlist. The skew step, which follows the signoff run, was run by hand on its SPEF (`make skew-final`).
 
 ## The project's own checks
 
