@@ -45,7 +45,7 @@ Open: every open sign-off item stands in `signoff/pending` with its figure. The 
 
 The design is flat, so the check of flat timing across a hierarchy does not apply.
 
-`make signoff` has run once (run r11), on the build folder whose stages the per-stage targets had just built from an empty folder at the same inputs: the flow took about 4.4 hours (synthesis 8 minutes, floorplan 5, placement 23, clock tree 80, global route 55, detailed route 78, final and GDS 13), and the own checks passed in 222 s beside the signoff run (scan shift 105 s, four-state 59, SLVT 3, floorplan 55). The signoff run's checks other than clocks, sdc, constrained, exceptions, goals, faults, levels, record and rtl had given their verdicts after 50 minutes; the run was stopped before the rest had; the `rtl` check alone took 8,242 s on the placed netlist. The skew step, which follows the signoff run, was run by hand on its SPEF (`make skew-final`).
+`make signoff` has run once (run r11), on the build folder whose stages the per-stage targets had just built from an empty folder at the same inputs: the flow took about 4.4 hours (synthesis 8 minutes, floorplan 5, placement 23, clock tree 80, global route 55, detailed route 78, final and GDS 13), and the own checks passed in 222 s beside the signoff run (scan shift 105 s, four-state 59, SLVT 3, floorplan 55). The signoff run's checks other than clocks, sdc, constrained, exceptions, goals, faults, levels, record and rtl had given their verdicts after 53 minutes; the run was stopped before the rest had; the `rtl` check alone took 8,242 s on the placed netlist. The skew step, which follows the signoff run, was run by hand on its SPEF (`make skew-final`).
 
 ## The project's own checks
 
