@@ -186,9 +186,12 @@ when it was stopped; each line gives the check's own time:
                       that stock blocks break too; deck on 136 of 680 windows
    OPEN  routing      4 of 42 (3191 s): 31,618 violations, 13,086 of them
                       Lef58EolKeepOut on M2; shorts 4,423 on M2, 982 on M3, 872 on M4
+   PASS  exceptions (3632 s), constrained (3635 s), sdc (3638 s)
+   OPEN  clocks       11 of 16 (3635 s): port skew 73.9 ps SS, 60.1 TT, 54.2 FF
+                      (limit 50 ps; 233 of 1849 port registers over at SS); clock-pin
+                      slew 270.6 ps at TT (limit 60), 868 of 23512 pins
    N/A   frozen, rebuilt
-   still running: clocks, sdc, constrained, exceptions, goals, faults,
-         levels, record, rtl
+   still running when stopped: goals, faults, levels, record, rtl
 
 Slack from the signoff run:
 

@@ -32,20 +32,20 @@ Figures come from the runs named in the last column; `runs/` keeps a record of e
 
 ## Status
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the protocol models (`doc/models.rst`, `make model`), the reference model and the top-level bench with its eleven runs (`doc/verification.rst`), coverage and mutants in CI, the full RTL at `NUM_BANKS` = 4 and its freeze, constraints for the `func` and `shift` modes (`doc/constraints.rst`), the flow from synthesis to GDS, and the project's own checks listed below. In the whole `signoff run` of r11 these passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement, macros, grid, antenna, power, static IR drop, corners and parasitics (see `runs/r11_first_full_pass.rst` for the rest of its verdicts).
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the protocol models (`doc/models.rst`, `make model`), the reference model and the top-level bench with its eleven runs (`doc/verification.rst`), coverage and mutants in CI, the full RTL at `NUM_BANKS` = 4 and its freeze, constraints for the `func` and `shift` modes (`doc/constraints.rst`), the flow from synthesis to GDS, and the project's own checks listed below. In the whole `signoff run` of r11 these passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement, macros, grid, antenna, power, static IR drop, corners, parasitics, sdc, constrained and exceptions (see `runs/r11_first_full_pass.rst` for the rest of its verdicts).
 
 Open: every open sign-off item stands in `signoff/pending` with its figure. The main ones are:
 
 - detailed routing: the router ran only its first pass (47,066 violations, half of them on M2), so routing, DRC (judged rules on M4 and a few vias) and LVS (2,746 shorts) fail; the later passes are the next work;
 - setup at the slow corner (-363 ps, 977 endpoints): the clock gate enables, whose gates' clock pins are reached about 270 ps before their registers (runs r08, r10), and output paths such as `rp_tvalid`; the enables need shorter paths in the RTL;
 - hold at the fast corner (-21.7 ps, 387 endpoints, in both modes), and 483 pins over the slew limit, led by the clock gates' test enables and the first scan input of chain 6, whose flop lies far from its `scan_in` pin;
-- skew at the port registers (up to 73.9 ps against 30), where the registers behind clock gates run late;
+- skew at the port registers (up to 73.9 ps against 30), where the registers behind clock gates run late, and the clock-pin slew at the typical corner (270.6 ps against 60, 868 flops);
 - the `rtl` check, which fails on register names: synthesis names the elements of unpacked arrays by one flat index (`waiter[0][N]` for the RTL's `waiter[51][9]`), so 2,568 RTL registers find no partner (on the placed netlist it ran 8,242 s);
 - the cell count: 114,045 in the final database against the 100,000 ceiling, 9,596 of them hold buffers.
 
 The design is flat, so the check of flat timing across a hierarchy does not apply.
 
-`make signoff` has run once (run r11), on the build folder whose stages the per-stage targets had just built from an empty folder at the same inputs: the flow took about 4.4 hours (synthesis 8 minutes, floorplan 5, placement 23, clock tree 80, global route 55, detailed route 78, final and GDS 13), and the own checks passed in 222 s beside the signoff run (scan shift 105 s, four-state 59, SLVT 3, floorplan 55). The signoff run's checks other than clocks, sdc, constrained, exceptions, goals, faults, levels, record and rtl had given their verdicts after 53 minutes; the run was stopped before the rest had; the `rtl` check alone took 8,242 s on the placed netlist. The skew step, which follows the signoff run, was run by hand on its SPEF (`make skew-final`).
+`make signoff` has run once (run r11), on the build folder whose stages the per-stage targets had just built from an empty folder at the same inputs: the flow took about 4.4 hours (synthesis 8 minutes, floorplan 5, placement 23, clock tree 80, global route 55, detailed route 78, final and GDS 13), and the own checks passed in 222 s beside the signoff run (scan shift 105 s, four-state 59, SLVT 3, floorplan 55). The signoff run's checks other than goals, faults, levels, record and rtl had given their verdicts after 61 minutes (clocks, sdc, constrained and exceptions last, at 3,638 s); the run was stopped before the rest had; the `rtl` check alone took 8,242 s on the placed netlist. The skew step, which follows the signoff run, was run by hand on its SPEF (`make skew-final`).
 
 ## The project's own checks
 
