@@ -52,8 +52,10 @@ early: $(RESULTS)/3_place.odb
 # and the project's own checks on the final database and netlist. The signoff
 # run goes beside the own checks; every step runs, each is timed and counted,
 # and the last line gives the totals and the time (scripts/signoff_steps.sh).
+# SIGNOFF_RUN_FLAGS=--record renews runs/signoff.csv from the run's figures.
+SIGNOFF_RUN_FLAGS ?=
 signoff-full: $(RESULTS)/6_final.gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full $(SIGNOFF_RUN_FLAGS)
 
 # The signoff run extracts one SPEF a corner (SS, TT, FF); each skew session
 # reads its own corner's.
