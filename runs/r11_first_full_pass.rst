@@ -5,8 +5,8 @@ This run takes the RTL of commit 7652ba6 through every stage of the flow in
 variant ``base``, from an empty build folder: ``make place``, then ``make cts``,
 ``make grt``, ``make route`` and ``make final`` in turn, at 8 threads (the
 detailed router at 10). The flow files are those of commit 3d66805: global
-route repairs hold and antennas, and the detailed router stops after two
-passes. The whole ``signoff run`` and the project's own checks then ran on the
+route repairs hold and antennas, and the detailed router stops after its
+first pass (iteration 0). The whole ``signoff run`` and the project's own checks then ran on the
 final database and GDS.
 
 Synthesis and placement
@@ -210,6 +210,47 @@ Static IR drop (ir check logs, ideal supplies over each rail's 62 pin shapes
 on M7): VDD worst 6.53 mV of 0.70 V (0.93%), VSS 6.27 mV (0.90%), against the
 limit of 3%.
 
+Whole run to the end
+--------------------
+
+``make signoff SIGNOFF_RUN_FLAGS=--record`` then ran once more on the same
+build folder (commit 06a0f6e; ``final`` up to date, so the flow did not run
+again) and came to its end: 2 h 31 min (9,071 s) in all, 14.5 GB peak, 5
+steps passed and 2 failed. The whole ``signoff run`` took 8,742 s; its
+verdicts equal those above for every check that had given one, and the rest
+are:
+
+.. code-block:: text
+
+   OPEN  rtl      3 of 6 (8,706 s): 9,964 of 20,483 registers' next states,
+                  36 of 629 outputs and 40 of 1,112 SRAM inputs not shown equal;
+                  2,554 RTL and 2,135 netlist registers without a partner
+   PASS  goals    2 of 2: bench_placements_per_ns 1.453 (at least 1.33),
+                  bench_hit_latency_cycles 9 (at most 12)
+   N/A   levels   no hardened block
+   N/A   faults   no [[fault]] is listed
+   FAIL  record   only on its stale pending row; --record wrote 22 figures
+                  to runs/signoff.csv, which the next whole run compares
+   SIGNOFF FAIL odp_tracker-base: 21 passed; failed: record; open: rtl,
+         routing, drc, lvs, slack, clocks, electrical; not applicable:
+         frozen, antenna, rebuilt, levels, faults
+
+With the record row gone from ``signoff/pending``, every check that fails is
+on the pending list. The own steps of that ``make signoff``:
+
+.. code-block:: text
+
+   final 2 s (up to date), scan-shift 12 s, fourstate 66 s, slvt-final 3 s,
+   check-floorplan 75 s: pass
+   signoff-full 8,742 s: FAIL (the record row above)
+   skew-final 327 s: FAIL, 72.6 / 73.9 ps (slow, west / east) and
+   54.2 / 51.6 ps (fast) from the core_clk mean, limit 30
+
+``runs/signoff.csv`` is generated: ``signoff run --record`` wrote it in this
+run. A run of ``make signoff`` from an empty build folder would add the flow's
+4.4 hours (stage times above) to these 2.5 hours; it has not been run in one
+piece.
+
 The ``rtl`` check was also run on the placed database before routing
 (variant pointing at ``3_place.odb``): it took 8,242 s and failed on register
 names (see ``signoff/pending``), while equiv, structure, crossings, size and
@@ -227,5 +268,8 @@ Findings for closure
   ``scan_en`` free; one path from ``scan_in[6]`` took the setup repair's
   passes. A setup false path into ``SI`` pins, kept for hold, is the
   candidate (sign-off times shift at 10 ns).
-- Register names of unpacked arrays (the ``rtl`` check).
+- Register names of unpacked arrays (the ``rtl`` check). A trial synthesis
+  with read_slang's ``--no-implicit-memories`` keeps them as registers named
+  by their flat bit; ``signoff run --only rtl`` on that synthesized netlist
+  (a local variant) then proved every point, in 1,597 s.
 - Port registers behind clock gates run up to 74 ps late.
