@@ -13,6 +13,9 @@ export VERILOG_FILES ?= $(shell python3 $(FLOW_SCRIPTS)/rtl_files.py $(PROJECT_D
 export ODP_FUNC_SDC ?= $(PROJECT_DIR)/constraints/odp_tracker.func.sdc
 export SDC_FILE = $(FLOW_SCRIPTS)/flow.sdc
 export SYNTH_HDL_FRONTEND = slang
+# Unpacked arrays stay registers named by element (waiter[51][9]), as the
+# RTL names them, so that the netlist's flip-flops find their RTL partners.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
