@@ -28,4 +28,7 @@ r11,7652ba6 (flow 3d66805),placement,,,,,,,,46.6,r11_first_full_pass.rst
 r11,7652ba6 (flow 3d66805),clock tree,-428.7,-6236.9,2.1,,,,,,r11_first_full_pass.rst
 r11,7652ba6 (flow 3d66805),global route with hold repair,-337.0,-53868.8,5.5,0,,,114045,,r11_first_full_pass.rst
 r11,7652ba6 (flow eccef92),detailed route (first pass only),,,,,47066,,,,r11_first_full_pass.rst
-r11,7652ba6 (flow eccef92),sign-off (extracted; setup func SS, hold func FF),-363.0,-34090,-21.7,,,,,114045,,r11_first_full_pass.rst
+r11,7652ba6 (flow eccef92),"sign-off (extracted; setup func SS, hold func FF)",-363.0,-34090,-21.7,,,,114045,,r11_first_full_pass.rst
+r12,7652ba6 (flow e88933b),synthesis,,,,,,,103598,,r12_scan_multicycle_and_names.rst
+r12,7652ba6 (flow e88933b),clock tree,-287.5,-2575.8,1.2,,,,,,r12_scan_multicycle_and_names.rst
+r12,7652ba6 (flow e88933b),global route with hold repair,-294.2,-28787.0,8.8,0,,,114106,,r12_scan_multicycle_and_names.rst

@@ -70,6 +70,10 @@ if {![info exists ::odp_sram_clocks]} {
   source $::env(ODP_FLOW_SDC)
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
+  if {[info exists ::env(ODP_CTS_TRIAL)] && $::env(ODP_CTS_TRIAL)} {
+    # a tree-only trial: the tree is judged by its skew, before any repair
+    return
+  }
   repair_timing_helper
   detailed_placement
   check_placement -verbose
