@@ -144,3 +144,10 @@ Notes for the flow
   the flow's own reports leave the registers behind clock gates untimed. Sign-off times them.
 - The functional mode file states its core period literally, so that the flow can read the
   synthesis target from it.
+- The flow reads its own SDC (``flow/scripts/flow.sdc``): the functional file with ``scan_en``
+  left free, so that placement and the clock tree see the shift paths and repair their hold. With
+  the enable free, every scan input (``SI``) would be timed at the 1 ns core period, which no
+  sign-off mode does. That SDC therefore gives setup into ``SI`` pins from ``core_clk`` ten
+  cycles, the shift period, and keeps hold on the launching edge. The ``shift`` mode checks the
+  same paths at 10 ns at every corner, so the exception hides nothing from sign-off, and the
+  sign-off files carry no such exception.

@@ -39,8 +39,9 @@ Open: every open sign-off item stands in `signoff/pending` with its figure. The 
 - detailed routing: the router ran only its first pass (47,066 violations, half of them on M2), so routing, DRC (judged rules on M4 and a few vias) and LVS (2,746 shorts) fail; the later passes are the next work;
 - setup at the slow corner (-363 ps, 977 endpoints): the clock gate enables, whose gates' clock pins are reached about 270 ps before their registers (runs r08, r10), and output paths such as `rp_tvalid`; the enables need shorter paths in the RTL;
 - hold at the fast corner (-21.7 ps, 387 endpoints, in both modes), and 483 pins over the slew limit, led by the clock gates' test enables and the first scan input of chain 6, whose flop lies far from its `scan_in` pin;
-- skew at the port registers (up to 73.9 ps against 30), where the registers behind clock gates run late, and the clock-pin slew at the typical corner (270.6 ps against 60, 868 flops);
-- the `rtl` check, which fails on register names: synthesis names the elements of unpacked arrays by one flat index (`waiter[0][N]` for the RTL's `waiter[51][9]`), so 2,554 RTL registers find no partner (8,706 s on the final netlist of r11); a trial synthesis with read_slang's `--no-implicit-memories` passed the check on its synthesized netlist in 1,597 s;
+- skew at the port registers (up to 73.9 ps against 30), where the registers behind clock gates run late, and the clock-pin slew at the typical corner (270.6 ps against 60, 868 flops); tree-only trials of the stock builder's settings in run r12 left more than 100 ps of spread in every case, so the tree needs a balanced structure of its own;
+- the flow's SDC timed scan inputs at the core period; since run r12 setup into `SI` gets the shift period there (see `doc/constraints.rst`), which took the setup after global route from -337 to -294 ps;
+- the `rtl` check, which fails on register names: synthesis names the elements of unpacked arrays by one flat index (`waiter[0][N]` for the RTL's `waiter[51][9]`), so 2,554 RTL registers find no partner (8,706 s on the final netlist of r11); synthesis now runs read_slang with `--no-implicit-memories`, and the check proved every point on the netlist of that synthesis in 1,597 s (run r12, through global route only);
 - the cell count: 114,045 in the final database against the 100,000 ceiling, 9,596 of them hold buffers.
 
 The design is flat, so the check of flat timing across a hierarchy does not apply.
