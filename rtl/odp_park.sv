@@ -64,6 +64,7 @@ module odp_park
   (* keep *) logic reset_q;
   (* keep *) logic store_reset_q;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     reset_q <= rst;
     store_reset_q <= rst;
@@ -516,6 +517,9 @@ module odp_park
 
     // The descriptor store resets from a copy of rst a cycle behind, which keeps the wide reset
     // tree off its data inputs. No ticket opens in the cycle after reset, as run is still low.
+    // Every ticket keeps its own copy, because the copy also drives its clock gate enable and
+    // synthesis would otherwise merge the sixteen into one.
+    (* keep *)
     always_ff @(posedge clk) begin
       if (rst) begin
         desc_reset_q <= 1'b1;

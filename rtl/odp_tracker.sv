@@ -110,6 +110,28 @@ module odp_tracker
     .rst_next  ()
   );
 
+  // Local copies of the reset's last stage, one for each pipe, each bank, the miss unit, the park
+  // unit and the dirty log. They load in step with rst, so every unit leaves reset in the same
+  // cycle, and each drives the resets and clock gate enables of its own unit only. Scan takes the
+  // pin through rst.
+  localparam int RESET_MISS = 4 + NUM_BANKS;
+  localparam int RESET_PARK = RESET_MISS + 1;
+  localparam int RESET_DIRTY = RESET_PARK + 1;
+  localparam int RESET_COPIES = RESET_DIRTY + 1;
+
+  logic [RESET_COPIES-1:0] unit_rst;
+
+  for (genvar copy = 0; copy < RESET_COPIES; copy++) begin : g_reset_copy
+    logic copy_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      copy_q <= rst_next;
+    end
+
+    assign unit_rst[copy] = scan_mode ? rst : copy_q;
+  end
+
   // scan outputs are reconnected when the chains are stitched
   assign scan_out = '0;
 
@@ -202,7 +224,7 @@ module odp_tracker
       .NUM_BANKS (NUM_BANKS)
     ) u_pipe (
       .clk         (clk),
-      .rst         (rst),
+      .rst         (unit_rst[pipe]),
       .run         (run_west),
       .test_en     (scan_en),
       .pl_valid    (pl_valid[pipe]),
@@ -306,7 +328,7 @@ module odp_tracker
       .BANK_BITS (BANK_BITS)
     ) u_bank (
       .clk             (clk),
-      .rst             (rst),
+      .rst             (unit_rst[4 + bank]),
       .test_en         (scan_en),
       .init_done       (bank_init_done[bank]),
       .lookup          (bank_lookup[bank]),
@@ -469,7 +491,7 @@ module odp_tracker
     .BANK_BITS (BANK_BITS)
   ) u_miss (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (unit_rst[RESET_MISS]),
     .run            (run_east),
     .test_en        (scan_en),
     .hp_valid       (host_valid),
@@ -542,7 +564,7 @@ module odp_tracker
 
   odp_park u_park (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (unit_rst[RESET_PARK]),
     .run           (run_east),
     .test_en       (scan_en),
     .pk_half_valid (park_half_valid),
@@ -583,7 +605,7 @@ module odp_tracker
   // dirty log
   odp_dirty_log u_dirty_log (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (unit_rst[RESET_DIRTY]),
     .rst_next    (rst_next),
     .enable      (initialised),
     .dirty       (dirty_chain[NUM_BANKS]),
