@@ -269,16 +269,20 @@ module odp_park_store
   logic leave_segment;
   logic last_data_row;
   logic transfer;
+  logic skid_valid_q;
+  logic port_done;
   logic [7:0] start_beats;
 
+  // The output beat moves on whenever the skid register behind it is empty, whatever rp_tready
+  // says, so the late ready reaches no clock gate enable.
   assign start_beats = beats_q[start_ticket];
-  assign transfer = rp_tvalid & rp_tready;
+  assign transfer = run & out_valid_q & !skid_valid_q;
 
   // A read is issued before the output has room for its row, on the chance that both beats
   // leave in time. If they do not, the row is not captured, the read position steps back a
   // cycle later and the row is read again. After such a loss the next read waits for a beat
   // to leave, so a stopped replay wastes one access. The read position moves at the issue,
-  // so that rp_tready reaches only the output registers.
+  // so that a beat leaving reaches only the output registers.
   assign read_pending = read_q.rows_left & !in_flight_q & !restore_q & (!out_valid_q | !lost_q);
   assign data_row = read_q.data_left;
   assign read_want = read_pending & data_row;
@@ -330,7 +334,7 @@ module odp_park_store
         read_q.seg <= head_seg_q[start_ticket];
         replay_ticket_q <= start_ticket;
       end else begin
-        if (transfer & out_last_q) begin
+        if (port_done) begin
           replay_active_q <= 1'b0;
         end
         if (issue) begin
@@ -467,8 +471,7 @@ module odp_park_store
   end
 
   // The output registers load on a capture or a transfer. With a row in flight and no held beat
-  // every load is a capture, otherwise none is, so their source follows from flops and rp_tready
-  // only enables the load.
+  // every load is a capture, otherwise none is, so their source follows from flops.
   logic out_step;
   logic cap_last;
   logic cap_next_last;
@@ -507,7 +510,7 @@ module odp_park_store
       finished_q <= 1'b0;
       replayed_q <= 1'b0;
     end else begin
-      finished_q <= transfer & out_last_q;
+      finished_q <= port_done;
       // the replay counter's pulse, a cycle after finished, so that it leaves from its own flop
       replayed_q <= finished_q;
       if (out_step) begin
@@ -528,10 +531,48 @@ module odp_park_store
     end
   end
 
-  assign rp_tvalid = run & out_valid_q;
-  assign rp_tdata = out_q;
-  assign rp_tkeep = keep_q;
-  assign rp_tlast = out_last_q;
+  // replay skid register
+  // A beat that moved on while rp_tready was low waits here, and the port shows it ahead of the
+  // output registers. The register loads in every cycle in which it is empty, so its gate enable
+  // comes from its own valid flop. The replay ends, and its ticket and descriptor may change, only
+  // when the last beat has left at the port.
+  logic skid_clk;
+  logic skid_last_q;
+  logic [255:0] skid_data_q;
+  logic [31:0] skid_keep_q;
+
+  odp_icg u_skid_gate (
+    .clk     (clk),
+    .en      (rst | !skid_valid_q),
+    .test_en (test_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    if (rst) begin
+      skid_data_q <= '0;
+      skid_keep_q <= '0;
+      skid_last_q <= 1'b0;
+    end else begin
+      skid_data_q <= out_q;
+      skid_keep_q <= keep_q;
+      skid_last_q <= out_last_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_valid_q <= 1'b0;
+    end else begin
+      skid_valid_q <= !rp_tready & (skid_valid_q | transfer);
+    end
+  end
+
+  assign rp_tvalid = run & (out_valid_q | skid_valid_q);
+  assign rp_tdata = skid_valid_q ? skid_data_q : out_q;
+  assign rp_tkeep = skid_valid_q ? skid_keep_q : keep_q;
+  assign rp_tlast = skid_valid_q ? skid_last_q : out_last_q;
+  assign port_done = rp_tvalid & rp_tready & rp_tlast;
   assign rp_tid = replay_ticket_q;
   assign rp_tuser = replay_desc_q;
   assign replay_idle = !replay_active_q;
