@@ -427,9 +427,12 @@ module odp_miss
 
   assign covered_load = covered_expected & (covered_pages != '0);
 
+  // The covered register loads in every cycle in which covered pages are expected, also when
+  // there are none, because the match of the tickets arrives too late for a gate enable. An
+  // INVALIDATE waits for an empty covered register, so the register is never valid then.
   odp_icg u_covered_gate (
     .clk     (clk),
-    .en      (rst | covered_load),
+    .en      (rst | covered_expected),
     .test_en (test_en),
     .gclk    (covered_clk)
   );
@@ -650,6 +653,7 @@ module odp_miss
     .clk              (clk),
     .rst              (rst),
     .test_en          (test_en),
+    .offer            (host_valid & is_inval),
     .take             (inval_go),
     .take_id          (host_head.id),
     .take_key         (host_head.key),

@@ -16,6 +16,7 @@ module odp_miss_inval
   input  logic                   test_en,
 
   // allocation
+  input  logic                   offer,
   input  logic                   take,
   input  logic [15:0]            take_id,
   input  logic [KEY_BITS-1:0]    take_key,
@@ -134,7 +135,9 @@ module odp_miss_inval
     end
   end
 
-  // request store, loaded when the slot is taken
+  // Request store. The free slot next in line loads the host head for as long as an INVALIDATE
+  // is offered, because the take itself comes too late for a gate enable. A free slot's request is
+  // not read, and the take leaves the last load in place.
   request_t request_in;
 
   assign request_in.id = take_id;
@@ -148,7 +151,7 @@ module odp_miss_inval
 
     odp_icg u_gate (
       .clk     (clk),
-      .en      (rst | (take & free_pick[slot])),
+      .en      (rst | (offer & free_pick[slot])),
       .test_en (test_en),
       .gclk    (request_clk)
     );
