@@ -18,6 +18,7 @@ module odp_miss_intake #(
   logic head_free;
   logic head_load;
   logic skid_load;
+  logic head_open;
   logic head_clk;
   logic skid_clk;
 
@@ -27,16 +28,21 @@ module odp_miss_intake #(
   assign head_load = head_free & (skid_valid | push);
   assign skid_load = ~head_free & push;
 
+  // pop comes late from the consumers, so it stays off both gate enables. The head gate opens
+  // whenever a message could move in, and the head then keeps its value through its data input.
+  // The skid register takes the input in every cycle in which it is empty.
+  assign head_open = skid_valid | push;
+
   odp_icg u_head_gate (
     .clk     (clk),
-    .en      (rst | head_load),
+    .en      (rst | head_open),
     .test_en (test_en),
     .gclk    (head_clk)
   );
 
   odp_icg u_skid_gate (
     .clk     (clk),
-    .en      (rst | skid_load),
+    .en      (rst | ~skid_valid),
     .test_en (test_en),
     .gclk    (skid_clk)
   );
@@ -44,7 +50,7 @@ module odp_miss_intake #(
   always_ff @(posedge head_clk) begin
     if (rst) begin
       head <= '0;
-    end else begin
+    end else if (head_load) begin
       head <= skid_valid ? skid : data_in;
     end
   end
