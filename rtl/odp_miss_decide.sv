@@ -134,6 +134,7 @@ module odp_miss_decide
 
   // current report
   decide_state_t state;
+  logic ready_q;
   logic [1:0] hold_count;
   report_t current;
   logic current_clk;
@@ -143,7 +144,9 @@ module odp_miss_decide
   logic ready_to_start;
   logic queue_empty;
 
-  assign ready_to_start = (state == DECIDE_IDLE) | (state == DECIDE_ANSWER);
+  // The state register drives much of the unit, so whether it will be IDLE or ANSWER is kept in
+  // a flop of its own for the start and the gate enable of the current report.
+  assign ready_to_start = ready_q;
   assign queue_empty = queue_count == '0;
   assign start = ready_to_start & (~queue_empty | fault.valid) & (request_valid == '0);
 
@@ -165,12 +168,14 @@ module odp_miss_decide
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= DECIDE_IDLE;
+      ready_q <= 1'b1;
       hold_count <= '0;
     end else begin
       case (state)
         DECIDE_IDLE: begin
           if (start) begin
             state <= DECIDE_QUERY;
+            ready_q <= 1'b0;
           end
         end
         DECIDE_QUERY: begin
@@ -185,6 +190,7 @@ module odp_miss_decide
         DECIDE_OPEN: begin
           if (HOLD_CYCLES == 0) begin
             state <= DECIDE_ANSWER;
+            ready_q <= 1'b1;
           end else begin
             state <= DECIDE_HOLD;
             hold_count <= 2'(HOLD_CYCLES - 1);
@@ -193,12 +199,14 @@ module odp_miss_decide
         DECIDE_HOLD: begin
           if (hold_count == '0) begin
             state <= DECIDE_ANSWER;
+            ready_q <= 1'b1;
           end else begin
             hold_count <= hold_count - 2'd1;
           end
         end
         default: begin
           state <= start ? DECIDE_QUERY : DECIDE_IDLE;
+          ready_q <= ~start;
         end
       endcase
     end
