@@ -106,6 +106,7 @@ module odp_miss_table
   logic [5:0] waiter_slot;
   waiter_t waiter_data;
   logic [WAITERS-1:0] walk_vector;
+  logic walk_pending_q;
   logic [3:0] walk_entry;
   logic [15:0] walk_present;
   logic [15:0] walk_mark;
@@ -222,8 +223,10 @@ module odp_miss_table
     end
   end
 
+  // Whether waiters are left is kept in a flop beside the vector, so the end of a walk does not
+  // wait for the OR of all 64 slots before it reaches the mark gates of the entries.
   assign walk_pick = walk_vector & ~walk_below;
-  assign walk_pending = walk_vector != '0;
+  assign walk_pending = walk_pending_q;
   assign walk_step = walking & walk_pending & ~piece_stall;
   assign walk_finish = walking & ~walk_pending;
 
@@ -246,17 +249,20 @@ module odp_miss_table
     if (rst) begin
       walking <= 1'b0;
       walk_vector <= '0;
+      walk_pending_q <= 1'b0;
       walk_entry <= '0;
       walk_present <= '0;
       walk_mark <= '0;
     end else if (take_filled) begin
       walking <= 1'b1;
       walk_vector <= walk_start_vector;
+      walk_pending_q <= walk_start_vector != '0;
       walk_entry <= note.tag;
       walk_present <= note.mask;
       walk_mark <= '0;
     end else if (walk_step) begin
       walk_vector <= walk_vector & ~walk_pick;
+      walk_pending_q <= (walk_vector & walk_below) != '0;
       walk_mark <= walk_mark | ((picked_first | picked_second) & walk_present);
     end else if (walk_finish) begin
       walking <= 1'b0;
