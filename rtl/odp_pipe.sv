@@ -90,9 +90,11 @@ module odp_pipe
   assign load_intake = intake_open & (spare_valid | take);
   assign load_spare = take & ~intake_open;
 
+  // The spare register takes pl_desc in every cycle in which it is empty and the input register
+  // is busy, so its gate enable comes from flops and not from pl_valid. An empty spare is not read.
   odp_icg u_spare_gate (
     .clk     (clk),
-    .en      (load_spare | rst),
+    .en      ((~spare_valid & intake_valid) | rst),
     .test_en (test_en),
     .gclk    (spare_clock)
   );
