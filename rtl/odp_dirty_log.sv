@@ -61,13 +61,14 @@ module odp_dirty_log
     .empty     (slice_empty)
   );
 
-  // storage
+  // Storage. The free entry at the write pointer takes the chain's record in every cycle, valid
+  // or not, and only the pointer follows push, so dirty_valid does not fan out to the entries.
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int index = 0; index < DEPTH; index++) begin
         entry[index] <= '0;
       end
-    end else if (push) begin
+    end else if (~full) begin
       entry[write_pointer[2:0]] <= dirty;
     end
   end
