@@ -519,6 +519,7 @@ module odp_miss
     .fill_hit      (fill_hit),
     .fill_entry    (fill_entry),
     .fill_present  (fill_present),
+    .host_offer    (host_valid & (is_ready | is_inval)),
     .fill_go       (fill_go),
     .ready_go      (ready_go),
     .inval_go      (inval_go),

@@ -36,6 +36,7 @@ module odp_miss_table
   output logic                 fill_hit,
   output logic [3:0]           fill_entry,
   output logic [15:0]          fill_present,
+  input  logic                 host_offer,
   input  logic                 fill_go,
   input  logic                 ready_go,
   input  logic                 inval_go,
@@ -161,6 +162,12 @@ module odp_miss_table
   assign merge_take = take_miss & merge_hit;
   assign alloc_take = take_miss & ~merge_hit;
   assign alloc_pick = free_pick & {MISS_ENTRIES{alloc_take}};
+
+  // Every free entry opens its gates while a MISS notice waits, because the allocation follows the
+  // merge compare and comes too late for a gate enable. A free entry's line and marks are not read.
+  logic note_miss;
+
+  assign note_miss = note_valid & (note.kind == NOTE_MISS);
 
   // The credit counts follow the notice a cycle later, off the path of the key compare.
   always_ff @(posedge clk) begin
@@ -422,7 +429,7 @@ module odp_miss_table
 
     odp_icg u_gate (
       .clk     (clk),
-      .en      (rst | alloc_pick[entry]),
+      .en      (rst | (note_miss & is_free[entry])),
       .test_en (test_en),
       .gclk    (line_clk)
     );
@@ -439,7 +446,8 @@ module odp_miss_table
   end
 
   // Invalidation and ready marks of an outstanding fill. Once the FILL op has left, readymark is
-  // free and holds the fill's MARK instead.
+  // free and holds the fill's MARK instead. The gate opens for a PAGE_READY or INVALIDATE of the
+  // line at the host head, and the marks hold through their data inputs until it goes.
   for (genvar entry = 0; entry < MISS_ENTRIES; entry++) begin : g_marks
     logic marks_clk;
     logic host_update;
@@ -447,12 +455,12 @@ module odp_miss_table
     logic [15:0] invmark_q;
     logic [15:0] readymark_q;
 
-    assign host_update = (ready_go | inval_go) & host_match[entry];
+    assign host_update = host_offer & host_match[entry];
     assign finish_update = walk_finish & (walk_entry == 4'(entry));
 
     odp_icg u_gate (
       .clk     (clk),
-      .en      (rst | alloc_pick[entry] | host_update | finish_update),
+      .en      (rst | (note_miss & is_free[entry]) | host_update | finish_update),
       .test_en (test_en),
       .gclk    (marks_clk)
     );
@@ -466,7 +474,7 @@ module odp_miss_table
       end else if (ready_go) begin
         invmark_q <= invmark_q & ~host_mask;
         readymark_q <= readymark_q | host_mask;
-      end else begin
+      end else if (inval_go) begin
         invmark_q <= invmark_q | host_mask;
         readymark_q <= readymark_q & ~host_mask;
       end
