@@ -117,9 +117,16 @@ module odp_pipe
     end
   end
 
+  // The input register's gate opens whenever the register may be released, which flops tell
+  // ahead of the credit check, and the register holds through its data input until it loads.
+  // pl_valid and the credit check then reach only data inputs.
+  logic intake_may_open;
+
+  assign intake_may_open = ~intake_valid | intake_placed | ~full;
+
   odp_icg u_intake_gate (
     .clk     (clk),
-    .en      (load_intake | rst),
+    .en      (intake_may_open | rst),
     .test_en (test_en),
     .gclk    (intake_clock)
   );
@@ -127,10 +134,8 @@ module odp_pipe
   always_ff @(posedge intake_clock) begin
     if (rst) begin
       intake_desc <= '0;
-    end else if (spare_valid) begin
-      intake_desc <= spare_desc;
-    end else begin
-      intake_desc <= pl_desc;
+    end else if (load_intake) begin
+      intake_desc <= spare_valid ? spare_desc : pl_desc;
     end
   end
 
