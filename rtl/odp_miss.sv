@@ -383,11 +383,17 @@ module odp_miss
   logic [KEY_BITS-1:0] event_key_q;
   logic [15:0] event_mask_q;
   logic [15:0] covered_pages;
+  logic host_offer;
   logic event_clk;
+
+  // The event registers load whenever a PAGE_READY or INVALIDATE is at the host head, since
+  // host_go comes too late for a gate enable, and only event_valid follows host_go. They hold
+  // through the cycle after an INVALIDATE's event, when the covered pages still need its key.
+  assign host_offer = host_valid & (is_ready | is_inval);
 
   odp_icg u_event_gate (
     .clk     (clk),
-    .en      (rst | host_go),
+    .en      (rst | (host_offer & ~inval_event_pending)),
     .test_en (test_en),
     .gclk    (event_clk)
   );
@@ -519,7 +525,7 @@ module odp_miss
     .fill_hit      (fill_hit),
     .fill_entry    (fill_entry),
     .fill_present  (fill_present),
-    .host_offer    (host_valid & (is_ready | is_inval)),
+    .host_offer    (host_offer),
     .fill_go       (fill_go),
     .ready_go      (ready_go),
     .inval_go      (inval_go),
