@@ -406,9 +406,19 @@ every reset path is an ordinary timed path.
 In the shift mode (``scan_mode``) the reset is taken straight from the pin
 through a multiplexer. Every other flop resets synchronously, because no ASAP7
 scan flop has an asynchronous reset.
-``odp_park`` resets its flops from local copies of the reset that follow it
-one edge later, so that its own reset trees start beside its flops. Its ports
-are closed by then, because the enables fall with the reset.
+Each pipe, each bank, ``odp_miss``, ``odp_park`` and ``odp_dirty_log``
+takes its reset from a copy of ``rst_q`` of its own (``g_reset_copy`` in the
+top), a flop loaded from ``sync_q`` at the same edge as ``rst_q``. Every unit
+therefore leaves reset in the same cycle as before, and no port sees a
+difference. The reset enters every clock gate enable, so the copies keep each
+unit's gates on a reset tree beside them instead of one tree along the whole
+core. In the shift mode a multiplexer after each copy takes ``rst``, so the
+pin still drives every reset directly. The slices, the crossbars, the park
+intake, the port counters and ``odp_cdc`` keep ``rst`` itself.
+``odp_park`` resets its flops from further local copies that follow its reset
+one edge later, so that its own reset trees start beside its flops, and each
+of its 16 tickets has its own copy for the descriptor store and its gate. Its
+ports are closed by then, because the enables fall with the reset.
 
 The core ports are enabled by two flops, ``run_west`` for the pipes and the
 park input and ``run_east`` for the verdict, replay, host, request and
@@ -420,11 +430,9 @@ the edge that resets that logic. Both enables rise at one edge. Each enable
 drives only the readies and valids of its own edge, and as a flop placed near
 them it reaches the pins within the port budgets. The ports once took their
 enable from the synchronizer through a reset gate across the block, and the
-first placement missed the port budgets by up to 639 ps on those paths. The
-reset itself still runs the length of the block to every flop, as a path of
-a whole cycle. On the AHB side, where 2,080 ps are left inside the block, the
-synchronized reset itself holds ``hreadyout`` low and stops the data phase of
-a transfer.
+first placement missed the port budgets by up to 639 ps on those paths. On
+the AHB side, where 2,080 ps are left inside the block, the synchronized reset
+itself holds ``hreadyout`` low and stops the data phase of a transfer.
 
 After ``rst_n`` the banks clear their sets (256 cycles) while the core takes
 every configuration word from ``odp_regs`` again, and the enables rise when
@@ -450,6 +458,63 @@ flow, seven on ``core_clk`` and one on ``ahb_clk``. Clock gating uses
 ``ICGx1_ASAP7_75t_R`` behind ``odp_icg`` on register groups of 32 bits or more
 that load together (descriptor stores, slots, the park store's half register), with the
 test enable on ``scan_en``.
+
+A gate's clock pin is reached 100 to 250 ps before the registers that it
+feeds (run r11), and its enable loses that time. An enable must therefore
+come from flops through a few gates of local logic, and never from a port, a
+key compare or a wide OR. Where the exact load condition comes late, the gate
+opens on a wider condition that is known early, and the registers either hold
+their value through their data inputs or take a value that is not read in that
+state. The table lists the groups where the enable differs from the load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 32 38
+
+   * - Registers
+     - Gate opens on
+     - Late condition, and where it goes
+   * - miss intake head (``u_host_intake``, ``u_note_intake``)
+     - skid register full, or a push
+     - pop, into the head's data inputs
+   * - miss intake skid register
+     - skid register empty
+     - pop, into the skid valid
+   * - host event registers in ``odp_miss``
+     - PAGE_READY or INVALIDATE at the host head, except in the cycle after an
+       INVALIDATE's event
+     - ``host_go``, into ``event_valid``
+   * - ``covered_key``, ``covered_mask`` in ``odp_miss``
+     - covered pages expected
+     - ticket match, into ``covered_valid``
+   * - invalidation slot request
+     - INVALIDATE at the host head, slot next in line
+     - the take, into the slot state
+   * - miss table line and marks
+     - MISS notice waiting, entry free; PAGE_READY or INVALIDATE of the line
+       at the host head
+     - merge compare and ``host_go``, into the marks' data inputs
+   * - pipe spare register
+     - spare empty, input register busy
+     - ``pl_valid``, into ``spare_valid``
+   * - pipe input register
+     - input register empty, placed, or tracker not full
+     - ``pl_valid`` and the credit check, into its data inputs
+   * - park store replay skid register
+     - skid register empty
+     - ``rp_tready``, into the skid valid and the replay's end
+
+Two enables are shortened by a flop of their own. The decision unit in
+``odp_miss`` keeps whether its state will be IDLE or ANSWER in ``ready_q``,
+and the miss table keeps whether a walk has waiters left in
+``walk_pending_q`` beside the 64-bit waiter vector.
+
+The replay output has a skid register behind the park store's output
+registers, so that ``rp_tready`` reaches no gate. The output beat moves on
+whenever the skid register is empty, and a beat that the port does not take
+waits there and is shown first. The replay ends, and its ticket may start
+another, only when its last beat has left at the port. The skid register adds
+no cycle to a replay, and its rate stays one beat a cycle.
 
 Sizes and margins
 -----------------
@@ -820,6 +885,17 @@ reason from a report, a review or a failing test, and is listed here.
      - The park intake's port enable flop is kept apart from the other ports'
        copies. At placement synthesis had merged it with an east-end copy, and
        ``pk_tready`` missed by 64.9 ps after repair (r08).
+   * - 387b762, 6ca8571, 218b5ef, dc8eb16, ebfcbc9, 9640bed, 6da82a6,
+       fed429b, d65385f, f8b75d5, 28345d1
+     - The clock gate enables come from flops through a few gates, as
+       described under "Clocks, resets and modes": a reset copy for each unit,
+       a skid register on the replay output, and early gate conditions in the
+       miss unit and the pipes. The dirty log's free entry loads in every
+       cycle, so ``dirty_valid`` no longer fans out to its entries. The reason
+       is the sign-off timing of run r11, setup at clock-gate enables (-363 ps
+       at the slow corner, 977 failing endpoints, led by
+       ``u_miss.u_covered_gate`` and the replay output gates behind
+       ``rp_tready``). The testbench's figures are unchanged.
 
 Measured figures
 ----------------

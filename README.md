@@ -4,7 +4,7 @@
 
 ![Routed layout, M5 to M7](runs/routed.png)
 
-The design is **not signed off**. The RTL is frozen (commit 64bd7da, with one later change listed in `doc/plan.rst`). The first full pass (run r11) took it from an empty build folder through synthesis, scan, placement, the clock tree, global routing with no overflow, one detailed-routing pass, fill and the GDS, and `make signoff` then ran the whole `signoff run` beside the project's own checks. The pass is dirty on purpose: the router stopped after its first pass with 47,066 violations, so routing, DRC and LVS fail, and setup misses by up to 363 ps at the slow corner. Every miss stands in `signoff/pending` with its figure; the results below name the run that gave each.
+The design is **not signed off**. The RTL is frozen (commit 64bd7da, with the later changes listed in `doc/plan.rst`). The first full pass (run r11) took it from an empty build folder through synthesis, scan, placement, the clock tree, global routing with no overflow, one detailed-routing pass, fill and the GDS, and `make signoff` then ran the whole `signoff run` beside the project's own checks. The pass is dirty on purpose: the router stopped after its first pass with 47,066 violations, so routing, DRC and LVS fail, and setup misses by up to 363 ps at the slow corner. Every miss stands in `signoff/pending` with its figure; the results below name the run that gave each.
 
 ## Targets and measured results
 
@@ -37,7 +37,7 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review tabl
 Open: every open sign-off item stands in `signoff/pending` with its figure. The main ones are:
 
 - detailed routing: the router ran only its first pass (47,066 violations, half of them on M2), so routing, DRC (judged rules on M4 and a few vias) and LVS (2,746 shorts) fail; the later passes are the next work;
-- setup at the slow corner (-363 ps, 977 endpoints): the clock gate enables, whose gates' clock pins are reached about 270 ps before their registers (runs r08, r10), and output paths such as `rp_tvalid`; the enables need shorter paths in the RTL;
+- setup at the slow corner (-363 ps, 977 endpoints): the clock gate enables, whose gates' clock pins are reached about 270 ps before their registers (runs r08, r10), and output paths such as `rp_tvalid`; the RTL has since taken those enables from flops (`doc/plan.rst`, RTL freeze), which no flow run has measured yet;
 - hold at the fast corner (-21.7 ps, 387 endpoints, in both modes), and 483 pins over the slew limit, led by the clock gates' test enables and the first scan input of chain 6, whose flop lies far from its `scan_in` pin;
 - skew at the port registers (up to 73.9 ps against 30), where the registers behind clock gates run late, and the clock-pin slew at the typical corner (270.6 ps against 60, 868 flops);
 - the `rtl` check, which fails on register names: synthesis names the elements of unpacked arrays by one flat index (`waiter[0][N]` for the RTL's `waiter[51][9]`), so 2,554 RTL registers find no partner (8,706 s on the final netlist of r11); a trial synthesis with read_slang's `--no-implicit-memories` passed the check on its synthesized netlist in 1,597 s;
