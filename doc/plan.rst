@@ -491,9 +491,10 @@ state. The table lists the groups where the enable differs from the load.
      - INVALIDATE at the host head, slot next in line
      - the take, into the slot state
    * - miss table line and marks
-     - MISS notice waiting, entry free; PAGE_READY or INVALIDATE of the line
-       at the host head
-     - merge compare and ``host_go``, into the marks' data inputs
+     - MISS notice waiting, entry free; PAGE_READY or INVALIDATE at the host
+       head, entry allocated or requested
+     - merge compare, line compare and ``host_go``, into the marks' data
+       inputs
    * - pipe spare register
      - spare empty, input register busy
      - ``pl_valid``, into ``spare_valid``

@@ -446,8 +446,9 @@ module odp_miss_table
   end
 
   // Invalidation and ready marks of an outstanding fill. Once the FILL op has left, readymark is
-  // free and holds the fill's MARK instead. The gate opens for a PAGE_READY or INVALIDATE of the
-  // line at the host head, and the marks hold through their data inputs until it goes.
+  // free and holds the fill's MARK instead. The gates of all allocated and requested entries open
+  // for a PAGE_READY or INVALIDATE at the host head, and the marks hold through their data inputs
+  // unless it goes and matches their line, which keeps the key compare off the enables.
   for (genvar entry = 0; entry < MISS_ENTRIES; entry++) begin : g_marks
     logic marks_clk;
     logic host_update;
@@ -455,7 +456,7 @@ module odp_miss_table
     logic [15:0] invmark_q;
     logic [15:0] readymark_q;
 
-    assign host_update = host_offer & host_match[entry];
+    assign host_update = host_offer & (is_alloc[entry] | is_requested[entry]);
     assign finish_update = walk_finish & (walk_entry == 4'(entry));
 
     odp_icg u_gate (
@@ -471,10 +472,10 @@ module odp_miss_table
         readymark_q <= '0;
       end else if (finish_update) begin
         readymark_q <= walk_mark;
-      end else if (ready_go) begin
+      end else if (ready_go && host_match[entry]) begin
         invmark_q <= invmark_q & ~host_mask;
         readymark_q <= readymark_q | host_mask;
-      end else if (inval_go) begin
+      end else if (inval_go && host_match[entry]) begin
         invmark_q <= invmark_q | host_mask;
         readymark_q <= readymark_q & ~host_mask;
       end
