@@ -101,6 +101,11 @@ text = ["scan_mode ?"]
 reason = "scan_mode is high only in scan test, where the reset is taken straight from the pin; functional operation holds it low"
 
 [[coverage.exclude]]
+module = "odp_tracker"
+text = ["scan_mode ? rst"]
+reason = "each unit's reset copy gives way to the synchronizer's rst only in scan test, where that reset follows the pin; functional operation holds scan_mode low"
+
+[[coverage.exclude]]
 module = "odp_miss_decide"
 text = ["DECIDE_HOLD: begin", "if (hold_count == '0) begin"]
 reason = "HOLD_CYCLES is 0 at PARK_HELD_DELAY = 2, so DECIDE_OPEN always moves to DECIDE_ANSWER and the hold state is never entered"
