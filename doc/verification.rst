@@ -335,6 +335,10 @@ The current RTL drew three survivors, and with ``dirty_chain_share`` and
      - 29 of 30 (96.7 %)
      - 19 of 20 (95 %), 1 proved equivalent
      - 2
+   * - on the RTL with the early gate enables
+     - 29 of 30 (96.7 %)
+     - 18 of 20 (90 %)
+     - 3
 
 .. list-table:: Survivors and their answers
    :header-rows: 1
@@ -385,6 +389,20 @@ The current RTL drew three survivors, and with ``dirty_chain_share`` and
        page event
      - Another PAGE_READY releases the ticket
      - ``ready_at_split_open``, stays
+   * - Miss entry 8's mark gate stays shut for host messages while the entry
+       is requested
+     - A FILL installs pages that a PAGE_READY or INVALIDATE accepted before
+       it should have changed
+     - ``fill_marks_every_entry`` in the ``odp_miss`` unit bench
+
+The mark gate survivor came with the early gate enables. No run of the
+top-level bench has a PAGE_READY or INVALIDATE meet miss entry 8 while it is
+requested, where the mutant would show. The unit bench case fills
+all sixteen entries, sends a PAGE_READY to each while entries 8 to 15 are still
+allocated and an INVALIDATE while all are requested, and checks every FILL's
+present bits. It fails on a copy of the RTL with this mutant, and with the
+same mutant on an allocated entry. The sign-off mutant check runs only the
+top-level bench, so the mutant still counts there as a survivor.
 
 The other survivors stay, because no legal input makes them visible, or none
 that the specification constrains. Pipe 3's decision fields are read only in the

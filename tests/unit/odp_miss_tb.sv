@@ -881,6 +881,53 @@ module odp_miss_tb;
     end
   endtask
 
+  // Every entry keeps its marks while allocated and while requested. With pr_ready low the request
+  // queue takes eight FILL_REQs, so the PAGE_READYs find entries 0 to 7 requested and 8 to 15 still
+  // allocated, and the INVALIDATEs that follow find all sixteen requested.
+  task automatic test_fill_marks_every_entry();
+    logic [39:0] lines [16];
+    odp_hostop_t op;
+    reset_all("fill_marks_every_entry");
+    pr_ready <= 1'b0;
+    for (int index = 0; index < 16; index++) begin
+      lines[index] = key_on_bank(index % NUM_BANKS, 40 + index / NUM_BANKS);
+      miss(piece_id(index / 8, index % 8, 0), lines[index], index % 16, 0);
+    end
+    step(40);
+    if (allocations != 16) begin
+      fail($sformatf("%0d entries allocated, expected 16", allocations));
+    end
+    for (int index = 0; index < 16; index++) begin
+      send_host(HP_PAGE_READY, lines[index], '0, 16'h0006);
+    end
+    step(60);
+    pr_ready <= 1'b1;
+    step(60);
+    if (count_requests(PR_FILL_REQ, '0, '0, 1, 1) != 16) begin
+      fail($sformatf("%0d FILL_REQs sent, expected 16", count_requests(PR_FILL_REQ, '0, '0, 1, 1)));
+    end
+    for (int index = 0; index < 16; index++) begin
+      send_host(HP_INVALIDATE, lines[index], 16'h0100 + 16'(index), 16'h0012);
+    end
+    for (int index = 0; index < 16; index++) begin
+      send_host(HP_FILL, lines[index], '0, 16'h1111);
+    end
+    wait_until_quiet(4000);
+    // ready 0006, then invalidated 0012: the fill installs (1111 & ~0012) | 0004
+    for (int index = 0; index < 16; index++) begin
+      op = last_op(OP_FILL, lines[index]);
+      if (op.mask != 16'h1105) begin
+        fail($sformatf("line of entry %0d: fill installs %h, expected 1105", index, op.mask));
+      end
+    end
+    if (count_requests(PR_INV_DONE, '0, '0, 1, 1) != 16) begin
+      fail($sformatf("%0d INV_DONEs, expected 16", count_requests(PR_INV_DONE, '0, '0, 1, 1)));
+    end
+    if (pieces_answered != 16) begin
+      fail($sformatf("%0d pieces answered, expected 16", pieces_answered));
+    end
+  endtask
+
   task automatic test_unsolicited_fill();
     logic [39:0] line_f;
     logic [39:0] line_g;
@@ -1498,6 +1545,7 @@ module odp_miss_tb;
     test_mark_waits_for_slot();
     test_full_table();
     test_fill_marks();
+    test_fill_marks_every_entry();
     test_unsolicited_fill();
     test_inval_slots();
     test_host_ops_and_events();
