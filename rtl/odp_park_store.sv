@@ -273,9 +273,10 @@ module odp_park_store
   logic port_done;
   logic [7:0] start_beats;
 
+  assign start_beats = beats_q[start_ticket];
+
   // The output beat moves on whenever the skid register behind it is empty, whatever rp_tready
   // says, so the late ready reaches no clock gate enable.
-  assign start_beats = beats_q[start_ticket];
   assign transfer = run & out_valid_q & !skid_valid_q;
 
   // A read is issued before the output has room for its row, on the chance that both beats
