@@ -4,7 +4,8 @@
 // written straight into its half of a 512-bit row (SRAMs 0 and 1 take even beats, 2 and 3 odd ones).
 // Each ticket's rows live in a chain of 256-byte segments, taken from the free map when the first
 // beat of a segment arrives. A replay reads one row per access into the output beat and a held
-// second beat. Writes have the SRAM port first, and replay reads fill the cycles between them.
+// second beat, and a skid register behind them keeps a beat that the port has not yet taken.
+// Writes have the SRAM port first, and replay reads fill the cycles between them.
 module odp_park_store
   import odp_pkg::*;
 (
