@@ -887,7 +887,7 @@ reason from a report, a review or a failing test, and is listed here.
        copies. At placement synthesis had merged it with an east-end copy, and
        ``pk_tready`` missed by 64.9 ps after repair (r08).
    * - 387b762, 6ca8571, 218b5ef, dc8eb16, ebfcbc9, 9640bed, 6da82a6,
-       fed429b, d65385f, f8b75d5, 28345d1, 729dbff, cdb8fb0
+       fed429b, d65385f, f8b75d5, 28345d1, 729dbff, cdb8fb0, db6c9bb
      - The clock gate enables come from flops through a few gates, as
        described under "Clocks, resets and modes": a reset copy for each unit,
        a skid register on the replay output, and early gate conditions in the
