@@ -36,6 +36,7 @@ module odp_miss_table
   output logic                 fill_hit,
   output logic [3:0]           fill_entry,
   output logic [15:0]          fill_present,
+  input  logic                 host_offer,
   input  logic                 fill_go,
   input  logic                 ready_go,
   input  logic                 inval_go,
@@ -106,6 +107,7 @@ module odp_miss_table
   logic [5:0] waiter_slot;
   waiter_t waiter_data;
   logic [WAITERS-1:0] walk_vector;
+  logic walk_pending_q;
   logic [3:0] walk_entry;
   logic [15:0] walk_present;
   logic [15:0] walk_mark;
@@ -160,6 +162,12 @@ module odp_miss_table
   assign merge_take = take_miss & merge_hit;
   assign alloc_take = take_miss & ~merge_hit;
   assign alloc_pick = free_pick & {MISS_ENTRIES{alloc_take}};
+
+  // Every free entry opens its gates while a MISS notice waits, because the allocation follows the
+  // merge compare and comes too late for a gate enable. A free entry's line and marks are not read.
+  logic note_miss;
+
+  assign note_miss = note_valid & (note.kind == NOTE_MISS);
 
   // The credit counts follow the notice a cycle later, off the path of the key compare.
   always_ff @(posedge clk) begin
@@ -222,8 +230,10 @@ module odp_miss_table
     end
   end
 
+  // Whether waiters are left is kept in a flop beside the vector, so the end of a walk does not
+  // wait for the OR of all 64 slots before it reaches the mark gates of the entries.
   assign walk_pick = walk_vector & ~walk_below;
-  assign walk_pending = walk_vector != '0;
+  assign walk_pending = walk_pending_q;
   assign walk_step = walking & walk_pending & ~piece_stall;
   assign walk_finish = walking & ~walk_pending;
 
@@ -246,17 +256,20 @@ module odp_miss_table
     if (rst) begin
       walking <= 1'b0;
       walk_vector <= '0;
+      walk_pending_q <= 1'b0;
       walk_entry <= '0;
       walk_present <= '0;
       walk_mark <= '0;
     end else if (take_filled) begin
       walking <= 1'b1;
       walk_vector <= walk_start_vector;
+      walk_pending_q <= walk_start_vector != '0;
       walk_entry <= note.tag;
       walk_present <= note.mask;
       walk_mark <= '0;
     end else if (walk_step) begin
       walk_vector <= walk_vector & ~walk_pick;
+      walk_pending_q <= (walk_vector & walk_below) != '0;
       walk_mark <= walk_mark | ((picked_first | picked_second) & walk_present);
     end else if (walk_finish) begin
       walking <= 1'b0;
@@ -416,7 +429,7 @@ module odp_miss_table
 
     odp_icg u_gate (
       .clk     (clk),
-      .en      (rst | alloc_pick[entry]),
+      .en      (rst | (note_miss & is_free[entry])),
       .test_en (test_en),
       .gclk    (line_clk)
     );
@@ -433,7 +446,9 @@ module odp_miss_table
   end
 
   // Invalidation and ready marks of an outstanding fill. Once the FILL op has left, readymark is
-  // free and holds the fill's MARK instead.
+  // free and holds the fill's MARK instead. The gates of all allocated and requested entries open
+  // for a PAGE_READY or INVALIDATE at the host head, and the marks hold through their data inputs
+  // unless it goes and matches their line, which keeps the key compare off the enables.
   for (genvar entry = 0; entry < MISS_ENTRIES; entry++) begin : g_marks
     logic marks_clk;
     logic host_update;
@@ -441,12 +456,12 @@ module odp_miss_table
     logic [15:0] invmark_q;
     logic [15:0] readymark_q;
 
-    assign host_update = (ready_go | inval_go) & host_match[entry];
+    assign host_update = host_offer & (is_alloc[entry] | is_requested[entry]);
     assign finish_update = walk_finish & (walk_entry == 4'(entry));
 
     odp_icg u_gate (
       .clk     (clk),
-      .en      (rst | alloc_pick[entry] | host_update | finish_update),
+      .en      (rst | (note_miss & is_free[entry]) | host_update | finish_update),
       .test_en (test_en),
       .gclk    (marks_clk)
     );
@@ -457,10 +472,10 @@ module odp_miss_table
         readymark_q <= '0;
       end else if (finish_update) begin
         readymark_q <= walk_mark;
-      end else if (ready_go) begin
+      end else if (ready_go && host_match[entry]) begin
         invmark_q <= invmark_q & ~host_mask;
         readymark_q <= readymark_q | host_mask;
-      end else begin
+      end else if (inval_go && host_match[entry]) begin
         invmark_q <= invmark_q | host_mask;
         readymark_q <= readymark_q & ~host_mask;
       end
