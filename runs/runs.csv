@@ -32,3 +32,5 @@ r11,7652ba6 (flow eccef92),"sign-off (extracted; setup func SS, hold func FF)",-
 r12,7652ba6 (flow e88933b),synthesis,,,,,,,103598,,r12_scan_multicycle_and_names.rst
 r12,7652ba6 (flow e88933b),clock tree,-287.5,-2575.8,1.2,,,,,,r12_scan_multicycle_and_names.rst
 r12,7652ba6 (flow e88933b),global route with hold repair,-294.2,-28787.0,8.8,0,,,114106,,r12_scan_multicycle_and_names.rst
+r13,0370f10 (flow 0370f10),synthesis,,,,,,,108755,,r13_early_gate_enables.rst
+r13,0370f10 (flow 0370f10),clock tree before repair,-527.9,,-151.1,,,,,48,r13_early_gate_enables.rst
