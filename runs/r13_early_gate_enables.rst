@@ -29,11 +29,12 @@ The bench, coverage, mutants, unit benches and the four-state check pass on
 this RTL, and so does ``make ci`` from an empty build folder (11 steps,
 3,384 s).
 
-The setup repair after the tree was still running when this record was
-written. Its log showed the worst endpoint at -109.6 ps after 930 passes
-(``u_miss.u_decide.u_current_gate`` enable, then ``u_miss.hostop[30]``),
-where r12's repair had ended at -287.5 ps. The result of the repair, the hold
-buffers and the tree's skew on r13 are not recorded here.
+The setup repair after the tree had not finished when the run was stopped,
+after about 40 minutes of repair. Its log showed the worst endpoint at
+-109.6 ps from pass 840 to pass 1,010 (``u_miss.u_decide.u_current_gate``
+enable; ``u_miss.hostop[30]`` just before), where r12's whole repair had ended
+at -287.5 ps. The result of the repair, the hold buffers and the tree's skew
+on r13 are not known.
 
 The rework costs 5,157 cells at synthesis (5%), more than its added flops
 (325) and multiplexers explain; the breakdown has not been read.
