@@ -37,7 +37,7 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review tabl
 Open: every open sign-off item stands in `signoff/pending` with its figure. The main ones are:
 
 - detailed routing: the router ran only its first pass (47,066 violations, half of them on M2), so routing, DRC (judged rules on M4 and a few vias) and LVS (2,746 shorts) fail; the later passes are the next work;
-- setup at the slow corner (-363 ps, 977 endpoints): the clock gate enables, whose gates' clock pins are reached about 270 ps before their registers (runs r08, r10), and output paths such as `rp_tvalid`; the RTL has since taken those enables from flops (`doc/plan.rst`, RTL freeze); run r13 measured it only through the clock tree, where setup before repair went from -612 to -528 ps against the same flow (r12), at 5% more cells;
+- setup at the slow corner (-363 ps, 977 endpoints): the clock gate enables, whose gates' clock pins are reached about 270 ps before their registers (runs r08, r10), and output paths such as `rp_tvalid`; the RTL has since taken those enables from flops (`doc/plan.rst`, RTL freeze); run r13 measured it only through the clock tree, where setup before repair went from -612 to -528 ps against the same flow (r12) and the unfinished repair had reached -110 ps (r12 ended at -288), at 5% more cells;
 - hold at the fast corner (-21.7 ps, 387 endpoints, in both modes), and 483 pins over the slew limit, led by the clock gates' test enables and the first scan input of chain 6, whose flop lies far from its `scan_in` pin;
 - skew at the port registers (up to 73.9 ps against 30), where the registers behind clock gates run late, and the clock-pin slew at the typical corner (270.6 ps against 60, 868 flops); tree-only trials of the stock builder's settings in run r12 left more than 100 ps of spread in every case, so the tree needs a balanced structure of its own;
 - the flow's SDC timed scan inputs at the core period; since run r12 setup into `SI` gets the shift period there (see `doc/constraints.rst`), which took the setup after global route from -337 to -294 ps;
