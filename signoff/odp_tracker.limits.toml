@@ -3,7 +3,7 @@
 kind = "block"
 kit = "asap7"
 
-# about 50,000 cells planned; this is a ceiling at twice that
+# planned size in cells; a synthesis of more than 1.5 times this fails
 cells = 100000
 
 [limits]
@@ -88,3 +88,8 @@ min = 1.33
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 12
+
+# the outline declared at RTL freeze: die 671.706 x 93.420 um, core 667.386 x 89.1 um, 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 62751
