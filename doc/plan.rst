@@ -24,9 +24,9 @@ hit answered within 12 cycles, and it plans about 50,000 standard cells.
 The bank count is the parameter ``NUM_BANKS`` of the top, and it is 4. The
 first synthesis, at 8 banks, gave about 121,700 cells (28,400 flops), of which
 each bank took about 5,800. Four banks come nearest the planned 50,000 but
-still give about twice that, about 98,000 cells. This is an estimate, the
-8-bank synthesis less four banks, and the 4-bank synthesis is still to be
-recorded. The block then has eight 256 x 128-bit SRAMs, four for the bitmap
+still give about twice that: the flat synthesis of the frozen RTL at 4 banks
+has 108,755 cells and 23,820 flops (see "Cell count" under "Sizes and
+margins"). The block then has eight 256 x 128-bit SRAMs, four for the bitmap
 banks and four for the park store. The parameter still supports 8 banks
 (twelve SRAMs). Counts of 5 to 7 are not supported, because the bank index is
 a bit field of a hash of the line key.
