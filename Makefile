@@ -94,7 +94,7 @@ $(RESULTS)/3_7_groute.odb: $(RESULTS)/3_place.odb $(STAMPS)/groute.sha
 	$(call ORFS_RUN,flow/scripts/groute_report.tcl,3_7_groute_report)
 
 $(STAMPS)/cts.sha: FORCE
-	$(call stamp,$(LIB_TCL) flow/odp_tracker/clock.tcl flow/scripts/scan_reorder.tcl flow/scripts/flow.sdc,clock tree,routing)
+	$(call stamp,$(LIB_TCL) flow/odp_tracker/clock.tcl flow/odp_tracker/clock_trunk.tcl flow/odp_tracker/clock_balance.tcl flow/scripts/scan_reorder.tcl flow/scripts/flow.sdc,clock tree,routing)
 
 $(STAMPS)/route.sha: FORCE
 	$(call stamp,$(LIB_TCL) flow/scripts/fastroute.tcl flow/scripts/global_route.tcl,routing,detailed routing)
