@@ -13,6 +13,8 @@ set trunk_levels 4
 set leaf_size 20
 set leaf_buffer_name BUFx5_ASAP7_75t_L
 set leaf_gate_name ICGx4_ASAP7_75t_L
+set leaf_span 24.0
+set sram_leaf_name BUFx8_ASAP7_75t_L
 
 set block [odp_block]
 set core [$block getCoreArea]
@@ -45,10 +47,21 @@ proc odp_trunk_x {x rowless} {
   return $x
 }
 
+# The builder drops one of two sinks that stand at the same point, so no two
+# leaves are placed at one point.
+set ::odp_leaf_points [dict create]
+proc odp_place_leaf {inst x y} {
+  while {[dict exists $::odp_leaf_points [list $x $y]]} {
+    incr x [odp_dbu 0.054]
+  }
+  dict set ::odp_leaf_points [list $x $y] 1
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 proc odp_trunk_buffer {name master x y input output} {
   set inst [odb::dbInst_create [odp_block] $master $name]
-  $inst setLocation [odp_dbu $x] [odp_dbu $y]
-  $inst setPlacementStatus PLACED
+  odp_place_leaf $inst [odp_dbu $x] [odp_dbu $y]
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
   return $inst
@@ -104,22 +117,24 @@ proc odp_nearest_tap {x taps} {
 }
 
 # Leaves split their sinks in halves across the longer side until no more
-# than the leaf size are left, so that each leaf is a compact cluster.
-proc odp_leaf_clusters {items limit} {
+# than the leaf size are left within the leaf span, so that each leaf is a
+# compact cluster. Without the span, a leaf at the edge of a sparse region
+# reached a register 25 um away 20 ps after the others (tree trial t6).
+proc odp_leaf_clusters {items limit span} {
   set count [llength $items]
-  if {$count <= $limit} {
-    return [list $items]
-  }
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count == 1 || ($count <= $limit && $width + $height <= $span)} {
+    return [list $items]
+  }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $axis $items]
-  set parts [expr {($count + $limit - 1) / $limit}]
+  set parts [expr {max(2, ($count + $limit - 1) / $limit)}]
   set split [expr {round(double($count) * ($parts / 2) / $parts)}]
-  return [concat [odp_leaf_clusters [lrange $sorted 0 [expr {$split - 1}]] $limit] \
-    [odp_leaf_clusters [lrange $sorted $split end] $limit]]
+  return [concat [odp_leaf_clusters [lrange $sorted 0 [expr {$split - 1}]] $limit $span] \
+    [odp_leaf_clusters [lrange $sorted $split end] $limit $span]]
 }
 
 proc odp_centroid {items} {
@@ -186,11 +201,27 @@ foreach sink [odp_sinks $clock_net] {
   }
 }
 
+# An SRAM clock pin loads as much as 50 registers, so each SRAM gets a leaf
+# buffer of its own beside the pin.
 set leaf_count 0
-set sram_pins 0
-dict for {column sinks} [odp_by_tap $plain $taps] {
+set registers {}
+foreach sink $plain {
+  set inst [[lindex $sink 0] getInst]
+  if {[[$inst getMaster] getName] ne $::odp_sram_master} {
+    lappend registers $sink
+    continue
+  }
+  lassign $sink iterm x y
+  set name clk_leaf_$leaf_count
+  set net [odb::dbNet_create $block $name]
+  odp_move_sinks [list $sink] $net
+  set tap_net [lindex $taps [odp_nearest_tap [odp_um $x] $taps] 1]
+  odp_trunk_buffer $name [[ord::get_db] findMaster $sram_leaf_name] [odp_um $x] [odp_um $y] $tap_net $net
+  incr leaf_count
+}
+dict for {column sinks} [odp_by_tap $registers $taps] {
   set tap_net [lindex $taps $column 1]
-  foreach cluster [odp_leaf_clusters $sinks $leaf_size] {
+  foreach cluster [odp_leaf_clusters $sinks $leaf_size [odp_dbu $leaf_span]] {
     set name clk_leaf_$leaf_count
     set net [odb::dbNet_create $block $name]
     odp_move_sinks $cluster $net
@@ -199,7 +230,7 @@ dict for {column sinks} [odp_by_tap $plain $taps] {
     incr leaf_count
   }
 }
-puts "clock trunk: [llength $plain] registers and SRAM pins on $leaf_count leaf buffers"
+puts "clock trunk: [llength $registers] registers and [expr {[llength $plain] - [llength $registers]}] SRAM clock pins on $leaf_count leaf buffers"
 
 # gated leaves
 # The first cluster of each gate keeps the gate's own name and net.
@@ -210,7 +241,7 @@ foreach gate $gates {
   set test [[$gate findITerm SE] getNet]
   set first 1
   dict for {column sinks} [odp_by_tap [odp_sinks $gated] $taps] {
-    foreach cluster [odp_leaf_clusters $sinks $leaf_size] {
+    foreach cluster [odp_leaf_clusters $sinks $leaf_size [odp_dbu $leaf_span]] {
       if {$first} {
         set leaf $gate
         set net $gated
@@ -227,8 +258,7 @@ foreach gate $gates {
       $leaf swapMaster $leaf_gate
       [$leaf findITerm CLK] connect [lindex $taps $column 1]
       lassign [odp_centroid $cluster] x y
-      $leaf setLocation [expr {round($x)}] [expr {round($y)}]
-      $leaf setPlacementStatus PLACED
+      odp_place_leaf $leaf [expr {round($x)}] [expr {round($y)}]
       incr gate_count
     }
   }
