@@ -1089,25 +1089,92 @@ with 5 mW assumed for each SRAM.
 Clocking
 --------
 
-``clk`` enters at the middle of the north edge and runs east and west along
-the channel as a trunk of about 330 µm each way, with balanced branches down
-into each column, so that the port registers at both ends lie within 30 ps of
-the mean arrival. The SRAM clock pins sit at the north end of each macro,
-under the trunk. They are taken off the macro tree and hung on the register
-tree after clock tree synthesis, so that the compare stage sees the same clock
-at the SRAM and at its registers. ``hclk`` has a small separate tree in the
-north-west corner. No more than 25% of the cells may be SLVT.
+``clk`` enters at the middle of the north edge. Our own script builds the
+core clock's distribution in three levels: a trunk that is balanced by
+construction, a tree from each tap made by the flow's tree builder, and
+leaves of at most 20 clock pins, each with a driver of its own.
 
-The flow's tree builder puts the clock gates on a tree of their own and builds
-one below each gate. On the trial placement (run r07) the registers behind
-gates and the ungated ones arrived within about 90 ps of each other, but the
-gates' own clock pins arrived about 270 ps earlier, and the gate enables lose
-that time. Once the tree is built, the scan chains are stitched again leaf net
-by leaf net within the same slices of the core, so that most shift paths begin
-and end on one leaf (6,934 hold misses before repair fell to 1,477 on the
-trial placement). The SDC is then read again, so that the port budgets follow
-the built tree's mean arrival, and setup and hold are repaired at the slow and
-fast corners together.
+The trunk is a one-dimensional H-tree along the core's middle row (y = 46.7
+µm). Its root stands at the middle of the core, and each of four levels halves
+the span, so every branch of a level has the same length (166.8, 83.4, 41.7
+and 20.9 µm) and ends at one of 16 taps spaced 41.7 µm apart. The two branches
+out of the root get a repeater halfway, so no wire is longer than a quarter of
+the core. Every trunk buffer is a BUFx12. A buffer that would fall on an SRAM
+column moves to the near side of that column, which is up to 17 µm off the
+ideal point on one branch.
+
+Each register on ``clk`` belongs to the tap nearest to it. Within a tap's
+column the registers are split into clusters of at most 20 pins and at most
+24 µm of half-perimeter, by halving along the longer side, and each cluster
+gets a leaf buffer (BUFx5) at its middle. A clock gate's registers are split
+the same way, and each cluster gets its own copy of the gate (ICGx4, on the
+same enable and test enable) at its middle. Gate copies and leaf buffers
+therefore stand at one depth, one cell above their registers, and a gate's
+clock pin is reached only one cell delay ahead of its registers. Each SRAM
+clock pin, which loads as much as 50 registers, gets a BUFx8 leaf of its own
+beside the pin, on the same tap as its registers.
+
+The tree builder then gets only the 16 tap nets and ``hclk``. It builds one to
+three levels from a tap to that tap's leaf drivers, depending on how many
+there are, so whole taps differ by up to 40 ps. After the tree is built the
+script measures the mean arrival at each tap's leaf drivers at the slow
+corner and pads every tap behind its tap buffer with BUFx2 buffers (about 21
+ps each) until it lies within half a pad of the latest tap.
+
+The insertion delay and the spread that each level adds, from tree trial t7 on
+the placement of run r13 (placement parasitics, late arrivals, clock wires
+estimated on M5, before timing repair), are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level
+     - SS
+     - FF
+     - Spread at SS
+   * - ``clk`` to the tap outputs (trunk, 6 buffers)
+     - 336 to 348 ps
+     - 212 to 223 ps
+     - 12 ps
+   * - tap to leaf driver (builder, pads)
+     - 95 to 145 ps
+     - 55 to 90 ps
+     - 7 ps within a tap (standard deviation), tap means within 11 ps
+   * - leaf driver to register (leaf buffer or gate copy)
+     - 21 to 55 ps
+     - 12 to 29 ps
+     - 5 to 7 ps (standard deviation)
+   * - ``clk`` to registers
+     - 466 to 531 ps (mean 500)
+     - 289 to 328 ps (mean 310)
+     - 5th to 95th percentile 485 to 519 ps (FF 301 to 320)
+
+On that trial ``make skew`` found the port registers within 23.6 ps (west)
+and 26.2 ps (east) of the mean at SS, and within 13.3 ps at FF.
+
+The skew budget follows from the port budgets. A port register must be
+clocked within 30 ps of its clock's mean arrival at every corner, and
+sign-off allows 50 ps. Half of that goes to the taps (11 ps after padding)
+and the rest to the builder's levels and the leaves. The clock-pin slew must
+stay at or below 60 ps at TT, which is what limits a leaf to 20 pins.
+Insertion delay is not budgeted against the period, because the port budgets
+count from the built tree's mean arrival. It still costs, because the SDC
+derates cell and net delays by 5% either way, so every picosecond of
+insertion past the point where two registers' clock paths part comes back
+as 0.1 ps of pessimism on their setup and hold. The trunk is most of the
+insertion. It is set by the wire along half the core's length, which limits
+how low it can go on this outline.
+
+``hclk`` has the builder's own tree for its 276 registers in the north-west
+corner (about 130 ps at SS). ``scan_en`` and the gates' test enables are
+data nets, buffered by the flow's design repair like any other high-fanout net.
+The tree changes the scan chains' leaves, so the chains are stitched again
+leaf by leaf once it is built (most shift paths then begin and end on one
+leaf), and the SDC is read again before timing is repaired at the slow and
+fast corners together. The flow's tree builder and its settings on the
+earlier runs are described in the run records r11 to r13. With the builder's
+own tree, gate clock pins were reached 100 to 270 ps before their registers.
 
 ECO provisions
 --------------
