@@ -31,6 +31,8 @@ Rows R22 to R25 come from the counterexamples of the message model (see
 column names a model check, it is the broken variant that shows the failure
 again, and the model's passing checks cover the fix. Row R26 comes from the
 first placement, and rows R11 and R20 give their fixes as changed by it.
+Rows R27 to R30 come from a review, by reading, of the clock distribution's
+plan against the statement of work and the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -289,3 +291,79 @@ first placement, and rows R11 and R20 give their fixes as changed by it.
        payload one at the west edge.
      - placement run r02 ("First placement") found it. The next placement
        run checks the fix, and ``tb reset_core_entry`` the port timing.
+   * - R27
+     - Each SRAM's BUFx8 leaf goes to the tap nearest its clock pin and each
+       register to the tap nearest to it, so an SRAM and the registers on its
+       pins can sit on different taps, although the plan (Clocking) puts them
+       on one. In core x, as in the floorplan's spans, the west SRAM of the
+       first park pair has its pin at 376.4 µm and goes to tap 9, whose
+       buffer stands east of that pair at 413.0 µm, while the park logic west
+       of the pair is on tap 8. Bank 1's SRAM is on tap 4 and its logic east
+       of 208.6 µm on tap 5. The boundary between the root's two halves, at
+       333.7 µm, lies about 30 µm into the 302 to 376 µm span of bank 3's
+       logic and a third of ``odp_park``, so a bank 3 register placed east of
+       it parts from its SRAM at the root. With the 5% derates, clock paths
+       that part above the taps cost about 21 ps at SS and 13 ps at FF, and at
+       the root about 44 and 27 ps, against at most 16 and 9 ps within one
+       tap. The compare window and the SRAM's 50 ps hold carry it, and
+       neither budget shows it.
+     - moderate
+     - The trunk script takes an SRAM leaf's tap from the registers on the
+       SRAM's pins, and gives every register of a bank (``g_bank[i]``) the
+       tap of its SRAM, so that no bank spans a tap boundary. The compare
+       window gets a line for the clock-path pessimism (16 ps at SS within
+       one tap).
+     - A tree trial that lists the taps of each SRAM's leaf and of the
+       registers on its pins, then setup from the read data and hold at every
+       SRAM input at SS and FF on the clock stage of the next run
+   * - R28
+     - Sign-off counts the port delays from one reference register, the one
+       nearest the mean arrival, and it stands in one half of the trunk. The
+       port registers of the other edge part from it at the root, so their
+       paths carry at least 44 ps (SS) of derate pessimism on setup and 27 ps
+       (FF) on hold, which the port budgets leave out. At FF an input of that
+       edge, with its zero minimum delay, reaches its register after about
+       22 ps of input driver and a short wire, against 27 ps of pessimism,
+       8 ps of uncertainty, about 5 ps of hold and up to 13 ps of skew, so
+       most of them miss hold by up to about 30 ps. With the reference in the
+       east half these are the 682 west inputs.
+     - moderate
+     - The port budget table subtracts up to 44 ps at SS for the clock paths
+       against the reference, and the floorplan keeps room in both pin strips
+       for one or two hold cells on each input. The tree trial names the
+       reference register and reports the hold slack of the port inputs at
+       FF before repair.
+     - The tree trial, then sign-off slack on the next full run (input hold
+       at FF, port setup at SS)
+   * - R29
+     - The plan leaves ``scan_en`` and the gates' test enables to the flow's
+       design repair. Run r11 left them to the same repair, and its sign-off
+       measured 0.98 ns of slew at the clock gates' test enables against the
+       limit of 0.32 ns at SS. The tree now puts a gate copy (ICGx4, 0.44 fF
+       on its test enable) at the middle of every gated cluster of at most 20
+       registers in place of the 228 gates, and wires each copy to the net
+       that fed the original gate's test enable, a local branch of the placed
+       ``scan_en`` buffer tree.
+     - moderate
+     - The cause of r11's slew is found first. After the copies are made, the
+       clock script rebuilds the ``scan_en`` tree with a branch for each tap
+       column that feeds the flops and gate copies there, and the tree trial
+       reports the worst slew at every SE pin.
+     - The tree trial (slew at the SE pins at SS), then sign-off electrical
+       on the next full run
+   * - R30
+     - The plan says the clock-pin slew limit of 60 ps at TT is what limits a
+       leaf to 20 pins. By the LVT libraries a BUFx5 driving 20 SDFHx1 clock
+       pins (0.49 fF each) and about 40 µm of leaf wire gives about 31 ps at
+       TT, and 60 ps is reached near 50 pins. The 20 comes from matching the
+       ICGx4 copies, whose delay lies within 2 ps of the BUFx5 from 10 to
+       20 fF at every corner. Read as written, the rule bars an ECO flop from
+       a full leaf while the frozen tree bars a new leaf. ECO 2 adds such
+       flops, because the base ties CTRL to zero and keeps no flop for it.
+     - minor
+     - The plan gives the slew of a full leaf and the real reason for 20
+       pins, and an ECO rule. A new flop joins the nearest leaf of its own
+       gate, or a plain leaf, within the leaf span and up to 24 pins (about
+       34 ps at TT). Each added pin delays its leaf by about 0.4 ps at SS.
+     - Sign-off of ``eco2`` and ``eco``, clocks (clock-pin slew at TT and
+       port skew)
