@@ -1100,8 +1100,9 @@ the span, so every branch of a level has the same length (166.8, 83.4, 41.7
 and 20.9 µm) and ends at one of 16 taps spaced 41.7 µm apart. The two branches
 out of the root get a repeater halfway, so no wire is longer than a quarter of
 the core. Every trunk buffer is a BUFx12. A buffer that would fall on an SRAM
-column moves to the near side of that column, which is up to 17 µm off the
-ideal point on one branch.
+pair moves to the near side of the pair, up to 17 µm off its ideal point, so
+the wire from the root to a tap is 294 to 354 µm instead of the same for
+every tap. The tap padding below absorbs the difference (about 10 ps at SS).
 
 Each register on ``clk`` belongs to the tap nearest to it. Within a tap's
 column the registers are split into clusters of at most 20 pins and at most
@@ -1112,7 +1113,9 @@ same enable and test enable) at its middle. Gate copies and leaf buffers
 therefore stand at one depth, one cell above their registers, and a gate's
 clock pin is reached only one cell delay ahead of its registers. Each SRAM
 clock pin, which loads as much as 50 registers, gets a BUFx8 leaf of its own
-beside the pin, on the same tap as its registers.
+beside the pin. Its tap is the nearest one on the pin's side of the SRAM
+pair, where the registers on its pins stand, because a tap moved off a pair
+can be nearer across it.
 
 The tree builder then gets only the 16 tap nets and ``hclk``. It builds one to
 three levels from a tap to that tap's leaf drivers, depending on how many
@@ -1157,7 +1160,12 @@ The skew budget follows from the port budgets. A port register must be
 clocked within 30 ps of its clock's mean arrival at every corner, and
 sign-off allows 50 ps. Half of that goes to the taps (11 ps after padding)
 and the rest to the builder's levels and the leaves. The clock-pin slew must
-stay at or below 60 ps at TT, which is what limits a leaf to 20 pins.
+stay at or below 60 ps at TT. A BUFx5 with 20 clock pins and its cluster's
+wire stays near 31 ps there, so slew does not limit the leaf size. The size
+of 20 is chosen so that a leaf buffer's delay matches that of an ICGx4 copy
+with 13 to 20 registers within a few picoseconds. An ECO flop joins the
+nearest leaf of its own clock (or of its own gate), up to 24 pins, which
+changes that leaf's delay by well under a picosecond a pin.
 Insertion delay is not budgeted against the period, because the port budgets
 count from the built tree's mean arrival. It still costs, because the SDC
 derates cell and net delays by 5% either way, so every picosecond of

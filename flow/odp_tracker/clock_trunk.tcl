@@ -28,12 +28,21 @@ set trunk_master [[ord::get_db] findMaster $trunk_buffer]
 set levels $trunk_levels
 set tap_count [expr {1 << $levels}]
 
-# rowless spans: the SRAM columns and their halos
-set rowless {}
+# rowless spans: the SRAM columns and their halos, a pair as one span
+set spans {}
 foreach inst [odp_instances_of $::odp_sram_master] {
   set box [$inst getBBox]
-  lappend rowless [list [expr {[odp_um [$box xMin]] - $::odp_macro_halo_x}] \
+  lappend spans [list [expr {[odp_um [$box xMin]] - $::odp_macro_halo_x}] \
     [expr {[odp_um [$box xMax]] + $::odp_macro_halo_x}]]
+}
+set rowless {}
+foreach span [lsort -real -index 0 $spans] {
+  lassign $span west east
+  if {[llength $rowless] > 0 && $west <= [lindex $rowless end 1]} {
+    lset rowless end 1 [expr {max($east, [lindex $rowless end 1])}]
+  } else {
+    lappend rowless $span
+  }
 }
 
 # A buffer that would fall over an SRAM column moves to the nearer side of it.
@@ -92,8 +101,9 @@ for {set level 1} {$level <= $levels} {incr level} {
       }
       set name [expr {$level == $levels ? "clk_tap_$index" : "clk_trunk_${level}_${index}"}]
       set output [odb::dbNet_create $block $name]
-      odp_trunk_buffer $name $trunk_master [odp_trunk_x $child_x $rowless] $trunk_y $input $output
-      lappend next [list $child_x $output]
+      set placed_x [odp_trunk_x $child_x $rowless]
+      odp_trunk_buffer $name $trunk_master $placed_x $trunk_y $input $output
+      lappend next [list $child_x $output $placed_x]
       incr index
     }
   }
@@ -202,7 +212,30 @@ foreach sink [odp_sinks $clock_net] {
 }
 
 # An SRAM clock pin loads as much as 50 registers, so each SRAM gets a leaf
-# buffer of its own beside the pin.
+# buffer of its own beside the pin. Its tap is the nearest one on the pin's
+# side of the SRAM column, where the registers on its pins stand. A tap moved
+# off a column can be nearer across it.
+proc odp_pin_side_tap {inst x taps} {
+  set box [$inst getBBox]
+  set west [expr {$x - [$box xMin] < [$box xMax] - $x}]
+  set best ""
+  set best_distance ""
+  set index 0
+  foreach tap $taps {
+    set tap_x [odp_dbu [lindex $tap 2]]
+    set distance [expr {abs($tap_x - $x)}]
+    if {($west ? $tap_x <= $x : $tap_x >= $x) && ($best eq "" || $distance < $best_distance)} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  if {$best eq ""} {
+    error "clock trunk: no tap on the pin side of [$inst getName]"
+  }
+  return $best
+}
+
 set leaf_count 0
 set registers {}
 foreach sink $plain {
@@ -215,7 +248,7 @@ foreach sink $plain {
   set name clk_leaf_$leaf_count
   set net [odb::dbNet_create $block $name]
   odp_move_sinks [list $sink] $net
-  set tap_net [lindex $taps [odp_nearest_tap [odp_um $x] $taps] 1]
+  set tap_net [lindex $taps [odp_pin_side_tap $inst $x $taps] 1]
   odp_trunk_buffer $name [[ord::get_db] findMaster $sram_leaf_name] [odp_um $x] [odp_um $y] $tap_net $net
   incr leaf_count
 }
