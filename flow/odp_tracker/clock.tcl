@@ -29,7 +29,11 @@ if {![info exists ::odp_clock_nets]} {
   # The gate copies load the enable nets anew, so slew and fanout are
   # repaired before timing.
   repair_design_helper
-  repair_timing_helper
+
+  # Setup repair stops after 500 passes. In run r16 the worst slack stopped
+  # moving at pass 470 (u_miss.hostop, a logic path), and the next 600 passes
+  # took half an hour for 3 ns of TNS.
+  repair_timing_helper -max_passes 500
   detailed_placement
   check_placement -verbose
   estimate_parasitics -placement
