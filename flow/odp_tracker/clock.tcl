@@ -30,10 +30,10 @@ if {![info exists ::odp_clock_nets]} {
   # repaired before timing.
   repair_design_helper
 
-  # Setup repair stops after 500 passes. In run r16 the worst slack stopped
-  # moving at pass 470 (u_miss.hostop, a logic path), and the next 600 passes
-  # took half an hour for 3 ns of TNS.
-  repair_timing_helper -max_passes 500
+  # Setup repair stops after 500 iterations in all. In run r16 the worst
+  # slack stopped moving at iteration 470 (u_miss.hostop, a logic path), and
+  # the next 600 took half an hour for 3 ns of TNS.
+  repair_timing_helper -max_iterations 500
   detailed_placement
   check_placement -verbose
   estimate_parasitics -placement
