@@ -14,7 +14,15 @@ NUM_CORES ?= 8
 ROUTE_CORES ?= 10
 
 CONFIG := flow/odp_tracker/config.mk
-RTL_FILES ?= $(shell $(PYTHON) flow/scripts/rtl_files.py .)
+
+# RTL revision: base (rtl/ as frozen), or eco1, eco2 and eco (both), each a copy of rtl/ with
+# the patches in eco/ applied, in build/rtl/REVISION
+RTL_REV ?= base
+DESIGN_FILE := $(if $(filter base,$(RTL_REV)),design.json,$(shell $(PYTHON) flow/scripts/rtl_revision.py . $(RTL_REV)))
+ifeq ($(DESIGN_FILE),)
+$(error RTL revision $(RTL_REV) could not be built)
+endif
+RTL_FILES ?= $(shell $(PYTHON) flow/scripts/rtl_files.py . $(DESIGN_FILE))
 SDC_FILE ?= constraints/odp_tracker.func.sdc
 SDC_SOURCES = flow/scripts/flow.sdc $(SDC_FILE) $(filter-out $(SDC_FILE),$(wildcard $(dir $(SDC_FILE))*.sdc))
 

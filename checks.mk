@@ -4,7 +4,20 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/odp_tracker.toml
 UNIT_TESTS := bank pipe regs miss park
 
-.PHONY: test-unit bench mutants coverage fourstate fourstate-selftest early signoff-quick ci
+# The RTL checks run on the revision RTL_REV, with the bench of BENCH_REV (the same by default).
+# A bench of an ECO revision adds the run +test=eco. Reports of an ECO revision go to
+# build/signoff/CHECK-REVISION.
+BENCH_REV ?= $(RTL_REV)
+BENCH_DESIGN := $(if $(filter $(RTL_REV),$(BENCH_REV)),$(DESIGN_FILE),$(shell $(PYTHON) flow/scripts/rtl_revision.py . $(RTL_REV) $(BENCH_REV)))
+ifeq ($(BENCH_DESIGN),)
+$(error bench revision $(BENCH_REV) could not be built)
+endif
+REV_SUFFIX := $(if $(filter base,$(RTL_REV)),,-$(RTL_REV))$(if $(filter $(RTL_REV),$(BENCH_REV)),,-bench-$(BENCH_REV))
+SIGNOFF_REV := $(if $(filter base,$(RTL_REV)),,-D variant=$(RTL_REV)) $(if $(filter design.json,$(BENCH_DESIGN)),,-D design=$(BENCH_DESIGN))
+SIGNOFF_JOBS ?=
+SIGNOFF_RTL = $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_REV) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+
+.PHONY: test-unit bench mutants coverage fourstate fourstate-selftest early signoff-quick ci bench-eco bench-eco-selftest
 
 include model/murphi/model.mk
 
@@ -14,13 +27,31 @@ test-unit:
 
 # the top-level bench on the RTL, as sign-off runs it
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF_RTL) --only lock,design,bench --out build/signoff/bench$(REV_SUFFIX)
 
 mutants:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+	$(SIGNOFF_RTL) --only mutants --out build/signoff/mutants$(REV_SUFFIX)
 
 coverage:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
+	$(SIGNOFF_RTL) --only coverage --out build/signoff/coverage$(REV_SUFFIX)
+
+# the delivered ECO revision's bench, for CI
+bench-eco:
+	$(MAKE) --no-print-directory bench RTL_REV=eco
+
+# The cases of each ECO must fail on the base RTL: the bench of that revision runs on it, and
+# its +test=eco run must fail with the model's errors. The other runs are only listed, since the
+# register map check of ahb_reset fails there too for ECO 2 (CTRL[1] reads 0 in the base).
+bench-eco-selftest:
+	for revision in eco1 eco2; do \
+		folder=build/signoff/bench-bench-$$revision; \
+		if $(MAKE) --no-print-directory bench RTL_REV=base BENCH_REV=$$revision > build/eco-selftest-$$revision.log 2>&1; then \
+			echo "bench-eco-selftest: the $$revision bench passed on the base RTL"; exit 1; fi; \
+		grep "BENCH FAIL" $$folder/bench/run.test=eco.log || { echo "bench-eco-selftest: test=eco did not fail"; exit 1; }; \
+		grep "^ERROR" $$folder/bench/run.test=eco.log | head -12; \
+		for log in $$folder/bench/run.*.log; do echo "$$log: $$(grep -v '^- ' $$log | tail -1)"; done; \
+	done
+	echo "bench-eco-selftest: PASS (the cases of each ECO failed on the base RTL)"
 
 # no control output is X or Z after reset (Icarus)
 fourstate:
@@ -74,7 +105,7 @@ signoff:
 	bash scripts/signoff_steps.sh "$(MAKE)" build/signoff-steps
 
 # CI: every step runs, each is counted, and the last line gives the totals
-CI_STEPS := bench mutants coverage fourstate fourstate-selftest test-unit check-floorplan-selftest skew-selftest flow-ci scan-shift-placed early
+CI_STEPS := bench bench-eco mutants coverage fourstate fourstate-selftest test-unit check-floorplan-selftest skew-selftest flow-ci scan-shift-placed early
 ci:
 	@mkdir -p build/ci
 	@passed=0; failed=0; \

@@ -1,11 +1,13 @@
-# odp_tracker sign-off; the variant picks the database (base, eco1, eco2, eco)
+# odp_tracker sign-off; the variant picks the database (base, eco1, eco2, eco), and an ECO
+# variant takes the design file of its RTL revision (make RTL_REV=eco1, eco2 or eco)
 include = ["signoff/odp_tracker.limits.toml", "signoff/variants/$variant.toml"]
 name = "odp_tracker-$variant"
-design = "design.json"
+design = "$design"
 patience = 3
 
 [vars]
 variant = "base"
+design = "design.json"
 
 # platform SRAM, simulated with the project's model (the platform's model ORs writes)
 [[macro]]

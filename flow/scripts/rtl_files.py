@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
-"""Print the synthesis source list: design.json's "files", else rtl/odp_*.sv."""
+"""Print the synthesis source list: the design file's "files", else rtl/odp_*.sv.
+
+usage: rtl_files.py [ROOT [DESIGN_FILE]], DESIGN_FILE from ROOT and design.json by default
+"""
 import json
 import pathlib
 import sys
 
 root = pathlib.Path(sys.argv[1] if len(sys.argv) > 1 else ".").resolve()
-design = root / "design.json"
+design = root / (sys.argv[2] if len(sys.argv) > 2 else "design.json")
 
 if design.exists():
     names = json.loads(design.read_text())["files"]
