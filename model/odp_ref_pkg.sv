@@ -15,6 +15,21 @@ package odp_ref_pkg;
   localparam logic [31:0] ID_VALUE = 32'h0D70_0100;
   localparam logic [31:0] ARB_PRIO_RESET = 32'h0000_0255;
 
+  // revision: ODP_ECO1 for invalidations first, ODP_ECO2 for PARK_OFF in CTRL[1]
+`ifdef ODP_ECO1
+  localparam bit INVALIDATIONS_FIRST = 1;
+`else
+  localparam bit INVALIDATIONS_FIRST = 0;
+`endif
+`ifdef ODP_ECO2
+  localparam logic [31:0] CTRL_BITS = 32'h0000_0002;
+`else
+  localparam logic [31:0] CTRL_BITS = 32'h0000_0000;
+`endif
+
+  // a CTRL write or the end of an AHB reset reaches the core within 1 us
+  localparam longint CONFIG_LAG = 1000;
+
   // verdict kinds
   localparam int KIND_WRITE = 0;
   localparam int KIND_PARK = 1;
@@ -192,7 +207,9 @@ package odp_ref_pkg;
 
   // Bank arbiter of the reference: the highest asserted level wins, each level
   // has its own round-robin pointer, and the requester granted last sits out
-  // the next arbitration while another requester is asserted.
+  // the next arbitration while another requester is asserted. With invalidations
+  // first, an INVALIDATE of the host side is granted ahead of every requester that
+  // is not above it, and leaves the pointers alone.
   class odp_arbiter_model;
     int level [5];
     int pointer [4];
@@ -204,12 +221,23 @@ package odp_ref_pkg;
       last = 5;
     endfunction
 
-    function int grant(input bit [4:0] asserted);
+    function int grant(input bit [4:0] asserted, input bit invalidation = 0);
       bit [4:0] candidates;
+      bit above;
       int top;
       int chosen;
       candidates = asserted;
       if (last < 5 && (asserted & ~(5'd1 << last)) != 0) candidates[last] = 1'b0;
+      if (INVALIDATIONS_FIRST && invalidation && asserted[4]) begin
+        above = 0;
+        for (int requester = 0; requester < 4; requester++) begin
+          if (candidates[requester] && level[requester] > level[4]) above = 1;
+        end
+        if (!above) begin
+          last = 4;
+          return 4;
+        end
+      end
       if (candidates == 0) return -1;
       top = -1;
       for (int requester = 0; requester < 5; requester++) begin
@@ -226,6 +254,31 @@ package odp_ref_pkg;
       return chosen;
     endfunction
   endclass
+
+  // Pipe grants ahead of an INVALIDATE at a bank whose five requesters share a
+  // level, with the level's pointer after the host and the host granted last. Each
+  // pipe asks for the given number of grants, and the INVALIDATE becomes eligible
+  // once the pipes have had arrival grants.
+  function automatic int grants_ahead_of_invalidation(input int lookups, input int arrival);
+    odp_arbiter_model arbiter;
+    int remaining [4];
+    int ahead;
+    arbiter = new();
+    arbiter.last = 4;
+    arbiter.pointer[1] = 4;
+    for (int pipe = 0; pipe < 4; pipe++) remaining[pipe] = lookups;
+    ahead = 0;
+    forever begin
+      bit [4:0] asserted;
+      int granted;
+      for (int pipe = 0; pipe < 4; pipe++) asserted[pipe] = remaining[pipe] > 0;
+      asserted[4] = ahead >= arrival || asserted[3:0] == 0;
+      granted = arbiter.grant(asserted, 1);
+      if (granted == 4) return ahead;
+      remaining[granted]--;
+      ahead++;
+    end
+  endfunction
 
   // Checks an observed order of pipe grants against the arbiter from every
   // starting state. The pipes' totals tell who is still asking. When the host
@@ -408,6 +461,10 @@ package odp_ref_pkg;
     longint count_replays;
     longint last_nak_accepted;
 
+    // PARK_OFF as written, and 0 at the end of each AHB reset, by core cycle
+    longint park_off_time [$];
+    bit park_off_value [$];
+
     // totals over the run, for the report
     longint total_verdicts [4];
     longint total_replays;
@@ -506,6 +563,39 @@ package odp_ref_pkg;
 
     function bit mapped(input logic [43:0] key);
       return page_state(key) != PAGE_ABSENT;
+    endfunction
+
+    // A CTRL write or the end of an AHB reset. The core can take the value from now on and
+    // has taken it CONFIG_LAG cycles later. A core reset reloads the registers and changes
+    // nothing here.
+    function void ctrl_changed(input logic [31:0] value);
+      park_off_time.push_back(now);
+      park_off_value.push_back(value[1] & CTRL_BITS[1]);
+    endfunction
+
+    function bit park_off_settled(input longint at);
+      bit value;
+      value = 0;
+      foreach (park_off_time[index]) if (park_off_time[index] + CONFIG_LAG <= at) value = park_off_value[index];
+      return value;
+    endfunction
+
+    // PARK_OFF may have been set in the core at some cycle from first to last
+    function bit park_off_possible(input longint first, input longint last);
+      if (park_off_settled(first)) return 1;
+      foreach (park_off_time[index]) begin
+        if (park_off_time[index] + CONFIG_LAG > first && park_off_time[index] <= last && park_off_value[index]) return 1;
+      end
+      return 0;
+    endfunction
+
+    // PARK_OFF was set in the core in every cycle from first to last
+    function bit park_off_certain(input longint first, input longint last);
+      if (!park_off_settled(first)) return 0;
+      foreach (park_off_time[index]) begin
+        if (park_off_time[index] + CONFIG_LAG > first && park_off_time[index] <= last && !park_off_value[index]) return 0;
+      end
+      return 1;
     endfunction
 
     // pl_ handshake
@@ -713,11 +803,14 @@ package odp_ref_pkg;
       if (kind == KIND_NAK) begin
         count_naks++;
         last_nak_accepted = entry.accepted;
-        if (!store_maybe_full(entry)) error($sformatf("%s: NAK while the store had room", entry.name()));
+        if (!store_maybe_full(entry) && !park_off_possible(entry.accepted, now)) begin
+          error($sformatf("%s: NAK while the store had room%s", entry.name(), CTRL_BITS[1] ? " and PARK_OFF was clear" : ""));
+        end
       end
 
       if (kind == KIND_PARK) begin
         if (store_surely_full(entry)) error($sformatf("%s: PARK while the store was full", entry.name()));
+        if (park_off_certain(entry.accepted, now)) error($sformatf("%s: PARK while PARK_OFF was set", entry.name()));
         if (ticket_owner[ticket] >= 0) begin
           error($sformatf("%s: PARK with ticket %0d, still held by %s", entry.name(), ticket,
                           placements[ticket_owner[ticket]].name()));
