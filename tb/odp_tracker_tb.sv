@@ -641,6 +641,26 @@ module odp_tracker_tb;
 
   assign hready = data_valid ? (data_cmd.ours ? hreadyout : data_waits == 0) : 1'b1;
 
+  // A placement that the bench offers in the first core cycle after the next CTRL
+  // write or the next end of an AHB reset.
+  bit offer_armed;
+  int offer_pipe;
+  logic [95:0] offer_desc;
+  longint offer_cycle;
+
+  function automatic void offer_now();
+    if (!offer_armed) return;
+    offer_armed = 0;
+    offer_cycle = cycle;
+    pl_queue[offer_pipe].push_back(offer_desc);
+  endfunction
+
+  // CTRL reaches the core as written, and as 0 after an AHB reset
+  function automatic void ctrl_changed(input logic [31:0] value);
+    model.ctrl_changed(value);
+    offer_now();
+  endfunction
+
   // AHB reset tracking and the rules of the AHB side
   function automatic void track_ahb_reset();
     if (!hresetn) begin
@@ -652,7 +672,10 @@ module odp_tracker_tb;
       ahb_fall_edges = 0;
       if (ahb_in_reset) begin
         ahb_rise_edges++;
-        if (ahb_rise_edges > AHB_RESET_EDGES) ahb_in_reset = 0;
+        if (ahb_rise_edges > AHB_RESET_EDGES) begin
+          ahb_in_reset = 0;
+          ctrl_changed('0);
+        end
       end
     end
     if (!hresetn && ahb_fall_edges > RESET_CLOSE_EDGE && irq !== 1'b0) model.error("irq high while the AHB side is in reset");
@@ -671,6 +694,9 @@ module odp_tracker_tb;
     if (hready) begin
       if (data_valid) begin
         if (data_cmd.ours && hresp) model.error($sformatf("hresp ERROR at register %h", data_cmd.addr));
+        if (data_cmd.ours && data_cmd.write && data_cmd.addr[11:2] == REG_CTRL[11:2] && !ahb_closed()) begin
+          ctrl_changed(data_cmd.data);
+        end
         if (data_cmd.ours && ahb_closed()) model.error($sformatf("register %h transfer completes while the AHB side is in reset",
                                                                  data_cmd.addr));
         ahb_result[data_cmd.id] = data_cmd.ours ? hrdata : 32'hDEAD_0000;
@@ -2552,7 +2578,8 @@ module odp_tracker_tb;
     reg_write(REG_ID, 32'hFFFF_FFFF);
     reg_expect(REG_ID, ID_VALUE, "ID after a write");
     reg_write(REG_CTRL, 32'hFFFF_FFFF);
-    reg_expect(REG_CTRL, 32'd0, "CTRL after writing ones");
+    reg_expect(REG_CTRL, CTRL_BITS, "CTRL after writing ones");
+    if (CTRL_BITS != 0) reg_write(REG_CTRL, 32'd0);
     reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
     reg_expect_bits(REG_IRQ_ENABLE, 32'd1, 32'd1, "IRQ_ENABLE");
     reg_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
@@ -2659,6 +2686,474 @@ module odp_tracker_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // ECO 1, invalidations first
+`ifdef ODP_ECO1
+
+  // All five requesters of one bank share a level, and each pipe writes three
+  // clean pages of one line, so the pipes take turns and each lookup holds the
+  // bank for two cycles. An INVALIDATE of those twelve pages follows the
+  // placements by 0 to 13 cycles. A lookup granted ahead of it gives WRITE and a
+  // dirty record, one granted after it finds its page absent, so the records
+  // count the pipe grants ahead of the invalidation. A PAGE_READY just before
+  // each round leaves the level's pointer after the host and the host granted last.
+  localparam int INVAL_OFFSETS = 14;
+
+  task automatic inval_first_level(input int bank, input int level);
+    int levels [5];
+    logic [39:0] lines [$];
+    int ahead [INVAL_OFFSETS];
+    int predicted [13];
+    bit possible [13];
+    bit seen [4];
+    string shown;
+    for (int requester = 0; requester < 5; requester++) levels[requester] = level;
+    for (int position = 0; position < 4; position++) seen[position] = 0;
+    set_levels(bank, levels);
+    for (int offset = 0; offset < INVAL_OFFSETS; offset++) lines.push_back(fresh_line(bank, 120 + level));
+    prime_lines(lines);
+    ready_delay_min = 5;
+    ready_delay_max = 10;
+
+    for (int offset = 0; offset < INVAL_OFFSETS; offset++) begin
+      int tags [4][3];
+      int order [$];
+      int id;
+      int writes;
+      string what;
+      what = $sformatf("level %0d, INVALIDATE %0d cycles after the placements", level, offset);
+
+      // pointer after the host
+      send_ready(lines[offset], 16'h8000);
+      wait_host_sent(100);
+      cycles(20);
+
+      captured_dirty.delete();
+      capture_dirty = 1;
+      for (int count = 0; count < 3; count++) begin
+        for (int pipe = 0; pipe < 4; pipe++) tags[pipe][count] = place(pipe, page_in_line(lines[offset], 4 * count + pipe), 0, 64);
+      end
+      cycles(offset);
+      id = send_invalidate(lines[offset], 16'h0FFF);
+
+      // the INV_DONE follows the records of the writes ahead of it, and the replays come later
+      wait_invalidation(id, 3000, what);
+      capture_dirty = 0;
+      wait_idle(4000, what);
+
+      foreach (captured_dirty[index]) begin
+        if (captured_dirty[index][55:16] != lines[offset]) continue;
+        for (int page_index = 0; page_index < 12; page_index++) begin
+          if (captured_dirty[index][page_index]) order.push_back(page_index % 4);
+        end
+      end
+      writes = 0;
+      for (int pipe = 0; pipe < 4; pipe++) begin
+        for (int count = 0; count < 3; count++) begin
+          if (kind_of(tags[pipe][count]) == KIND_WRITE) begin
+            writes++;
+            if (count > 0 && kind_of(tags[pipe][count - 1]) != KIND_WRITE) begin
+              model.error($sformatf("%s: pipe %0d wrote after its older placement found the page invalidated", what, pipe));
+            end
+          end
+          else if (kind_of(tags[pipe][count]) != KIND_PARK && kind_of(tags[pipe][count]) != KIND_NAK) begin
+            model.error($sformatf("%s: pipe %0d placement %0d got verdict %h", what, pipe, count, tag_verdict[tags[pipe][count]]));
+          end
+        end
+      end
+      if (order.size() != writes) model.error($sformatf("%s: %0d dirty records for %0d writes", what, order.size(), writes));
+      foreach (order[index]) begin
+        if (order[index] != index % 4) begin
+          model.error($sformatf("%s: grant %0d of the pipes went to pipe %0d out of turn", what, index, order[index]));
+          break;
+        end
+      end
+      ahead[offset] = writes;
+      if (writes > 0) seen[(writes - 1) % 4] = 1;
+    end
+    defaults();
+
+    shown = "";
+    foreach (ahead[offset]) shown = {shown, $sformatf(" %0d", ahead[offset])};
+    $display("bench: level %0d, pipe grants ahead of an INVALIDATE sent 0 to %0d cycles after the placements:%s", level,
+             INVAL_OFFSETS - 1, shown);
+
+    // Sent a cycle later, the INVALIDATE becomes eligible after the same number
+    // of pipe grants or one more. The model gives the grants ahead of it for each
+    // such number, and some sequence of them must match every round.
+    for (int arrival = 0; arrival <= 12; arrival++) begin
+      predicted[arrival] = grants_ahead_of_invalidation(3, arrival);
+      possible[arrival] = predicted[arrival] == ahead[0];
+    end
+    for (int offset = 1; offset < INVAL_OFFSETS; offset++) begin
+      bit next [13];
+      bit any;
+      any = 0;
+      for (int arrival = 0; arrival <= 12; arrival++) begin
+        next[arrival] = predicted[arrival] == ahead[offset] && (possible[arrival] || (arrival > 0 && possible[arrival - 1]));
+        any = any | next[arrival];
+      end
+      if (!any) begin
+        model.error($sformatf("level %0d: an INVALIDATE sent %0d cycles after the placements has %0d pipe grants ahead of it, one sent a cycle earlier %0d",
+                              level, offset, ahead[offset], ahead[offset - 1]));
+        break;
+      end
+      possible = next;
+    end
+    for (int position = 0; position < 4; position++) begin
+      if (!seen[position]) model.error($sformatf("level %0d: no INVALIDATE was granted with the pointer after pipe %0d", level,
+                                                 position));
+    end
+  endtask
+
+  // An INVALIDATE sent right behind a PAGE_READY of the same bank meets the pipes
+  // with the pointer after the host and the host granted last. The pipes place
+  // the same twelve pages as above, in grant order, pipes 0 and 2 on pages absent
+  // until the PAGE_READY and pipes 1 and 3 on clean present pages that the
+  // INVALIDATE takes away. The verdicts then place the PAGE_READY between the last
+  // fault and the first write of pipes 0 and 2, and the INVALIDATE between the last
+  // write and the first fault of pipes 1 and 3, each to within two grants.
+  task automatic inval_after_host(input int bank, input int level);
+    int expected;
+    expected = grants_ahead_of_invalidation(3, 0);
+    for (int round = 0; round < 4; round++) begin
+      logic [39:0] line;
+      int tags [12];
+      int order [$];
+      int ready_after;
+      int ready_before;
+      int inval_after;
+      int inval_before;
+      bit matched;
+      int tag;
+      int id;
+      string what;
+      what = $sformatf("level %0d, PAGE_READY and INVALIDATE %0d cycles after the placements", level, 2 * round + 1);
+      line = fresh_line(bank, 124 + level);
+      preload_line(line, 16'h8AAA);
+      tag = place(round, page_in_line(line, 15), 0, 64);
+      expect_kind(tag, KIND_WRITE, "warming");
+      wait_idle(2000, "warming");
+
+      captured_dirty.delete();
+      capture_dirty = 1;
+      for (int index = 0; index < 12; index++) tags[index] = place(index % 4, page_in_line(line, index), 0, 64);
+      cycles(2 * round + 1);
+      send_ready(line, 16'h0555);
+      id = send_invalidate(line, 16'h0AAA);
+      wait_invalidation(id, 3000, what);
+      capture_dirty = 0;
+      wait_idle(4000, what);
+
+      // grant positions of the two host operations
+      ready_after = -1;
+      ready_before = 12;
+      inval_after = -1;
+      inval_before = 12;
+      for (int index = 0; index < 12; index++) begin
+        bit wrote;
+        wrote = kind_of(tags[index]) == KIND_WRITE;
+        if (!wrote && kind_of(tags[index]) != KIND_PARK && kind_of(tags[index]) != KIND_NAK) begin
+          model.error($sformatf("%s: the placement on page %0d got verdict %h", what, index, tag_verdict[tags[index]]));
+        end
+        if (index % 2 == 0 && !wrote) ready_after = index;
+        if (index % 2 == 0 && wrote && ready_before == 12) ready_before = index;
+        if (index % 2 == 1 && wrote) inval_after = index;
+        if (index % 2 == 1 && !wrote && inval_before == 12) inval_before = index;
+      end
+
+      // a replay of a page made ready here may be logged before the INV_DONE, so only writes count
+      foreach (captured_dirty[index]) begin
+        if (captured_dirty[index][55:16] != line) continue;
+        for (int page_index = 0; page_index < 12; page_index++) begin
+          if (captured_dirty[index][page_index] && kind_of(tags[page_index]) == KIND_WRITE) order.push_back(page_index);
+        end
+      end
+      foreach (order[index]) begin
+        if (index > 0 && order[index] < order[index - 1]) begin
+          model.error($sformatf("%s: the write of page %0d was logged after page %0d, out of turn", what, order[index],
+                                order[index - 1]));
+        end
+      end
+      if (ready_after > ready_before || inval_after > inval_before) begin
+        model.error($sformatf("%s: the pipes saw a host operation out of turn", what));
+      end
+      $display("bench: %s: PAGE_READY after pipe grant %0d to %0d, INVALIDATE after %0d to %0d", what, ready_after,
+               ready_before - 1, inval_after, inval_before - 1);
+      if (inval_before == 12) model.error($sformatf("%s: no lookup was left to meet the INVALIDATE", what));
+
+      // the model's count of pipe grants between the two must fit the positions
+      matched = 0;
+      for (int ready = ready_after + 1; ready <= ready_before; ready++) begin
+        if (ready + expected > inval_after && ready + expected <= inval_before) matched = 1;
+      end
+      if (!matched) model.error($sformatf("%s: the INVALIDATE did not follow the PAGE_READY after %0d pipe grants", what,
+                                          expected));
+    end
+  endtask
+
+  task automatic inval_first();
+    int bank;
+    bank = 1 % num_banks;
+    for (int level = 0; level < 4; level++) begin
+      inval_first_level(bank, level);
+      inval_after_host(bank, level);
+    end
+    reg_write(REG_ARB_PRIO + 12'(4 * bank), ARB_PRIO_RESET);
+    cycles(CROSSING_CYCLES);
+    case_done("inval_first");
+  endtask
+`endif
+
+  // ---------------------------------------------------------------------------
+  // ECO 2, PARK_OFF
+`ifdef ODP_ECO2
+
+  // the tag of a single-page placement offered in the core cycle after the next
+  // CTRL write or AHB reset end
+  function automatic int arm_offer(input int pipe, input logic [43:0] key);
+    offer_desc = placement_desc(key, 0, 64);
+    offer_pipe = pipe;
+    offer_armed = 1;
+    return int'(offer_desc[26:0]);
+  endfunction
+
+  // either verdict is allowed while the write crosses, and the model judges which
+  task automatic expect_either(input int tag, input string what);
+    expect_fault(tag, 2'b01, what);
+    $display("bench: %s: accepted %0d cycles after the event, %s", what, tag_accepted[tag] - offer_cycle,
+             kind_name(kind_of(tag)));
+  endtask
+
+  task automatic park_off_tickets();
+    logic [39:0] line;
+    int parked;
+    int waiting;
+    int first_set;
+    int refused;
+    int behind;
+    int hit;
+    int first_clear;
+    int parks;
+    line = fresh_line(2 % num_banks, 130);
+    preload_line(line, 16'h0001);
+    hit = place(0, page_in_line(line, 0), 0, 64);
+    expect_kind(hit, KIND_WRITE, "warming");
+    wait_idle(2000, "warming");
+    for (int index = 1; index < 9; index++) hold_page[page_in_line(line, index)] = 1;
+
+    // one ticket with its payload in, one still waiting for it
+    parked = place(1, page_in_line(line, 1), 0, 1000);
+    expect_kind(parked, KIND_PARK, "ticket opened before PARK_OFF");
+    while (pk_queue.size() > 0) @(posedge clk);
+    pk_hold = 1;
+    waiting = place(2, page_in_line(line, 2), 0, 2000);
+    expect_kind(waiting, KIND_PARK, "ticket opened before PARK_OFF, payload held");
+
+    // set, with a fault in the first cycle after the write
+    first_set = arm_offer(3, page_in_line(line, 3));
+    reg_write(REG_CTRL, 32'h0000_0002);
+    reg_expect(REG_CTRL, 32'h0000_0002, "CTRL with PARK_OFF");
+    expect_either(first_set, "fault in the first cycle after PARK_OFF is set");
+    cycles(CROSSING_CYCLES);
+    case_done("park_off_first_cycle");
+
+    // faults are refused and requested, also behind an open ticket, and hits go on
+    refused = place(0, page_in_line(line, 4), 0, 64);
+    expect_kind(refused, KIND_NAK, "fault with PARK_OFF set");
+    wait_page_request(page_in_line(line, 4), tag_accepted[refused] - 1, 500, "fault with PARK_OFF set");
+    behind = place(1, page_in_line(line, 1), 2000, 64);
+    expect_kind(behind, KIND_NAK, "fault on the page of an open ticket with PARK_OFF set");
+    hit = place(2, page_in_line(line, 0), 64, 64);
+    expect_kind(hit, KIND_WRITE, "hit with PARK_OFF set");
+    reg_expect(REG_IRQ_STATUS, 32'd1, "IRQ_STATUS after a NAK with PARK_OFF set");
+    reg_write(REG_IRQ_STATUS, 32'd1);
+
+    // the open tickets take their payload and replay with PARK_OFF still set
+    pk_hold = 0;
+    hold_page.delete();
+    send_ready(line, 16'h00FE);
+    wait_replay(parked, 3000, "ticket opened before PARK_OFF");
+    wait_replay(waiting, 3000, "ticket that took its payload after PARK_OFF");
+    if (kind_of(first_set) == KIND_PARK) wait_replay(first_set, 3000, "ticket of the first cycle");
+    wait_idle(4000, "open tickets with PARK_OFF set");
+    case_done("park_off_open_tickets");
+
+    // clear, with a fault in the first cycle after the write, and the store parks again
+    for (int index = 9; index < 12; index++) hold_page[page_in_line(line, index)] = 1;
+    first_clear = arm_offer(0, page_in_line(line, 9));
+    reg_write(REG_CTRL, 32'd0);
+    expect_either(first_clear, "fault in the first cycle after PARK_OFF is cleared");
+    cycles(CROSSING_CYCLES);
+    parks = place(1, page_in_line(line, 10), 0, 64);
+    expect_kind(parks, KIND_PARK, "fault after PARK_OFF is cleared");
+    hold_page.delete();
+    send_ready(line, 16'h0E00);
+    wait_idle(4000, "PARK_OFF cleared");
+    case_done("park_off_cleared");
+  endtask
+
+  // verdicts of placements accepted in a window
+  function automatic int verdicts_between(input longint first, input longint last, input int kind);
+    int count;
+    count = 0;
+    foreach (tag_accepted[tag]) begin
+      if (tag_accepted[tag] >= first && tag_accepted[tag] <= last && kind_of(tag) == kind) count++;
+    end
+    return count;
+  endfunction
+
+  task automatic park_off_traffic();
+    longint set_at [2];
+    longint clear_at [2];
+    int naks;
+    int parks;
+    mix_setup(12, 140);
+    random_readiness();
+    fork
+      mix(6000, 3, 1);
+      begin
+        for (int round = 0; round < 2; round++) begin
+          cycles(400);
+          reg_write(REG_CTRL, 32'h0000_0002);
+          set_at[round] = cycle;
+          cycles(1200);
+          reg_write(REG_CTRL, 32'd0);
+          clear_at[round] = cycle;
+          cycles(1200);
+        end
+      end
+    join
+    defaults();
+    wait_idle(10000, "PARK_OFF in mid-traffic");
+
+    // the model judges every verdict; here we only make sure that both states were met
+    naks = 0;
+    parks = 0;
+    for (int round = 0; round < 2; round++) begin
+      naks += verdicts_between(set_at[round] + CROSSING_CYCLES, clear_at[round], KIND_NAK);
+      parks += verdicts_between(clear_at[round] + CROSSING_CYCLES, round == 0 ? set_at[1] : cycle, KIND_PARK);
+    end
+    $display("bench: PARK_OFF in mid-traffic: %0d NAK while set, %0d PARK while clear", naks, parks);
+    if (naks == 0 || parks == 0) model.error("PARK_OFF in mid-traffic: a window had no fault");
+    case_done("park_off_traffic");
+  endtask
+
+  task automatic park_off_core_reset();
+    logic [39:0] line;
+    int tag;
+    int later;
+    line = fresh_line(3 % num_banks, 150);
+    reg_write(REG_CTRL, 32'h0000_0002);
+    cycles(CROSSING_CYCLES);
+    mix_setup(10, 151);
+    random_readiness();
+    for (int pipe = 0; pipe < 4; pipe++) pl_gap[pipe] = 0;
+    mix(600, 2, 1);
+
+    // rst_n alone in mid-traffic, with a fault waiting on pl0 when the ports open
+    $display("bench: core reset with PARK_OFF set at cycle %0d", cycle);
+    rst_n = 1'b0;
+    core_alone = 1;
+    while (!core_in_reset) @(posedge clk);
+    defaults();
+    tag = place(0, page_in_line(line, 3), 0, 64);
+    cycles(20);
+    #(period_ns * 0.55);
+    rst_n = 1'b1;
+    wait_core_open(3000);
+    cycles(1);
+    if (!tag_accepted.exists(tag)) model.error("the fault waiting on pl0 was not taken when the core ports opened");
+    expect_kind(tag, KIND_NAK, "fault in the first cycle after a core reset with PARK_OFF set");
+    reg_expect(REG_CTRL, 32'h0000_0002, "CTRL after a core reset");
+    later = place(1, page_in_line(line, 4), 0, 64);
+    expect_kind(later, KIND_NAK, "fault after a core reset with PARK_OFF set");
+    random_readiness();
+    mix(400, 2, 1);
+    defaults();
+    wait_idle(8000, "after a core reset with PARK_OFF set");
+    case_done("park_off_core_reset");
+  endtask
+
+  task automatic park_off_ahb_reset();
+    logic [39:0] line;
+    int during;
+    int first_after;
+    int later;
+    longint reset_end;
+    line = fresh_line(0, 160);
+    preload_line(line, 16'h0001);
+    later = place(0, page_in_line(line, 0), 0, 64);
+    expect_kind(later, KIND_WRITE, "warming");
+    wait_idle(2000, "warming");
+    for (int index = 1; index < 8; index++) hold_page[page_in_line(line, index)] = 1;
+
+    // The core keeps PARK_OFF while the AHB side is in reset, and takes the reset
+    // value after it. The reset is long enough for a decision on a cached line.
+    reg_write(REG_CTRL, 32'h0000_0002);
+    cycles(CROSSING_CYCLES);
+    #(ahb_period_ns * 0.4);
+    hresetn = 1'b0;
+    while (!ahb_in_reset) @(posedge hclk);
+    during = place(1, page_in_line(line, 1), 0, 64);
+    repeat (40) @(posedge hclk);
+    first_after = arm_offer(2, page_in_line(line, 2));
+    #(ahb_period_ns * 0.3);
+    hresetn = 1'b1;
+    while (ahb_in_reset || offer_armed) @(posedge hclk);
+    reset_end = cycle;
+    expect_kind(during, KIND_NAK, "fault while the AHB side is in reset with PARK_OFF set");
+    if (tag_verdict_time[during] >= reset_end) model.error("the fault during the AHB reset was decided only after it");
+    expect_either(first_after, "fault in the first cycle after an AHB reset with PARK_OFF set");
+    reg_expect(REG_CTRL, 32'd0, "CTRL after hresetn");
+    cycles(CROSSING_CYCLES);
+    later = place(3, page_in_line(line, 3), 0, 64);
+    expect_kind(later, KIND_PARK, "fault after an AHB reset has cleared PARK_OFF");
+    hold_page.delete();
+    send_ready(line, 16'h00FE);
+    wait_idle(4000, "after the quiet AHB reset");
+
+    // hresetn alone in mid-traffic, with PARK_OFF set before it
+    mix_setup(10, 161);
+    reg_write(REG_CTRL, 32'h0000_0002);
+    random_readiness();
+    fork
+      mix(2500, 2, 1);
+      begin
+        cycles(1200);
+        #(ahb_period_ns * 0.4);
+        hresetn = 1'b0;
+        repeat (8) @(posedge hclk);
+        #(ahb_period_ns * 0.3);
+        hresetn = 1'b1;
+      end
+    join
+    defaults();
+    wait_idle(8000, "after an AHB reset in mid-traffic");
+    reg_expect(REG_CTRL, 32'd0, "CTRL after hresetn in mid-traffic");
+    case_done("park_off_ahb_reset");
+  endtask
+
+`endif
+
+  task automatic test_eco();
+    bit any;
+    any = 0;
+`ifdef ODP_ECO1
+    inval_first();
+    any = 1;
+`endif
+`ifdef ODP_ECO2
+    park_off_tickets();
+    park_off_traffic();
+    park_off_core_reset();
+    park_off_ahb_reset();
+    any = 1;
+`endif
+    if (!any) model.error("test eco: this bench is built for the base revision, which has no ECO case");
+    check_counters("after the ECO cases");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // sequence
 
   initial begin
@@ -2681,6 +3176,7 @@ module odp_tracker_tb;
     replay_beats = 0;
     pk_beats = 0;
     pk_beat = 0;
+    offer_armed = 0;
     for (int bank = 0; bank < 8; bank++) line_serial[bank] = 0;
     for (int pipe = 0; pipe < 4; pipe++) begin
       pl_valid[pipe] = 1'b0;
@@ -2746,6 +3242,7 @@ module odp_tracker_tb;
       "ahb_reset": test_ahb_reset();
       "random": test_random();
       "fence_upstream": test_fence_upstream();
+      "eco": test_eco();
       default: model.error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
