@@ -255,29 +255,75 @@ package odp_ref_pkg;
     endfunction
   endclass
 
-  // Pipe grants ahead of an INVALIDATE at a bank whose five requesters share a
-  // level, with the level's pointer after the host and the host granted last. Each
-  // pipe asks for the given number of grants, and the INVALIDATE becomes eligible
-  // once the pipes have had arrival grants.
-  function automatic int grants_ahead_of_invalidation(input int lookups, input int arrival);
+  // The pipe grants at a bank with the given levels, with the host's pointer after
+  // the host and the host granted last, as a grant of another host operation
+  // leaves them. Each pipe asks for the given number of grants, and an INVALIDATE
+  // becomes eligible once the pipes have had arrival grants. Gives the order of
+  // the pipe grants and how many of them come ahead of the INVALIDATE.
+  function automatic int invalidation_order(input int levels [5], input int lookups, input int arrival, output int order [$]);
     odp_arbiter_model arbiter;
     int remaining [4];
     int ahead;
+    bit waiting;
     arbiter = new();
+    for (int requester = 0; requester < 5; requester++) arbiter.level[requester] = levels[requester];
     arbiter.last = 4;
-    arbiter.pointer[1] = 4;
+    arbiter.pointer[levels[4]] = 4;
     for (int pipe = 0; pipe < 4; pipe++) remaining[pipe] = lookups;
-    ahead = 0;
-    forever begin
+    order.delete();
+    ahead = -1;
+    waiting = 1;
+    while (waiting || order.size() < 4 * lookups) begin
       bit [4:0] asserted;
       int granted;
       for (int pipe = 0; pipe < 4; pipe++) asserted[pipe] = remaining[pipe] > 0;
-      asserted[4] = ahead >= arrival || asserted[3:0] == 0;
-      granted = arbiter.grant(asserted, 1);
-      if (granted == 4) return ahead;
-      remaining[granted]--;
-      ahead++;
+      asserted[4] = waiting && (order.size() >= arrival || asserted[3:0] == 0);
+      granted = arbiter.grant(asserted, asserted[4]);
+      if (granted == 4) begin
+        ahead = order.size();
+        waiting = 0;
+      end
+      else begin
+        remaining[granted]--;
+        order.push_back(granted);
+      end
     end
+    return ahead;
+  endfunction
+
+  // The same when the INVALIDATE waits right behind a PAGE_READY of the host side,
+  // which becomes eligible once the pipes have had arrival grants. Gives the pipe
+  // grants ahead of each of the two.
+  function automatic void ready_and_invalidation_order(input int levels [5], input int lookups, input int arrival,
+                                                       output int ready_ahead, output int inval_ahead, output int order [$]);
+    odp_arbiter_model arbiter;
+    int remaining [4];
+    arbiter = new();
+    for (int requester = 0; requester < 5; requester++) arbiter.level[requester] = levels[requester];
+    arbiter.last = 4;
+    arbiter.pointer[levels[4]] = 4;
+    for (int pipe = 0; pipe < 4; pipe++) remaining[pipe] = lookups;
+    order.delete();
+    ready_ahead = -1;
+    inval_ahead = -1;
+    while (inval_ahead < 0 || order.size() < 4 * lookups) begin
+      bit [4:0] asserted;
+      int granted;
+      for (int pipe = 0; pipe < 4; pipe++) asserted[pipe] = remaining[pipe] > 0;
+      asserted[4] = inval_ahead < 0 && (order.size() >= arrival || asserted[3:0] == 0);
+      granted = arbiter.grant(asserted, ready_ahead >= 0);
+      if (granted == 4 && ready_ahead < 0) ready_ahead = order.size();
+      else if (granted == 4) inval_ahead = order.size();
+      else begin
+        remaining[granted]--;
+        order.push_back(granted);
+      end
+    end
+  endfunction
+
+  // the same with every requester at one level
+  function automatic int grants_ahead_of_invalidation(input int lookups, input int arrival, output int order [$]);
+    return invalidation_order('{1, 1, 1, 1, 1}, lookups, arrival, order);
   endfunction
 
   // Checks an observed order of pipe grants against the arbiter from every

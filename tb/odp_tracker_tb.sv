@@ -2691,15 +2691,49 @@ module odp_tracker_tb;
 
   // All five requesters of one bank share a level, and each pipe writes three
   // clean pages of one line, so the pipes take turns and each lookup holds the
-  // bank for two cycles. An INVALIDATE of those twelve pages follows the
-  // placements by 0 to 13 cycles. A lookup granted ahead of it gives WRITE and a
-  // dirty record, one granted after it finds its page absent, so the records
-  // count the pipe grants ahead of the invalidation. A PAGE_READY just before
-  // each round leaves the level's pointer after the host and the host granted last.
+  // bank for two cycles. An INVALIDATE follows the placements by 0 to 13 cycles,
+  // and a PAGE_READY just before each round leaves the level's pointer after the
+  // host and the host granted last. Each offset has two rounds. In the first the
+  // INVALIDATE takes the twelve pages, so a lookup granted ahead of it gives WRITE
+  // and a dirty record and one granted after it finds its page absent, and the
+  // records count the pipe grants ahead of it. In the second it takes three pages
+  // that no pipe writes, so every lookup is logged and the records show whether
+  // the pipes kept their turns through its grant.
   localparam int INVAL_OFFSETS = 14;
+
+  // one round: the pages logged, in order, and the pipes' tags by pipe and turn
+  task automatic inval_round(input logic [39:0] line, input int offset, input logic [15:0] mask, input string what,
+                             output int tags [4][3], output int pages [$]);
+    int id;
+    send_ready(line, 16'h8000);
+    wait_host_sent(100);
+    cycles(20);
+
+    captured_dirty.delete();
+    capture_dirty = 1;
+    for (int count = 0; count < 3; count++) begin
+      for (int pipe = 0; pipe < 4; pipe++) tags[pipe][count] = place(pipe, page_in_line(line, 4 * count + pipe), 0, 64);
+    end
+    cycles(offset);
+    id = send_invalidate(line, mask);
+
+    // the INV_DONE follows the records of the writes ahead of it, and the replays come later
+    wait_invalidation(id, 3000, what);
+    capture_dirty = 0;
+    wait_idle(4000, what);
+
+    pages.delete();
+    foreach (captured_dirty[index]) begin
+      if (captured_dirty[index][55:16] != line) continue;
+      for (int page_index = 0; page_index < 12; page_index++) begin
+        if (captured_dirty[index][page_index]) pages.push_back(page_index);
+      end
+    end
+  endtask
 
   task automatic inval_first_level(input int bank, input int level);
     int levels [5];
+    int order [$];
     logic [39:0] lines [$];
     int ahead [INVAL_OFFSETS];
     int predicted [13];
@@ -2709,43 +2743,23 @@ module odp_tracker_tb;
     for (int requester = 0; requester < 5; requester++) levels[requester] = level;
     for (int position = 0; position < 4; position++) seen[position] = 0;
     set_levels(bank, levels);
-    for (int offset = 0; offset < INVAL_OFFSETS; offset++) lines.push_back(fresh_line(bank, 120 + level));
+    for (int index = 0; index < 2 * INVAL_OFFSETS; index++) lines.push_back(fresh_line(bank, 120 + level));
     prime_lines(lines);
+    for (int arrival = 0; arrival <= 12; arrival++) predicted[arrival] = grants_ahead_of_invalidation(3, arrival, order);
     ready_delay_min = 5;
     ready_delay_max = 10;
 
     for (int offset = 0; offset < INVAL_OFFSETS; offset++) begin
       int tags [4][3];
-      int order [$];
-      int id;
+      int pages [$];
       int writes;
+      int arrival;
+      int turns [4];
       string what;
+
+      // pipe grants ahead of the INVALIDATE
       what = $sformatf("level %0d, INVALIDATE %0d cycles after the placements", level, offset);
-
-      // pointer after the host
-      send_ready(lines[offset], 16'h8000);
-      wait_host_sent(100);
-      cycles(20);
-
-      captured_dirty.delete();
-      capture_dirty = 1;
-      for (int count = 0; count < 3; count++) begin
-        for (int pipe = 0; pipe < 4; pipe++) tags[pipe][count] = place(pipe, page_in_line(lines[offset], 4 * count + pipe), 0, 64);
-      end
-      cycles(offset);
-      id = send_invalidate(lines[offset], 16'h0FFF);
-
-      // the INV_DONE follows the records of the writes ahead of it, and the replays come later
-      wait_invalidation(id, 3000, what);
-      capture_dirty = 0;
-      wait_idle(4000, what);
-
-      foreach (captured_dirty[index]) begin
-        if (captured_dirty[index][55:16] != lines[offset]) continue;
-        for (int page_index = 0; page_index < 12; page_index++) begin
-          if (captured_dirty[index][page_index]) order.push_back(page_index % 4);
-        end
-      end
+      inval_round(lines[2 * offset], offset, 16'h0FFF, what, tags, pages);
       writes = 0;
       for (int pipe = 0; pipe < 4; pipe++) begin
         for (int count = 0; count < 3; count++) begin
@@ -2760,15 +2774,34 @@ module odp_tracker_tb;
           end
         end
       end
-      if (order.size() != writes) model.error($sformatf("%s: %0d dirty records for %0d writes", what, order.size(), writes));
-      foreach (order[index]) begin
-        if (order[index] != index % 4) begin
-          model.error($sformatf("%s: grant %0d of the pipes went to pipe %0d out of turn", what, index, order[index]));
+      if (pages.size() != writes) model.error($sformatf("%s: %0d dirty records for %0d writes", what, pages.size(), writes));
+      foreach (pages[index]) begin
+        if (pages[index] != index) begin
+          model.error($sformatf("%s: grant %0d of the pipes went to pipe %0d out of turn", what, index, pages[index] % 4));
           break;
         end
       end
       ahead[offset] = writes;
       if (writes > 0) seen[(writes - 1) % 4] = 1;
+
+      // the turns through its grant, against the model's order for that many grants ahead
+      what = $sformatf("level %0d, INVALIDATE of other pages %0d cycles after the placements", level, offset);
+      inval_round(lines[2 * offset + 1], offset, 16'h7000, what, tags, pages);
+      arrival = 0;
+      while (arrival < 12 && predicted[arrival] != writes) arrival++;
+      void'(grants_ahead_of_invalidation(3, arrival, order));
+      for (int pipe = 0; pipe < 4; pipe++) turns[pipe] = 0;
+      if (pages.size() != 12) model.error($sformatf("%s: %0d dirty records for 12 writes", what, pages.size()));
+      foreach (order[index]) begin
+        int page_index;
+        page_index = 4 * turns[order[index]] + order[index];
+        turns[order[index]]++;
+        if (index < pages.size() && pages[index] != page_index) begin
+          model.error($sformatf("%s: grant %0d of the pipes went to pipe %0d, expected pipe %0d", what, index, pages[index] % 4,
+                                order[index]));
+          break;
+        end
+      end
     end
     defaults();
 
@@ -2780,10 +2813,7 @@ module odp_tracker_tb;
     // Sent a cycle later, the INVALIDATE becomes eligible after the same number
     // of pipe grants or one more. The model gives the grants ahead of it for each
     // such number, and some sequence of them must match every round.
-    for (int arrival = 0; arrival <= 12; arrival++) begin
-      predicted[arrival] = grants_ahead_of_invalidation(3, arrival);
-      possible[arrival] = predicted[arrival] == ahead[0];
-    end
+    for (int arrival = 0; arrival <= 12; arrival++) possible[arrival] = predicted[arrival] == ahead[0];
     for (int offset = 1; offset < INVAL_OFFSETS; offset++) begin
       bit next [13];
       bit any;
@@ -2807,88 +2837,110 @@ module odp_tracker_tb;
 
   // An INVALIDATE sent right behind a PAGE_READY of the same bank meets the pipes
   // with the pointer after the host and the host granted last. The pipes place
-  // the same twelve pages as above, in grant order, pipes 0 and 2 on pages absent
-  // until the PAGE_READY and pipes 1 and 3 on clean present pages that the
-  // INVALIDATE takes away. The verdicts then place the PAGE_READY between the last
-  // fault and the first write of pipes 0 and 2, and the INVALIDATE between the last
-  // write and the first fault of pipes 1 and 3, each to within two grants.
+  // the same twelve pages as above, pipe 0 on clean present pages that the
+  // INVALIDATE takes away and pipes 1 to 3 on pages absent until the PAGE_READY.
+  // So a lookup of pipe 0 writes only ahead of the INVALIDATE and one of the other
+  // pipes only after the PAGE_READY, and the twelve verdicts must be those of the
+  // model's order for some arrival of the PAGE_READY.
   task automatic inval_after_host(input int bank, input int level);
-    int expected;
-    expected = grants_ahead_of_invalidation(3, 0);
+    int levels [5];
+    for (int requester = 0; requester < 5; requester++) levels[requester] = level;
     for (int round = 0; round < 4; round++) begin
       logic [39:0] line;
       int tags [12];
       int order [$];
-      int ready_after;
-      int ready_before;
-      int inval_after;
-      int inval_before;
+      int ready_ahead;
+      int inval_ahead;
       bit matched;
+      string shown;
       int tag;
       int id;
       string what;
       what = $sformatf("level %0d, PAGE_READY and INVALIDATE %0d cycles after the placements", level, 2 * round + 1);
       line = fresh_line(bank, 124 + level);
-      preload_line(line, 16'h8AAA);
+      preload_line(line, 16'h8111);
       tag = place(round, page_in_line(line, 15), 0, 64);
       expect_kind(tag, KIND_WRITE, "warming");
       wait_idle(2000, "warming");
 
-      captured_dirty.delete();
-      capture_dirty = 1;
       for (int index = 0; index < 12; index++) tags[index] = place(index % 4, page_in_line(line, index), 0, 64);
       cycles(2 * round + 1);
-      send_ready(line, 16'h0555);
-      id = send_invalidate(line, 16'h0AAA);
+      send_ready(line, 16'h0EEE);
+      id = send_invalidate(line, 16'h0111);
       wait_invalidation(id, 3000, what);
-      capture_dirty = 0;
       wait_idle(4000, what);
 
-      // grant positions of the two host operations
-      ready_after = -1;
-      ready_before = 12;
-      inval_after = -1;
-      inval_before = 12;
+      shown = "";
       for (int index = 0; index < 12; index++) begin
-        bit wrote;
-        wrote = kind_of(tags[index]) == KIND_WRITE;
-        if (!wrote && kind_of(tags[index]) != KIND_PARK && kind_of(tags[index]) != KIND_NAK) begin
+        if (kind_of(tags[index]) != KIND_WRITE && kind_of(tags[index]) != KIND_PARK && kind_of(tags[index]) != KIND_NAK) begin
           model.error($sformatf("%s: the placement on page %0d got verdict %h", what, index, tag_verdict[tags[index]]));
         end
-        if (index % 2 == 0 && !wrote) ready_after = index;
-        if (index % 2 == 0 && wrote && ready_before == 12) ready_before = index;
-        if (index % 2 == 1 && wrote) inval_after = index;
-        if (index % 2 == 1 && !wrote && inval_before == 12) inval_before = index;
+        shown = {shown, kind_of(tags[index]) == KIND_WRITE ? "W" : "F"};
       end
 
-      // a replay of a page made ready here may be logged before the INV_DONE, so only writes count
-      foreach (captured_dirty[index]) begin
-        if (captured_dirty[index][55:16] != line) continue;
-        for (int page_index = 0; page_index < 12; page_index++) begin
-          if (captured_dirty[index][page_index] && kind_of(tags[page_index]) == KIND_WRITE) order.push_back(page_index);
-        end
-      end
-      foreach (order[index]) begin
-        if (index > 0 && order[index] < order[index - 1]) begin
-          model.error($sformatf("%s: the write of page %0d was logged after page %0d, out of turn", what, order[index],
-                                order[index - 1]));
-        end
-      end
-      if (ready_after > ready_before || inval_after > inval_before) begin
-        model.error($sformatf("%s: the pipes saw a host operation out of turn", what));
-      end
-      $display("bench: %s: PAGE_READY after pipe grant %0d to %0d, INVALIDATE after %0d to %0d", what, ready_after,
-               ready_before - 1, inval_after, inval_before - 1);
-      if (inval_before == 12) model.error($sformatf("%s: no lookup was left to meet the INVALIDATE", what));
-
-      // the model's count of pipe grants between the two must fit the positions
+      // the verdicts that the model gives for each arrival
       matched = 0;
-      for (int ready = ready_after + 1; ready <= ready_before; ready++) begin
-        if (ready + expected > inval_after && ready + expected <= inval_before) matched = 1;
+      for (int arrival = 0; arrival <= 12 && !matched; arrival++) begin
+        int turns [4];
+        bit same;
+        ready_and_invalidation_order(levels, 3, arrival, ready_ahead, inval_ahead, order);
+        for (int pipe = 0; pipe < 4; pipe++) turns[pipe] = 0;
+        same = 1;
+        foreach (order[position]) begin
+          int page_index;
+          bit writes;
+          page_index = 4 * turns[order[position]] + order[position];
+          turns[order[position]]++;
+          writes = order[position] == 0 ? position < inval_ahead : position >= ready_ahead;
+          same = same && writes == (kind_of(tags[page_index]) == KIND_WRITE);
+        end
+        matched = same;
       end
-      if (!matched) model.error($sformatf("%s: the INVALIDATE did not follow the PAGE_READY after %0d pipe grants", what,
-                                          expected));
+      if (matched) begin
+        $display("bench: %s: verdicts %s by page, PAGE_READY after %0d pipe grants and INVALIDATE after %0d", what, shown,
+                 ready_ahead, inval_ahead);
+      end
+      else begin
+        model.error($sformatf("%s: verdicts %s by page fit no arrival of the PAGE_READY", what, shown));
+      end
     end
+  endtask
+
+  // With pipe 0 at level 3 above the others (ARB_PRIO = 0x157, the setting of
+  // Table 1), pipe 0 still comes first whenever it does not sit out, so an
+  // INVALIDATE goes only directly after a grant to pipe 0. The rounds are those of
+  // the first sweep, and the writes ahead of the INVALIDATE must be the start of
+  // the model's order for some arrival.
+  task automatic inval_below_pipe(input int bank);
+    int levels [5];
+    int order [$];
+    logic [39:0] lines [$];
+    levels = '{3, 1, 1, 1, 1};
+    set_levels(bank, levels);
+    for (int offset = 0; offset < 6; offset++) lines.push_back(fresh_line(bank, 128));
+    prime_lines(lines);
+    ready_delay_min = 5;
+    ready_delay_max = 10;
+    for (int offset = 0; offset < 6; offset++) begin
+      int tags [4][3];
+      int pages [$];
+      bit matched;
+      string what;
+      what = $sformatf("pipe 0 above the host, INVALIDATE %0d cycles after the placements", 2 * offset);
+      inval_round(lines[offset], 2 * offset, 16'h0FFF, what, tags, pages);
+      matched = 0;
+      for (int arrival = 0; arrival <= 12; arrival++) begin
+        if (invalidation_order(levels, 3, arrival, order) == pages.size()) begin
+          bit same;
+          same = 1;
+          foreach (pages[index]) same = same && pages[index] % 4 == order[index];
+          matched = matched | same;
+        end
+      end
+      $display("bench: %s: %0d pipe grants ahead of it", what, pages.size());
+      if (!matched) model.error($sformatf("%s: the %0d writes ahead of it fit no arrival", what, pages.size()));
+    end
+    defaults();
   endtask
 
   task automatic inval_first();
@@ -2898,6 +2950,7 @@ module odp_tracker_tb;
       inval_first_level(bank, level);
       inval_after_host(bank, level);
     end
+    inval_below_pipe(bank);
     reg_write(REG_ARB_PRIO + 12'(4 * bank), ARB_PRIO_RESET);
     cycles(CROSSING_CYCLES);
     case_done("inval_first");
@@ -2934,16 +2987,21 @@ module odp_tracker_tb;
     int hit;
     int first_clear;
     int parks;
+    int spanning;
+    int held;
     line = fresh_line(2 % num_banks, 130);
-    preload_line(line, 16'h0001);
+    preload_line(line, 16'h0041);
     hit = place(0, page_in_line(line, 0), 0, 64);
     expect_kind(hit, KIND_WRITE, "warming");
     wait_idle(2000, "warming");
     for (int index = 1; index < 9; index++) hold_page[page_in_line(line, index)] = 1;
 
-    // one ticket with its payload in, one still waiting for it
+    // one ticket with its payload in, one still waiting for it, and one on an absent and a present page
     parked = place(1, page_in_line(line, 1), 0, 1000);
     expect_kind(parked, KIND_PARK, "ticket opened before PARK_OFF");
+    spanning = place(0, page_in_line(line, 5), 3000, 2000);
+    expect_kind(spanning, KIND_PARK, "ticket on pages 5 and 6 opened before PARK_OFF");
+    if (absent_of(spanning) != 2'b01) model.error("the ticket on pages 5 and 6 does not name page 5 alone absent");
     while (pk_queue.size() > 0) @(posedge clk);
     pk_hold = 1;
     waiting = place(2, page_in_line(line, 2), 0, 2000);
@@ -2963,6 +3021,9 @@ module odp_tracker_tb;
     wait_page_request(page_in_line(line, 4), tag_accepted[refused] - 1, 500, "fault with PARK_OFF set");
     behind = place(1, page_in_line(line, 1), 2000, 64);
     expect_kind(behind, KIND_NAK, "fault on the page of an open ticket with PARK_OFF set");
+    held = place(3, page_in_line(line, 6), 0, 64);
+    expect_fault(held, 2'b00, "present page held by an open ticket with PARK_OFF set");
+    if (kind_of(held) != KIND_NAK) model.error("a placement held back only by an open ticket parks with PARK_OFF set");
     hit = place(2, page_in_line(line, 0), 64, 64);
     expect_kind(hit, KIND_WRITE, "hit with PARK_OFF set");
     reg_expect(REG_IRQ_STATUS, 32'd1, "IRQ_STATUS after a NAK with PARK_OFF set");
@@ -2974,6 +3035,7 @@ module odp_tracker_tb;
     send_ready(line, 16'h00FE);
     wait_replay(parked, 3000, "ticket opened before PARK_OFF");
     wait_replay(waiting, 3000, "ticket that took its payload after PARK_OFF");
+    wait_replay(spanning, 3000, "ticket on pages 5 and 6");
     if (kind_of(first_set) == KIND_PARK) wait_replay(first_set, 3000, "ticket of the first cycle");
     wait_idle(4000, "open tickets with PARK_OFF set");
     case_done("park_off_open_tickets");
