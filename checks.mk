@@ -49,7 +49,7 @@ bench-eco-selftest:
 			echo "bench-eco-selftest: the $$revision bench passed on the base RTL"; exit 1; fi; \
 		grep "BENCH FAIL" $$folder/bench/run.test=eco.log || { echo "bench-eco-selftest: test=eco did not fail"; exit 1; }; \
 		grep "^ERROR" $$folder/bench/run.test=eco.log | head -12; \
-		for log in $$folder/bench/run.*.log; do echo "$$log: $$(grep -v '^- ' $$log | tail -1)"; done; \
+		for log in $$folder/bench/run.*.log; do echo "$$log: $$(grep '^BENCH' $$log | tail -1)"; done; \
 	done
 	echo "bench-eco-selftest: PASS (the cases of each ECO failed on the base RTL)"
 

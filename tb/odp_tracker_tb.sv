@@ -3197,21 +3197,41 @@ module odp_tracker_tb;
 
 `endif
 
+  // +case=NAME runs one ECO case alone
+  function automatic bit eco_case(input string name);
+    string only;
+    if (!$value$plusargs("case=%s", only)) return 1;
+    return only == name;
+  endfunction
+
   task automatic test_eco();
-    bit any;
-    any = 0;
+    int cases;
+    cases = 0;
 `ifdef ODP_ECO1
-    inval_first();
-    any = 1;
+    if (eco_case("inval_first")) begin
+      inval_first();
+      cases++;
+    end
 `endif
 `ifdef ODP_ECO2
-    park_off_tickets();
-    park_off_traffic();
-    park_off_core_reset();
-    park_off_ahb_reset();
-    any = 1;
+    if (eco_case("park_off_tickets")) begin
+      park_off_tickets();
+      cases++;
+    end
+    if (eco_case("park_off_traffic")) begin
+      park_off_traffic();
+      cases++;
+    end
+    if (eco_case("park_off_core_reset")) begin
+      park_off_core_reset();
+      cases++;
+    end
+    if (eco_case("park_off_ahb_reset")) begin
+      park_off_ahb_reset();
+      cases++;
+    end
 `endif
-    if (!any) model.error("test eco: this bench is built for the base revision, which has no ECO case");
+    if (cases == 0) model.error("test eco: no ECO case of this revision was run");
     check_counters("after the ECO cases");
   endtask
 
