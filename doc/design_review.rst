@@ -158,13 +158,16 @@ first placement, and rows R11 and R20 give their fixes as changed by it.
      - moderate
      - Every fault raises its page requests whatever the decision, merged in
        ``odp_miss``.
-     - ``tb store_full_nak_request``
+     - ``tb store_full_nak_request``; with PARK_OFF set in the ``eco2`` and
+       ``eco`` revisions, ``tb park_off_open_tickets``
    * - R14
      - ECO 2 built on ECO 1 leaves no database if ECO 1 is declined.
      - moderate
      - Each ECO script runs on the routed base (``eco1``, ``eco2``), and the
-       delivered revision ``eco`` runs ECO 2 on the routed ``eco1``.
-     - sign-off of ``eco1``, ``eco2`` and ``eco``
+       delivered revision ``eco`` runs ECO 2 on the routed ``eco1``. The two
+       RTL patches touch disjoint files and each applies to the base alone.
+     - sign-off of ``eco1``, ``eco2`` and ``eco``; for the RTL, ``make bench``
+       with ``RTL_REV`` at ``eco1``, ``eco2`` and ``eco``
    * - R15
      - Park writes reach 32 bytes a cycle only for an even number of beats,
        because writes had fixed alternate cycles and a lone beat took a whole

@@ -960,6 +960,15 @@ the case comes from.
    * - A write that clears IRQ_STATUS[0] and a NAK in the same cycle
      - The bit stays set.
      -
+   * - An INVALIDATE at the head of the host queue and lookups at its bank, in
+       the ECO 1 revision
+     - The INVALIDATE first, unless a pipe above the host's level asks (see
+       ECO revisions).
+     -
+   * - A write of PARK_OFF and a decision in flight, in the ECO 2 revision
+     - The decision reads the bit once, and either value is allowed within
+       the crossing time (see ECO revisions).
+     -
    * - Messages on ``pr_``, replays that share no page, records from different
        banks
      - The order is free.
@@ -1043,13 +1052,89 @@ functional use resumes. In functional use ``scan_mode`` and ``scan_en`` are 0.
 ECO revisions
 ~~~~~~~~~~~~~
 
-The delivered ECO revision differs from the base in two ways.
+Two functional changes follow the netlist freeze. Each can be built alone on
+the base (revisions ``eco1`` and ``eco2``), and the delivered ECO revision
+(``eco``) has both. What this section does not name behaves as in the base.
 
-* ECO 1. Within a bank's highest eligible level, an INVALIDATE at the head of
-  the host queue is granted whatever the level's pointer says, also directly
-  after a host grant, and the pointer stays where it was. The base serves
-  invalidations in turn like any other host operation.
-* ECO 2. CTRL[1] is PARK_OFF, read/write and 0 at reset. While it is set,
-  every decision that would park gives NAK, page requests are raised as
-  before, and tickets already open replay normally. In the base the bit reads
-  0 and writes to it are ignored.
+ECO 1, invalidations first
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+At each bank, an INVALIDATE at the head of the host queue is granted ahead of
+every eligible pipe whose level is not above the host's. This holds whatever
+the level's pointer says and also directly after a grant to the host side, so
+the sit-out of rule 2 (under Arbitration) does not hold it back. Its grant
+moves no pointer, and the host side then counts as the requester granted last.
+Every other grant, including one to the host side for another operation,
+follows rules 1 to 4 as in the base, so Table 1 is repeated as before whenever
+no INVALIDATE waits.
+
+.. list-table:: Example, all five requesters at level 1 (ARB_PRIO = 0x155) and asking, pipe 1 granted last, one INVALIDATE waiting
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Grant
+     - Base
+     - ECO 1
+   * - 1
+     - pipe 2
+     - the INVALIDATE, and the level 1 pointer stays after pipe 1
+   * - 2
+     - pipe 3
+     - pipe 2
+   * - 3
+     - the INVALIDATE
+     - pipe 3
+   * - 4
+     - pipe 0
+     - pipe 0
+
+Within the host rule an INVALIDATE at the head of the host queue is therefore
+performed in the first cycle in which its bank can start an operation.
+Operations ahead of it in the host queue still go first. Because at most four
+INVALIDATEs are outstanding, the pipes at a bank lose at most four grants in a
+row to them.
+
+ECO 2, park off
+^^^^^^^^^^^^^^^
+
+CTRL[1] is PARK_OFF, read and write, and 0 after ``hresetn``. While the core
+holds it set, every decision that would give PARK gives NAK instead. That
+covers a fault with a ticket and enough segments free, and a placement held
+back only by an open ticket. WRITE and ERROR verdicts, the absent field and
+the page requests stay as in the base, so every absent page of such a NAK is
+requested (step 4 under Verdicts), and a sender that retries after its RNR NAK
+finds the page present once the host has answered. These NAKs count in
+CNT_NAKS and set IRQ_STATUS[0] like any other.
+
+A write of PARK_OFF takes effect in the core within the crossing time given
+under Registers. Each decision reads PARK_OFF once, in the cycle in which it
+chooses its verdict, and a PARK opens its ticket whatever PARK_OFF does after
+that cycle. A placement therefore gets one verdict from one value of the bit.
+
+.. list-table:: A placement's verdict around a write of PARK_OFF
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Placement
+     - Its decision reads
+   * - verdict transferred before the write's transfer
+     - the old value
+   * - accepted 1 µs or more after the write's transfer, with no later write
+     - the written value
+   * - any other, such as one whose decision is in flight at the write
+     - either value, which is free
+
+Tickets that are open when PARK_OFF is set stay open. They take their
+payload on ``pk_``, are released when their pages are ready, replay as in the
+base, and hold their pages until their replays end, so a placement on such a
+page gets NAK while PARK_OFF is set. Clearing PARK_OFF changes nothing that is
+open, and decisions that read the cleared bit park again.
+
+PARK_OFF is a register bit, so the resets treat it like ARB_PRIO. After
+``rst_n`` alone the core takes it again with every other configuration word
+before its ports open, and a fault accepted in the first cycle after the core
+reset is decided with it. ``hresetn`` alone clears it. The core keeps deciding
+with the value it had while the AHB side is in reset, and it takes the cleared
+bit within the crossing time after the AHB side leaves reset.
+
+In the base CTRL[1] reads 0 and writes to it are ignored.
