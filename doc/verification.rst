@@ -10,6 +10,12 @@ written from "odp_tracker interface" and does not look inside the design. It
 finds the bank count from the registers, since ARB_PRIO of an absent bank reads
 0.
 
+The bench and the model are built for one RTL revision. The defines
+``ODP_ECO1`` and ``ODP_ECO2`` select the rules of ECO 1 and ECO 2, and the
+design file that ``make RTL_REV=eco1``, ``eco2`` or ``eco`` builds sets them
+and adds the run ``+test=eco``. ``BENCH_REV`` builds the bench of another
+revision than the RTL's, which is how the ECO cases are run on the base RTL.
+
 The reference model
 -------------------
 
@@ -45,7 +51,15 @@ it applies are these.
   completion names lines and pages that placements or invalidations gave it.
 * The arbiter model grants by level, round robin per level and the sit-out of
   the last requester. The order of grants seen at the ports is matched against
-  it from every starting state of the pointers.
+  it from every starting state of the pointers. In the ECO 1 revision it grants
+  a host INVALIDATE ahead of every requester that is not above the host,
+  leaves the pointers alone, and gives the number of pipe grants ahead of an
+  INVALIDATE that becomes eligible after a given number of them.
+* In the ECO 2 revision every CTRL write, and the end of every AHB reset as a
+  write of 0, reaches the core within 1,000 cycles. A PARK is an error when
+  PARK_OFF was set in the core throughout from acceptance to verdict, and a
+  NAK is allowed, besides a possibly full store, when PARK_OFF may have been
+  set at some cycle in between.
 
 The bench plays a truthful host. It answers each FILL_REQ with the line's
 present bits and each PAGE_REQ with a PAGE_READY once the page is mapped, keeps
@@ -152,6 +166,26 @@ line when it ends.
        two-line placements, random invalidations, unknown host messages and
        random readiness on every port.
      - all rules above
+   * - ``+test=eco``, ECO revisions only
+     - ECO 1: ``inval_first``, at each level 0 to 3 with all five requesters
+       of bank 1 at that level. Each pipe writes three clean pages of one line
+       and an INVALIDATE of them follows 0 to 13 cycles later, so over the
+       sweep it meets the level's pointer after each pipe. Then a PAGE_READY
+       and an INVALIDATE sent back to back, so the INVALIDATE meets the
+       pointer after the host with the host granted last. ECO 2:
+       ``park_off_first_cycle`` (a fault offered in the first cycle after
+       the CTRL write, with tickets open), ``park_off_open_tickets`` (NAK for
+       a fault and for a placement behind an open ticket, a hit still gives
+       WRITE, and the open tickets take their payload and replay),
+       ``park_off_cleared`` (a fault in the first cycle after the clearing
+       write, then PARK again), ``park_off_traffic`` (PARK_OFF set and
+       cleared twice in mixed traffic), ``park_off_core_reset`` (``rst_n``
+       alone in mixed traffic with PARK_OFF set, and a fault waiting on
+       ``pl0_`` when the ports open) and ``park_off_ahb_reset`` (a fault
+       decided while the AHB side is in reset, one in the first cycle after
+       it, PARK once the cleared bit has crossed, then ``hresetn`` in mixed
+       traffic).
+     - R13, ECO revisions
 
 In every run every output port is held back by its ready at some point, and
 the bench checks throughout that a valid stays high with its data unchanged
@@ -204,7 +238,7 @@ Results
 
 On the current RTL (``NUM_BANKS`` = 4) all eleven runs pass in the sign-off's
 bench check, and their simulations take about 10 s together on a shared
-machine.
+machine. The ECO revisions are under ECO revisions below.
 
 The first runs found two faults, both in the invalidation completion, and the RTL
 now counts placements and verdicts at the ports to fix them. An INV_DONE left
@@ -537,6 +571,112 @@ operations.
      - 1 of 8 invalidations (13 records, a full chain)
      - none
 
+ECO revisions
+-------------
+
+``make bench RTL_REV=eco1`` (or ``eco2``, ``eco``) runs the sign-off's bench
+check on that revision, with the eleven runs of the base and ``+test=eco``,
+and ``make coverage`` and ``make mutants`` take the same variable. CI runs
+``bench-eco``, the bench of ``eco``. ``make bench-eco-selftest`` runs the bench
+of ``eco1`` and then of ``eco2`` on the base RTL, and passes only when
+``+test=eco`` fails in both. ``+case=NAME`` runs one ECO case alone
+(``inval_first``, ``park_off_tickets``, ``park_off_traffic``,
+``park_off_core_reset`` or ``park_off_ahb_reset``).
+
+``inval_first`` reads the arbitration from the verdicts and the dirty log, as
+the Runs table says, and every expectation comes from the arbiter model. On
+the ECO RTL the pipe grants ahead of an INVALIDATE sent 0 to 13 cycles after
+the placements are 1 2 2 3 3 4 4 5 5 6 6 7 7 8 at each of the four levels, so
+each cycle later lets at most one more pipe ahead of it. On the base they are
+4 4 4 4 4 4 4 8 8 8 8 8 8 8, because there the host side waits for its turn
+after pipe 3.
+
+.. list-table:: Sign-off bench check by revision (``make bench``, ``make bench-eco-selftest``)
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - RTL
+     - Bench of
+     - Result
+   * - base
+     - base
+     - PASS, 11 runs
+   * - base
+     - ``eco1``
+     - FAIL, ``+test=eco`` stopped at 20 errors, the other 11 runs pass
+   * - base
+     - ``eco2``
+     - FAIL, ``+test=eco`` stopped at 20 errors, and ``ahb_reset`` fails on
+       CTRL[1], which reads 0
+   * - ``eco1``
+     - ``eco1``
+     - PASS, 12 runs
+   * - ``eco2``
+     - ``eco2``
+     - PASS, 12 runs
+   * - ``eco``
+     - ``eco``
+     - PASS, 12 runs, 10.6 s of simulation together (9.0 s for the base's
+       eleven)
+
+On the base RTL the first errors of the two benches were these.
+
+.. code-block:: text
+
+   ERROR at cycle 5112: level 0: an INVALIDATE sent 7 cycles after the
+   placements has 8 pipe grants ahead of it, one sent a cycle earlier 4
+   ERROR at cycle 5112: level 0: no INVALIDATE was granted with the pointer
+   after pipe 0
+   ERROR at cycle 5352: level 0, PAGE_READY and INVALIDATE 1 cycles after the
+   placements: verdicts WFFFWWWWFWWW by page fit no arrival of the PAGE_READY
+
+   ERROR at cycle 807: register 004 (CTRL with PARK_OFF) reads 00000000,
+   expected 00000002
+   ERROR at cycle 1837: pipe 0 seq 2 (desc 820000040340000200000006): PARK
+   while PARK_OFF was set
+   ERROR at cycle 1883: a placement held back only by an open ticket parks
+   with PARK_OFF set
+
+Run alone on the base RTL with ``+case``, every ECO case fails.
+``inval_first`` stops at 20 errors, ``park_off_tickets`` gives 8,
+``park_off_traffic`` 4 (PARK verdicts while PARK_OFF was set),
+``park_off_core_reset`` stops at 20 errors in the traffic before its reset, and
+``park_off_ahb_reset`` gives 3, one of them the fault decided while the AHB
+side was in reset.
+
+Each ECO rule was also broken once by hand in a copy of the ``eco`` RTL, and
+``+test=eco`` failed every time.
+
+.. list-table:: Hand-made faults in the ECO RTL
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Fault
+     - First error of ``+test=eco``
+   * - an INVALIDATE's grant moves the pointer
+     - the second round of ``inval_first`` logs pipe 0 where the model has
+       pipe 1
+   * - the sit-out also holds an INVALIDATE back
+     - the verdicts of a PAGE_READY and INVALIDATE round fit no arrival
+   * - an INVALIDATE also beats a pipe above the host's level
+     - ``inval_below_pipe`` has writes ahead of it that fit no arrival
+   * - PARK_OFF refuses only placements with an absent page
+     - a placement held back only by an open ticket parks
+   * - PARK_OFF is written from ``hwdata[0]``
+     - CTRL reads 0 after writing 2
+
+On ``eco`` the sign-off's coverage check measures 99.795% of the lines (1,947
+of 1,951) and 99.344% of the branches (757 of 762), and misses the same four
+lines and five branches as on the base, where it measures 99.793% and 99.338%
+(1,933 of 1,937 and 750 of 755) with the same bench. The mutant check catches 29 of 30
+over all modules and 18 of 20 in control logic (one more proved equivalent),
+with the same three survivors as on the base. Its draw took one mutant in
+``odp_bank_arb`` and none in the logic that the patches add, so the faults
+above stand in for it.
+
+The unit benches, the four-state check, the scan shift and the gate-level
+simulations have not been run on the ECO revisions.
+
 Limits of the bench
 -------------------
 
@@ -549,5 +689,9 @@ is seen only through writes that set dirty bits, with the host's grants
 inferred from gaps. An output's data is checked only while its valid is high,
 since the specification leaves it free otherwise. A replay's MARK held in
 another bank's host queue is not driven at the top, only a fill's, since the
-bank treats both alike. Scan, the ECO revisions and gate-level behaviour are
-not covered here.
+bank treats both alike. Scan and gate-level behaviour are not covered here.
+``inval_first`` places an INVALIDATE's grant by the verdicts of the lookups on
+its pages, and its sweep rests on the host message's path to the bank taking
+the same time in every round, which the bench can only see through the
+results. ``inval_below_pipe`` breaks the host rule on purpose, as the Table 1
+run does.
