@@ -170,9 +170,12 @@ line when it ends.
      - ECO 1: ``inval_first``, at each level 0 to 3 with all five requesters
        of bank 1 at that level. Each pipe writes three clean pages of one line
        and an INVALIDATE of them follows 0 to 13 cycles later, so over the
-       sweep it meets the level's pointer after each pipe. Then a PAGE_READY
-       and an INVALIDATE sent back to back, so the INVALIDATE meets the
-       pointer after the host with the host granted last. ECO 2:
+       sweep it meets the level's pointer after each pipe. Each offset is run
+       again with an INVALIDATE of pages that no pipe writes, so every grant
+       is logged and the turns through the INVALIDATE's grant are seen. Then
+       a PAGE_READY and an INVALIDATE sent back to back, so the INVALIDATE
+       meets the pointer after the host with the host granted last, and the
+       Table 1 levels with an INVALIDATE (``inval_below_pipe``). ECO 2:
        ``park_off_first_cycle`` (a fault offered in the first cycle after
        the CTRL write, with tickets open), ``park_off_open_tickets`` (NAK for
        a fault and for a placement behind an open ticket, a hit still gives
@@ -668,11 +671,11 @@ Each ECO rule was also broken once by hand in a copy of the ``eco`` RTL, and
 On ``eco`` the sign-off's coverage check measures 99.795% of the lines (1,947
 of 1,951) and 99.344% of the branches (757 of 762), and misses the same four
 lines and five branches as on the base, where it measures 99.793% and 99.338%
-(1,933 of 1,937 and 750 of 755) with the same bench. The mutant check catches 29 of 30
-over all modules and 18 of 20 in control logic (one more proved equivalent),
-with the same three survivors as on the base. Its draw took one mutant in
-``odp_bank_arb`` and none in the logic that the patches add, so the faults
-above stand in for it.
+(1,933 of 1,937 and 750 of 755) with the same bench. The mutant check catches
+29 of 30 over all modules and 18 of 20 in control logic (one more proved
+equivalent) on both, with the same three survivors. Its draw on ``eco`` took
+one mutant in ``odp_bank_arb`` and none in the logic that the patches add, so
+the faults above stand in for it.
 
 The unit benches, the four-state check, the scan shift and the gate-level
 simulations have not been run on the ECO revisions.
