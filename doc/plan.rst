@@ -855,17 +855,81 @@ fast corners together.
 ECO provisions
 --------------
 
-ECO 1 changes ``odp_bank_arb`` only. The host requester's operation code is
-already registered in the bank's host slot, and the path from the arbiter to
-the SRAM address keeps 10% slack. ECO 2 adds PARK_OFF in bit 1 of CTRL, which
-crosses to the core in the existing configuration word (index 8), and one gate
-on the PARK-or-NAK signal of ``odp_miss``. Every fault already raises its page
-requests, so the NAK branch needs no new request logic. Placement density stays
-below 60% around the arbiters, ``odp_regs`` and the decision logic. Each ECO is
-a script on the routed base with its RTL change as a patch, and each may add at
-most 200 cells and move at most 1,000. The two touch disjoint logic, so
-``eco1`` and ``eco2`` each start from the routed base, and the delivered ECO
-revision runs the ECO 2 script on the routed ``eco1``.
+Each ECO is a script on the routed base, with its RTL change as a patch, and
+each may add at most 200 cells and move at most 1,000. The frozen ``rtl/``
+stays exactly as it is, so ``make`` still rebuilds the base database from it,
+and the two patches (``eco/eco1.patch`` and ``eco/eco2.patch``) touch disjoint
+files, so each applies to the base alone. The two ECOs await different
+approvals, so ``eco1`` and ``eco2`` each start from the routed base, and the
+delivered ECO revision ``eco`` runs the ECO 2 script on the routed ``eco1``.
+
+The make variable ``RTL_REV`` picks the revision. ``base``, the default, reads
+``rtl/``. ``eco1``, ``eco2`` and ``eco`` (ECO 1, then ECO 2) read a copy of
+``rtl/`` that ``flow/scripts/rtl_revision.py`` patches in
+``build/rtl/REVISION``, together with a design file that names those sources.
+A patch that does not apply exactly stops the build. ``rtl_files.py`` reads
+that design file, so synthesis builds any revision (``make synth RTL_REV=eco
+VARIANT=eco_syn``), and the sign-off's RTL checks run on it through the
+sign-off variant of the same name (``make bench RTL_REV=eco``, and likewise
+``coverage`` and ``mutants``). The bench and the reference model take the
+revision from the defines ``ODP_ECO1`` and ``ODP_ECO2``, which the design file
+of an ECO revision sets, and they add the run ``+test=eco``.
+
+ECO 1 changes ``odp_bank_arb``. A new input, ``host_invalidate``, is the
+INVALIDATE bit of the head entry of the bank's host queue, which is already a
+register in ``odp_bank``, so ``odp_bank`` only wires it. When it is set, the
+host row and column of the priority matrix are forced so that the host beats
+every pipe that is not above its level or that sits out, and the pointer
+enables are held for that grant. That adds a few gates on the path from the
+arbiter to the SRAM address, for which the plan keeps 10% slack, and no flop.
+
+ECO 2 stores PARK_OFF in bit 1 of CTRL (``u_regs.park_off``). The bit already
+crosses to the core in the configuration word of index 8, where its core copy
+``u_cdc.ctrl_level[1]`` was removed from the base netlist because nothing read
+it. ``odp_tracker`` now wires it to ``odp_miss``, and ``odp_miss_decide``
+registers it (``park_off_q``) before it gates the PARK-or-NAK signal. The copy
+sits in the north-west corner with the other configuration words and the
+decision at the east end, so the register keeps that long wire off the judge
+cycle. The three new flops join existing clock leaves and scan chains in the
+ECO script. Every fault already raises its page requests, so the NAK branch
+needs no new request logic. Placement density stays below 60% around the
+arbiters, ``odp_regs`` and the decision logic.
+
+A flat synthesis of each revision (``make synth`` with ``VARIANT`` base_syn,
+eco1_syn, eco2_syn and eco_syn and ``RTL_REV`` to match, two threads, about 7
+minutes each) gives the cells below. The netlists of ``eco2`` and ``eco`` hold
+the three flops named above and no other new flop. Between two of these runs
+ABC maps some 2,300 to 3,300 cells of unchanged logic differently, so the
+totals differ by more than the ECOs add, and ``eco2`` even comes out smaller.
+Synthesized alone with the RVT cells of the slow corner, ``odp_bank_arb`` grows
+from 215 to 222 cells (28 for four banks), ``odp_miss_decide`` from 2,658 to
+2,666 and ``odp_regs`` from 773 to 779, which with the core copy of PARK_OFF
+puts the two ECOs at about 30 and 15 cells, well inside 200 each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Revision
+     - Cells
+     - Flops
+     - SLVT share
+   * - base
+     - 108,763
+     - 23,820
+     - 12.8%
+   * - ``eco1``
+     - 108,868
+     - 23,820
+     - 11.0%
+   * - ``eco2``
+     - 108,710
+     - 23,823
+     - 12.0%
+   * - ``eco``
+     - 108,817
+     - 23,823
+     - 12.2%
 
 RTL freeze
 ----------
