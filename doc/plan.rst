@@ -897,7 +897,8 @@ arbiters, ``odp_regs`` and the decision logic.
 
 A flat synthesis of each revision (``make synth`` with ``VARIANT`` base_syn,
 eco1_syn, eco2_syn and eco_syn and ``RTL_REV`` to match, two threads, about 7
-minutes each) gives the cells below. The netlists of ``eco2`` and ``eco`` hold
+minutes each) gives the standard cells below, without the eight SRAMs, as
+``scripts/slvt_share.py`` counts them. The netlists of ``eco2`` and ``eco`` hold
 the three flops named above and no other new flop. Between two of these runs
 ABC maps some 2,300 to 3,300 cells of unchanged logic differently, so the
 totals differ by more than the ECOs add, and ``eco2`` even comes out smaller.
@@ -915,19 +916,19 @@ puts the two ECOs at about 30 and 15 cells, well inside 200 each.
      - Flops
      - SLVT share
    * - base
-     - 108,763
+     - 108,755
      - 23,820
      - 12.8%
    * - ``eco1``
-     - 108,868
+     - 108,860
      - 23,820
      - 11.0%
    * - ``eco2``
-     - 108,710
+     - 108,702
      - 23,823
      - 12.0%
    * - ``eco``
-     - 108,817
+     - 108,809
      - 23,823
      - 12.2%
 
