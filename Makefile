@@ -60,7 +60,7 @@ $(STAMPS)/floorplan.sha: FORCE
 	$(call stamp,$(LIB_TCL) flow/odp_tracker/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/floorplan_check.tcl flow/scripts/fastroute.tcl,floorplan,placement)
 
 $(STAMPS)/place.sha: FORCE
-	$(call stamp,$(LIB_TCL) flow/scripts/scan_stitch.tcl flow/scripts/place_connect.tcl,placement,clock tree)
+	$(call stamp,$(LIB_TCL) flow/scripts/scan_stitch.tcl flow/scripts/scan_buffers.tcl flow/scripts/place_connect.tcl,placement,clock tree)
 
 $(STAMPS)/groute.sha: FORCE
 	$(call stamp,$(LIB_TCL) flow/scripts/groute.tcl flow/scripts/groute_report.tcl,placement,clock tree)
@@ -94,7 +94,7 @@ $(RESULTS)/3_7_groute.odb: $(RESULTS)/3_place.odb $(STAMPS)/groute.sha
 	$(call ORFS_RUN,flow/scripts/groute_report.tcl,3_7_groute_report)
 
 $(STAMPS)/cts.sha: FORCE
-	$(call stamp,$(LIB_TCL) flow/odp_tracker/clock.tcl flow/scripts/scan_reorder.tcl flow/scripts/flow.sdc,clock tree,routing)
+	$(call stamp,$(LIB_TCL) flow/odp_tracker/clock.tcl flow/scripts/scan_reorder.tcl flow/scripts/scan_buffers.tcl flow/scripts/flow.sdc,clock tree,routing)
 
 $(STAMPS)/route.sha: FORCE
 	$(call stamp,$(LIB_TCL) flow/scripts/fastroute.tcl flow/scripts/global_route.tcl,routing,detailed routing)

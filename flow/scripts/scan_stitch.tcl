@@ -143,3 +143,6 @@ if {$chain != [llength [odp_ports {scan_in*}]]} {
   error "scan_stitch: stitched $chain chains for [llength [odp_ports {scan_in*}]] scan inputs"
 }
 puts [join $report "\n"]
+
+# port buffers and the test control trees
+source [file join [file dirname [info script]] scan_buffers.tcl]
