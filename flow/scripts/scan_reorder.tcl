@@ -1,139 +1,95 @@
 # Scan chains stitched again once the clock tree is built
 # Stitched by location alone, a chain hops between leaf nets of the tree at
 # nearly every flop, and each hop is a flop-to-flop path with no logic that
-# needs hold buffers at the fast corner. Each chain keeps its slice of the
-# core, but its flops are now taken leaf net by leaf net, so that most shift
-# paths start and end on one leaf.
+# needs hold buffers at the fast corner. Each chain keeps its flops, and its
+# first and last flop stay in place, since placement has repeated their
+# wires to the scan pins. The flops between are taken leaf net by leaf net,
+# so that most shift paths start and end on one leaf.
 source [file join [file dirname [info script]] .. odp_tracker setup.tcl]
 
 set block [odp_block]
 set band [odp_dbu 5.4]
 
-# scan flops by clock port, with their leaf net
-set flops [dict create]
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  set port [odp_clock_port $clock_pin]
-  if {![dict exists $::odp_scan_chains $port]} {
-    error "scan_reorder: [$inst getName] is clocked from $port, which has no chains"
-  }
-  lassign [$inst getLocation] x y
-  dict lappend flops $port [list $inst $x $y [[$clock_pin getNet] getName]]
-}
-
-# serpentine order of {item x y} triples, north band first
-proc odp_serpentine {items band} {
-  set rows [dict create]
-  foreach item $items {
-    dict lappend rows [expr {-([lindex $item 2] / $band)}] $item
-  }
-  set order {}
-  set eastward 1
-  foreach row [lsort -integer [dict keys $rows]] {
-    set direction [expr {$eastward ? "-increasing" : "-decreasing"}]
-    foreach item [lsort -integer $direction -index 1 [dict get $rows $row]] {
-      lappend order [lindex $item 0]
-    }
-    set eastward [expr {!$eastward}]
-  }
-  return $order
-}
-
-proc odp_scan_input_net {bterm} {
-  set net [$bterm getNet]
-  set sinks [$net getITerms]
-  if {[llength $sinks] == 1} {
-    set inst [[lindex $sinks 0] getInst]
-    if {[odp_is_buffer [[$inst getMaster] getName]]} {
-      return [[$inst findITerm Y] getNet]
-    }
-  }
-  return $net
-}
-
-# The scan output keeps its port buffer, if it has one, and only its input moves.
-proc odp_scan_output_pin {bterm} {
-  set net [$bterm getNet]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && [odp_is_buffer [[$inst getMaster] getName]]} {
-      return [$inst findITerm A]
-    }
-  }
-  return ""
-}
-
 set chain 0
 set report {}
-dict for {port count} $::odp_scan_chains {
-  set members [lsort -integer -index 1 [dict get $flops $port]]
-  set total [llength $members]
+set total_flops 0
+foreach scan_in [odp_ports {scan_in*}] {
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
 
-  for {set slice 0} {$slice < $count} {incr slice} {
-    set first [expr {$slice * $total / $count}]
-    set last [expr {($slice + 1) * $total / $count - 1}]
+  # the chain as it stands
+  set stages {}
+  set seen [dict create]
+  set next [odp_next_stage [$scan_in getNet]]
+  while {[llength $next] == 1 && [lindex $next 0] ne $scan_out} {
+    set inst [lindex $next 0]
+    if {[dict exists $seen $inst]} {
+      error "scan_reorder: chain $chain comes back to [$inst getName]"
+    }
+    dict set seen $inst 1
+    lappend stages $inst
+    set next [odp_next_stage [[$inst findITerm QN] getNet]]
+  }
+  if {$next ne [list $scan_out] || [llength $stages] < 2} {
+    error "scan_reorder: chain $chain from [$scan_in getName] does not reach [$scan_out getName] ([llength $stages] flops)"
+  }
+  set head [lindex $stages 0]
+  set tail [lindex $stages end]
+  if {[regexp $::odp_sync_first_stage [$tail getName]]} {
+    error "scan_reorder: chain $chain ends on the synchronizer stage [$tail getName]"
+  }
 
-    # leaf nets of the slice, walked in a serpentine of their centres
-    set leaves [dict create]
-    foreach member [lrange $members $first $last] {
-      dict lappend leaves [lindex $member 3] $member
+  # leaf nets of the flops between, walked in a comb of their centres
+  set leaves [dict create]
+  foreach inst [lrange $stages 1 end-1] {
+    lassign [$inst getLocation] x y
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $inst $x $y]
+  }
+  set centres {}
+  dict for {leaf group} $leaves {
+    set sum_x 0
+    set sum_y 0
+    foreach member $group {
+      incr sum_x [lindex $member 1]
+      incr sum_y [lindex $member 2]
     }
-    set centres {}
-    dict for {leaf group} $leaves {
-      set sum_x 0
-      set sum_y 0
-      foreach member $group {
-        incr sum_x [lindex $member 1]
-        incr sum_y [lindex $member 2]
-      }
-      set size [llength $group]
-      lappend centres [list $leaf [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
-    }
-    set order {}
-    foreach leaf [odp_serpentine $centres $band] {
-      lappend order {*}[odp_serpentine [dict get $leaves $leaf] $band]
-    }
+    set size [llength $group]
+    lappend centres [list $leaf [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
+  }
+  set order {}
+  foreach leaf [odp_comb $centres [expr {2 * $band}]] {
+    lappend order {*}[odp_serpentine [dict get $leaves $leaf] $band]
+  }
+  lappend order $tail
 
-    # a chain must not end on a synchronizer's first stage
-    set tail [expr {[llength $order] - 1}]
-    while {$tail > 0 && [regexp $::odp_sync_first_stage [[lindex $order $tail] getName]]} {
-      incr tail -1
+  # The head keeps its scan input and the tail its scan output.
+  set previous [[$head findITerm QN] getNet]
+  set hops 1
+  set leaf [[[$head findITerm CLK] getNet] getName]
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    set next_leaf [[[$inst findITerm CLK] getNet] getName]
+    if {$next_leaf ne $leaf} {
+      incr hops
+      set leaf $next_leaf
     }
-    if {$tail < [llength $order] - 1} {
-      set keep [lindex $order $tail]
-      set order [linsert [lreplace $order $tail $tail] end $keep]
-    }
+  }
 
-    set previous [odp_scan_input_net [$block findBTerm "scan_in\[$chain\]"]]
-    set hops 0
-    set leaf ""
-    foreach inst $order {
-      [$inst findITerm SI] connect $previous
-      set previous [[$inst findITerm QN] getNet]
-      set next_leaf [[[$inst findITerm CLK] getNet] getName]
-      if {$next_leaf ne $leaf} {
-        incr hops
-        set leaf $next_leaf
-      }
-    }
-    set out [$block findBTerm "scan_out\[$chain\]"]
-    set out_pin [odp_scan_output_pin $out]
-    if {$out_pin eq ""} {
-      $out disconnect
-      $out connect $previous
-    } else {
-      $out_pin connect $previous
-    }
+  set port [odp_clock_port [$head findITerm CLK]]
+  lappend report [format "scan_reorder: chain %d %s %d flops on %d leaf nets, %s to %s" \
+    $chain $port [llength $stages] $hops [$head getName] [$tail getName]]
+  incr total_flops [llength $stages]
+  incr chain
+}
 
-    lappend report [format "scan_reorder: chain %d %s %d flops on %d leaf nets" $chain $port [llength $order] $hops]
-    incr chain
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
   }
 }
-if {$chain != [llength [odp_ports {scan_in*}]]} {
-  error "scan_reorder: stitched $chain chains for [llength [odp_ports {scan_in*}]] scan inputs"
+if {$total_flops != $scan_flops} {
+  error "scan_reorder: the chains hold $total_flops of $scan_flops scan flops"
 }
 puts [join $report "\n"]
 

@@ -1,8 +1,12 @@
 # Scan chains stitched by location after global placement
 # Each chain stays in one clock domain, so no lockup latch is needed. The core
 # flops are cut into vertical slices of equal count, one chain a slice, west
-# to east, and each slice is walked in a serpentine of 5.4 um bands from the
-# north edge down. SDFH has only QN, so every chain inverts from flop to flop.
+# to east. A chain starts at the flop of its slice nearest its scan_in pin and
+# ends at the one nearest its scan_out pin. Both lie near the slice's north
+# west corner, below the scan pins, so the flops between are walked in a comb
+# that leaves and comes back there: the north band west to east, then 5.4 um
+# columns east to west, down and up. SDFH has only QN, so every chain inverts
+# from flop to flop.
 source [file join [file dirname [info script]] .. odp_tracker setup.tcl]
 
 set block [odp_block]
@@ -83,6 +87,26 @@ proc odp_connect_scan_out {bterm net} {
   }
 }
 
+# Slice member {inst x y} nearest a port, leaving out the excluded ones
+proc odp_nearest_member {members bterm exclude} {
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach member $members {
+    lassign $member inst x y
+    if {$inst in $exclude} {
+      continue
+    }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $member
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 set chain 0
 set report {}
 dict for {port count} $::odp_scan_chains {
@@ -93,36 +117,32 @@ dict for {port count} $::odp_scan_chains {
   set total [llength $members]
 
   for {set slice 0} {$slice < $count} {incr slice} {
-    set first [expr {$slice * $total / $count}]
-    set last [expr {($slice + 1) * $total / $count - 1}]
+    set slice_members [lrange $members [expr {$slice * $total / $count}] [expr {($slice + 1) * $total / $count - 1}]]
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
 
-    # serpentine walk of the slice, north band first
-    set rows [dict create]
-    foreach member [lrange $members $first $last] {
-      set row [expr {-([lindex $member 2] / $band)}]
-      dict lappend rows $row $member
-    }
-    set order {}
-    set eastward 1
-    foreach row [lsort -integer [dict keys $rows]] {
-      set direction [expr {$eastward ? "-increasing" : "-decreasing"}]
-      foreach member [lsort -integer $direction -index 1 [dict get $rows $row]] {
-        lappend order [lindex $member 0]
+    # ends: a chain must not end on a synchronizer's first stage
+    set head [lindex [odp_nearest_member $slice_members $scan_in {}] 0]
+    set exclude [list $head]
+    foreach member $slice_members {
+      if {[regexp $::odp_sync_first_stage [[lindex $member 0] getName]]} {
+        lappend exclude [lindex $member 0]
       }
-      set eastward [expr {!$eastward}]
+    }
+    set tail [lindex [odp_nearest_member $slice_members $scan_out $exclude] 0]
+    if {$tail eq ""} {
+      error "scan_stitch: chain $chain has no flop to end on"
     }
 
-    # a chain must not end on a synchronizer's first stage
-    set tail [expr {[llength $order] - 1}]
-    while {$tail > 0 && [regexp $::odp_sync_first_stage [[lindex $order $tail] getName]]} {
-      incr tail -1
+    set rest {}
+    foreach member $slice_members {
+      if {[lindex $member 0] ni [list $head $tail]} {
+        lappend rest $member
+      }
     }
-    if {$tail < [llength $order] - 1} {
-      set keep [lindex $order $tail]
-      set order [linsert [lreplace $order $tail $tail] end $keep]
-    }
+    set order [list $head {*}[odp_comb $rest $band] $tail]
 
-    set previous [odp_port_input_net [$block findBTerm "scan_in\[$chain\]"]]
+    set previous [odp_port_input_net $scan_in]
     foreach inst $order {
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
@@ -131,7 +151,7 @@ dict for {port count} $::odp_scan_chains {
         [$inst findITerm QN] connect $previous
       }
     }
-    odp_connect_scan_out [$block findBTerm "scan_out\[$chain\]"] $previous
+    odp_connect_scan_out $scan_out $previous
 
     lappend report [format "chain %d %s %d %s %s" $chain $port [llength $order] \
       [[lindex $order 0] getName] [[lindex $order end] getName]]
