@@ -459,6 +459,18 @@ flow, seven on ``core_clk`` and one on ``ahb_clk``. Clock gating uses
 that load together (descriptor stores, slots, the park store's half register), with the
 test enable on ``scan_en``.
 
+A chain starts at the flop of its slice nearest its ``scan_in`` pin and ends
+at the one nearest its ``scan_out`` pin, never on a synchronizer's first
+stage. The pins sit at the west end of the north edge, so the eastern chains
+reach them over wires of up to 540 um (run r14), which placement buffers. The
+reorder after the clock tree keeps both end flops, so those buffers stay in
+place. Every scan port has a buffer of its own. ``scan_en`` (24,049 pins in
+run r14) and the nets that ``scan_mode`` holds constant carry no timing in
+either mode, and the repair steps pass over constant nets, so the flow builds
+their buffer trees itself. Each tree has a trunk of repeaters every 40 um
+along the core's middle row, with groups of at most 24 loads a buffer under
+each stop.
+
 A gate's clock pin is reached 100 to 250 ps before the registers that it
 feeds (run r11), and its enable loses that time. An enable must therefore
 come from flops through a few gates of local logic, and never from a port, a
