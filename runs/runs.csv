@@ -34,5 +34,5 @@ r12,7652ba6 (flow e88933b),clock tree,-287.5,-2575.8,1.2,,,,,,r12_scan_multicycl
 r12,7652ba6 (flow e88933b),global route with hold repair,-294.2,-28787.0,8.8,0,,,114106,,r12_scan_multicycle_and_names.rst
 r13,0370f10 (flow 0370f10),synthesis,,,,,,,108755,,r13_early_gate_enables.rst
 r13,0370f10 (flow 0370f10),clock tree before repair,-527.9,,-151.1,,,,,48,r13_early_gate_enables.rst
-r14,0370f10 (flow 4031953),placement,-145.2,-10318.3,,,,,112720,47.9,r14_scan_enables.rst
-r14,0370f10 (flow 4031953),clock tree trial before repair,-235.5,,-115.6,,,,,,r14_scan_enables.rst
+r19,0370f10 (flow 4031953),placement,-145.2,-10318.3,,,,,112720,47.9,r19_scan_enables.rst
+r19,0370f10 (flow 4031953),clock tree trial before repair,-235.5,,-115.6,,,,,,r19_scan_enables.rst

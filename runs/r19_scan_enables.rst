@@ -80,7 +80,7 @@ slow corner with ideal clocks, as ``place_check.tcl`` reports it.
 
 .. code-block:: text
 
-                                           r13 placement       r14 placement
+                                           r13 placement       r19 placement
    pins over the slew limit, SS/TT/FF      66 / 58 / 43        0 / 0 / 0
    scan_en tree, port buffer included      516 buffers,        1,477 buffers,
                                            59 deep             19 deep
@@ -101,7 +101,7 @@ slow corner with ideal clocks, as ``place_check.tcl`` reports it.
    (*) The stitch chose on global placement, and after legalization one
        flop of chain 4 lies nearer its scan_out pin.
 
-Worst slew on each chain's port wires at SS, r14 placement: 16 to 120 ps from
+Worst slew on each chain's port wires at SS, r19 placement: 16 to 120 ps from
 ``scan_in`` to the first ``SI``, and 37 to 109 ps from the last ``QN`` to the
 scan output's buffer, except chain 2 at 282.4 ps (``scan_out_2_port/A``, a
 flop 108 um from the pin with no repeater). Chains 3 to 6 carry 4 to 14 of
@@ -110,7 +110,7 @@ counts 6 to 16 buffers on them).
 
 The floorplan check (``floorplan_facts.tcl`` and ``check_floorplan.py``, as
 ``make check-floorplan`` runs them: utilization 47.9%, 8 chains, 23,820 of
-23,820 scan flops) and ``place_check.tcl`` passed on the r14 placement, and
+23,820 scan flops) and ``place_check.tcl`` passed on the r19 placement, and
 its log names no SDC object that is missing. ``make scan-shift`` passed on
 the netlist that ``place_check.tcl`` wrote:
 
@@ -139,7 +139,7 @@ instance that is named like a net. The tree's nets now end in ``_y``.
 Clock tree trial
 ----------------
 
-The clock tree step ran on the r14 placement with a scratch copy of
+The clock tree step ran on the r19 placement with a scratch copy of
 ``flow/odp_tracker/clock.tcl`` in which the timing repair was replaced by
 sourcing ``scan_buffers.tcl`` (7 minutes). The tree builder cloned
 ``u_miss.u_note_intake.u_head_gate``, the same copy that r11's netlist holds.
