@@ -462,10 +462,10 @@ test enable on ``scan_en``.
 A chain starts at the flop of its slice nearest its ``scan_in`` pin and ends
 at the one nearest its ``scan_out`` pin, never on a synchronizer's first
 stage. The pins sit at the west end of the north edge, so the eastern chains
-reach them over wires of up to 540 um (run r14), which placement buffers. The
+reach them over wires of up to 540 um (run r19), which placement buffers. The
 reorder after the clock tree keeps both end flops, so those buffers stay in
 place. Every scan port has a buffer of its own. ``scan_en`` (24,049 pins in
-run r14) and the nets that ``scan_mode`` holds constant carry no timing in
+run r19) and the nets that ``scan_mode`` holds constant carry no timing in
 either mode, and the repair steps pass over constant nets, so the flow builds
 their buffer trees itself. Each tree has a trunk of repeaters every 40 um
 along the core's middle row, with groups of at most 24 loads a buffer under
@@ -1187,8 +1187,9 @@ insertion. It is set by the wire along half the core's length, which limits
 how low it can go on this outline.
 
 ``hclk`` has the builder's own tree for its 276 registers in the north-west
-corner (about 130 ps at SS). ``scan_en`` and the gates' test enables are
-data nets, buffered by the flow's design repair like any other high-fanout net.
+corner (about 130 ps at SS). ``scan_en`` and the nets that ``scan_mode`` holds
+constant get trees of their own (see "Clocks, resets and modes"), built again
+after timing repair so that every gate copy's test enable is on them.
 The tree changes the scan chains' leaves, so the chains are stitched again
 leaf by leaf once it is built (most shift paths then begin and end on one
 leaf), and the SDC is read again before timing is repaired at the slow and

@@ -34,6 +34,10 @@ if {![info exists ::odp_clock_nets]} {
   # slack stopped moving at iteration 470 (u_miss.hostop, a logic path), and
   # the next 600 took half an hour for 3 ns of TNS.
   repair_timing_helper -max_iterations 500
+
+  # Gate copies from the trunk and from repair take their test enables from
+  # wherever the scan_en tree happened to be, so it is built again.
+  source [file join [file dirname [info script]] .. scripts scan_buffers.tcl]
   detailed_placement
   check_placement -verbose
   estimate_parasitics -placement
