@@ -15,9 +15,9 @@ The design is **not signed off**. The RTL is frozen (commit 64bd7da, with the la
 | Core clock, `func` mode, extracted, slow corner (SS) | setup and hold slack >= 0 | setup -363 ps (977 endpoints, a clock gate enable), output setup -58.5 ps (`rp_tvalid`), hold -2.4 ps (2 endpoints) | r11, `signoff run` (slack) |
 | Core clock, `func` mode, typical (TT) and fast (FF) corners | setup and hold slack >= 0 | TT: setup -107 ps (3), hold -10.8 ps (7); FF: setup -26 ps (1), hold -21.7 ps (387 endpoints) | r11, `signoff run` (slack) |
 | Scan shift, `shift` mode, 100 MHz | setup and hold slack >= 0 | setup met; hold -2.4 ps (SS), -10.8 ps (TT), -21.7 ps (FF), the same scan paths as in `func` | r11, `signoff run` (slack) |
-| Core clock after the tree, flow estimate | setup and hold WNS >= 0 | setup -428.7 ps (a scan input path), hold +2.1 ps, 9,251 hold buffers | r11, clock stage |
+| Core clock after the tree, flow estimate | setup and hold WNS >= 0 | setup -428.7 ps (a scan input path), hold +2.1 ps, 9,251 hold buffers (r11); setup -53.6 ps (87 endpoints), hold -51.9 ps, 3,410 hold buffers (r18, own clock distribution) | r11, r18, clock stage |
 | Scan | 8 chains, 7 on `core_clk` and 1 on `ahb_clk` | 8 chains, 23,512 flops, a pattern flushed through each on the final netlist | r11, `make scan-shift` |
-| Skew at port registers | within 30 ps of the mean arrival | up to 73.9 ps (slow) and 54.2 ps (fast) on the final database with the sign-off SPEF | r11, `make skew-final` |
+| Skew at port registers | within 30 ps of the mean arrival | up to 73.9 ps (slow) and 54.2 ps (fast) on the final database with the sign-off SPEF (r11); 22.8 ps (slow) and 15.6 ps (fast) on placement parasitics after the tree (r18) | r11 `make skew-final`; r18 `make skew` on the clock stage |
 | Global-route overflow over the SRAM columns | none | none | r11 |
 | Static IR drop | under 3% per rail, 5 mW per SRAM | VDD 0.93% (6.53 mV of 0.70 V), VSS 0.90%, fed over the rails' M7 pin shapes | r11, `signoff run` (ir) |
 | Detailed routing, DRC and LVS | no violation | 47,066 router violations after its first pass; the routing check counts 31,618 (13,086 end-of-line keep-outs on M2, 6,609 shorts); LVS: 2,746 shorts | r11 |
@@ -37,16 +37,17 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review tabl
 Open: every open sign-off item stands in `signoff/pending` with its figure. The main ones are:
 
 - detailed routing: the router ran only its first pass (47,066 violations, half of them on M2), so routing, DRC (judged rules on M4 and a few vias) and LVS (2,746 shorts) fail; the later passes are the next work;
-- setup at the slow corner (-363 ps, 977 endpoints): the clock gate enables, whose gates' clock pins are reached about 270 ps before their registers (runs r08, r10), and output paths such as `rp_tvalid`; the RTL has since taken those enables from flops (`doc/plan.rst`, RTL freeze); run r13 measured it only through the clock tree, where setup before repair went from -612 to -528 ps against the same flow (r12) and the unfinished repair had reached -110 ps (r12 ended at -288), at 5% more cells;
-- hold at the fast corner (-21.7 ps, 387 endpoints, in both modes), and 483 pins over the slew limit, led by the clock gates' test enables and the first scan input of chain 6, whose flop lies far from its `scan_in` pin;
-- skew at the port registers (up to 73.9 ps against 30), where the registers behind clock gates run late, and the clock-pin slew at the typical corner (270.6 ps against 60, 868 flops); tree-only trials of the stock builder's settings in run r12 left more than 100 ps of spread in every case, so the tree needs a balanced structure of its own;
+- setup at the slow corner (-363 ps, 977 endpoints in the sign-off of r11): the core clock now has a distribution of its own (`doc/plan.rst`, "Clocking"; `runs/r15_clock_trunk.rst`), with a copy of each clock gate beside each cluster of its registers. On the clock stage of run r18 (placement parasitics) setup after repair is -53.6 ps with 87 failing endpoints (r12: -287.5 ps), and what is left are logic paths in `odp_miss` (`u_miss.hostop`, the miss intake heads), `credit_q` in the banks and the output `pl3_ready`; no database since r11 has been routed or signed off;
+- hold at the fast corner (-21.7 ps, 387 endpoints, in both modes, r11): the tree of r18 needed 3,410 hold buffers against 9,248 for r12's, but its repair stopped 96 endpoints short at FF, at the first flops of two chains (no scan port buffer on that placement) and at inputs of pipe 1, where the input budget's reference register parts from the port register at the trunk's root (review row R28);
+- slew: 483 pins over the limit in r11, led by the clock gates' test enables and the first scan input of chain 6. The flow now builds its own trees for `scan_en` and the nets that `scan_mode` holds constant, buffers every scan port and ends each chain at the flop nearest its pin (run r19: no pin over the limit at placement at any corner); not yet measured after the tree or at sign-off;
+- skew at the port registers (up to 73.9 ps against 30 in r11) and the clock-pin slew at TT (270.6 ps against 60): on r18's clock stage `make skew` passes (21.7 ps west, 22.8 ps east at SS, 15.6 ps at FF) and the worst clock-pin slew at TT is 42.0 ps, both on placement parasitics;
 - the flow's SDC timed scan inputs at the core period; since run r12 setup into `SI` gets the shift period there (see `doc/constraints.rst`), which took the setup after global route from -337 to -294 ps;
 - the `rtl` check, which fails on register names: synthesis names the elements of unpacked arrays by one flat index (`waiter[0][N]` for the RTL's `waiter[51][9]`), so 2,554 RTL registers find no partner (8,706 s on the final netlist of r11); synthesis now runs read_slang with `--no-implicit-memories`, and the check proved every point on the netlist of that synthesis in 1,597 s (run r12, through global route only);
-- the cell count: 114,045 in the final database against the 100,000 ceiling, 9,596 of them hold buffers.
+- the cell count: the plan now gives the measured 108,755 cells of the 4-bank synthesis (`doc/plan.rst`, "Cell count"); the final database of r11 had 114,045, and r18's clock stage 111,600.
 
 The design is flat, so the check of flat timing across a hierarchy does not apply.
 
-`make signoff` has run to its end once, on the build folder of run r11, whose stages the per-stage targets had built from an empty folder at the same inputs, so its `final` step found the database up to date: 2 h 31 min (9,071 s) in all, 14.5 GB peak; the whole `signoff run` took 8,742 s (its `rtl` check 8,706 s), the own checks scan shift, four-state, SLVT and floorplan passed, and the skew step failed (73.9 ps against 30). The signoff run ended SIGNOFF FAIL only on the stale pending row of its `record` check, since removed; with `--record` it wrote `runs/signoff.csv`, which is generated by that run. The flow itself took about 4.4 hours in r11 (synthesis 8 minutes, floorplan 5, placement 23, clock tree 80, global route 55, detailed route 78, final and GDS 13); `make signoff` from an empty build folder, flow and sign-off in one piece, has not been run.
+`make signoff` has run to its end once, on the build folder of run r11, whose stages the per-stage targets had built from an empty folder at the same inputs, so its `final` step found the database up to date: 2 h 31 min (9,071 s) in all, 14.5 GB peak; the whole `signoff run` took 8,742 s (its `rtl` check 8,706 s), the own checks scan shift, four-state, SLVT and floorplan passed, and the skew step failed (73.9 ps against 30). The signoff run ended SIGNOFF FAIL only on the stale pending row of its `record` check, since removed; with `--record` it wrote `runs/signoff.csv`, which is generated by that run. The flow itself took about 4.4 hours in r11 (synthesis 8 minutes, floorplan 5, placement 23, clock tree 80, global route 55, detailed route 78, final and GDS 13); the clock stage now takes 35 minutes (r18, 8 threads, repair capped at 500 iterations). `make signoff` from an empty build folder, flow and sign-off in one piece, has not been run.
 
 ## The project's own checks
 
@@ -75,5 +76,6 @@ The project's sign-off is the machine's `signoff` command; only `SIGNOFF PASS` i
 | `make test-unit` | the unit benches of the RTL units |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow, each stage saving its database under `build/flow` |
+| `make bench RTL_REV=eco` (also `eco1`, `eco2`) | the bench of an ECO revision, whose RTL is `rtl/` with the patches in `eco/` applied in `build/rtl`; `RTL_REV` also reaches synthesis |
 
 `build/` should be a link to a folder outside the checkout; every result is rebuilt from committed files by `make`.
