@@ -36,3 +36,5 @@ r13,0370f10 (flow 0370f10),synthesis,,,,,,,108755,,r13_early_gate_enables.rst
 r13,0370f10 (flow 0370f10),clock tree before repair,-527.9,,-151.1,,,,,48,r13_early_gate_enables.rst
 r19,0370f10 (flow 4031953),placement,-145.2,-10318.3,,,,,112720,47.9,r19_scan_enables.rst
 r19,0370f10 (flow 4031953),clock tree trial before repair,-235.5,,-115.6,,,,,,r19_scan_enables.rst
+r18,0370f10 (flow 975b871),clock tree before repair,-556.4,,-82.8,,,,,,r15_clock_trunk.rst
+r18,0370f10 (flow 975b871),clock tree after repair,-53.6,-974.0,-51.9,,,,111600,,r15_clock_trunk.rst
