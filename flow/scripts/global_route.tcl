@@ -1,12 +1,10 @@
-# Global route after the clock tree, then hold repair and antenna repair on
-# global-route parasitics.
+# Global route after the clock tree, then design, setup, hold and antenna
+# repair on global-route parasitics.
 # The stock step's pin_access pass left 13 overflowed segments where this
 # route, without it, ends with none (run r08). The detailed router finds its
 # own pin access.
-# Setup is not repaired here: the worst setup paths after the tree are clock
-# gate enables that sizing cannot mend (runs r08, r10). Hold is: run r08 read
-# -76 ps of hold at the fast corner on global-route parasitics, where the tree
-# step had left +3.9 ps on placement estimates.
+# Run r08 read -76 ps of hold at the fast corner on global-route parasitics,
+# where the tree step had left +3.9 ps on placement estimates.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source [file join [file dirname [info script]] fastroute.tcl]
@@ -32,8 +30,13 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
-# hold at both corners together, with the flow's hold margin
+# Slew, capacitance and setup on global-route parasitics, then hold at both
+# corners together with the flow's hold margin. In run r18 a placement buffer
+# drove 66 fF to u_miss.hostop over a wire that the global route made 345 ps
+# long (1,036 ps of slew), and setup fell from -53.6 ps to -347.1 ps.
 global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -max_iterations 300 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
