@@ -138,3 +138,42 @@ are being restructured in the RTL (plan, RTL freeze table).
 Not run on r18: detailed routing, sign-off, the scan shift simulation. r18
 does not have the scan fixes of run r19, nor the rebuild of the scan trees
 after repair.
+
+Global route of r18
+-------------------
+
+The global route stage of r18 (the stage as committed before 931684d, which
+repaired only hold and antennas) took 25 minutes at 8 threads (r11: 55),
+with no overflow.
+
+.. code-block:: text
+
+   after global route          setup -347.1 ps, TNS -17,554 ps; hold -51.2 ps
+   hold repair                 235 endpoints, 264 hold buffers
+   after hold repair           setup -347.3 ps, TNS -17,570 ps; hold +9.7 ps
+   antenna repair              no violations (the kit has no antenna rules)
+
+The worst 426 setup endpoints on global-route parasitics (a separate session
+on the same database, 4 threads), by class:
+
+.. code-block:: text
+
+   endpoints  worst ps  class
+   63         -347.1    u_miss.hostop, from u_miss.u_host_intake.head
+   85         -90.5     clock gate enables
+   50         -87.6     u_miss.u_note_intake.head
+   38         -71.0     u_miss.u_pages.compare_key
+   39         -84.6     c_op_q in banks 1 to 3
+   6          -74.4     SRAM addresses in banks 1 to 3
+   7          -136.9    u_miss.u_decide (decided, open_ticket, refused, verdict_q)
+   1          -120.9    g_pipe[3].u_pipe.judge_held
+   1          -44.3     scan_out (r18 has no scan fixes)
+
+The worst path ends in a placement buffer (BUFx10) that drives 66.5 fF over
+the wire to ``u_miss.hostop[15]``, which sits by the host port: 345 ps of
+wire and 1,036 ps of slew at the flop, where the placement estimate had seen
+a short net. Nothing repaired slew, capacitance or setup after the global
+route, so the stage now runs ``repair_design`` and a setup repair (capped at
+300 iterations) on global-route parasitics before the hold repair (commit
+931684d). The ``hostop`` logic itself is being moved behind its register in
+the RTL.

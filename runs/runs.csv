@@ -38,3 +38,4 @@ r19,0370f10 (flow 4031953),placement,-145.2,-10318.3,,,,,112720,47.9,r19_scan_en
 r19,0370f10 (flow 4031953),clock tree trial before repair,-235.5,,-115.6,,,,,,r19_scan_enables.rst
 r18,0370f10 (flow 975b871),clock tree before repair,-556.4,,-82.8,,,,,,r15_clock_trunk.rst
 r18,0370f10 (flow 975b871),clock tree after repair,-53.6,-974.0,-51.9,,,,111600,,r15_clock_trunk.rst
+r18,0370f10 (flow 975b871),global route with hold repair,-347.3,-17570.2,9.7,0,,,,,r15_clock_trunk.rst
