@@ -162,6 +162,10 @@ module odp_miss
   // host port intake, bank hashed on the way in
   host_message_t host_in;
   host_message_t host_head;
+  /* verilator lint_off UNUSEDSIGNAL */
+  host_message_t host_next;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic host_load;
   logic host_room;
   logic host_push;
   logic host_pop;
@@ -186,7 +190,9 @@ module odp_miss
     .ready      (host_room),
     .head_valid (host_valid),
     .head       (host_head),
-    .pop        (host_pop)
+    .pop        (host_pop),
+    .head_load  (host_load),
+    .head_next  (host_next)
   );
 
   // host message decode
@@ -470,7 +476,11 @@ module odp_miss
   // notice intake, bank hashed on the way in
   notice_t notice_in;
   notice_t notice_head;
+  /* verilator lint_off UNUSEDSIGNAL */
+  notice_t notice_next;
+  /* verilator lint_on UNUSEDSIGNAL */
   odp_note_t note_head;
+  logic note_load;
   logic note_push;
   logic note_pop;
   logic note_head_valid;
@@ -492,7 +502,9 @@ module odp_miss
     .ready      (note_ready),
     .head_valid (note_head_valid),
     .head       (notice_head),
-    .pop        (note_pop)
+    .pop        (note_pop),
+    .head_load  (note_load),
+    .head_next  (notice_next)
   );
 
   assign note_head = notice_head.note;
@@ -512,6 +524,8 @@ module odp_miss
     .note_valid    (table_note_valid),
     .note          (note_head),
     .note_bank     (note_bank),
+    .note_load     (note_load),
+    .note_next_key (notice_next.note.key),
     .note_take     (table_note_take),
     .merged        (table_merged),
     .allocated     (table_allocated),
@@ -522,6 +536,8 @@ module odp_miss
     .piece_stall   (decision_valid),
     .host_key      (host_head.key),
     .host_mask     (host_head.mask),
+    .host_load     (host_load),
+    .host_next_key (host_next.key),
     .fill_hit      (fill_hit),
     .fill_entry    (fill_entry),
     .fill_present  (fill_present),

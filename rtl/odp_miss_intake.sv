@@ -1,4 +1,5 @@
-// Two-entry intake queue whose head is a register of its own, so consumers see flop outputs
+// Two-entry intake queue whose head is a register of its own, so consumers see flop outputs. It
+// also shows what the head takes at the next edge, for compares made a cycle ahead.
 module odp_miss_intake #(
   parameter int WIDTH = 8
 ) (
@@ -10,13 +11,14 @@ module odp_miss_intake #(
   output logic             ready,
   output logic             head_valid,
   output logic [WIDTH-1:0] head,
-  input  logic             pop
+  input  logic             pop,
+  output logic             head_load,
+  output logic [WIDTH-1:0] head_next
 );
 
   logic skid_valid;
   logic [WIDTH-1:0] skid;
   logic head_free;
-  logic head_load;
   logic skid_load;
   logic head_open;
   logic head_clk;
@@ -27,6 +29,7 @@ module odp_miss_intake #(
   assign head_free = ~head_valid | pop;
   assign head_load = head_free & (skid_valid | push);
   assign skid_load = ~head_free & push;
+  assign head_next = skid_valid ? skid : data_in;
 
   // pop comes late from the consumers, so it stays off both gate enables. The head gate opens
   // whenever a message could move in, and the head then keeps its value through its data input.
@@ -51,7 +54,7 @@ module odp_miss_intake #(
     if (rst) begin
       head <= '0;
     end else if (head_load) begin
-      head <= skid_valid ? skid : data_in;
+      head <= head_next;
     end
   end
 

@@ -19,6 +19,8 @@ module odp_miss_table
   input  logic                 note_valid,
   input  odp_note_t            note,
   input  logic [BANK_BITS-1:0] note_bank,
+  input  logic                 note_load,
+  input  logic [KEY_BITS-1:0]  note_next_key,
   output logic                 note_take,
   output logic                 merged,
   output logic                 allocated,
@@ -33,6 +35,8 @@ module odp_miss_table
   // host messages
   input  logic [KEY_BITS-1:0]  host_key,
   input  logic [15:0]          host_mask,
+  input  logic                 host_load,
+  input  logic [KEY_BITS-1:0]  host_next_key,
   output logic                 fill_hit,
   output logic [3:0]           fill_entry,
   output logic [15:0]          fill_present,
@@ -112,6 +116,9 @@ module odp_miss_table
   logic [15:0] walk_present;
   logic [15:0] walk_mark;
 
+  logic [MISS_ENTRIES-1:0] note_same;
+  logic [MISS_ENTRIES-1:0] host_same;
+
   // entry classes
   logic [MISS_ENTRIES-1:0] is_free;
   logic [MISS_ENTRIES-1:0] is_alloc;
@@ -144,7 +151,7 @@ module odp_miss_table
 
   always_comb begin
     for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
-      note_match[entry] = is_open[entry] & (line[entry].key == note.key);
+      note_match[entry] = is_open[entry] & note_same[entry];
     end
   end
 
@@ -314,7 +321,7 @@ module odp_miss_table
 
   always_comb begin
     for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
-      host_match[entry] = (is_alloc[entry] | is_requested[entry]) & (line[entry].key == host_key);
+      host_match[entry] = (is_alloc[entry] | is_requested[entry]) & host_same[entry];
     end
   end
 
@@ -443,6 +450,39 @@ module odp_miss_table
     end
 
     assign line[entry] = line_q;
+  end
+
+  // Key compares made a cycle ahead, so the merge and fill lookups start from flops. Each bit is
+  // computed from what the line and the intake head hold after the edge: a free entry's line takes
+  // the notice key whenever a MISS waits, and a head takes its intake's next message on a load.
+  // Lines and heads reset to zero, so every entry starts equal.
+  logic note_next_equal_new;
+  logic host_next_equal_new;
+  logic host_equal_new;
+
+  assign note_next_equal_new = note_next_key == note.key;
+  assign host_next_equal_new = host_next_key == note.key;
+  assign host_equal_new = host_key == note.key;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      note_same <= '1;
+      host_same <= '1;
+    end else begin
+      for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+        if (note_miss && is_free[entry]) begin
+          note_same[entry] <= ~note_load | note_next_equal_new;
+          host_same[entry] <= host_load ? host_next_equal_new : host_equal_new;
+        end else begin
+          if (note_load) begin
+            note_same[entry] <= note_next_key == line[entry].key;
+          end
+          if (host_load) begin
+            host_same[entry] <= host_next_key == line[entry].key;
+          end
+        end
+      end
+    end
   end
 
   // Invalidation and ready marks of an outstanding fill. Once the FILL op has left, readymark is

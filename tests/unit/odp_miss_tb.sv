@@ -132,6 +132,23 @@ module odp_miss_tb;
     $display("ERROR %s cycle %0d: %s", test_name, cycle, message);
   endfunction
 
+  // The miss table keeps its key compares in flops, a cycle ahead of the heads and lines that they
+  // describe. In every cycle each must equal the compare of the keys that the heads and lines hold.
+  always @(posedge clk) begin
+    if (!rst) begin
+      for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+        if (dut.u_table.note_same[entry] != (dut.u_table.line[entry].key == dut.note_head.key)) begin
+          fail($sformatf("entry %0d: registered notice compare %0b against line %h and head %h", entry,
+                         dut.u_table.note_same[entry], dut.u_table.line[entry].key, dut.note_head.key));
+        end
+        if (dut.u_table.host_same[entry] != (dut.u_table.line[entry].key == dut.host_head.key)) begin
+          fail($sformatf("entry %0d: registered host compare %0b against line %h and head %h", entry,
+                         dut.u_table.host_same[entry], dut.u_table.line[entry].key, dut.host_head.key));
+        end
+      end
+    end
+  end
+
   task automatic step(int count = 1);
     repeat (count) @(negedge clk);
   endtask

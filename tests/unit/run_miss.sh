@@ -94,8 +94,14 @@ import pathlib, sys
 rtl, out = pathlib.Path(sys.argv[1]), pathlib.Path(sys.argv[2])
 mutants = [
     ("merge_into_marking", "odp_miss_table.sv",
-     "note_match[entry] = is_open[entry] & (line[entry].key == note.key);",
-     "note_match[entry] = (is_open[entry] | is_marking[entry]) & (line[entry].key == note.key);"),
+     "note_match[entry] = is_open[entry] & note_same[entry];",
+     "note_match[entry] = (is_open[entry] | is_marking[entry]) & note_same[entry];"),
+    ("notice_compare_ignores_load", "odp_miss_table.sv",
+     "note_same[entry] <= ~note_load | note_next_equal_new;",
+     "note_same[entry] <= 1'b1;"),
+    ("host_compare_ignores_new_line", "odp_miss_table.sv",
+     "host_same[entry] <= host_load ? host_next_equal_new : host_equal_new;",
+     "host_same[entry] <= host_load ? host_next_key == line[entry].key : host_same[entry];"),
     ("fill_ignores_invmark", "odp_miss_table.sv",
      "assign fill_present = (host_mask & ~fill_invmark) | fill_readymark;",
      "assign fill_present = host_mask | fill_readymark;"),
