@@ -145,7 +145,6 @@ module odp_miss_table
   logic merge_hit;
   logic merge_take;
   logic alloc_take;
-  logic any_free;
   logic [3:0] merge_entry;
   logic [3:0] alloc_entry;
 
@@ -158,12 +157,13 @@ module odp_miss_table
   assign merge_hit = note_match != '0;
   assign merge_entry = encode16(note_match);
   assign free_pick = lowest16(is_free);
-  assign any_free = is_free != '0;
   assign alloc_entry = encode16(free_pick);
 
-  // A MISS with no entry to join and none free would break the credit count, so it waits. A
-  // FILLED waits while a waiter write is still on its way, so that its walk sees every waiter.
-  assign take_miss = note_valid & ~walking & (note.kind == NOTE_MISS) & (merge_hit | any_free);
+  // A MISS is taken without a check for a free entry. Every MISS notice on its way holds a miss
+  // credit, and the credits out plus the entries in use never exceed the 16 entries, so a MISS at
+  // the head always finds one. A FILLED waits while a waiter write is still on its way, so that its
+  // walk sees every waiter.
+  assign take_miss = note_valid & ~walking & (note.kind == NOTE_MISS);
   assign take_filled = note_valid & ~walking & ~waiter_write & (note.kind == NOTE_FILLED);
   assign note_take = take_miss | take_filled;
   assign merge_take = take_miss & merge_hit;

@@ -149,6 +149,14 @@ module odp_miss_tb;
     end
   end
 
+  // The table takes a MISS without a search for a free entry, which the miss credits allow, so every
+  // MISS at the table must find one.
+  always @(posedge clk) begin
+    if (!rst && dut.u_table.note_valid && (dut.u_table.note.kind == NOTE_MISS) && (dut.u_table.is_free == '0)) begin
+      fail("MISS notice at the miss table with no free entry");
+    end
+  end
+
   task automatic step(int count = 1);
     repeat (count) @(negedge clk);
   endtask
