@@ -106,8 +106,6 @@ module odp_miss
   logic [5:0] piece_id;
   logic [1:0] piece_absent;
   logic fill_hit;
-  logic [3:0] fill_entry;
-  logic [15:0] fill_present;
   logic fill_go;
   logic ready_go;
   logic inval_go;
@@ -116,8 +114,6 @@ module odp_miss
   logic fill_request_take;
   logic fill_mark_valid;
   logic [BANK_BITS-1:0] fill_mark_bank;
-  logic [KEY_BITS-1:0] fill_mark_key;
-  logic [15:0] fill_mark_mask;
   logic fill_mark_go;
   logic [1:0] entries_freed;
   logic [MISS_ENTRIES-1:0] marking;
@@ -275,26 +271,15 @@ module odp_miss
   // entries off its path, and a cycle is lost when that credit has just gone.
   logic host_turn;
   logic fill_mark_waiting;
+  logic fill_mark_turn;
   logic issue;
-  logic [BANK_BITS-1:0] issue_bank;
 
   assign fence_go = fence_valid & ~park_go;
   assign host_go = host_wants & ~park_go & ~fence_go & (host_turn | ~fill_mark_waiting);
-  assign fill_mark_go = fill_mark_valid & ~park_go & ~fence_go & ~host_go;
+  assign fill_mark_turn = ~park_go & ~fence_go & ~host_go;
+  assign fill_mark_go = fill_mark_valid & fill_mark_turn;
   assign host_pop = host_go | host_drop;
-  assign issue = park_go | fence_go | host_go | fill_mark_go;
-
-  always_comb begin
-    if (park_go) begin
-      issue_bank = park_mark.bank;
-    end else if (fence_go) begin
-      issue_bank = fence_bank;
-    end else if (host_go) begin
-      issue_bank = host_bank;
-    end else begin
-      issue_bank = fill_mark_bank;
-    end
-  end
+  assign issue = park_go | fence_go | host_go;
 
   assign fill_go = host_go & is_fill;
   assign ready_go = host_go & is_ready;
@@ -338,50 +323,67 @@ module odp_miss
     end
   end
 
-  // host op register
+  // Host op register. The entry data of a FILL (marks and entry) and a fill's whole MARK come from
+  // the miss table a cycle later, from the entries that it picked, so the search over the entries
+  // stays off the register. The register loads the host head's fields whenever no park mark or
+  // fence goes, and mark_turn_q, set after a cycle in which none of the three went, puts the
+  // table's MARK in their place. The late host_go thus reaches two flags and no data select.
   odp_hostop_t hostop_q;
+  logic mark_turn_q;
+  logic picked_mark_valid;
+  logic [KEY_BITS-1:0] picked_mark_key;
+  logic [BANK_BITS-1:0] picked_mark_bank;
+  logic [15:0] picked_mark_mask;
+  logic [15:0] picked_fill_ready;
+  logic [15:0] picked_fill_inval;
+  logic [3:0] picked_fill_entry;
+  logic fill_sent;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       hostop_q <= '0;
+      mark_turn_q <= 1'b0;
     end else begin
       hostop_q.valid <= issue;
-      hostop_q.bank <= 3'(issue_bank);
+      mark_turn_q <= fill_mark_turn;
       if (park_go) begin
+        hostop_q.bank <= 3'(park_mark.bank);
         hostop_q.op <= OP_MARK;
         hostop_q.key <= park_mark.key;
         hostop_q.mask <= park_mark.mask;
         hostop_q.tag <= '0;
       end else if (fence_go) begin
+        hostop_q.bank <= 3'(fence_bank);
         hostop_q.op <= OP_MARK;
         hostop_q.key <= {38'd0, fence_slot};
         hostop_q.mask <= '0;
         hostop_q.tag <= '0;
-      end else if (host_go) begin
+      end else begin
+        hostop_q.bank <= 3'(host_bank);
         hostop_q.key <= host_head.key;
+        hostop_q.mask <= host_head.mask;
         if (is_fill) begin
           hostop_q.op <= OP_FILL;
-          hostop_q.mask <= fill_present;
-          hostop_q.tag <= fill_entry;
+          hostop_q.tag <= '0;
         end else if (is_ready) begin
           hostop_q.op <= OP_READY;
-          hostop_q.mask <= host_head.mask;
           hostop_q.tag <= '0;
         end else begin
           hostop_q.op <= OP_INVAL;
-          hostop_q.mask <= host_head.mask;
           hostop_q.tag <= {2'b00, slot_index};
         end
-      end else begin
-        hostop_q.op <= OP_MARK;
-        hostop_q.key <= fill_mark_key;
-        hostop_q.mask <= fill_mark_mask;
-        hostop_q.tag <= '0;
       end
     end
   end
 
-  assign hostop = hostop_q;
+  assign fill_sent = hostop_q.valid & (hostop_q.op == OP_FILL);
+  assign hostop.valid = hostop_q.valid | picked_mark_valid;
+  assign hostop.bank = mark_turn_q ? 3'(picked_mark_bank) : hostop_q.bank;
+  assign hostop.op = mark_turn_q ? OP_MARK : hostop_q.op;
+  assign hostop.key = mark_turn_q ? picked_mark_key : hostop_q.key;
+  assign hostop.mask = mark_turn_q ? picked_mark_mask
+                     : fill_sent ? (hostop_q.mask & ~picked_fill_inval) | picked_fill_ready : hostop_q.mask;
+  assign hostop.tag = mark_turn_q ? 4'd0 : fill_sent ? picked_fill_entry : hostop_q.tag;
 
   // park page events
   logic event_valid_q;
@@ -539,8 +541,6 @@ module odp_miss
     .host_load     (host_load),
     .host_next_key (host_next.key),
     .fill_hit      (fill_hit),
-    .fill_entry    (fill_entry),
-    .fill_present  (fill_present),
     .host_offer    (host_offer),
     .fill_go       (fill_go),
     .ready_go      (ready_go),
@@ -551,9 +551,14 @@ module odp_miss
     .bank_open     (bank_open),
     .mark_valid    (fill_mark_valid),
     .mark_bank     (fill_mark_bank),
-    .mark_key      (fill_mark_key),
-    .mark_mask     (fill_mark_mask),
     .mark_take     (fill_mark_go),
+    .picked_mark_valid (picked_mark_valid),
+    .picked_mark_key   (picked_mark_key),
+    .picked_mark_bank  (picked_mark_bank),
+    .picked_mark_mask  (picked_mark_mask),
+    .picked_fill_ready (picked_fill_ready),
+    .picked_fill_inval (picked_fill_inval),
+    .picked_fill_entry (picked_fill_entry),
     .freed         (entries_freed),
     .marking       (marking)
   );

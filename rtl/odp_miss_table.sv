@@ -38,8 +38,6 @@ module odp_miss_table
   input  logic                 host_load,
   input  logic [KEY_BITS-1:0]  host_next_key,
   output logic                 fill_hit,
-  output logic [3:0]           fill_entry,
-  output logic [15:0]          fill_present,
   input  logic                 host_offer,
   input  logic                 fill_go,
   input  logic                 ready_go,
@@ -54,9 +52,16 @@ module odp_miss_table
   input  logic [NUM_BANKS-1:0] bank_open,
   output logic                 mark_valid,
   output logic [BANK_BITS-1:0] mark_bank,
-  output logic [KEY_BITS-1:0]  mark_key,
-  output logic [15:0]          mark_mask,
   input  logic                 mark_take,
+
+  // the entries that fill_vector and the MARK search picked in the previous cycle
+  output logic                 picked_mark_valid,
+  output logic [KEY_BITS-1:0]  picked_mark_key,
+  output logic [BANK_BITS-1:0] picked_mark_bank,
+  output logic [15:0]          picked_mark_mask,
+  output logic [15:0]          picked_fill_ready,
+  output logic [15:0]          picked_fill_inval,
+  output logic [3:0]           picked_fill_entry,
 
   output logic [1:0]           freed,
   output logic [MISS_ENTRIES-1:0] marking
@@ -316,8 +321,6 @@ module odp_miss_table
   // host message lookup, marks only until the FILL op has left
   logic [MISS_ENTRIES-1:0] host_match;
   logic [MISS_ENTRIES-1:0] fill_vector;
-  logic [15:0] fill_invmark;
-  logic [15:0] fill_readymark;
 
   always_comb begin
     for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
@@ -327,18 +330,6 @@ module odp_miss_table
 
   assign fill_vector = host_match & is_requested;
   assign fill_hit = fill_vector != '0;
-  assign fill_entry = encode16(fill_vector);
-
-  always_comb begin
-    fill_invmark = '0;
-    fill_readymark = '0;
-    for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
-      fill_invmark = fill_invmark | (invmark[entry] & {16{fill_vector[entry]}});
-      fill_readymark = fill_readymark | (readymark[entry] & {16{fill_vector[entry]}});
-    end
-  end
-
-  assign fill_present = (host_mask & ~fill_invmark) | fill_readymark;
 
   // fill requests
   logic [MISS_ENTRIES-1:0] request_pick;
@@ -367,15 +358,49 @@ module odp_miss_table
   assign mark_valid = mark_ready != '0;
 
   always_comb begin
-    mark_key = '0;
-    mark_mask = '0;
     mark_bank = '0;
     for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
-      mark_key = mark_key | (line[entry].key & {KEY_BITS{mark_pick[entry]}});
-      mark_mask = mark_mask | (readymark[entry] & {16{mark_pick[entry]}});
       mark_bank = mark_bank | (line[entry].bank & {BANK_BITS{mark_pick[entry]}});
     end
   end
+
+  // The entry data of a FILL or MARK op is read from the entry in the cycle after the op is sent,
+  // and joins the host op register's output, so the search over the entries stays off that
+  // register. It is the same data as at the send: a line loads only into a free entry, a marking
+  // entry's marks never change, and a requested entry's marks change only for a PAGE_READY or
+  // INVALIDATE that goes, never in the cycle of its FILL. Both picks are registered in every
+  // cycle, and the host op register tells whether their op went, so no go signal reaches the 32
+  // pick flops.
+  logic [MISS_ENTRIES-1:0] fill_pick_q;
+  logic [MISS_ENTRIES-1:0] mark_pick_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_pick_q <= '0;
+      mark_pick_q <= '0;
+    end else begin
+      fill_pick_q <= fill_vector;
+      mark_pick_q <= mark_pick;
+    end
+  end
+
+  always_comb begin
+    picked_mark_key = '0;
+    picked_mark_bank = '0;
+    picked_mark_mask = '0;
+    picked_fill_ready = '0;
+    picked_fill_inval = '0;
+    for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+      picked_mark_key = picked_mark_key | (line[entry].key & {KEY_BITS{mark_pick_q[entry]}});
+      picked_mark_bank = picked_mark_bank | (line[entry].bank & {BANK_BITS{mark_pick_q[entry]}});
+      picked_mark_mask = picked_mark_mask | (readymark[entry] & {16{mark_pick_q[entry]}});
+      picked_fill_ready = picked_fill_ready | (readymark[entry] & {16{fill_pick_q[entry]}});
+      picked_fill_inval = picked_fill_inval | (invmark[entry] & {16{fill_pick_q[entry]}});
+    end
+  end
+
+  assign picked_mark_valid = mark_pick_q != '0;
+  assign picked_fill_entry = encode16(fill_pick_q);
 
   // entry state
   logic finish_marks;
