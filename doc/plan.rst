@@ -282,6 +282,28 @@ once when the mask is empty). A MISS notice never joins a marking entry. If
 FILLED waited for a host queue entry instead, a full notice queue and a full
 host queue at one bank would wait for each other.
 
+Both lookups of the miss table start from flops. For every entry the table
+keeps whether its line equals the key at the head of the notice intake, and
+whether it equals the key at the head of the host intake. Each bit is computed
+a cycle ahead from what the line and the head will hold after the edge (a free
+entry's line takes the notice key whenever a MISS waits), so no 40-bit compare
+lies between a head register and the merge or fill decision. A MISS notice is
+taken without a search for a free entry. Every MISS notice on its way holds a
+miss credit and the credits out plus the entries in use never exceed 16, so
+the notice always finds one, and the notice intake's pop depends on no entry
+state.
+
+The host op register holds the fields of a park mark, a fence or the host
+message at the head. The entry data of a FILL (its present bits and entry)
+and of a fill's MARK (line and mask) is added after the register, in the next
+cycle, from the entry that the fill lookup or the MARK search picked. The
+table registers both picks in every cycle. The data cannot change at that
+edge, because a line loads only into a free entry, a marking entry's marks
+never change, and a requested entry's marks change only for a PAGE_READY or
+INVALIDATE that goes, which is never in the cycle of its own FILL. The request
+crossbar's host op register, a pure copy, therefore takes the same op in the
+same cycle as before, and the search over 16 entries ends at the pick flops.
+
 A pipe sends a fault report when its head placement has an absent page or a
 page flagged by the held filter. The decision in ``odp_miss`` adds the pages
 that match an invalidation slot not yet complete, asks ``odp_park`` whether an
@@ -1229,6 +1251,18 @@ reason from a report, a review or a failing test, and is listed here.
        at the slow corner, 977 failing endpoints, led by
        ``u_miss.u_covered_gate`` and the replay output gates behind
        ``rp_tready``). The testbench's figures are unchanged.
+   * - 4774660, 0ccdeae, 3159eb4
+     - The miss table compares its lines with the intake heads a cycle
+       ahead, takes a MISS notice without a search for a free entry, and
+       adds the entry data of a FILL or a fill's MARK to the host op after
+       its register, as described under "Misses, faults and parking". The
+       reason is setup at the slow corner in the clock stage of runs r14
+       and r15, ``u_miss.hostop`` and ``u_note_intake.head``: about 950 ps of
+       logic from ``u_miss.host_credit`` into the host op register (-81.9 ps
+       on ``hostop[53]`` during repair in r15) and about 960 ps from
+       ``u_table.state`` into the notice intake head (-217.1 ps before
+       repair in r14). The ports show the same transfers in the same cycles
+       in all eleven runs of the testbench, and its figures are unchanged.
 
 Measured figures
 ----------------
