@@ -480,14 +480,18 @@ module odp_miss_table
   // Key compares made a cycle ahead, so the merge and fill lookups start from flops. Each bit is
   // computed from what the line and the intake head hold after the edge: a free entry's line takes
   // the notice key whenever a MISS waits, and a head takes its intake's next message on a load.
-  // Lines and heads reset to zero, so every entry starts equal.
+  // Lines and heads reset to zero, so every entry starts equal. The host head's two compares with
+  // the notice key are joined by gates and not by a select, because synthesis would otherwise
+  // share one compare behind a select on the late host_load.
   logic note_next_equal_new;
   logic host_next_equal_new;
   logic host_equal_new;
+  logic host_same_new;
 
   assign note_next_equal_new = note_next_key == note.key;
   assign host_next_equal_new = host_next_key == note.key;
   assign host_equal_new = host_key == note.key;
+  assign host_same_new = (host_load & host_next_equal_new) | (~host_load & host_equal_new);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -497,7 +501,7 @@ module odp_miss_table
       for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
         if (note_miss && is_free[entry]) begin
           note_same[entry] <= ~note_load | note_next_equal_new;
-          host_same[entry] <= host_load ? host_next_equal_new : host_equal_new;
+          host_same[entry] <= host_same_new;
         end else begin
           if (note_load) begin
             note_same[entry] <= note_next_key == line[entry].key;

@@ -100,7 +100,7 @@ mutants = [
      "note_same[entry] <= ~note_load | note_next_equal_new;",
      "note_same[entry] <= 1'b1;"),
     ("host_compare_ignores_new_line", "odp_miss_table.sv",
-     "host_same[entry] <= host_load ? host_next_equal_new : host_equal_new;",
+     "host_same[entry] <= host_same_new;",
      "host_same[entry] <= host_load ? host_next_key == line[entry].key : host_same[entry];"),
     ("fill_ignores_invmark", "odp_miss.sv",
      ": fill_sent ? (hostop_q.mask & ~picked_fill_inval) | picked_fill_ready : hostop_q.mask;",
