@@ -1251,7 +1251,7 @@ reason from a report, a review or a failing test, and is listed here.
        at the slow corner, 977 failing endpoints, led by
        ``u_miss.u_covered_gate`` and the replay output gates behind
        ``rp_tready``). The testbench's figures are unchanged.
-   * - 4774660, 0ccdeae, 3159eb4
+   * - 4774660, 0ccdeae, 3159eb4, 784f1c8
      - The miss table compares its lines with the intake heads a cycle
        ahead, takes a MISS notice without a search for a free entry, and
        adds the entry data of a FILL or a fill's MARK to the host op after
