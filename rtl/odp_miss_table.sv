@@ -19,6 +19,8 @@ module odp_miss_table
   input  logic                 note_valid,
   input  odp_note_t            note,
   input  logic [BANK_BITS-1:0] note_bank,
+  input  logic                 note_load,
+  input  logic [KEY_BITS-1:0]  note_next_key,
   output logic                 note_take,
   output logic                 merged,
   output logic                 allocated,
@@ -33,9 +35,9 @@ module odp_miss_table
   // host messages
   input  logic [KEY_BITS-1:0]  host_key,
   input  logic [15:0]          host_mask,
+  input  logic                 host_load,
+  input  logic [KEY_BITS-1:0]  host_next_key,
   output logic                 fill_hit,
-  output logic [3:0]           fill_entry,
-  output logic [15:0]          fill_present,
   input  logic                 host_offer,
   input  logic                 fill_go,
   input  logic                 ready_go,
@@ -50,9 +52,16 @@ module odp_miss_table
   input  logic [NUM_BANKS-1:0] bank_open,
   output logic                 mark_valid,
   output logic [BANK_BITS-1:0] mark_bank,
-  output logic [KEY_BITS-1:0]  mark_key,
-  output logic [15:0]          mark_mask,
   input  logic                 mark_take,
+
+  // the entries that fill_vector and the MARK search picked in the previous cycle
+  output logic                 picked_mark_valid,
+  output logic [KEY_BITS-1:0]  picked_mark_key,
+  output logic [BANK_BITS-1:0] picked_mark_bank,
+  output logic [15:0]          picked_mark_mask,
+  output logic [15:0]          picked_fill_ready,
+  output logic [15:0]          picked_fill_inval,
+  output logic [3:0]           picked_fill_entry,
 
   output logic [1:0]           freed,
   output logic [MISS_ENTRIES-1:0] marking
@@ -112,6 +121,9 @@ module odp_miss_table
   logic [15:0] walk_present;
   logic [15:0] walk_mark;
 
+  logic [MISS_ENTRIES-1:0] note_same;
+  logic [MISS_ENTRIES-1:0] host_same;
+
   // entry classes
   logic [MISS_ENTRIES-1:0] is_free;
   logic [MISS_ENTRIES-1:0] is_alloc;
@@ -138,25 +150,25 @@ module odp_miss_table
   logic merge_hit;
   logic merge_take;
   logic alloc_take;
-  logic any_free;
   logic [3:0] merge_entry;
   logic [3:0] alloc_entry;
 
   always_comb begin
     for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
-      note_match[entry] = is_open[entry] & (line[entry].key == note.key);
+      note_match[entry] = is_open[entry] & note_same[entry];
     end
   end
 
   assign merge_hit = note_match != '0;
   assign merge_entry = encode16(note_match);
   assign free_pick = lowest16(is_free);
-  assign any_free = is_free != '0;
   assign alloc_entry = encode16(free_pick);
 
-  // A MISS with no entry to join and none free would break the credit count, so it waits. A
-  // FILLED waits while a waiter write is still on its way, so that its walk sees every waiter.
-  assign take_miss = note_valid & ~walking & (note.kind == NOTE_MISS) & (merge_hit | any_free);
+  // A MISS is taken without a check for a free entry. Every MISS notice on its way holds a miss
+  // credit, and the credits out plus the entries in use never exceed the 16 entries, so a MISS at
+  // the head always finds one. A FILLED waits while a waiter write is still on its way, so that its
+  // walk sees every waiter.
+  assign take_miss = note_valid & ~walking & (note.kind == NOTE_MISS);
   assign take_filled = note_valid & ~walking & ~waiter_write & (note.kind == NOTE_FILLED);
   assign note_take = take_miss | take_filled;
   assign merge_take = take_miss & merge_hit;
@@ -309,29 +321,15 @@ module odp_miss_table
   // host message lookup, marks only until the FILL op has left
   logic [MISS_ENTRIES-1:0] host_match;
   logic [MISS_ENTRIES-1:0] fill_vector;
-  logic [15:0] fill_invmark;
-  logic [15:0] fill_readymark;
 
   always_comb begin
     for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
-      host_match[entry] = (is_alloc[entry] | is_requested[entry]) & (line[entry].key == host_key);
+      host_match[entry] = (is_alloc[entry] | is_requested[entry]) & host_same[entry];
     end
   end
 
   assign fill_vector = host_match & is_requested;
   assign fill_hit = fill_vector != '0;
-  assign fill_entry = encode16(fill_vector);
-
-  always_comb begin
-    fill_invmark = '0;
-    fill_readymark = '0;
-    for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
-      fill_invmark = fill_invmark | (invmark[entry] & {16{fill_vector[entry]}});
-      fill_readymark = fill_readymark | (readymark[entry] & {16{fill_vector[entry]}});
-    end
-  end
-
-  assign fill_present = (host_mask & ~fill_invmark) | fill_readymark;
 
   // fill requests
   logic [MISS_ENTRIES-1:0] request_pick;
@@ -360,15 +358,49 @@ module odp_miss_table
   assign mark_valid = mark_ready != '0;
 
   always_comb begin
-    mark_key = '0;
-    mark_mask = '0;
     mark_bank = '0;
     for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
-      mark_key = mark_key | (line[entry].key & {KEY_BITS{mark_pick[entry]}});
-      mark_mask = mark_mask | (readymark[entry] & {16{mark_pick[entry]}});
       mark_bank = mark_bank | (line[entry].bank & {BANK_BITS{mark_pick[entry]}});
     end
   end
+
+  // The entry data of a FILL or MARK op is read from the entry in the cycle after the op is sent,
+  // and joins the host op register's output, so the search over the entries stays off that
+  // register. It is the same data as at the send: a line loads only into a free entry, a marking
+  // entry's marks never change, and a requested entry's marks change only for a PAGE_READY or
+  // INVALIDATE that goes, never in the cycle of its FILL. Both picks are registered in every
+  // cycle, and the host op register tells whether their op went, so no go signal reaches the 32
+  // pick flops.
+  logic [MISS_ENTRIES-1:0] fill_pick_q;
+  logic [MISS_ENTRIES-1:0] mark_pick_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_pick_q <= '0;
+      mark_pick_q <= '0;
+    end else begin
+      fill_pick_q <= fill_vector;
+      mark_pick_q <= mark_pick;
+    end
+  end
+
+  always_comb begin
+    picked_mark_key = '0;
+    picked_mark_bank = '0;
+    picked_mark_mask = '0;
+    picked_fill_ready = '0;
+    picked_fill_inval = '0;
+    for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+      picked_mark_key = picked_mark_key | (line[entry].key & {KEY_BITS{mark_pick_q[entry]}});
+      picked_mark_bank = picked_mark_bank | (line[entry].bank & {BANK_BITS{mark_pick_q[entry]}});
+      picked_mark_mask = picked_mark_mask | (readymark[entry] & {16{mark_pick_q[entry]}});
+      picked_fill_ready = picked_fill_ready | (readymark[entry] & {16{fill_pick_q[entry]}});
+      picked_fill_inval = picked_fill_inval | (invmark[entry] & {16{fill_pick_q[entry]}});
+    end
+  end
+
+  assign picked_mark_valid = mark_pick_q != '0;
+  assign picked_fill_entry = encode16(fill_pick_q);
 
   // entry state
   logic finish_marks;
@@ -443,6 +475,43 @@ module odp_miss_table
     end
 
     assign line[entry] = line_q;
+  end
+
+  // Key compares made a cycle ahead, so the merge and fill lookups start from flops. Each bit is
+  // computed from what the line and the intake head hold after the edge: a free entry's line takes
+  // the notice key whenever a MISS waits, and a head takes its intake's next message on a load.
+  // Lines and heads reset to zero, so every entry starts equal. The host head's two compares with
+  // the notice key are joined by gates and not by a select, because synthesis would otherwise
+  // share one compare behind a select on the late host_load.
+  logic note_next_equal_new;
+  logic host_next_equal_new;
+  logic host_equal_new;
+  logic host_same_new;
+
+  assign note_next_equal_new = note_next_key == note.key;
+  assign host_next_equal_new = host_next_key == note.key;
+  assign host_equal_new = host_key == note.key;
+  assign host_same_new = (host_load & host_next_equal_new) | (~host_load & host_equal_new);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      note_same <= '1;
+      host_same <= '1;
+    end else begin
+      for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+        if (note_miss && is_free[entry]) begin
+          note_same[entry] <= ~note_load | note_next_equal_new;
+          host_same[entry] <= host_same_new;
+        end else begin
+          if (note_load) begin
+            note_same[entry] <= note_next_key == line[entry].key;
+          end
+          if (host_load) begin
+            host_same[entry] <= host_next_key == line[entry].key;
+          end
+        end
+      end
+    end
   end
 
   // Invalidation and ready marks of an outstanding fill. Once the FILL op has left, readymark is
