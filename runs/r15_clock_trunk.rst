@@ -183,7 +183,8 @@ clock-stage database. Global route took 16 minutes and read the same -347.1
 ps. ``repair_design`` on global-route parasitics then found 187 slew
 violations and inserted 259 buffers in 187 nets, after which 408 endpoints
 failed setup, the worst at -259.0 ps (``u_miss.hostop[1]``) after 20
-iterations of setup repair and -255.4 ps after 30. The run was still in its
+iterations of setup repair, -255.4 ps after 30 and -90.5 ps after 180
+(``u_miss.u_pages.u_candidate_gate`` enable). The run was still in its
 setup repair, about 10 iterations a minute, when the session ended, so its
 final setup, hold and run time are not known. A cap of 300 iterations is too
 long for the stage's time budget at that rate.

@@ -37,7 +37,7 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review tabl
 Open: every open sign-off item stands in `signoff/pending` with its figure. The main ones are:
 
 - detailed routing: the router ran only its first pass (47,066 violations, half of them on M2), so routing, DRC (judged rules on M4 and a few vias) and LVS (2,746 shorts) fail; the later passes are the next work;
-- setup at the slow corner (-363 ps, 977 endpoints in the sign-off of r11): the core clock now has a distribution of its own (`doc/plan.rst`, "Clocking"; `runs/r15_clock_trunk.rst`), with a copy of each clock gate beside each cluster of its registers. On the clock stage of run r18 (placement parasitics) setup after repair is -53.6 ps with 87 failing endpoints (r12: -287.5 ps), and what is left are logic paths in `odp_miss` (`u_miss.hostop`, the miss intake heads), `credit_q` in the banks and the output `pl3_ready`. r18's global route (no overflow, 25 minutes, hold +9.7 ps after 264 more hold buffers) read -347.3 ps, from one unbuffered 66 fF wire to `u_miss.hostop`; the stage now repairs slew, capacitance and setup on global-route parasitics before hold (run r18g: 187 slew violations mended, -259 ps left at `u_miss.hostop` when the session ended during its setup repair). No database since r11 has been routed or signed off;
+- setup at the slow corner (-363 ps, 977 endpoints in the sign-off of r11): the core clock now has a distribution of its own (`doc/plan.rst`, "Clocking"; `runs/r15_clock_trunk.rst`), with a copy of each clock gate beside each cluster of its registers. On the clock stage of run r18 (placement parasitics) setup after repair is -53.6 ps with 87 failing endpoints (r12: -287.5 ps), and what is left are logic paths in `odp_miss` (`u_miss.hostop`, the miss intake heads), `credit_q` in the banks and the output `pl3_ready`. r18's global route (no overflow, 25 minutes, hold +9.7 ps after 264 more hold buffers) read -347.3 ps, from one unbuffered 66 fF wire to `u_miss.hostop`; the stage now repairs slew, capacitance and setup on global-route parasitics before hold (run r18g: 187 slew violations mended, -90.5 ps left (a gate enable) at iteration 180 of its setup repair when the session ended). No database since r11 has been routed or signed off;
 - hold at the fast corner (-21.7 ps, 387 endpoints, in both modes, r11): the tree of r18 needed 3,410 hold buffers against 9,248 for r12's, but its repair stopped 96 endpoints short at FF, at the first flops of two chains (no scan port buffer on that placement) and at inputs of pipe 1, where the input budget's reference register parts from the port register at the trunk's root (review row R28);
 - slew: 483 pins over the limit in r11, led by the clock gates' test enables and the first scan input of chain 6. The flow now builds its own trees for `scan_en` and the nets that `scan_mode` holds constant, buffers every scan port and ends each chain at the flop nearest its pin (run r19: no pin over the limit at placement at any corner); not yet measured after the tree or at sign-off;
 - skew at the port registers (up to 73.9 ps against 30 in r11) and the clock-pin slew at TT (270.6 ps against 60): on r18's clock stage `make skew` passes (21.7 ps west, 22.8 ps east at SS, 15.6 ps at FF) and the worst clock-pin slew at TT is 42.0 ps, both on placement parasitics;
