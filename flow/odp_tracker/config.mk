@@ -85,18 +85,12 @@ export HOLD_SLACK_MARGIN = 10
 # upper layers keep more of their tracks than the stock 25% derating leaves.
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 # Global route is the project's own step (flow/scripts/global_route.tcl): it
-# repairs hold and antennas, not setup (the worst setup paths after the tree
-# are clock gate enables that sizing cannot mend, runs r08 and r10).
+# repairs slew, setup, hold and antennas on the global routes.
 
 # detailed routing
 # The detailed router's own antenna loop reruns the whole router for each
 # round; antennas are repaired on the global routes instead.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# The first pass of run r08 took an hour at 13 threads and left 46,262
-# violations. In this first full pass the router stops after that first pass
-# (iteration 0) and the database keeps what is left, for sign-off to count;
-# the later passes are closure work.
-export DETAILED_ROUTE_END_ITERATION = 0
 
 # finishing
 

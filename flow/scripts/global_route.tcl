@@ -36,7 +36,7 @@ set_placement_padding -global \
 # long (1,036 ps of slew), and setup fell from -53.6 ps to -347.1 ps.
 global_route -start_incremental
 repair_design -verbose
-repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -max_iterations 300 -verbose
+repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -max_iterations 150 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
