@@ -135,6 +135,79 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
+# Hand-off views of a routed variant, in results/handoff: GDS, netlist, LEF
+# abstract, SPEF and a Liberty model at each corner, and the SDC of each mode.
+# The flow's final files are only read here, so no flow stage reruns.
+HANDOFF := $(RESULTS)/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_SDC := $(WORK)/$(VARIANT)/objects/handoff_views.sdc
+HANDOFF_ENV = ODP_HANDOFF_DB=$(RESULTS)/6_final.odb ODP_HANDOFF_DIR=$(HANDOFF) ODP_HANDOFF_SDC=$(HANDOFF_SDC)
+HANDOFF_VIEWS := $(HANDOFF)/odp_tracker.gds $(HANDOFF)/odp_tracker.v $(HANDOFF)/odp_tracker.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/odp_tracker_$(corner).spef $(HANDOFF)/odp_tracker_$(corner).lib) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/odp_tracker.$(mode).sdc)
+
+.PHONY: handoff check-views check-views-selftest
+handoff: $(HANDOFF_VIEWS)
+	$(MAKE) --no-print-directory check-views
+
+$(RESULTS)/6_final.odb:
+	@echo "variant $(VARIANT) has no routed database $@"; exit 1
+
+$(HANDOFF)/odp_tracker.gds $(HANDOFF)/odp_tracker.v: $(RESULTS)/6_final.odb
+	@test -f $(RESULTS)/6_final$(suffix $@) || { echo "handoff: no $(RESULTS)/6_final$(suffix $@)"; exit 1; }
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final$(suffix $@) $@
+
+$(HANDOFF)/odp_tracker.%.sdc: constraints/odp_tracker.%.sdc constraints/odp_tracker.sdc scripts/handoff_sdc.py
+	mkdir -p $(HANDOFF)
+	$(PYTHON) scripts/handoff_sdc.py $< $@
+
+$(HANDOFF_SDC): constraints/odp_tracker.func.sdc constraints/odp_tracker.sdc scripts/handoff_sdc.py
+	mkdir -p $(dir $@)
+	$(PYTHON) scripts/handoff_sdc.py $< $@ --no-driving-cell
+
+# one extraction for all three corners (the kit has one set of rules)
+$(HANDOFF)/odp_tracker_SS.spef $(HANDOFF)/odp_tracker.lef &: $(RESULTS)/6_final.odb flow/scripts/handoff_extract.tcl
+	mkdir -p $(HANDOFF)
+	env $(HANDOFF_ENV) $(call ORFS_RUN,flow/scripts/handoff_extract.tcl,handoff_extract)
+	mv $(HANDOFF)/odp_tracker.spef $(HANDOFF)/odp_tracker_SS.spef
+
+$(HANDOFF)/odp_tracker_TT.spef $(HANDOFF)/odp_tracker_FF.spef: $(HANDOFF)/odp_tracker_SS.spef
+	cp $< $@
+
+# a session for each corner, with that corner's libraries alone
+$(HANDOFF)/odp_tracker_%.lib: $(HANDOFF)/odp_tracker_%.spef $(HANDOFF_SDC) flow/scripts/handoff_model.tcl
+	env $(HANDOFF_ENV) ODP_HANDOFF_CORNER=$* $(call ORFS_RUN,flow/scripts/handoff_model.tcl,handoff_model_$*)
+	@test -s $@ || { echo "handoff: no model written for $*"; exit 1; }
+
+# Ports of the netlist, the LEF and each Liberty model agree, and each model
+# has the clocks with their checks and clock-to-output arcs.
+VIEWS_DIR ?= $(HANDOFF)
+check-views:
+	$(PYTHON) scripts/check_views.py --netlist $(VIEWS_DIR)/odp_tracker.v --lef $(VIEWS_DIR)/odp_tracker.lef \
+		$(foreach corner,$(HANDOFF_CORNERS),--liberty $(VIEWS_DIR)/odp_tracker_$(corner).lib)
+
+# The views check must pass the small good views and reject each bad one, with
+# the miss that its "expect:" line names; a bad file stands in for the good
+# file of its kind.
+VIEWS_CASES := tests/cases/views
+check-views-selftest:
+	mkdir -p $(WORK)
+	$(PYTHON) scripts/check_views.py --netlist $(VIEWS_CASES)/good.v --lef $(VIEWS_CASES)/good.lef \
+		--liberty $(VIEWS_CASES)/good.lib > $(WORK)/views_selftest.out 2>&1 || { \
+		cat $(WORK)/views_selftest.out; echo "check_views failed the good views"; exit 1; }
+	for bad in $(VIEWS_CASES)/bad_*; do \
+		netlist=$(VIEWS_CASES)/good.v; lef=$(VIEWS_CASES)/good.lef; liberty=$(VIEWS_CASES)/good.lib; \
+		case $$bad in *.v) netlist=$$bad;; *.lef) lef=$$bad;; *.lib) liberty=$$bad;; esac; \
+		expect=$$(head -1 $$bad | sed -E 's/^.*expect: //; s/ \*\/$$//'); \
+		if $(PYTHON) scripts/check_views.py --netlist $$netlist --lef $$lef --liberty $$liberty \
+			> $(WORK)/views_selftest.out 2>&1; then echo "check_views passed $$bad"; exit 1; fi; \
+		grep -qF "$$expect" $(WORK)/views_selftest.out || { \
+			echo "$$bad failed without: $$expect"; cat $(WORK)/views_selftest.out; exit 1; }; \
+		echo "$$bad rejected: $$expect"; \
+	done
+
 # CI: through placement, then the gates. A name in the SDC that matches
 # nothing is only a warning to the timer, so its log is searched for them.
 UNMATCHED := \[WARNING STA-[0-9]+\] ([a-z ]+ '[^']+' not found|no valid objects)
