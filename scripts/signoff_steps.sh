@@ -3,9 +3,11 @@
 #
 #   signoff_steps.sh MAKE LOGDIR
 #
-# The design is built to GDS first. The whole signoff run, which takes the
-# longest, then runs beside the project's own checks; the skew check comes
-# last, since it reads the slow-corner SPEF that the signoff run extracts.
+# The design is built to GDS and its hand-off views first, so that the
+# signoff run compares the committed views with fresh ones. The whole signoff
+# run, which takes the longest, then runs beside the project's own checks; the
+# skew check comes last, since it reads the slow-corner SPEF that the signoff
+# run extracts.
 # Every step runs even when another fails; the last line gives the totals and
 # the exit status is 0 only when every step passed.
 set -u
@@ -36,6 +38,7 @@ step() { # step
 }
 
 step final
+step handoff
 
 start_full=$(date +%s)
 $make_cmd --no-print-directory signoff-full > "$logs/signoff-full.log" 2>&1 &
