@@ -43,6 +43,7 @@ Open: every open sign-off item stands in `signoff/pending` with its figure. The 
 - skew at the port registers (up to 73.9 ps against 30 in r11) and the clock-pin slew at TT (270.6 ps against 60): on r18's clock stage `make skew` passes (21.7 ps west, 22.8 ps east at SS, 15.6 ps at FF) and the worst clock-pin slew at TT is 42.0 ps, both on placement parasitics;
 - the flow's SDC timed scan inputs at the core period; since run r12 setup into `SI` gets the shift period there (see `doc/constraints.rst`), which took the setup after global route from -337 to -294 ps;
 - the `rtl` check, which fails on register names: synthesis names the elements of unpacked arrays by one flat index (`waiter[0][N]` for the RTL's `waiter[51][9]`), so 2,554 RTL registers find no partner (8,706 s on the final netlist of r11); synthesis now runs read_slang with `--no-implicit-memories`, and the check proved every point on the netlist of that synthesis in 1,597 s (run r12, through global route only);
+- the hand-off views: `views/base` holds the LEF abstract and the SS, TT and FF Liberty models made by `make handoff` from the final database of r11 (dirty, as above), and the sign-off check `rebuilt` compares them with those built from the base database, so they must be made again from the final base run; the block as a macro for the top is described in "odp_tracker integration";
 - the cell count: the plan now gives the measured 108,755 cells of the 4-bank synthesis (`doc/plan.rst`, "Cell count"); the final database of r11 had 114,045, and r18's clock stage 111,600.
 
 The design is flat, so the check of flat timing across a hierarchy does not apply.
@@ -58,6 +59,7 @@ The design is flat, so the check of flat timing across a hierarchy does not appl
 | Four-state reset | `make fourstate` (self-test `make fourstate-selftest`) | no control output is X or Z after reset (Icarus) |
 | Scan shift | `make scan-shift NETLIST=...` (self-test `make scan-shift-selftest`) | every chain traced and a pattern flushed through it on the gate netlist |
 | Skew at port registers | `make skew SKEW_DB=...` (self-test `make skew-selftest`) | port registers within 30 ps of their clock's mean arrival, at each corner |
+| Hand-off views | `make check-views` (self-test `make check-views-selftest`) | every netlist port in the LEF and each Liberty model with its direction, the supply pins, the clocks with setup, hold and clock-to-output arcs |
 
 Each self-test shows its check failing on a bad input.
 
@@ -69,8 +71,9 @@ The project's sign-off is the machine's `signoff` command; only `SIGNOFF PASS` i
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage through `signoff`, the four-state check and its self-test, the unit benches, the self-tests of the floorplan and skew checks, the flow through placement with its gates, the scan shift on the placed netlist, and `signoff run --early` on the placed database; its last line gives the totals |
-| `make signoff` | the design rebuilt to GDS, then the whole `signoff run` beside the project's own checks on the final database and netlist (scan shift, four-state, SLVT share, floorplan), and the skew check on the sign-off SPEF last; each step timed and counted (`scripts/signoff_steps.sh`); `SIGNOFF_RUN_FLAGS=--record` renews `runs/signoff.csv` |
+| `make ci` | the test command: bench, mutants and coverage through `signoff`, the four-state check and its self-test, the unit benches, the self-tests of the floorplan, skew and views checks, the flow through placement with its gates, the scan shift on the placed netlist, and `signoff run --early` on the placed database; its last line gives the totals |
+| `make signoff` | the design rebuilt to GDS and its hand-off views, then the whole `signoff run` beside the project's own checks on the final database and netlist (scan shift, four-state, SLVT share, floorplan), and the skew check on the sign-off SPEF last; each step timed and counted (`scripts/signoff_steps.sh`); `SIGNOFF_RUN_FLAGS=--record` renews `runs/signoff.csv` |
+| `make handoff VARIANT=...` | the hand-off views of a routed variant in its `results/handoff`: GDS, netlist, LEF abstract, SPEF and a Liberty model at SS, TT and FF, and the SDC of each mode, then `make check-views` (see "odp_tracker integration") |
 | `make picture-final` | `runs/routed.png`, M5 to M7 of the final GDS |
 | `make bench` | `signoff run signoff/odp_tracker.toml --only lock,design,bench` |
 | `make test-unit` | the unit benches of the RTL units |
