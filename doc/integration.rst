@@ -345,9 +345,12 @@ the base variant names them under ``[[rebuilt]]``, so that ``signoff run``
 compares them with those just built (Liberty figures within 1% or 0.5 ps, the
 LEF exactly). ``make signoff`` runs ``make handoff`` after the GDS and before
 the signoff run. The committed files are copies of the views of run r11
-below, and ``signoff run --only rebuilt`` with that build in place of the base
-build found all four equal, which shows that the entries find and read the
-files.
+below. A second ``make handoff`` on another copy of r11's database, from an
+empty ``results/handoff``, wrote the LEF, the three models and both SDC files
+byte for byte the same (the SPEF differs in its date line only), and
+``signoff run --only rebuilt`` with that second build in place of the base
+build found all four committed views equal to it. Both runs took 10 minutes
+at 2 threads.
 
 .. list-table::
    :header-rows: 1
@@ -383,6 +386,12 @@ files.
        with the shared file inlined
      - sign-off checks sdc, constrained and exceptions judge the originals
 
+Each SDC file is one mode's file with the shared constraints inlined. Like
+the originals, it sources the sign-off tool's ``sdc.tcl`` for the mean clock
+arrival that the port delays count from, and it propagates the clocks only
+when ``::clock_tree_built`` is 1, so a session on the routed block sets that
+variable before reading it.
+
 The kit has one set of extraction rules, so the three SPEF files are one
 extraction and are equal. The corners differ only in the cell libraries that
 each timing session reads.
@@ -390,13 +399,33 @@ each timing session reads.
 Each model is written in a session of its own, in which only that corner's
 libraries and that corner's SPEF are loaded. With several corners in one
 session the fast model takes the slow clock-to-output, which hides hold
-misses at the top. The sessions read the platform's NLDM libraries of the
-three threshold voltages that the flow uses (``asap7sc7p5t_AO``, ``INVBUF``,
-``OA``, ``SEQ`` and ``SIMPLE``, each in LVT, RVT and SLVT): the ``*_SS_*``
-files at SS (0.63 V, 100 C), ``*_TT_*`` at TT (0.70 V, 25 C) and ``*_FF_*`` at
-FF (0.77 V, 0 C), as the libraries state their conditions. The SRAM's
-library ``fakeram_256x128.lib`` has a typical view only, and every session
-reads it.
+misses at the top. Each session reads fifteen of the platform's NLDM files in
+``lib/NLDM``, the lists that the flow keeps as ``WC_NLDM_LIB_FILES``,
+``TC_NLDM_LIB_FILES`` and ``BC_NLDM_LIB_FILES`` for the three threshold
+voltages it uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 64
+
+   * - Corner
+     - Conditions
+     - Files, each for LVT, RVT and SLVT
+   * - SS
+     - 0.63 V, 100 C
+     - ``asap7sc7p5t_{AO,OA,SIMPLE}_*VT_SS_nldm_211120.lib.gz``,
+       ``asap7sc7p5t_INVBUF_*VT_SS_nldm_220122.lib.gz``,
+       ``asap7sc7p5t_SEQ_*VT_SS_nldm_220123.lib``
+   * - TT
+     - 0.70 V, 25 C
+     - the same with ``TT``
+   * - FF
+     - 0.77 V, 0 C
+     - the same with ``FF`` (the newer ``SIMPLE_RVT_FF_nldm_250407`` is not
+       read)
+
+The conditions are those that the libraries state. The SRAM's library
+``fakeram_256x128.lib`` has a typical view only, and every session reads it.
 
 The models are written from the functional mode's SDC without
 ``set_driving_cell``, which ``scripts/handoff_sdc.py --no-driving-cell``
