@@ -136,8 +136,9 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 	$(ORFS) do-gds
 
 # Hand-off views of a routed variant, in results/handoff: GDS, netlist, LEF
-# abstract, SPEF and a Liberty model at each corner, and the SDC of each mode.
-# The flow's final files are only read here, so no flow stage reruns.
+# abstract, SPEF and a Liberty model at each corner, and the SDC of each mode,
+# then the views check and the trial top on the new views. The flow's final
+# files are only read here, so no flow stage reruns.
 HANDOFF := $(RESULTS)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
@@ -150,6 +151,7 @@ HANDOFF_VIEWS := $(HANDOFF)/odp_tracker.gds $(HANDOFF)/odp_tracker.v $(HANDOFF)/
 .PHONY: handoff check-views check-views-selftest
 handoff: $(HANDOFF_VIEWS)
 	$(MAKE) --no-print-directory check-views
+	$(MAKE) --no-print-directory handoff-trial TRIAL_VIEWS=$(HANDOFF)
 
 $(RESULTS)/6_final.odb:
 	@echo "variant $(VARIANT) has no routed database $@"; exit 1
@@ -187,6 +189,22 @@ VIEWS_DIR ?= $(HANDOFF)
 check-views:
 	$(PYTHON) scripts/check_views.py --netlist $(VIEWS_DIR)/odp_tracker.v --lef $(VIEWS_DIR)/odp_tracker.lef \
 		$(foreach corner,$(HANDOFF_CORNERS),--liberty $(VIEWS_DIR)/odp_tracker_$(corner).lib)
+
+# A small top around a LEF abstract and SS model (the committed base views by
+# default): a few pins of each edge routed with no violation, and the model timed
+TRIAL_VIEWS ?= views/base
+TRIAL_ORIGIN ?= 24.0 53.952
+.PHONY: handoff-trial handoff-trial-selftest
+handoff-trial:
+	env ODP_TRIAL_VIEWS=$(abspath $(TRIAL_VIEWS)) ODP_TRIAL_DIR=$(WORK)/handoff-trial ODP_TRIAL_ORIGIN="$(TRIAL_ORIGIN)" \
+		$(call ORFS_RUN,flow/scripts/handoff_trial.tcl,handoff_trial)
+
+# Placed off the top's tracks, the block's pins must be out of the router's reach.
+handoff-trial-selftest:
+	if $(MAKE) --no-print-directory handoff-trial TRIAL_ORIGIN="24.0 54.0" > $(WORK)/handoff_trial_selftest.out 2>&1; then \
+		echo "handoff-trial passed a block off the tracks"; exit 1; fi
+	grep -E "No access point for u_block/" $(WORK)/handoff_trial_selftest.out
+	echo "handoff-trial-selftest: PASS (a block off the tracks failed)"
 
 # The views check must pass the small good views and reject each bad one, with
 # the miss that its "expect:" line names; a bad file stands in for the good

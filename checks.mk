@@ -105,7 +105,7 @@ signoff:
 	bash scripts/signoff_steps.sh "$(MAKE)" build/signoff-steps
 
 # CI: every step runs, each is counted, and the last line gives the totals
-CI_STEPS := bench bench-eco mutants coverage fourstate fourstate-selftest test-unit check-floorplan-selftest skew-selftest check-views-selftest flow-ci scan-shift-placed early
+CI_STEPS := bench bench-eco mutants coverage fourstate fourstate-selftest test-unit check-floorplan-selftest skew-selftest check-views-selftest handoff-trial handoff-trial-selftest flow-ci scan-shift-placed early
 ci:
 	@mkdir -p build/ci
 	@passed=0; failed=0; \
