@@ -99,6 +99,17 @@ apart on the west edge and 0.12 µm on the east. The north pins stand 0.336 or
 x = 7.84 µm, ``hresetn`` at 20.94 µm and ``rst_n`` at 36.68 µm, among the AHB
 pins.
 
+Placing the block
+~~~~~~~~~~~~~~~~~
+
+The block's pins lie on the platform's tracks counted from its own origin,
+so they fall on the top's tracks only when the origin does too. In R0 the
+origin must lie on a multiple of 0.048 µm in x (the M5 pitch) and of 0.192 µm
+in y (the M4 pitch of 0.048 µm and the M6 pitch of 0.064 µm together). In the
+trial top of ``make handoff-trial`` the router reached every wired pin with
+the block at (24.0, 53.952) µm and found no access point for the west and east
+pins at (24.0, 54.0) µm. Only R0 has been tried.
+
 Neighbours and keep-outs
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -218,7 +229,11 @@ arrivals lie above the models' paths (most plainly for ``ahb_clk``).
 The top balances its clock to the ``clk`` and ``hclk`` pins. The block's port
 budgets count from the mean arrival at its registers (see Port budgets), and
 the models' arcs carry the insertion already, so the top adds no latency of
-its own for the block.
+its own for the block. The top must time the block with its clocks
+propagated. With ideal clocks OpenSTA takes the models' clock tree paths off
+their arcs, as if the block's clock were ideal too: in the trial top the SS
+clock-to-output of ``vd0_valid`` read 47 ps with ideal clocks and 666 ps
+propagated, the latter being the model's table.
 
 Resets and modes
 ----------------
@@ -449,6 +464,13 @@ ports of the database as ports. Inputs that the block never reads have no arc
 which the functional mode holds constant, nor the constant output ``hresp``
 (SS model of run r11).
 
+A model holds one clock-to-output table for each output, the latest arrival,
+and one value for each setup and hold check, the largest margin, as
+``write_timing_model`` makes them. A hold check at the top on a path out of
+the block therefore uses the latest clock-to-output, which is optimistic by
+the spread between the output's earliest and latest paths, so hold at the top
+is checked with the FF model, whose arrivals are the earliest of the three.
+
 ``make check-views`` reads the netlist, the LEF and the three models. It
 fails unless every port of the netlist is a pin of the LEF and of each model
 with the same direction and no view has a signal pin more, the LEF has
@@ -460,6 +482,16 @@ and on nine bad ones (a missing pin, a turned direction in the LEF and in a
 model, no ground pin, a clock pin without its attribute, no hold arcs from
 ``hclk``, a bus one bit short, a truncated model and a netlist with a port
 that the views lack), each of which must fail with its own message.
+
+``make handoff-trial`` builds a small top of 720 x 200 µm around the LEF
+abstract and the SS model (the committed base views unless ``TRIAL_VIEWS``
+names others, and the new views at the end of ``make handoff``). It wires
+thirteen pins on the three pin edges to ports of the top, routes them with
+the top's global and detailed router, fails unless every wired net is routed
+with no violation, and times the paths through the model with the clocks
+propagated. ``make handoff-trial-selftest`` places the block 48 nm off the
+tracks and must see the router find no access point. On the views of run
+r11 the trial routed every wired net with no violation, and both run in CI.
 
 .. list-table:: Views of run r11 (``make handoff VARIANT=r11``)
    :header-rows: 1
@@ -496,9 +528,10 @@ that the views lack), each of which must fail with its own message.
 Not checked
 ~~~~~~~~~~~
 
-No view has been read into a top-level design, so the LEF and the models have
-not been tried by a top's placer, router or timer. The models have not been
-compared path by path with flat timing of the block in a top. The SDC files of
+The views have been read only into the trial top, which routes thirteen of
+the 1,521 signal pins, places no cell and builds no supply grid, so the
+connection of the M7 straps from M8 has not been tried. The models have not
+been compared path by path with flat timing of the block in a top. The SDC files of
 the views are written by the handoff step and judged by no check, while
 sign-off judges the files in ``constraints/`` that they come from. There is no
 timing model of the ``shift`` mode. The views of the base run are still to be made from its

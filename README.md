@@ -60,6 +60,7 @@ The design is flat, so the check of flat timing across a hierarchy does not appl
 | Scan shift | `make scan-shift NETLIST=...` (self-test `make scan-shift-selftest`) | every chain traced and a pattern flushed through it on the gate netlist |
 | Skew at port registers | `make skew SKEW_DB=...` (self-test `make skew-selftest`) | port registers within 30 ps of their clock's mean arrival, at each corner |
 | Hand-off views | `make check-views` (self-test `make check-views-selftest`) | every netlist port in the LEF and each Liberty model with its direction, the supply pins, the clocks with setup, hold and clock-to-output arcs |
+| Trial top | `make handoff-trial` (self-test `make handoff-trial-selftest`) | thirteen pins of the LEF abstract routed in a small top with no violation, and the SS model timed there |
 
 Each self-test shows its check failing on a bad input.
 
@@ -71,9 +72,9 @@ The project's sign-off is the machine's `signoff` command; only `SIGNOFF PASS` i
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage through `signoff`, the four-state check and its self-test, the unit benches, the self-tests of the floorplan, skew and views checks, the flow through placement with its gates, the scan shift on the placed netlist, and `signoff run --early` on the placed database; its last line gives the totals |
+| `make ci` | the test command: bench, mutants and coverage through `signoff`, the four-state check and its self-test, the unit benches, the self-tests of the floorplan, skew and views checks, the trial top on the committed views and its self-test, the flow through placement with its gates, the scan shift on the placed netlist, and `signoff run --early` on the placed database; its last line gives the totals |
 | `make signoff` | the design rebuilt to GDS and its hand-off views, then the whole `signoff run` beside the project's own checks on the final database and netlist (scan shift, four-state, SLVT share, floorplan), and the skew check on the sign-off SPEF last; each step timed and counted (`scripts/signoff_steps.sh`); `SIGNOFF_RUN_FLAGS=--record` renews `runs/signoff.csv` |
-| `make handoff VARIANT=...` | the hand-off views of a routed variant in its `results/handoff`: GDS, netlist, LEF abstract, SPEF and a Liberty model at SS, TT and FF, and the SDC of each mode, then `make check-views` (see "odp_tracker integration") |
+| `make handoff VARIANT=...` | the hand-off views of a routed variant in its `results/handoff`: GDS, netlist, LEF abstract, SPEF and a Liberty model at SS, TT and FF, and the SDC of each mode, then `make check-views` and `make handoff-trial` on them (see "odp_tracker integration") |
 | `make picture-final` | `runs/routed.png`, M5 to M7 of the final GDS |
 | `make bench` | `signoff run signoff/odp_tracker.toml --only lock,design,bench` |
 | `make test-unit` | the unit benches of the RTL units |
