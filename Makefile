@@ -199,12 +199,20 @@ handoff-trial:
 	env ODP_TRIAL_VIEWS=$(abspath $(TRIAL_VIEWS)) ODP_TRIAL_DIR=$(WORK)/handoff-trial ODP_TRIAL_ORIGIN="$(TRIAL_ORIGIN)" \
 		$(call ORFS_RUN,flow/scripts/handoff_trial.tcl,handoff_trial)
 
-# Placed off the top's tracks, the block's pins must be out of the router's reach.
+# Placed off the top's tracks, the block's pins must be out of the router's
+# reach, and an abstract without its VSS pin must leave VSS unjoined.
+TRIAL_BAD := $(WORK)/handoff-trial-bad
 handoff-trial-selftest:
 	if $(MAKE) --no-print-directory handoff-trial TRIAL_ORIGIN="24.0 54.0" > $(WORK)/handoff_trial_selftest.out 2>&1; then \
 		echo "handoff-trial passed a block off the tracks"; exit 1; fi
 	grep -E "No access point for u_block/" $(WORK)/handoff_trial_selftest.out
-	echo "handoff-trial-selftest: PASS (a block off the tracks failed)"
+	mkdir -p $(TRIAL_BAD)
+	sed '/^  PIN VSS$$/,/^  END VSS$$/d' $(TRIAL_VIEWS)/odp_tracker.lef > $(TRIAL_BAD)/odp_tracker.lef
+	cp $(TRIAL_VIEWS)/odp_tracker_SS.lib $(TRIAL_BAD)/
+	if $(MAKE) --no-print-directory handoff-trial TRIAL_VIEWS=$(TRIAL_BAD) > $(WORK)/handoff_trial_selftest.out 2>&1; then \
+		echo "handoff-trial passed an abstract without VSS"; exit 1; fi
+	grep -E "handoff_trial: VSS NOT joined" $(WORK)/handoff_trial_selftest.out
+	echo "handoff-trial-selftest: PASS (a block off the tracks and an abstract without VSS failed)"
 
 # The views check must pass the small good views and reject each bad one, with
 # the miss that its "expect:" line names; a bad file stands in for the good

@@ -1,4 +1,4 @@
-# A small top around the block's LEF abstract and SS model, routed and timed
+# A small top around the block's LEF abstract and SS model: supplies joined, pins routed, arcs timed
 set views $::env(ODP_TRIAL_VIEWS)
 set folder $::env(ODP_TRIAL_DIR)
 set origin $::env(ODP_TRIAL_ORIGIN)
@@ -50,6 +50,30 @@ foreach {port pin edge place} $wired {
   }
 }
 
+# supplies: M8 straps of the top joined to the block's M7 straps
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name top -voltage_domains CORE -pins M8
+add_pdn_stripe -grid top -layer M8 -width 0.8 -spacing 0.8 -pitch 20 -offset 5 -starts_with POWER
+define_pdn_grid -name block -macro -instances u_block -voltage_domains CORE
+add_pdn_connect -grid block -layers {M7 M8}
+pdngen
+set supplies_joined 1
+foreach net {VDD VSS} {
+  set vias 0
+  foreach special [[$block findNet $net] getSWires] {
+    foreach box [$special getWires] {
+      incr vias [$box isVia]
+    }
+  }
+  # check_power_grid crashes on a net without shapes, so it runs only where vias were made
+  set joined [expr {$vias > 0 && [check_power_grid -net $net]}]
+  puts "handoff_trial: $net [expr {$joined ? "joined" : "NOT joined"}] to the top's straps, $vias vias"
+  set supplies_joined [expr {$supplies_joined && $joined}]
+}
+
 set_routing_layers -signal M2-M7
 global_route
 detailed_route -output_drc $folder/trial_drc.rpt -droute_end_iter 5
@@ -60,7 +84,7 @@ set violations [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
 set unrouted {}
 foreach net [$block getNets] {
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
     lappend unrouted [$net getName]
   }
 }
@@ -79,7 +103,7 @@ set_propagated_clock [all_clocks]
 report_checks -path_delay min_max -group_path_count 20 -format end
 report_checks -to [get_ports vd0_valid] -path_delay max
 
-if {$violations > 0 || [llength $unrouted] > 0} {
+if {$violations > 0 || [llength $unrouted] > 0 || !$supplies_joined} {
   error "handoff_trial: FAIL, unrouted: $unrouted"
 }
 puts "handoff_trial: PASS"
