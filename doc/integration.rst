@@ -137,7 +137,10 @@ Supplies
 0.288 µm wide and 10.8 µm apart, running up the core from y = 2.151 to
 91.269 µm. The ``VDD`` straps start at x = 5.10 µm and the ``VSS`` straps at
 x = 4.716 µm. The top joins them from M8 straps across the block, with a via
-at every crossing. Inside, M5 and M6 straps take the supply down to the cells'
+at every crossing. In the trial top of ``make handoff-trial``, M8 straps of
+0.8 µm at a 20 µm pitch were joined to them by the top's grid generator with
+248 vias on each net, and each net was found in one piece. No DRC deck has
+been run on those vias. Inside, M5 and M6 straps take the supply down to the cells'
 M1 and M2 rails and to each SRAM's M4 rails ("odp_tracker plan", section
 Floorplan).
 
@@ -485,13 +488,16 @@ that the views lack), each of which must fail with its own message.
 
 ``make handoff-trial`` builds a small top of 720 x 200 µm around the LEF
 abstract and the SS model (the committed base views unless ``TRIAL_VIEWS``
-names others, and the new views at the end of ``make handoff``). It wires
-thirteen pins on the three pin edges to ports of the top, routes them with
-the top's global and detailed router, fails unless every wired net is routed
-with no violation, and times the paths through the model with the clocks
-propagated. ``make handoff-trial-selftest`` places the block 48 nm off the
-tracks and must see the router find no access point. On the views of run
-r11 the trial routed every wired net with no violation, and both run in CI.
+names others, and the new views at the end of ``make handoff``). It joins
+``VDD`` and ``VSS`` from M8 straps of the top, wires thirteen pins on the
+three pin edges to ports of the top and routes them with the top's global and
+detailed router. It fails unless both supplies have vias to the block's
+straps and are in one piece and every wired net is routed with no violation,
+and it times the paths through the model with ideal and with propagated
+clocks. ``make handoff-trial-selftest`` places the block 48 nm off the tracks
+and must see the router find no access point, and gives it an abstract
+without ``VSS`` and must see ``VSS`` left unjoined. On the views of run r11
+the trial passed, and both run in CI.
 
 .. list-table:: Views of run r11 (``make handoff VARIANT=r11``)
    :header-rows: 1
@@ -529,8 +535,8 @@ Not checked
 ~~~~~~~~~~~
 
 The views have been read only into the trial top, which routes thirteen of
-the 1,521 signal pins, places no cell and builds no supply grid, so the
-connection of the M7 straps from M8 has not been tried. The models have not
+the 1,521 signal pins and places no cell, and whose M8 grid has not been run
+through the DRC deck. The models have not
 been compared path by path with flat timing of the block in a top. The SDC files of
 the views are written by the handoff step and judged by no check, while
 sign-off judges the files in ``constraints/`` that they come from. There is no

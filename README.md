@@ -60,7 +60,7 @@ The design is flat, so the check of flat timing across a hierarchy does not appl
 | Scan shift | `make scan-shift NETLIST=...` (self-test `make scan-shift-selftest`) | every chain traced and a pattern flushed through it on the gate netlist |
 | Skew at port registers | `make skew SKEW_DB=...` (self-test `make skew-selftest`) | port registers within 30 ps of their clock's mean arrival, at each corner |
 | Hand-off views | `make check-views` (self-test `make check-views-selftest`) | every netlist port in the LEF and each Liberty model with its direction, the supply pins, the clocks with setup, hold and clock-to-output arcs |
-| Trial top | `make handoff-trial` (self-test `make handoff-trial-selftest`) | thirteen pins of the LEF abstract routed in a small top with no violation, and the SS model timed there |
+| Trial top | `make handoff-trial` (self-test `make handoff-trial-selftest`) | the LEF abstract in a small top: VDD and VSS joined from M8 straps, thirteen pins routed with no violation, and the SS model timed there |
 
 Each self-test shows its check failing on a bad input.
 
