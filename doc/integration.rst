@@ -383,8 +383,8 @@ at 2 threads.
    * - ``odp_tracker.v``
      - the flow's ``6_final.v``, copied (no supply ports, no fill or tap
        cells)
-     - sign-off checks equiv and gatesim on the final netlist, ``make
-       scan-shift``, and ``make check-views``
+     - sign-off checks equiv and gatesim, which judge the final database's
+       netlist, ``make scan-shift`` on this file, and ``make check-views``
    * - ``odp_tracker.lef``
      - ``write_abstract_lef -bloat_occupied_layers`` on ``6_final.odb``
      - ``make check-views``, and sign-off check rebuilt against
