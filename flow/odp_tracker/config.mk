@@ -74,6 +74,11 @@ export ODP_FLOW_SDC = $(FLOW_SCRIPTS)/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 0
+# Design repair after the tree and at global route buffers any wire longer
+# than this. An unbuffered 330 um wire took 373 ps in run r20 (65 fF behind a
+# BUFx10); repeaters at about 85 um are the optimum for the platform's wire RC
+# and a BUFx4, so 100 um costs little where a wire is not critical.
+export ODP_MAX_WIRE_LENGTH = 100
 # Repair aims at the worst 30% of the failing endpoints; a full pass over
 # every endpoint took over half an hour at this size without moving the WNS.
 export TNS_END_PERCENT = 30
@@ -91,6 +96,11 @@ export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 # The detailed router's own antenna loop reruns the whole router for each
 # round; antennas are repaired on the global routes instead.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# route repair
+# Setup repair on the extracted routes (flow/scripts/route_repair.tcl) stops
+# after this many iterations; each touched net is routed again.
+export ODP_ROUTE_REPAIR_ITERATIONS = 150
 
 # finishing
 
