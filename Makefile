@@ -108,7 +108,10 @@ $(STAMPS)/route.sha: FORCE
 	$(call stamp,$(LIB_TCL) flow/scripts/fastroute.tcl flow/scripts/global_route.tcl,routing,detailed routing)
 
 $(STAMPS)/drt.sha: FORCE
-	$(call stamp,$(LIB_TCL),detailed routing,finishing)
+	$(call stamp,$(LIB_TCL),detailed routing,route repair)
+
+$(STAMPS)/repair.sha: FORCE
+	$(call stamp,$(LIB_TCL) flow/scripts/fastroute.tcl flow/scripts/route_repair.tcl,route repair,finishing)
 
 $(STAMPS)/final.sha: FORCE
 	$(call stamp,$(LIB_TCL),finishing,end)
@@ -119,14 +122,20 @@ cts: $(RESULTS)/4_cts.odb
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 	$(ORFS) do-cts
 
-# global route with repair and antennas, then detailed route and fill cells
+# global route with repair and antennas
 grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(call ORFS_RUN,flow/scripts/global_route.tcl,5_1_grt)
 
+# detailed route; then timing repair on its extracted parasitics, with the
+# touched nets routed again, and fill cells
 route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.sha
+$(RESULTS)/5_2_route_first.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.sha
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	cp $(RESULTS)/5_2_route.odb $@
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route_first.odb $(STAMPS)/repair.sha
+	$(call ORFS_RUN,flow/scripts/route_repair.tcl,5_2_route_repair) NUM_CORES=$(ROUTE_CORES)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # metal fill, final database, netlist and the GDS

@@ -1,0 +1,108 @@
+# Timing repair on the detailed routes
+# The routed database is extracted, repaired at both corners on those
+# parasitics, and the touched nets are routed again incrementally. Cells that
+# repair leaves alone are locked, so only new and resized cells move.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_first.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+
+proc odp_route_slack {what} {
+  puts "route_repair: slack $what"
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+}
+
+# parasitics
+# The kit has one set of extraction rules, so one SPEF serves both corners.
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_2_route.spef
+write_spef $spef
+file delete $::env(DESIGN_NAME).totCap
+foreach corner [sta::corners] {
+  read_spef -corner [$corner name] $spef
+}
+odp_route_slack "as routed"
+
+# The timing repair of the earlier stages ends by its iteration cap, and the
+# routes move slack by tens of picoseconds either way, so repair runs again.
+# The global router follows the edits from here on.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+source [file join [file dirname [info script]] fastroute.tcl]
+global_route -start_incremental
+
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+repair_design -max_wire_length $::env(ODP_MAX_WIRE_LENGTH) -verbose
+repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) \
+  -max_iterations $::env(ODP_ROUTE_REPAIR_ITERATIONS) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Only new and resized cells are legalized; the rest are locked meanwhile.
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of every net on a new, resized or moved cell
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set removed 0
+foreach name [dict keys $before] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "route_repair: $changed cells new, resized or moved, $removed removed, [dict size $touched] nets to route again"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_repair_drc.rpt -verbose 1
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+file delete $::env(DESIGN_NAME).totCap
+foreach corner [sta::corners] {
+  read_spef -corner [$corner name] $spef
+}
+odp_route_slack "after repair"
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
