@@ -21,8 +21,8 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_2_route.spef
 write_spef $spef
 file delete $::env(DESIGN_NAME).totCap
-foreach corner [sta::corners] {
-  read_spef -corner [$corner name] $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
 }
 odp_route_slack "as routed"
 
@@ -100,8 +100,8 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_repair_drc.rpt -verbose
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 file delete $::env(DESIGN_NAME).totCap
-foreach corner [sta::corners] {
-  read_spef -corner [$corner name] $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
 }
 odp_route_slack "after repair"
 
