@@ -71,7 +71,7 @@ proc odp_pad_tap {tap name} {
   set block [odp_block]
   set output [$tap findITerm Y]
   set net [$output getNet]
-  set pad_net [odb::dbNet_create $block $name]
+  set pad_net [odb::dbNet_create $block ${name}_n]
   $output disconnect
   $output connect $pad_net
   set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::odp_pad_buffer] $name]

@@ -95,12 +95,12 @@ for {set level 1} {$level <= $levels} {incr level} {
       set child_x [expr {$x + $side * $offset}]
       set input $net
       if {$level == 1} {
-        set input [odb::dbNet_create $block clk_trunk_${level}_${index}_mid]
+        set input [odb::dbNet_create $block clk_trunk_${level}_${index}_mid_n]
         set mid_x [odp_trunk_x [expr {$x + $side * $offset / 2}] $rowless]
         odp_trunk_buffer clk_trunk_${level}_${index}_mid $trunk_master $mid_x $trunk_y $net $input
       }
       set name [expr {$level == $levels ? "clk_tap_$index" : "clk_trunk_${level}_${index}"}]
-      set output [odb::dbNet_create $block $name]
+      set output [odb::dbNet_create $block ${name}_n]
       set placed_x [odp_trunk_x $child_x $rowless]
       odp_trunk_buffer $name $trunk_master $placed_x $trunk_y $input $output
       lappend next [list $child_x $output $placed_x]
@@ -246,7 +246,7 @@ foreach sink $plain {
   }
   lassign $sink iterm x y
   set name clk_leaf_$leaf_count
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_n]
   odp_move_sinks [list $sink] $net
   set tap_net [lindex $taps [odp_pin_side_tap $inst $x $taps] 1]
   odp_trunk_buffer $name [[ord::get_db] findMaster $sram_leaf_name] [odp_um $x] [odp_um $y] $tap_net $net
@@ -256,7 +256,7 @@ dict for {column sinks} [odp_by_tap $registers $taps] {
   set tap_net [lindex $taps $column 1]
   foreach cluster [odp_leaf_clusters $sinks $leaf_size [odp_dbu $leaf_span]] {
     set name clk_leaf_$leaf_count
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_n]
     odp_move_sinks $cluster $net
     lassign [odp_centroid $cluster] x y
     odp_trunk_buffer $name $leaf_buffer [odp_um $x] [odp_um $y] $tap_net $net
@@ -282,7 +282,7 @@ foreach gate $gates {
         set first 0
       } else {
         set leaf [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_leaf$gate_count"]
-        set net [odb::dbNet_create $block "[$gated getName]_leaf$gate_count"]
+        set net [odb::dbNet_create $block "[$gated getName]_leaf${gate_count}_n"]
         [$leaf findITerm ENA] connect $enable
         [$leaf findITerm SE] connect $test
         [$leaf findITerm GCLK] connect $net
