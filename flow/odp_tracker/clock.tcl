@@ -27,8 +27,8 @@ if {![info exists ::odp_clock_nets]} {
   }
 
   # The gate copies load the enable nets anew, so slew and fanout are
-  # repaired before timing, and long wires get repeaters.
-  repair_design -max_wire_length $::env(ODP_MAX_WIRE_LENGTH) -verbose
+  # repaired before timing.
+  repair_design_helper
 
   # Setup repair stops after 500 iterations in all. In run r16 the worst
   # slack stopped moving at iteration 470 (u_miss.hostop, a logic path), and

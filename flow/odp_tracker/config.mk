@@ -74,12 +74,11 @@ export ODP_FLOW_SDC = $(FLOW_SCRIPTS)/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 0
-# Design repair after the tree, at global route and on the detailed routes
-# buffers any wire longer than this. In run r20 a BUFx10 drove 65.7 fF to two
-# loads 155 um away, and the wire took 373 ps at global route with no slew or
-# capacitance limit broken. Repeaters about 85 um apart are the optimum for
-# the platform's wire RC and a BUFx4.
-export ODP_MAX_WIRE_LENGTH = 100
+# Design repair adds no repeaters by wire length: with a limit of 100 um
+# after the tree and at global route (run r21), it buffered 1,839 nets at the
+# tree stage and 1,261 at global route, the setup WNS after the tree fell from
+# -93.9 ps (r20) to -168.0 ps and its TNS from -808 to -6,876 ps, and the
+# incremental global route then stopped with GRT-0229.
 # Repair aims at the worst 30% of the failing endpoints; a full pass over
 # every endpoint took over half an hour at this size without moving the WNS.
 export TNS_END_PERCENT = 30

@@ -35,7 +35,7 @@ set_placement_padding -global \
 # drove 66 fF to u_miss.hostop over a wire that the global route made 345 ps
 # long (1,036 ps of slew), and setup fell from -53.6 ps to -347.1 ps.
 global_route -start_incremental
-repair_design -max_wire_length $::env(ODP_MAX_WIRE_LENGTH) -verbose
+repair_design -verbose
 repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -max_iterations 150 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement

@@ -39,7 +39,7 @@ global_route -start_incremental
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-repair_design -max_wire_length $::env(ODP_MAX_WIRE_LENGTH) -verbose
+repair_design -verbose
 repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) \
   -max_iterations $::env(ODP_ROUTE_REPAIR_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
