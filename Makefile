@@ -180,3 +180,4 @@ picture-final: $(RESULTS)/6_final.gds
 clean:
 	rm -rf $(WORK)
 include checks.mk
+include eco.mk

@@ -1,0 +1,537 @@
+# ECO edit: the patch of flow/scripts/eco_diff.py applied to a placed or routed database,
+# new cells placed beside their logic with every other cell held in place
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ODP_ECO_START).odb $::env(ODP_ECO_START).sdc
+remove_fillers
+source [file join [file dirname [info script]] .. odp_tracker setup.tcl]
+
+set block [odp_block]
+set db [ord::get_db]
+set tag $::env(ODP_ECO_TAG)
+set report {}
+
+# The database escapes the brackets of names that the netlist writes plainly.
+proc odp_eco_plain {name} {
+  return [string map {"\\\[" "\[" "\\\]" "\]"} $name]
+}
+
+proc odp_eco_escaped {name} {
+  return [string map {"\[" "\\\[" "\]" "\\\]"} $name]
+}
+
+proc odp_eco_inst {name} {
+  set inst [[odp_block] findInst [odp_eco_escaped $name]]
+  if {$inst eq "NULL"} {
+    set inst [[odp_block] findInst $name]
+  }
+  if {$inst eq "NULL"} {
+    error "eco_edit: no instance $name"
+  }
+  return $inst
+}
+
+proc odp_eco_port {name} {
+  set bterm [[odp_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    set bterm [[odp_block] findBTerm [odp_eco_escaped $name]]
+  }
+  if {$bterm eq "NULL"} {
+    error "eco_edit: no port $name"
+  }
+  return $bterm
+}
+
+# registers by their RTL name, without the flop type that synthesis appends
+set registers [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+    regsub {\$_[A-Z0-9]+_[A-Z0-9]*_?$} [odp_eco_plain [$inst getName]] "" register
+    dict set registers $register $inst
+  }
+}
+
+# patch records
+set records {}
+set stream [open $::env(ODP_ECO_PATCH)]
+while {[gets $stream line] >= 0} {
+  if {[string trim $line] ne ""} {
+    lappend records $line
+  }
+}
+close $stream
+
+# Net of an input port, past its port buffer, where the logic reads it
+proc odp_eco_port_net {bterm} {
+  set net [$bterm getNet]
+  set sinks [$net getITerms]
+  if {[llength $sinks] == 1} {
+    set inst [[lindex $sinks 0] getInst]
+    if {[odp_is_buffer [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+# Output pin of an instance, by the name the netlist gives it
+proc odp_eco_output {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco_edit: [$inst getName] has no net on $pin"
+  }
+  return [$iterm getNet]
+}
+
+proc odp_eco_tie {value} {
+  global block db tag ties new_cells
+  if {![info exists ties($value)]} {
+    set cell [lindex [expr {$value ? $::env(TIEHI_CELL_AND_PORT) : $::env(TIELO_CELL_AND_PORT)}] 0]
+    set pin [lindex [expr {$value ? $::env(TIEHI_CELL_AND_PORT) : $::env(TIELO_CELL_AND_PORT)}] 1]
+    set inst [odb::dbInst_create $block [$db findMaster $cell] "${tag}_tie$value"]
+    lappend new_cells $inst
+    set ties($value) [odb::dbNet_create $block "${tag}_tie${value}_net"]
+    [$inst findITerm $pin] connect $ties($value)
+  }
+  return $ties($value)
+}
+
+# Database net of a patch reference
+proc odp_eco_net {ref} {
+  global block registers patch_nets resolved
+  if {[info exists resolved] && [dict exists $resolved $ref]} {
+    return [dict get $resolved $ref]
+  }
+  set kind [lindex [split $ref :] 0]
+  set name [string range $ref [expr {[string length $kind] + 1}] end]
+  switch $kind {
+    net {
+      if {![info exists patch_nets($name)]} {
+        set patch_nets($name) [odb::dbNet_create $block $name]
+      }
+      return $patch_nets($name)
+    }
+    reg {
+      if {![dict exists $registers $name]} {
+        error "eco_edit: no register $name"
+      }
+      return [odp_eco_output [dict get $registers $name] QN]
+    }
+    port {
+      return [odp_eco_port_net [odp_eco_port $name]]
+    }
+    macro -
+    base {
+      set pin [lindex [split $name /] end]
+      return [odp_eco_output [odp_eco_inst [string range $name 0 end-[expr {[string length $pin] + 1}]]] $pin]
+    }
+    const {
+      return [odp_eco_tie $name]
+    }
+  }
+  error "eco_edit: reference $ref not understood"
+}
+
+# The pin that feeds an endpoint: its own, or the first of a buffer chain that serves it alone
+# (hold and repair buffers stay where they are)
+proc odp_eco_feed {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+      return $iterm
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![odp_is_buffer [[$driver getMaster] getName]]} {
+      return $iterm
+    }
+    set iterm [$driver findITerm A]
+  }
+}
+
+proc odp_eco_endpoint {target} {
+  global block registers
+  lassign [split $target :] kind name
+  switch $kind {
+    reg {
+      set register [string range $name 0 end-2]
+      if {![dict exists $registers $register]} {
+        error "eco_edit: no register $register"
+      }
+      return [odp_eco_feed [[dict get $registers $register] findITerm D]]
+    }
+    macro -
+    gate {
+      set pin [lindex [split $name /] end]
+      set inst [odp_eco_inst [string range $name 0 end-[expr {[string length $pin] + 1}]]]
+      return [odp_eco_feed [$inst findITerm $pin]]
+    }
+    port {
+      set net [[odp_eco_port $name] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set inst [$iterm getInst]
+          if {[odp_is_buffer [[$inst getMaster] getName]]} {
+            return [odp_eco_feed [$inst findITerm A]]
+          }
+        }
+      }
+      error "eco_edit: output port $name has no buffer"
+    }
+  }
+  error "eco_edit: endpoint $target not understood"
+}
+
+proc odp_eco_reconnect {iterm net} {
+  global touched
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    lappend touched $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  lappend touched $net
+}
+
+set touched {}
+set orphans {}
+set new_cells {}
+set new_flops [dict create]
+set removed 0
+
+# Base nets are looked up before anything changes, since a net driven anew loses its driver.
+set resolved [dict create]
+foreach record $records {
+  foreach field [lrange $record 1 end] {
+    if {[regexp {^(base|macro|reg|port):} $field] && ![dict exists $resolved $field]} {
+      if {![catch {odp_eco_net $field} net]} {
+        dict set resolved $field $net
+      }
+    }
+  }
+}
+
+# Nets that the patch drives anew take over the base net: the old driver lets go of it, and the
+# patch cell that drives the patch net drives the base net instead.
+foreach record $records {
+  if {[lindex $record 0] eq "drive"} {
+    lassign $record - target source
+    set net [odp_eco_net $target]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend orphans [$iterm getInst]
+        $iterm disconnect
+      }
+    }
+    if {[string match net:* $source]} {
+      set patch_nets([string range $source 4 end]) $net
+    } else {
+      set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "${tag}_drive_[llength $new_cells]"]
+      lappend new_cells $buffer
+      [$buffer findITerm A] connect [odp_eco_net $source]
+      [$buffer findITerm Y] connect $net
+    }
+  }
+}
+
+# new registers: scan flops, clocked from the nearest leaf of their own clock
+foreach record $records {
+  if {[lindex $record 0] ne "flop"} {
+    continue
+  }
+  set name [lindex $record 1]
+  regsub {^DFFHQN} [lindex $record 2] SDFH master_name
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco_edit: no master $master_name"
+  }
+  set partners {}
+  foreach partner [lrange $record 3 end] {
+    if {[dict exists $registers $partner]} {
+      lappend partners [dict get $registers $partner]
+    }
+  }
+  if {[llength $partners] == 0} {
+    error "eco_edit: no partner of $name in the database"
+  }
+  set inst [odb::dbInst_create $block $master [odp_eco_escaped $name]]
+  regsub {\$_[A-Z0-9]+_[A-Z0-9]*_?$} $name "" register
+  dict set new_flops $name $inst
+  dict set registers $register $inst
+  lappend new_cells $inst
+  dict set flop_partners $inst $partners
+}
+
+# new gates and their inputs
+foreach record $records {
+  switch [lindex $record 0] {
+    cell {
+      lassign $record - name master_name
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} {
+        error "eco_edit: no master $master_name"
+      }
+      lappend new_cells [odb::dbInst_create $block $master $name]
+    }
+  }
+}
+foreach record $records {
+  switch [lindex $record 0] {
+    pin {
+      lassign $record - cell pin ref
+      [[odp_eco_inst $cell] findITerm $pin] connect [odp_eco_net $ref]
+    }
+    out {
+      lassign $record - cell pin net_name
+      [[odp_eco_inst $cell] findITerm $pin] connect [odp_eco_net net:$net_name]
+    }
+  }
+}
+
+# endpoints that take patch logic
+foreach record $records {
+  if {[lindex $record 0] eq "endpoint"} {
+    lassign $record - target ref
+    odp_eco_reconnect [odp_eco_endpoint $target] [odp_eco_net $ref]
+  }
+}
+puts "eco_edit: [llength $new_cells] cells added, [dict size $new_flops] of them registers"
+
+# Places: each new cell at the mean of the cells it connects to, new ones included, over a
+# few rounds. Clock, scan enable and reset trees are left out of the mean.
+proc odp_eco_neighbours {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 40} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lappend found [$other getInst]
+      }
+    }
+  }
+  return $found
+}
+
+set positions [dict create]
+foreach inst $new_cells {
+  dict set positions $inst {}
+}
+for {set round 0} {$round < 12} {incr round} {
+  foreach inst $new_cells {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach other [odp_eco_neighbours $inst] {
+      if {[dict exists $positions $other]} {
+        if {[dict get $positions $other] eq ""} {
+          continue
+        }
+        lassign [dict get $positions $other] x y
+      } else {
+        set box [$other getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      }
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    if {$count > 0} {
+      dict set positions $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+  }
+}
+foreach inst $new_cells {
+  if {[dict get $positions $inst] eq ""} {
+    error "eco_edit: [$inst getName] connects to nothing that is placed"
+  }
+  lassign [dict get $positions $inst] x y
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+}
+
+# New flops join the nearest leaf of their own clock that has room (24 pins), take the scan
+# enable of their nearest partner, and go into its chain right after it.
+proc odp_eco_distance {inst other} {
+  lassign [$inst getLocation] x y
+  lassign [$other getLocation] other_x other_y
+  return [expr {abs($x - $other_x) + abs($y - $other_y)}]
+}
+
+dict for {name inst} $new_flops {
+  set partners [lsort -command [list apply {{inst a b} {
+    expr {[odp_eco_distance $inst $a] - [odp_eco_distance $inst $b]}
+  }} $inst] [dict get $flop_partners $inst]]
+  set leaf ""
+  foreach partner $partners {
+    set net [[$partner findITerm CLK] getNet]
+    if {[llength [$net getITerms]] < 25} {
+      set leaf $net
+      break
+    }
+  }
+  if {$leaf eq ""} {
+    set leaf [[[lindex $partners 0] findITerm CLK] getNet]
+  }
+  [$inst findITerm CLK] connect $leaf
+
+  set stitched ""
+  foreach partner $partners {
+    set next [odp_next_stage [[$partner findITerm QN] getNet]]
+    if {[llength $next] == 1 && ![catch {[lindex $next 0] getMaster}]} {
+      set stitched $partner
+      break
+    }
+  }
+  if {$stitched eq ""} {
+    error "eco_edit: no chain stage beside $name"
+  }
+  [$inst findITerm SE] connect [[$stitched findITerm SE] getNet]
+  set next [lindex [odp_next_stage [[$stitched findITerm QN] getNet]] 0]
+  [$inst findITerm SI] connect [[$stitched findITerm QN] getNet]
+  odp_eco_reconnect [$next findITerm SI] [[$inst findITerm QN] getNet]
+  lappend report [format "eco_edit: %s on leaf %s (%d pins), in the chain after %s and before %s" \
+    $name [$leaf getName] [llength [$leaf getITerms]] [$stitched getName] [$next getName]]
+}
+
+# Cells that now drive nothing go, and with them what fed only them.
+proc odp_eco_sweepable {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    return 0
+  }
+  if {[regexp {^(SDFH|DFF|ICG|TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set pending $touched
+set removed_cells 0
+foreach inst $orphans {
+  if {[odp_eco_sweepable $inst]} {
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend pending [$input getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr removed_cells
+  }
+}
+while {[llength $pending] > 0} {
+  set next_round {}
+  foreach net [lsort -unique $pending] {
+    if {[catch {$net getName}]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [odp_eco_sweepable $inst]} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next_round [$input getNet]
+          }
+        }
+        odb::dbInst_destroy $inst
+        incr removed_cells
+      }
+    }
+  }
+  set pending {}
+  foreach net [lsort -unique $next_round] {
+    if {[catch {$net getName}]} {
+      continue
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    } else {
+      lappend pending $net
+    }
+  }
+}
+foreach net [lsort -unique $touched] {
+  if {![catch {$net getName}] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# Legal places for the new cells only: every other cell is locked meanwhile.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+foreach inst $new_cells {
+  $inst setPlacementStatus PLACED
+}
+set before [dict create]
+foreach inst $locked {
+  dict set before $inst [$inst getLocation]
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+set moved 0
+foreach inst $locked {
+  if {[$inst getLocation] ne [dict get $before $inst]} {
+    incr moved
+  }
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+set displacement 0
+foreach inst $new_cells {
+  lassign [dict get $positions $inst] x y
+  lassign [$inst getLocation] placed_x placed_y
+  set displacement [expr {max($displacement, abs($placed_x - $x) + abs($placed_y - $y))}]
+}
+foreach line $report {
+  puts $line
+}
+puts [format "eco_edit: %d cells added, %d removed, %d old cells moved, new cells at most %.1f um from their mean" \
+  [llength $new_cells] $removed_cells $moved [odp_um $displacement]]
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# nets whose wires the route step redoes: those of the new cells and those that changed pins
+set reroute {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend reroute [[$iterm getNet] getName]
+    }
+  }
+}
+foreach net $touched {
+  if {![catch {$net getName}]} {
+    lappend reroute [$net getName]
+  }
+}
+set stream [open $::env(RESULTS_DIR)/$::env(ODP_ECO_OUT).nets w]
+puts $stream [join [lsort -unique $reroute] "\n"]
+close $stream
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(ODP_ECO_OUT).odb
+orfs_write_sdc $::env(RESULTS_DIR)/$::env(ODP_ECO_OUT).sdc
+write_verilog $::env(RESULTS_DIR)/$::env(ODP_ECO_OUT).v
