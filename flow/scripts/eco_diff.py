@@ -25,15 +25,18 @@ import fnmatch
 import itertools
 import os
 import random
+import re
 import sys
 from collections import Counter
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from eco_logic import MASK, Logic, load_cells, plain, robust  # noqa: E402
+import eco_logic  # noqa: E402
+from eco_logic import Logic, load_cells, plain, robust  # noqa: E402
 
 sys.setrecursionlimit(20000)
 DEBUG = {}
+UNNAMED = re.compile(r"_\d+_")
 
 
 def forward_cone(logic, nets, pins):
@@ -103,10 +106,50 @@ def main():
     eco = Logic(arguments.eco, cells)
     sb = base.simulate()
     se = eco.simulate()
+
+    # Registers that synthesis left without an RTL name (_123_) are paired by the function at
+    # their D input, a few rounds, as each pairing can reveal the next.
+    for _ in range(8):
+        unnamed_base = {name: sb[base.endpoints[f"reg:{name}"]] for name in base.registers
+                        if UNNAMED.fullmatch(name) and name not in eco.registers}
+        unnamed_eco = {name: se[eco.endpoints[f"reg:{name}"]] for name in eco.registers
+                       if UNNAMED.fullmatch(name) and name not in base.registers}
+        by_value = {}
+        for name, value in unnamed_base.items():
+            by_value.setdefault(value, []).append(name)
+        paired = 0
+        for name, value in unnamed_eco.items():
+            if len(by_value.get(value, [])) == 1 and robust(value):
+                eco.rename_register(name, by_value.pop(value)[0])
+                paired += 1
+        if not paired and unnamed_base and len(unnamed_base) == len(unnamed_eco):
+            # Registers that read each other: the nearest D functions, where they are near
+            for name, value in sorted(unnamed_eco.items()):
+                left = [other for other in unnamed_base if other not in eco.registers]
+                nearest = min(left, key=lambda other: bin(unnamed_base[other] ^ value).count("1"))
+                if bin(unnamed_base[nearest] ^ value).count("1") < eco_logic.WIDTH // 4:
+                    eco.rename_register(name, nearest)
+                    paired += 1
+        if not paired:
+            break
+        print(f"eco_diff: {paired} unnamed registers paired by their D function")
+        se = eco.simulate()
     print(f"eco_diff: base {len(base.instances)} cells, {len(base.registers)} registers, "
           f"{len(base.endpoints)} endpoints")
     print(f"eco_diff: eco  {len(eco.instances)} cells, {len(eco.registers)} registers, "
           f"{len(eco.endpoints)} endpoints")
+
+    # Patterns are mined where the netlists differ, and everything is simulated again on them.
+    difference = 0
+    for name in set(base.endpoints) & set(eco.endpoints):
+        if not any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.ignore):
+            difference |= sb[base.endpoints[name]] ^ se[eco.endpoints[name]]
+    mined = eco_logic.mine(sorted(set(base.leaves.values()) | set(eco.leaves.values())), difference)
+    if mined:
+        sb = base.simulate()
+        se = eco.simulate()
+    print(f"eco_diff: {eco_logic.FIRST_WIDTH} random patterns and {mined} mined near the "
+          f"{bin(difference).count('1')} where the netlists differ")
 
     # endpoints: structure and function
     common = sorted(name for name in set(base.endpoints) & set(eco.endpoints)
@@ -166,7 +209,7 @@ def main():
     for inst in base_cone:
         base_inst = base.instances[inst]
         candidates.update(base_inst.pins[pin] for pin in base.cells[base_inst.cell].outputs if base_inst.pins.get(pin))
-    candidates = [net for net in candidates if robust(sb[net])]
+    candidates = [net for net in candidates if robust(sb[net], loose=True)]
     by_mask = {}
     correspond = {}
     for inst in order:
@@ -177,7 +220,7 @@ def main():
                 continue
             bits = reach[net]
             if bits not in by_mask:
-                agree = MASK
+                agree = eco_logic.MASK
                 for number in range(len(changed)):
                     if bits >> number & 1:
                         agree &= ~differences[number]
@@ -195,57 +238,48 @@ def main():
     print(f"eco_diff: {len(cone)} ECO cells in the changed cones, {len(correspond)} of their nets "
           f"correspond to base nets, {len(cuttable)} of those changed ({len(by_mask)} masks)")
 
-    # Cuts, lowest first: a base net at a cut is driven anew with its ECO net's function. A cut
-    # is kept only if no endpoint outside the changed ones moves with it, and cuts are added level
-    # by level while changed endpoints still differ; cuts that no endpoint needs are dropped at
-    # the end.
+    # Cuts: a base net at a cut is driven anew with its ECO net's function. Nets that reach the
+    # most changed endpoints are tried first (the change's own signals, such as a grant), and a
+    # cut is kept if no endpoint outside the changed ones moves with it and the changed ones come
+    # nearer to the ECO netlist. Cuts that no endpoint needs are dropped at the end.
     unchanged = [name for name in common if name not in set(changed)]
     watched = {base.endpoints[name]: se[eco.endpoints[name]] for name in unchanged}
 
     def damage(values):
         return any(values[net] != value for net, value in watched.items())
 
-    def still_wrong(values):
-        return [name for name in changed if values[base.endpoints[name]] != se[eco.endpoints[name]]]
+    def distance(values):
+        return sum(bin(values[base.endpoints[name]] ^ se[eco.endpoints[name]]).count("1") for name in changed)
+
+    def apply(chosen):
+        return base.resimulate(sb, {base_net: se[eco_net] for eco_net, base_net in chosen.items()})
 
     cuts = {}
-    refused = set()
+    refused = 0
     patched = sb
-    for _ in range(64):
-        if not still_wrong(patched):
+    current = distance(patched)
+    for net in sorted(cuttable, key=lambda net: (-bin(reach[net]).count("1"), net)):
+        if current == 0:
             break
-        still = {net for net, base_net in cuttable.items() if net not in cuts and net not in refused
-                 and patched[base_net] != se[net] and base_net not in cuts.values()}
-        if not still:
-            break
-        below = set()
-        lowest = []
-        for inst in order:
-            eco_inst = eco.instances[inst]
-            under = any(net in below or net in still for _, net in eco.input_nets(inst) if net)
-            for pin in eco.cells[eco_inst.cell].outputs:
-                net = eco_inst.pins.get(pin)
-                if net is None:
-                    continue
-                if under:
-                    below.add(net)
-                elif net in still:
-                    lowest.append(net)
-        for net in lowest:
-            trial = base.resimulate(patched, {cuttable[net]: se[net]})
-            if damage(trial):
-                refused.add(net)
-                continue
-            cuts[net] = cuttable[net]
+        base_net = cuttable[net]
+        if base_net in cuts.values() or patched[base_net] == se[net]:
+            continue
+        trial = apply(dict(cuts, **{net: base_net}))
+        if damage(trial):
+            refused += 1
+            continue
+        if distance(trial) < current:
+            cuts[net] = base_net
             patched = trial
-    for net in sorted(cuts, key=lambda net: -len(cone_cells(eco, net))):
+            current = distance(trial)
+    for net in list(cuts):
         trial = dict(cuts)
         del trial[net]
-        values = base.resimulate(sb, {base_net: se[eco_net] for eco_net, base_net in trial.items()})
-        if not damage(values) and len(still_wrong(values)) <= len(still_wrong(patched)):
+        values = apply(trial)
+        if not damage(values) and distance(values) <= current:
             cuts = trial
             patched = values
-    print(f"eco_diff: {len(cuts)} cuts kept, {len(refused)} refused for moving other endpoints")
+    print(f"eco_diff: {len(cuts)} cuts kept, {refused} refused for moving other endpoints")
     endpoints = {}
     wrong = [name for name in changed if patched[base.endpoints[name]] != se[eco.endpoints[name]]]
     if wrong:
@@ -297,8 +331,8 @@ def main():
         value = se[net]
         if value in index and not root:
             return base_ref(index[value][1])
-        if value == 0 or value == MASK:
-            return f"const:{int(value == MASK)}"
+        if value == 0 or value == eco_logic.MASK:
+            return f"const:{int(value == eco_logic.MASK)}"
         if net in made:
             return made[net]
         driver = eco.gate_of(net)

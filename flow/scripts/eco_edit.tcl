@@ -301,12 +301,16 @@ foreach record $records {
 puts "eco_edit: [llength $new_cells] cells added, [dict size $new_flops] of them registers"
 
 # Places: each new cell at the mean of the cells it connects to, new ones included, over a
-# few rounds. Clock, scan enable and reset trees are left out of the mean.
+# few rounds. Clock, scan enable and reset trees (nets of over 40 pins that the cell does not
+# drive) are left out of the mean.
 proc odp_eco_neighbours {inst} {
   set found {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 40} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {[llength [$net getITerms]] > 40 && ![$iterm isOutputSignal]} {
       continue
     }
     foreach other [$net getITerms] {

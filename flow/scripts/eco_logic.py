@@ -10,6 +10,8 @@ import tempfile
 from dataclasses import dataclass, field
 from pathlib import Path
 
+import numpy
+
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
 from scan_netlist import read_netlist  # noqa: E402
 
@@ -25,8 +27,10 @@ CONSTANTS = {"1'b0": 0, "1'b1": 1, "1'h0": 0, "1'h1": 1}
 # patterns per group; the groups set each leaf at 1 with these chances
 GROUP_BITS = 512
 GROUP_WEIGHTS = [(1, 2), (1, 2), (1, 8), (7, 8), (1, 32), (31, 32)]
-WIDTH = GROUP_BITS * len(GROUP_WEIGHTS)
-MASK = (1 << WIDTH) - 1
+FIRST_WIDTH = GROUP_BITS * len(GROUP_WEIGHTS)
+WIDTH = FIRST_WIDTH
+MASK = M = (1 << WIDTH) - 1
+MINED = {}
 
 
 @dataclass
@@ -122,7 +126,7 @@ def compile_function(text, pins):
         return f"v[{pins.index(token)}]"
 
     expression = parse_or()
-    return eval(f"lambda v, M={MASK}: {expression}")  # noqa: S307 (Liberty text of the kit)
+    return eval(f"lambda v: {expression}", globals())  # noqa: S307 (Liberty text of the kit)
 
 
 # Yosys's own gates, as a netlist written without ABC holds them (renamed YS_* on reading)
@@ -193,7 +197,40 @@ SALT = ""
 
 
 def leaf_value(name):
-    """Random patterns of a named leaf, the same in every netlist"""
+    """Random patterns of a named leaf, the same in every netlist, and the mined ones after them"""
+    value = first_value(name)
+    if WIDTH > FIRST_WIDTH:
+        extra = MINED.get(name)
+        if extra is None:
+            generator = random.Random(hashlib.sha256((SALT + "mined" + name).encode()).digest())
+            extra = generator.getrandbits(WIDTH - FIRST_WIDTH)
+        value |= extra << FIRST_WIDTH
+    return value
+
+
+def mine(names, difference, groups=4, flip=16):
+    """More patterns near those where two netlists differ: each new pattern copies the leaves of
+    one such pattern and flips one leaf in flip. Changes that rarely show under random leaves
+    (an arbiter's grant to one requester) are then seen often enough to be traced."""
+    global WIDTH, MASK, M
+    positions = [bit for bit in range(FIRST_WIDTH) if difference >> bit & 1]
+    if not positions:
+        return 0
+    count = groups * GROUP_BITS
+    chooser = numpy.random.default_rng(int.from_bytes(hashlib.sha256((SALT + "choose").encode()).digest()[:8], "little"))
+    chosen = chooser.choice(positions, count)
+    for name in names:
+        bits = numpy.unpackbits(numpy.frombuffer(first_value(name).to_bytes(FIRST_WIDTH // 8, "little"),
+                                                 dtype=numpy.uint8), bitorder="little")
+        flipper = numpy.random.default_rng(int.from_bytes(hashlib.sha256((SALT + "flip" + name).encode()).digest()[:8], "little"))
+        mined = bits[chosen] ^ (flipper.integers(0, flip, count) == 0)
+        MINED[name] = int.from_bytes(numpy.packbits(mined.astype(numpy.uint8), bitorder="little").tobytes(), "little")
+    WIDTH = FIRST_WIDTH + count
+    MASK = M = (1 << WIDTH) - 1
+    return count
+
+
+def first_value(name):
     generator = random.Random(hashlib.sha256((SALT + name).encode()).digest())
     value = 0
     for index, (ones, out_of) in enumerate(GROUP_WEIGHTS):
@@ -255,6 +292,13 @@ class Logic:
                 else:
                     ports[direction].append(name)
         return ports
+
+    def rename_register(self, old, new):
+        """Give a register (leaf and endpoint) another name, as another netlist calls it"""
+        inst = self.registers.pop(old)
+        self.registers[new] = inst
+        self.leaves[inst.pins["QN"]] = f"reg:{new}"
+        self.endpoints[f"reg:{new}"] = self.endpoints.pop(f"reg:{old}")
 
     def resolve(self, net):
         seen = 0
@@ -412,8 +456,10 @@ class Logic:
         return driver
 
 
-def robust(signature):
+def robust(signature, loose=False):
     """A signature with at least 24 ones and 24 zeros over all patterns: a match on it is trusted.
-    Grants and decodes are rare under even odds, so the groups with skewed odds count too."""
+    Grants and decodes are rare under even odds, so the groups with skewed odds count too. A
+    loose one (4 each) serves where a check follows, such as pairing nets for the cuts."""
+    least = 4 if loose else 24
     ones = bin(signature).count("1")
-    return 24 <= ones <= WIDTH - 24
+    return least <= ones <= WIDTH - least
