@@ -1299,6 +1299,106 @@ puts the two ECOs at about 30 and 15 cells, well inside 200 each.
      - 23,823
      - 12.2%
 
+The ECO stage
+~~~~~~~~~~~~~
+
+An ECO is built by one make target on the routed database it starts from:
+``make eco VARIANT=eco1`` and ``make eco VARIANT=eco2`` start from the
+routed base, and ``make eco VARIANT=eco`` runs ECO 2 on the routed ``eco1``.
+The stage copies its start database into the variant as
+``5_9_eco_start.odb``, writes its netlist, and compares that netlist with the
+revision synthesized anew in a variant of its own (``eco1_syn``, ``eco2_syn``
+or ``eco_syn``). The start netlist is used rather than the base synthesis, so
+that every cell the patch names exists in the database.
+
+Registers, ports and SRAM pins keep their names from one synthesis to the
+next, but gates and nets do not, and ABC maps unchanged logic differently
+each time. Between r20's synthesis and the ``eco1`` synthesis, 17,796 of
+26,072 endpoints have a cone of another structure, against 516 whose
+function changed. The cones are therefore compared by function. Both
+netlists are simulated on the same random patterns, in which every register
+output, input port and SRAM output takes values chosen by its name, and an
+endpoint (a register's D, an output port, an SRAM or clock gate input) whose
+values differ has changed. A change that needs an INVALIDATE at the head of a
+host queue and a pipe asking at the same time shows in about 60 of 3,072
+random patterns, so 2,048 more patterns are mined near those where the two
+netlists differ.
+
+Within the changed cones, each net of the ECO netlist is paired with the
+base net that has its values wherever the endpoints it reaches agree. A pair
+whose values differ is a possible cut. Cuts are tried from the nets that
+reach the most changed endpoints down, and a cut is kept if no other endpoint
+moves with it and the changed ones come nearer to the ECO netlist. At each
+cut the base net gets a new driver, a copy of the ECO logic for it, built
+down to nets whose values the base already has. An endpoint that no cut mends
+takes its whole ECO cone. New registers are copied with the cone at their D
+input.
+
+The edit removes the fill, adds the patch cells, gives each cut net its new
+driver, and removes every cell that then drives nothing. Hold and repair
+buffers that serve one endpoint alone stay, and the patch feeds the first of
+them. Each new cell is placed at the mean of the cells it connects to and
+legalized while every other cell is locked, so no old cell moves. A new
+register is a scan flop. It joins the nearest leaf of its own clock that has
+fewer than 25 pins (see "Clocking"), takes the scan enable of its nearest
+partner on that clock, and enters that partner's chain directly after it.
+The route step destroys the wires of every net that the edit touched, routes
+them by an incremental global route and the detailed router with the flow's
+settings, and fills the rows again.
+
+Two checks of the stage's own run at its end, each with a self-test on a bad
+input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - What it holds
+   * - ``make eco-check``
+     - every endpoint of the new netlist computes what the ECO synthesis
+       computes, over fresh random and mined patterns; the netlist without the
+       ECO must fail (``eco-check-selftest``)
+   * - ``make eco-frozen``
+     - the macros' places and every shape of the power grid are those of the
+       start database; the start with one SRAM moved by a site and one grid
+       stripe removed must fail (``eco-frozen-selftest``)
+
+The sign-off's frozen check covers pins, outline, ports and the clock tree
+but not macros or the grid, hence the second check. The sign-off variants
+``eco1``, ``eco2`` and ``eco`` keep pins, outline, ports and the clock tree
+frozen against ``5_9_eco_start.odb``, name the three flops of ECO 2 as the
+only new clock sinks, and hold cells added to 200 and cells moved to 1,000
+as goals. ``-D stage=5_9_eco_edit`` points them at the edit before its route.
+Every new netlist must also pass ``make scan-shift``.
+
+The patches that the stage finds between r20's synthesis and each revision
+are given below (run record "ECO stage trials"). ECO 2 fits its budget. ECO 1
+does not, because synthesis has merged the arbiter of each bank into the
+logic around it, so that the base holds no net for an entry of the priority
+matrix. The change then has to be made at some 450 nets downstream, most of them
+with a few gates of the new grant logic each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 20 20 20
+
+   * - ECO
+     - Changed endpoints
+     - Their cones (cells)
+     - Cuts
+     - Patch
+   * - ECO 1
+     - 516
+     - 7,880
+     - 449, and 3 endpoints
+     - 2,900 gates
+   * - ECO 2
+     - 8, and 3 new registers
+     - 907
+     - 7
+     - 47 gates, 3 flops
+
 RTL freeze
 ----------
 

@@ -8,6 +8,7 @@ patience = 3
 [vars]
 variant = "base"
 design = "design.json"
+stage = "6_final"
 
 # platform SRAM, simulated with the project's model (the platform's model ORs writes)
 [[macro]]

@@ -209,7 +209,7 @@ def main():
     for inst in base_cone:
         base_inst = base.instances[inst]
         candidates.update(base_inst.pins[pin] for pin in base.cells[base_inst.cell].outputs if base_inst.pins.get(pin))
-    candidates = [net for net in candidates if robust(sb[net], loose=True)]
+    candidates = sorted(net for net in candidates if robust(sb[net], loose=True))
     by_mask = {}
     correspond = {}
     for inst in order:
