@@ -1,13 +1,13 @@
 # ECO stages: the patch between a database's netlist and the resynthesized ECO revision,
-# applied to that database and routed again (doc/plan.rst, "ECO provisions")
+# applied to that database and routed again (plan, "The ECO stage")
 #
 #   make eco VARIANT=eco1    ECO 1 on the routed base
 #   make eco VARIANT=eco2    ECO 2 on the routed base
 #   make eco VARIANT=eco     ECO 2 on the routed eco1
 #
 # ECO_DB names another start database (with its .sdc beside it), ECO_SYNTH another netlist of
-# the revision, ECO_REV the revision when the
-# variant has a name of its own, and ECO_ROUTE=0 stops after the edit (for an unrouted start).
+# the revision, ECO_REV the revision when the variant has a name of its own, and ECO_ROUTE=0
+# stops after the edit (for an unrouted start).
 
 ECO_REV ?= $(VARIANT)
 ECO_FROM = $(if $(filter eco,$(ECO_REV)),eco1,base)
@@ -18,8 +18,10 @@ ECO_ROUTE ?= 1
 ECO_PYTHON := flow/scripts/eco_diff.py flow/scripts/eco_logic.py scripts/scan_netlist.py
 ECO_ENV = env ODP_ECO_START=5_9_eco_start ODP_ECO_TAG=$(ECO_TAG) ODP_ECO_PATCH=$(RESULTS)/eco.patch
 
-.PHONY: eco eco-patch eco-edit eco-check eco-check-selftest
+.PHONY: eco eco-patch eco-edit eco-check eco-check-selftest eco-frozen eco-frozen-selftest
 
+# The rules below write into the variant, so they exist only for an ECO revision.
+ifneq ($(filter eco1 eco2 eco,$(ECO_REV)),)
 # the resynthesized ECO revision, in a variant of its own
 ifeq ($(origin ECO_SYNTH),file)
 $(ECO_SYNTH): FORCE
@@ -92,3 +94,8 @@ eco-frozen-selftest: $(RESULTS)/5_9_eco_start.odb
 	grep -m1 "^< grid VDD" $(REPORTS)/frozen_bad.diff
 	rm -f $(RESULTS)/frozen_bad.odb
 	echo "eco-frozen-selftest: PASS (a moved SRAM and a missing grid shape were found)"
+
+else
+eco eco-patch eco-edit eco-check eco-check-selftest eco-frozen eco-frozen-selftest:
+	@echo "$@: $(VARIANT) is no ECO revision; give VARIANT=eco1, eco2 or eco, or ECO_REV"; exit 1
+endif

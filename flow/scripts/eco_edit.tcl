@@ -196,8 +196,17 @@ proc odp_eco_reconnect {iterm net} {
   lappend touched $net
 }
 
+# drive strength of a master, the N of its xN (xp33 and the like count as 0)
+proc odp_eco_drive {master} {
+  if {[regexp {x(\d+)(p\d+)?_ASAP7} [$master getName] - strength fraction] && $fraction eq ""} {
+    return $strength
+  }
+  return 0
+}
+
 set touched {}
 set orphans {}
+set old_drive [dict create]
 set new_cells {}
 set new_flops [dict create]
 set removed 0
@@ -223,6 +232,7 @@ foreach record $records {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         lappend orphans [$iterm getInst]
+        dict set old_drive $net [odp_eco_drive [[$iterm getInst] getMaster]]
         $iterm disconnect
       }
     }
@@ -290,6 +300,38 @@ foreach record $records {
     }
   }
 }
+
+# A net driven anew keeps at least the drive strength of its old driver: repair had sized that
+# one for the net's load, and the patch cell comes at the strength synthesis chose.
+set resized 0
+dict for {net strength} $old_drive {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[odp_eco_drive $master] >= $strength} {
+      continue
+    }
+    regsub {x\d+(p\d+)?_ASAP7} [$master getName] "x*_ASAP7" pattern
+    set best ""
+    foreach library [$db getLibs] {
+      foreach other [$library getMasters] {
+        set drive [odp_eco_drive $other]
+        if {[string match $pattern [$other getName]] && $drive >= $strength
+            && ($best eq "" || $drive < [odp_eco_drive $best])} {
+          set best $other
+        }
+      }
+    }
+    if {$best ne ""} {
+      $inst swapMaster $best
+      incr resized
+    }
+  }
+}
+puts "eco_edit: $resized patch cells sized up to the drive of the cell they replace"
 
 # endpoints that take patch logic
 foreach record $records {
