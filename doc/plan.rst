@@ -1392,12 +1392,12 @@ with a few gates of the new grant logic each.
      - 516
      - 7,880
      - 449, and 3 endpoints
-     - 2,900 gates
+     - 3,397 gates
    * - ECO 2
      - 8, and 3 new registers
      - 907
      - 7
-     - 47 gates, 3 flops
+     - 53 gates, 3 flops
 
 RTL freeze
 ----------

@@ -331,14 +331,14 @@ def main():
         value = se[net]
         if value in index and not root:
             return base_ref(index[value][1])
-        if value == 0 or value == eco_logic.MASK:
-            return f"const:{int(value == eco_logic.MASK)}"
         if net in made:
             return made[net]
         driver = eco.gate_of(net)
         if driver is None:
             raise SystemExit(f"eco_diff: eco net {net} has no driver")
         inst = eco.instances[driver[0]]
+        if eco.cells[inst.cell].kind == "tie":
+            return f"const:{int(value == eco_logic.MASK)}"
         name = f"{arguments.tag}_cell_{next(counter)}"
         out_net = f"{arguments.tag}_net_{name.rsplit('_', 1)[1]}"
         made[net] = f"net:{out_net}"

@@ -426,10 +426,17 @@ dict for {name inst} $new_flops {
   }
   [$inst findITerm CLK] connect $leaf
 
+  # the chain stage to follow: on the same leaf if one is there, and never a chain's last
   set stitched ""
   foreach partner $partners {
     set next [odp_next_stage [[$partner findITerm QN] getNet]]
-    if {[llength $next] == 1 && ![catch {[lindex $next 0] getMaster}]} {
+    if {[llength $next] != 1 || [catch {[lindex $next 0] getMaster}]} {
+      continue
+    }
+    if {$stitched eq ""} {
+      set stitched $partner
+    }
+    if {[[$partner findITerm CLK] getNet] eq $leaf} {
       set stitched $partner
       break
     }
