@@ -1344,7 +1344,9 @@ fewer than 25 pins (see "Clocking"), takes the scan enable of its nearest
 partner on that clock, and enters that partner's chain directly after it.
 The route step destroys the wires of every net that the edit touched, routes
 them by an incremental global route and the detailed router with the flow's
-settings, and fills the rows again.
+settings, and fills the rows again. The detailed router still takes up every
+net of the design, so this step costs about as much as the base flow's own
+detailed route (run record "ECO stage trials").
 
 Two checks of the stage's own run at its end, each with a self-test on a bad
 input:

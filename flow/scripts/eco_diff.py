@@ -1,21 +1,23 @@
 #!/usr/bin/env python3
-"""Functional patch between two syntheses of the design, for an ECO on the routed database
+"""Functional patch between a database's netlist and the resynthesized ECO revision
 
-usage: eco_diff.py --base BASE.v --eco ECO.v --platform DIR --tag NAME --patch OUT.txt
+usage: eco_diff.py --base START.v --eco ECO.v --platform DIR --tag NAME --patch OUT.txt
 
-Registers, ports and SRAM pins keep their names between the netlists; gates and nets do not.
-Endpoints whose logic differs are traced down both netlists together, gate for like gate, to the
-nets where the two part; each such net of the base gets the ECO's logic for it, built from the
-ECO netlist down to nets that the base already has.
+Registers, ports and SRAM pins keep their names between the netlists; gates and nets do not,
+and ABC maps unchanged logic differently each time, so cones are compared by function over
+random patterns (and patterns mined where the netlists differ). Each ECO net of a changed cone
+is paired with the base net that has its values wherever the endpoints it reaches agree; where
+the two differ, the base net is a possible cut. At each cut kept the base net gets a new driver,
+the ECO logic for it, copied down to nets that the base already has.
 
-The patch file has one record a line (names as the database spells them):
+The patch file has one record a line (names as the netlists write them):
   flop NAME MASTER PARTNER...   new register, clocked like the partners (registers of both)
   cell NAME MASTER              new gate
   pin CELL PIN REF              input of a new gate or flop
   out CELL PIN NET              output of a new gate or flop, on a new net
-  drive REF NET                 the base net at REF is driven from NET (its old driver is dropped)
-  rewire INST PIN REF NET       the input pin of a base cell that reads REF moves to NET
-  endpoint REF NET              a register's D or an SRAM or clock gate input moves to NET
+  drive REF REF                 the base net at the first REF is driven from the second
+  endpoint TARGET REF           a register's D, an SRAM or clock gate input or an output port
+                                moves to REF
 REF is reg:NAME (its QN), port:NAME, macro:INST/PIN, base:INST/PIN (an output pin), const:0 or 1,
 or net:NAME, a net of the patch.
 """
@@ -24,7 +26,6 @@ import argparse
 import fnmatch
 import itertools
 import os
-import random
 import re
 import sys
 from collections import Counter
@@ -35,7 +36,6 @@ import eco_logic  # noqa: E402
 from eco_logic import Logic, load_cells, plain, robust  # noqa: E402
 
 sys.setrecursionlimit(20000)
-DEBUG = {}
 UNNAMED = re.compile(r"_\d+_")
 
 
@@ -49,17 +49,6 @@ def forward_cone(logic, nets, pins):
                   for pin in cell.inputs if inst.pins.get(pin))
         if hit:
             reached.update(inst.pins[pin] for pin in cell.outputs if inst.pins.get(pin))
-    return reached
-
-
-def backward_cone(logic, nets):
-    """Nets of a netlist that reach any of the given nets through combinational cells"""
-    reached = {logic.resolve(net) for net in nets}
-    for inst_name in reversed(logic.order()):
-        inst = logic.instances[inst_name]
-        cell = logic.cells[inst.cell]
-        if any(inst.pins.get(pin) in reached for pin in cell.outputs):
-            reached.update(net for _, net in logic.input_nets(inst_name) if net)
     return reached
 
 
@@ -372,7 +361,6 @@ def main():
         target = f"{name}/D" if name.startswith("reg:") else name
         records.append(f"endpoint {target} {copy(eco_net)}")
 
-    DEBUG.update(locals())
     masters = Counter(record.split()[2] for record in records if record.startswith(("cell ", "flop ")))
     gates = sum(1 for record in records if record.startswith("cell "))
     flops = sum(1 for record in records if record.startswith("flop "))

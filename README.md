@@ -65,7 +65,7 @@ Each self-test shows its check failing on a bad input.
 
 ## Tools
 
-The project's sign-off is the machine's `signoff` command; only `SIGNOFF PASS` is signed off. The flow needs OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog and KLayout. `make model` also needs the Debian package `rumur` and a C compiler; the proof in `tests/proofs` needs SymbiYosys.
+The project's sign-off is the machine's `signoff` command; only `SIGNOFF PASS` is signed off. The flow needs OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog and KLayout. `make model` also needs the Debian package `rumur` and a C compiler; the proof in `tests/proofs` needs SymbiYosys. The ECO stage's scripts need Python's numpy.
 
 ## Use
 
