@@ -215,13 +215,16 @@ def main():
                         agree &= ~differences[number]
                 table = {}
                 for base_net in candidates:
-                    table.setdefault(sb[base_net] & agree, []).append(base_net)
+                    # keyed by hash, as a thousand tables of masked values took gigabytes
+                    table.setdefault(hash(sb[base_net] & agree), []).append(base_net)
                 by_mask[bits] = (agree, table)
             agree, table = by_mask[bits]
             key = se[net] & agree
-            if key == 0 or key == agree or key not in table:
+            if key == 0 or key == agree or hash(key) not in table:
                 continue
-            correspond[net] = min(table[key], key=lambda base_net: bin(se[net] ^ sb[base_net]).count("1"))
+            matches = [base_net for base_net in table[hash(key)] if sb[base_net] & agree == key]
+            if matches:
+                correspond[net] = min(matches, key=lambda base_net: bin(se[net] ^ sb[base_net]).count("1"))
     cuttable = {net: base_net for net, base_net in correspond.items()
                 if se[net] != sb[base_net] and base.gate_of(base_net) is not None}
     print(f"eco_diff: {len(cone)} ECO cells in the changed cones, {len(correspond)} of their nets "
