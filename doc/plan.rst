@@ -1339,9 +1339,10 @@ driver, and removes every cell that then drives nothing. Hold and repair
 buffers that serve one endpoint alone stay, and the patch feeds the first of
 them. Each new cell is placed at the mean of the cells it connects to and
 legalized while every other cell is locked, so no old cell moves. A new
-register is a scan flop. It joins the nearest leaf of its own clock that has
-fewer than 25 pins (see "Clocking"), takes the scan enable of its nearest
-partner on that clock, and enters that partner's chain directly after it.
+register is a scan flop. It joins the nearest leaf of its own clock that
+stays within 24 clock pins with it (see "Clocking"), takes the scan enable of
+its nearest partner on that clock, and enters that partner's chain directly
+after it, on the same leaf where it can.
 The route step destroys the wires of every net that the edit touched, routes
 them by an incremental global route and the detailed router with the flow's
 settings, and fills the rows again. The detailed router still takes up every
@@ -1378,8 +1379,8 @@ The patches that the stage finds between r20's synthesis and each revision
 are given below (run record "ECO stage trials"). ECO 2 fits its budget. ECO 1
 does not, because synthesis has merged the arbiter of each bank into the
 logic around it, so that the base holds no net for an entry of the priority
-matrix. The change then has to be made at some 450 nets downstream, most of them
-with a few gates of the new grant logic each.
+matrix. The change then has to be made at some 450 nets downstream, most of
+them with a few gates of the new grant logic each.
 
 .. list-table::
    :header-rows: 1
