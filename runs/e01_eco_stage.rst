@@ -179,7 +179,14 @@ What failed or went unchecked
 -----------------------------
 
 - ECO 1 exceeds its budget of 200 cells added (3,397 gates on r20's
-  synthesis, 2,474 cells added on r11).
+  synthesis, 2,474 cells added on r11). By our reasoning, not tried, the new
+  grant equals the old arbiter's grant with each pipe's request masked where
+  an INVALIDATE at the host's head beats it (``last_q`` of the pipe, or the
+  host's level at or above the pipe's), and the pointers then need only a
+  hold while such a grant is taken. That patch sits at the arbiter's inputs
+  and at the pointers' D pins, a few gates a pipe and one a pointer bit, and
+  needs the base to hold the request nets with no other loads. The stage does
+  not find patches of that kind, since it copies logic from the ECO netlist.
 - No ECO database has been detailed-routed, filled or written as a final
   netlist, so the sign-off's ``frozen``, ``goals``, ``routing``, ``equiv``
   and the rest have not run on any ECO variant.
