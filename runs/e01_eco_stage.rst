@@ -29,7 +29,7 @@ the stage's own build folder.
    * - e4
      - a copy of r20's ``4_cts.odb``
      - the edits of ``eco1``, ``eco2`` and ``eco`` in their own variants, the
-       ECO checks, the scan shift and the sign-off's ``frozen`` and ``goals``
+       ECO checks, the scan shift and sign-off's layout checks
 
 e1: the comparison on r20's synthesis
 -------------------------------------
@@ -166,14 +166,69 @@ of setup after the edit, which was not compared with the start, and the new
 drivers then still had their synthesized strengths (the edit now gives a net
 that it drives anew at least its old driver's strength).
 
-e4: not run
------------
+e4: the three variants on r20's clock stage
+-------------------------------------------
 
-The edits of ``eco1``, ``eco2`` and ``eco`` on a copy of r20's ``4_cts.odb``,
-with the sign-off's ``frozen`` and ``goals`` on them, were to follow e3. The
-main run's detailed router started at 06:33 and held 35 GB or more from then
-on, which left less than the 12 GB that a session of the stage needs, so none
-of them was started.
+The main run's detailed router held 35 to 45 GB from 06:33, so e4 waited
+until 14 GB were free and started at 08:40. ``make eco VARIANT=V
+ECO_ROUTE=0`` ran for ``eco2``, ``eco1`` and then ``eco`` (on the ``eco1``
+edit) on a copy of r20's ``4_cts.odb`` at 3 threads, each followed by
+``signoff run signoff/odp_tracker.toml -D variant=V -D stage=5_9_eco_edit
+--only frozen,goals,placement,macros,grid`` and ``make scan-shift`` on the
+edit's netlist. This run had the edit's later changes: drive strengths kept,
+chain stages on the same leaf, and ties only from tie cells.
+
+.. code-block:: text
+
+   eco2  eco_edit: u_cdc.ctrl_level[1]$_SDFFE_PP0P_ on leaf clk_leaf_81 (12 pins)
+         eco_edit: u_miss.u_decide.park_off_q$_SDFF_PP0_ on leaf clk_leaf_343 (22 pins)
+         eco_edit: u_regs.park_off$_SDFFE_PP0P_ on leaf clknet_leaf_10_hclk (16 pins)
+         eco_edit: 56 cells added, 28 removed, 0 old cells moved, new cells at most 15.8 um from their mean
+         eco_check: 26075 endpoints compared over 5120 patterns ...; 3180 only in the layout, 0 missing
+         ECO CHECK PASS
+         eco-frozen: PASS, 8 macros and 145357 grid shapes unchanged
+   eco1  eco_diff: 444 cuts kept; patch of 3375 gates
+         eco_edit: 3375 cells added, 2306 removed, 0 old cells moved, new cells at most 20.4 um from their mean
+         ECO CHECK FAIL: 6 endpoints differ, 0 missing
+   eco   eco_diff: 8 cuts kept; patch of 113 gates and 3 registers
+         eco_edit: 116 cells added, 44 removed, 0 old cells moved
+         ECO CHECK FAIL (the endpoints of eco1 that differ, such as g_bank[2].u_bank.c_op_q[7])
+
+The 3,180 endpoints only in the layout are the clock gate copies of the
+trunk. ECO 2 on the clock stage passed its own checks and stays within its
+budget (56 cells added, none moved). The ``eco1`` patch is wrong: on the
+check's fresh patterns 6 endpoints in banks 0, 2 and 3 (pipe slot counters,
+``host_count_q[2]`` and ``c_op_q[7]``) differ from the ``eco1`` synthesis.
+The patch script pairs nets and checks its cuts on the same patterns, and
+for ECO 1 some pairing held on those patterns only. The stage stopped at the
+check, as it should, so ``eco-frozen`` did not run for ``eco1``. The ``eco``
+variant starts from that edit and carries its errors.
+
+Sign-off, on the three edits:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       7 of 7 items passed
+   ERROR frozen       0 of 1 items passed
+         error run: yosys exited with 1: .../frozen/start.v:383221: ERROR: Cannot add cell
+         `\clk_leaf_0' because a signal with the same name was already created
+   ERROR goals        1 of 5 items passed
+         error cells_added: this run measured no figure cells_added
+
+The clock trunk names a leaf buffer and its net alike (``clk_leaf_0``), and
+Yosys cannot read the netlist that sign-off writes from such a database, so
+``frozen`` could not run, and ``cells_added`` and ``cells_moved`` were never
+measured. The benchmark goals have no figure in a run without the bench. The
+scan shift failed on all three netlists before any chain was flushed:
+
+.. code-block:: text
+
+   scan-shift: FAIL: no model for ICGx4_ASAP7_75t_L (1818 instances)
+
+Its clock gate model covers the ICGx1 of synthesis but not the trunk's ICGx4
+copies, so the check cannot run on any netlist after the clock stage.
 
 What failed or went unchecked
 -----------------------------
@@ -187,9 +242,16 @@ What failed or went unchecked
   and at the pointers' D pins, a few gates a pipe and one a pointer bit, and
   needs the base to hold the request nets with no other loads. The stage does
   not find patches of that kind, since it copies logic from the ECO netlist.
+- The ``eco1`` patch of e4 fails the ECO check (6 endpoints), and so does
+  ``eco``, built on it.
+- The sign-off's ``frozen`` cannot read a database of the current clock
+  trunk (``clk_leaf_0`` is a cell and a net), so cells added and moved were
+  counted only by the edit itself; the goals on them were not measured.
+- ``make scan-shift`` has no model for the ICGx4 gate copies and fails on any
+  netlist after the clock stage; it passed on e2's placed netlist only.
 - No ECO database has been detailed-routed, filled or written as a final
-  netlist, so the sign-off's ``frozen``, ``goals``, ``routing``, ``equiv``
-  and the rest have not run on any ECO variant.
+  netlist, so ``routing``, ``equiv`` and the rest have not run on any ECO
+  variant.
 - The ECO check compares endpoints over random and mined patterns. It is no
   proof; the sign-off's ``equiv`` is.
 - Timing after an edit was read only on placement parasitics (e3).

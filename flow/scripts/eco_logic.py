@@ -129,18 +129,6 @@ def compile_function(text, pins):
     return eval(f"lambda v: {expression}", globals())  # noqa: S307 (Liberty text of the kit)
 
 
-# Yosys's own gates, as a netlist written without ABC holds them (renamed YS_* on reading)
-GENERIC_GATES = {
-    "BUF": (["A"], "A"), "NOT": (["A"], "!A"),
-    "AND": (["A", "B"], "A * B"), "OR": (["A", "B"], "A + B"), "XOR": (["A", "B"], "A ^ B"),
-    "NAND": (["A", "B"], "!(A * B)"), "NOR": (["A", "B"], "!(A + B)"), "XNOR": (["A", "B"], "!(A ^ B)"),
-    "ANDNOT": (["A", "B"], "A * !B"), "ORNOT": (["A", "B"], "A + !B"),
-    "MUX": (["A", "B", "S"], "(A * !S) + (B * S)"), "NMUX": (["A", "B", "S"], "!((A * !S) + (B * S))"),
-    "AOI3": (["A", "B", "C"], "!((A * B) + C)"), "OAI3": (["A", "B", "C"], "!((A + B) * C)"),
-    "AOI4": (["A", "B", "C", "D"], "!((A * B) + (C * D))"), "OAI4": (["A", "B", "C", "D"], "!((A + B) * (C + D))"),
-}
-
-
 def load_cells(platform):
     library_dir = Path(platform) / "lib" / "NLDM"
     cells = {}
@@ -166,9 +154,6 @@ def load_cells(platform):
             if cell.kind == "logic" and not inputs:
                 cell.kind = "tie"
             cells[name] = cell
-    for name, (inputs, function) in GENERIC_GATES.items():
-        cell = Cell(f"YS_{name}", inputs, {"Y": compile_function(function, inputs)}, function=f"{','.join(inputs)}:{function}")
-        cells[cell.name] = cell
     return cells
 
 
@@ -176,7 +161,6 @@ def bare_copy(path):
     """The netlist without comments and attributes, which the statement reader does not take"""
     text = Path(path).read_text()
     bare = re.sub(r"/\*.*?\*/|\(\*.*?\*\)", "", text, flags=re.S)
-    bare = re.sub(r"\\\$_([A-Z0-9]+)_\s", r"YS_\1 ", bare)
     if bare == text:
         return path
     handle = tempfile.NamedTemporaryFile("w", suffix=".v", delete=False)
