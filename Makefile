@@ -288,3 +288,4 @@ picture-final: $(RESULTS)/6_final.gds
 clean:
 	rm -rf $(WORK)
 include checks.mk
+include eco.mk

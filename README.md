@@ -45,6 +45,7 @@ Open: every open sign-off item stands in `signoff/pending` with its figure. The 
 - the `rtl` check, which fails on register names: synthesis names the elements of unpacked arrays by one flat index (`waiter[0][N]` for the RTL's `waiter[51][9]`), so 2,554 RTL registers find no partner (8,706 s on the final netlist of r11); synthesis now runs read_slang with `--no-implicit-memories`, and the check proved every point on the netlist of that synthesis in 1,597 s (run r12, through global route only);
 - the hand-off views: `views/base` holds the LEF abstract and the SS, TT and FF Liberty models made by `make handoff` from the final database of r11 (dirty, as above), and the sign-off check `rebuilt` compares them with those built from the base database, so they must be made again from the final base run; the block as a macro for the top is described in "odp_tracker integration";
 - the cell count: the plan now gives the measured 108,755 cells of the 4-bank synthesis (`doc/plan.rst`, "Cell count"); the final database of r11 had 114,045, and r18's clock stage 111,600.
+- the ECOs: `make eco` builds each ECO revision on a routed database (see the plan, "The ECO stage"). Against r20's synthesis ECO 2 needs 53 gates and 3 flops, within its 200 cells, and ECO 1 needs 3,397 gates, because synthesis leaves no net of the arbiters' priority matrix to patch. On r20's clock stage ECO 2 added 56 cells and moved none, and passed the logic and macro-and-grid checks; ECO 1's patch (3,375 gates) failed the logic check at 6 endpoints, so `eco` built on it fails too. Sign-off's `frozen` cannot read a database with the clock trunk (cell and net both named `clk_leaf_0`), so cells added and moved are counted only by the edit, and `make scan-shift` has no model for the trunk's ICGx4 copies. ECO 1 on r11's final database got through the edit and global route; its detailed route was stopped as a whole-design pass. No ECO database has been routed or signed off (run record "ECO stage trials").
 
 The design is flat, so the check of flat timing across a hierarchy does not apply.
 
@@ -61,12 +62,14 @@ The design is flat, so the check of flat timing across a hierarchy does not appl
 | Skew at port registers | `make skew SKEW_DB=...` (self-test `make skew-selftest`) | port registers within 30 ps of their clock's mean arrival, at each corner |
 | Hand-off views | `make check-views` (self-test `make check-views-selftest`) | every netlist port in the LEF and each Liberty model with its direction, the supply pins, the clocks with setup, hold and clock-to-output arcs |
 | Trial top | `make handoff-trial` (self-test `make handoff-trial-selftest`) | the LEF abstract in a small top: VDD and VSS joined from M8 straps, thirteen pins routed with no violation, and the SS model timed there |
+| ECO logic | `make eco-check VARIANT=...` (self-test `make eco-check-selftest`) | every endpoint of an ECO netlist computes what the ECO revision's synthesis computes |
+| ECO macros and grid | `make eco-frozen VARIANT=...` (self-test `make eco-frozen-selftest`) | the SRAMs' places and the power grid's shapes are those of the ECO's start database |
 
 Each self-test shows its check failing on a bad input.
 
 ## Tools
 
-The project's sign-off is the machine's `signoff` command; only `SIGNOFF PASS` is signed off. The flow needs OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog and KLayout. `make model` also needs the Debian package `rumur` and a C compiler; the proof in `tests/proofs` needs SymbiYosys.
+The project's sign-off is the machine's `signoff` command; only `SIGNOFF PASS` is signed off. The flow needs OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog and KLayout. `make model` also needs the Debian package `rumur` and a C compiler; the proof in `tests/proofs` needs SymbiYosys. The ECO stage's scripts need Python's numpy.
 
 ## Use
 
@@ -80,6 +83,7 @@ The project's sign-off is the machine's `signoff` command; only `SIGNOFF PASS` i
 | `make test-unit` | the unit benches of the RTL units |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow, each stage saving its database under `build/flow` |
+| `make eco VARIANT=eco1` (also `eco2`, and `eco` on the routed `eco1`) | the ECO stage on the routed base: the patch from the revision's synthesis, the edit with every old cell locked, the incremental route, and both ECO checks (see the plan, "The ECO stage") |
 | `make bench RTL_REV=eco` (also `eco1`, `eco2`) | the bench of an ECO revision, whose RTL is `rtl/` with the patches in `eco/` applied in `build/rtl`; `RTL_REV` also reaches synthesis |
 
 `build/` should be a link to a folder outside the checkout; every result is rebuilt from committed files by `make`.
