@@ -45,7 +45,7 @@ Open: every open sign-off item stands in `signoff/pending` with its figure. The 
 - the `rtl` check, which fails on register names: synthesis names the elements of unpacked arrays by one flat index (`waiter[0][N]` for the RTL's `waiter[51][9]`), so 2,554 RTL registers find no partner (8,706 s on the final netlist of r11); synthesis now runs read_slang with `--no-implicit-memories`, and the check proved every point on the netlist of that synthesis in 1,597 s (run r12, through global route only);
 - the hand-off views: `views/base` holds the LEF abstract and the SS, TT and FF Liberty models made by `make handoff` from the final database of r11 (dirty, as above), and the sign-off check `rebuilt` compares them with those built from the base database, so they must be made again from the final base run; the block as a macro for the top is described in "odp_tracker integration";
 - the cell count: the plan now gives the measured 108,755 cells of the 4-bank synthesis (`doc/plan.rst`, "Cell count"); the final database of r11 had 114,045, and r18's clock stage 111,600.
-- the ECOs: `make eco` builds each ECO revision on a routed database (see the plan, "The ECO stage"). Against r20's synthesis ECO 2 needs 53 gates and 3 flops, within its 200 cells, and ECO 1 needs 3,397 gates, because synthesis leaves no net of the arbiters' priority matrix to patch. On r20's clock stage ECO 2 added 56 cells and moved none, and passed the logic and macro-and-grid checks; ECO 1's patch (3,375 gates) failed the logic check at 6 endpoints, so `eco` built on it fails too. Sign-off's `frozen` cannot read a database with the clock trunk (cell and net both named `clk_leaf_0`), so cells added and moved are counted only by the edit, and `make scan-shift` has no model for the trunk's ICGx4 copies. ECO 1 on r11's final database got through the edit and global route; its detailed route was stopped as a whole-design pass. No ECO database has been routed or signed off (run record "ECO stage trials").
+- the ECOs: `make eco` builds each ECO revision on a routed database (see the plan, "The ECO stage"). Against r20's synthesis ECO 2 needs 53 gates and 3 flops, within its 200 cells, and ECO 1 needs 3,397 gates, because synthesis leaves no net of the arbiters' priority matrix to patch. On r20's clock stage ECO 2 added 56 cells and moved none, and passed the logic and macro-and-grid checks; ECO 1's patch (3,375 gates) failed the logic check at 6 endpoints, so `eco` built on it fails too. On that database sign-off's `frozen` could not read the netlist (the clock distribution named a cell and its net alike, `clk_leaf_0`), so cells added and moved were counted only by the edit, and `make scan-shift` had no model for the distribution's ICGx4 gate copies; the clock nets now carry an `_n` suffix and the scan models cover ICGx1 to ICGx5, neither yet run on an ECO database. ECO 1 on r11's final database got through the edit and global route; its detailed route was stopped as a whole-design pass. No ECO database has been routed or signed off (run record "ECO stage trials").
 
 The design is flat, so the check of flat timing across a hierarchy does not apply.
 
