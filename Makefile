@@ -5,6 +5,8 @@ SHELL := /usr/bin/env bash
 .DELETE_ON_ERROR:
 
 FLOW_HOME ?= /opt/orfs/flow
+# the unit benches read the kit through it
+export FLOW_HOME
 PYTHON ?= python3
 KLAYOUT ?= klayout
 BUILD ?= build/flow
