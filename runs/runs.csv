@@ -42,7 +42,7 @@ r18,0370f10 (flow 975b871),global route with hold repair,-347.3,-17570.2,9.7,0,,
 r20,5420498 (flow 4e7fa46),clock tree after repair,-93.9,-808.1,-9.4,,,17934,110880,37.2,r20_full_run.rst
 r20,5420498 (flow 4e7fa46),global route with hold repair,-150.9,-10588.5,7.8,0,,18008,111285,37.3,r20_full_run.rst
 r20,5420498 (flow 4e7fa46),detailed route,,,,,0,,,,r20_full_run.rst
-r21,5420498 (flow 4737e2f),clock tree after repair,-168.0,-6875.8,-9.4,,,,,,r20_full_run.rst
-r22,5420498 (flow 47bd43b),clock tree after repair,-93.9,-808.1,-9.4,,,,,,r22_route_repair.rst
-r22,5420498 (flow 47bd43b),global route with hold repair,-102.4,-3298.5,6.8,0,,,,,r22_route_repair.rst
-r22,5420498 (flow 47bd43b),detailed route (extracted),-63.1,-2016.2,-7.4,,0,,,,r22_route_repair.rst
+r21,5420498 (flow 894df7b),clock tree after repair,-168.0,-6875.8,-9.4,,,,,,r20_full_run.rst
+r22,5420498 (flow d0481c3),clock tree after repair,-93.9,-808.1,-9.4,,,,,,r22_route_repair.rst
+r22,5420498 (flow d0481c3),global route with hold repair,-102.4,-3298.5,6.8,0,,,,,r22_route_repair.rst
+r22,5420498 (flow d0481c3),detailed route (extracted),-63.1,-2016.2,-7.4,,0,,,,r22_route_repair.rst
