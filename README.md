@@ -34,6 +34,8 @@ Figures come from the runs named in the last column; `runs/` keeps a record of e
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the protocol models (`doc/models.rst`, `make model`), the reference model and the top-level bench with its eleven runs (`doc/verification.rst`), coverage and mutants in CI, the full RTL at `NUM_BANKS` = 4 and its freeze, constraints for the `func` and `shift` modes (`doc/constraints.rst`), the flow from synthesis to GDS, and the project's own checks listed below. In the whole `signoff run` of r11 these passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement, macros, grid, power, static IR drop, corners, parasitics, sdc, constrained, exceptions and goals; antenna (the kit has no antenna rules), levels and faults had nothing to judge (see `runs/r11_first_full_pass.rst` for the rest of its verdicts).
 
+Latest layout (run r22, run record "Run r22"): detailed routing converged to 0 violations (2 h 6 min, 46.6 GB at 10 threads). On the final database of the unrepaired routes (r22f) sign-off's lvs, equiv, structure, placement and parasitics pass; setup is -63.1 ps at SS (124 endpoints), hold -7.3 ps at FF (15 endpoints), and 186 pins break the slew limit at SS. The route repair stage reached -0.8 ps and +10.0 ps in the flow's view; its routes were not finished, so sign-off has not read them. No whole sign-off run has been made since r11. CI (`.ci/run`, from an empty environment, 4,373 s) passed every step but the unit benches, which lacked FLOW_HOME; that is mended and the step passed alone.
+
 Open: every open sign-off item stands in `signoff/pending` with its figure. The main ones are:
 
 - detailed routing: the router ran only its first pass (47,066 violations, half of them on M2), so routing, DRC (judged rules on M4 and a few vias) and LVS (2,746 shorts) fail; the later passes are the next work;
