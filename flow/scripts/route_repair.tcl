@@ -1,9 +1,8 @@
-# Timing repair on the detailed routes, and a detailed route of the nets it changed
+# Timing repair on the detailed routes, and global routes for the nets that it changed
 # The database is the first detailed route as written, without extraction; its parasitics
 # come from route_repair_extract.tcl. Only the nets of new, resized or moved cells and the
-# nets whose connections changed lose their wires, get new global routes and are routed in
-# detail. Every other net keeps its wires, and the detailed router leaves them as they are
-# unless they meet a violation.
+# nets whose connections changed lose their wires and get new global routes; the detailed
+# route of those nets follows in route_repair_detail.tcl. Every other net keeps its wires.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_first.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] fastroute.tcl]
@@ -171,40 +170,6 @@ if {$unguided > 0} {
   error "route_repair: $unguided changed nets have no guides"
 }
 
-# Wires kept, by their shape count, to count the nets that the detailed router rips up.
-set kept [dict create]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {![$net isSpecial] && $wire ne "NULL"} {
-    dict set kept [$net getName] [list [$wire count] [$wire length]]
-  }
-}
-
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_repair_drc.rpt -verbose 1
-if {![design_is_routed]} {
-  error "route_repair: nets are left open after detailed route"
-}
-set rerouted 0
-dict for {name shape} $kept {
-  set wire [[$block findNet $name] getWire]
-  if {$wire eq "NULL" || [list [$wire count] [$wire length]] ne $shape} {
-    incr rerouted
-  }
-}
-puts "route_repair: [dict size $kept] nets kept their wires, $rerouted of them were routed again by the detailed router"
-check_antennas -report_file $::env(REPORTS_DIR)/route_repair_antennas.log
-
-# The database is written ahead of the extraction, which rewrites every wire as one path through
-# its vias and drops the min-area patches. The detailed router misreads such wires and routes
-# every net again in a later ECO route.
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_2_route.spef
-write_spef $spef
-file delete $::env(DESIGN_NAME).totCap
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-odp_route_slack "after repair"
+# The detailed route runs in sessions of its own (route_repair_detail.tcl), since it may have
+# to start again with more nets unrouted (DRT-1231); this database is where each attempt starts.
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_repair_pre.odb
