@@ -113,7 +113,7 @@ $(STAMPS)/drt.sha: FORCE
 	$(call stamp,$(LIB_TCL),detailed routing,route repair)
 
 $(STAMPS)/repair.sha: FORCE
-	$(call stamp,$(LIB_TCL) flow/scripts/fastroute.tcl flow/scripts/route_repair_extract.tcl flow/scripts/route_repair.tcl flow/scripts/route_repair_detail.tcl,route repair,finishing)
+	$(call stamp,$(LIB_TCL) flow/scripts/fastroute.tcl flow/scripts/route_repair_extract.tcl flow/scripts/route_repair.tcl flow/scripts/route_repair_detail.tcl flow/scripts/detail_route_retry.tcl,route repair,finishing)
 
 $(STAMPS)/final.sha: FORCE
 	$(call stamp,$(LIB_TCL),finishing,end)
@@ -132,7 +132,7 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 # detailed route; then timing repair on its extracted parasitics, with the
 # changed nets routed again, and fill cells. The detailed route of the repair
 # starts again, up to four times in all, while each attempt ends in DRT-1231 on
-# pins not named before (route_repair_detail.tcl).
+# pins not named before (detail_route_retry.tcl).
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_2_route_first.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.sha
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route

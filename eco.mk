@@ -55,8 +55,16 @@ eco-edit: $(RESULTS)/5_9_eco_edit.odb
 $(RESULTS)/5_9_eco_edit.odb: $(RESULTS)/eco.patch flow/scripts/eco_edit.tcl $(LIB_TCL)
 	$(ECO_ENV) ODP_ECO_OUT=5_9_eco_edit $(call ORFS_RUN,flow/scripts/eco_edit.tcl,5_9_eco_edit)
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_9_eco_edit.odb flow/scripts/eco_route.tcl
+# The detailed route starts again, up to four times in all, while each attempt ends in DRT-1231
+# on pins not named before (detail_route_retry.tcl).
+$(RESULTS)/6_final.odb: $(RESULTS)/5_9_eco_edit.odb flow/scripts/eco_route.tcl flow/scripts/eco_route_detail.tcl \
+		flow/scripts/detail_route_retry.tcl
+	rm -f $(RESULTS)/5_10_eco_route_open.txt
 	$(ECO_ENV) $(call ORFS_RUN,flow/scripts/eco_route.tcl,5_10_eco_route)
+	for try in 1 2 3 4; do \
+	  if $(ECO_ENV) $(call ORFS_RUN,flow/scripts/eco_route_detail.tcl,5_10_eco_route_detail_$$try); then break; fi; \
+	  test -f $(RESULTS)/5_10_eco_route_retry -a $$try -lt 4 || exit 1; \
+	done
 
 # The stage ends with the check that the new netlist computes what the ECO synthesis does.
 ECO_NETLIST ?= $(RESULTS)/$(if $(filter 1,$(ECO_ROUTE)),6_final.v,5_9_eco_edit.v)

@@ -1353,8 +1353,14 @@ the detailed router with the flow's settings. The router takes a net with
 guides for one to route and keeps a net with wires and no guides as it is.
 Even so its first pass visits the whole die, and on r23's final database it
 held 31 to 45 GB at 4 threads without finishing (run record "ECO stage on
-r23's final database"). It then fills the rows again and fails if any net is left
-open. The start database must hold the wires as the router wrote them.
+r23's final database"). The detailed route runs in sessions of its own from
+the database that the route step writes. When one stops with DRT-1231, a pin
+without an access point on a net that the edit did not touch, the nets of the
+pins it names lose their wires and get new global routes, and the next
+session routes again, up to four attempts in all
+(``flow/scripts/detail_route_retry.tcl``; the route repair after the first
+detailed route uses the same procedure). It then fills the rows again and
+fails if any net is left open. The start database must hold the wires as the router wrote them.
 ``extract_parasitics`` rewrites each wire as one path through its vias and
 drops the min-area patches, and the router reads such wires as broken, so it
 took up every net of the design in the first trials (run record "ECO stage

@@ -1,5 +1,5 @@
-# ECO route: the nets that the edit touched are routed again, globally and then in detail,
-# with the rest of the routing kept; then fill and the final views
+# ECO route: the nets that the edit touched get new global routes, with the rest of the
+# routing kept; the detailed route, fill and the final views follow in eco_route_detail.tcl
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_9_eco_edit.odb 5_9_eco_edit.sdc
 source [file join [file dirname [info script]] fastroute.tcl]
@@ -135,21 +135,6 @@ foreach net [$block getNets] {
 }
 puts "eco_route: guides of $unguided_old other nets cleared"
 
-set_propagated_clock [all_clocks]
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$route_args
-if {![design_is_routed]} {
-  error "eco_route: nets are left open after detailed route"
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/6_final.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_final.sdc
-write_verilog $::env(RESULTS_DIR)/6_final.v
+# The detailed route runs in sessions of its own (eco_route_detail.tcl), since it may have to
+# start again with more nets unrouted (DRT-1231); this database is where each attempt starts.
+orfs_write_db $::env(RESULTS_DIR)/5_10_eco_route_pre.odb
