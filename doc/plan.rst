@@ -428,30 +428,28 @@ every reset path is an ordinary timed path.
 In the shift mode (``scan_mode``) the reset is taken straight from the pin
 through a multiplexer. Every other flop resets synchronously, because no ASAP7
 scan flop has an asynchronous reset.
-Each pipe, each bank, ``odp_miss``, ``odp_park``, ``odp_dirty_log``, both
-crossbars, the host and request slices and each verdict slice (west and east)
+Each pipe, each bank, ``odp_miss``, ``odp_park`` and ``odp_dirty_log``
 takes its reset from a copy of ``rst_q`` of its own (``g_reset_copy`` in the
 top), a flop loaded from ``sync_q`` at the same edge as ``rst_q``. Every unit
 therefore leaves reset in the same cycle as before, and no port sees a
 difference. The reset enters every clock gate enable, so the copies keep each
 unit's gates on a reset tree beside them instead of one tree along the whole
 core. In the shift mode a multiplexer after each copy takes ``rst``, so the
-pin still drives every reset directly. The park intake, the port counters
-and ``odp_cdc`` keep ``rst`` itself.
+pin still drives every reset directly. The slices, the crossbars, the park
+intake, the port counters and ``odp_cdc`` keep ``rst`` itself.
 ``odp_park`` resets its flops from further local copies that follow its reset
 one edge later, so that its own reset trees start beside its flops, and each
 of its 16 tickets has its own copy for the descriptor store and its gate. Its
 ports are closed by then, because the enables fall with the reset.
 
-The core ports are enabled by flops of their own: one in each pipe's block of
-the top (``g_pipe[N].run_q``) for that pipe's placement port, one in the park
-intake for the park input, and ``run_east`` for the verdict, replay, host,
-request and dirty-log ports. Each is loaded from the synchronizer's second flop, one stage
+The core ports are enabled by two flops, ``run_west`` for the pipes and the
+park input and ``run_east`` for the verdict, replay, host, request and
+dirty-log ports. Each is loaded from the synchronizer's second flop, one stage
 ahead of the reset, and from the end of initialisation. An enable therefore
 falls at the very edge at which the reset rises, so the ports close in the
 cycle in which the logic behind them sees its reset, and no transfer lands at
-the edge that resets that logic. All enables rise at one edge. Each enable
-drives only the readies and valids of its own ports, and as a flop placed near
+the edge that resets that logic. Both enables rise at one edge. Each enable
+drives only the readies and valids of its own edge, and as a flop placed near
 them it reaches the pins within the port budgets. The ports once took their
 enable from the synchronizer through a reset gate across the block, and the
 first placement missed the port budgets by up to 639 ps on those paths. On

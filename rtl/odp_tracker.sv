@@ -111,19 +111,13 @@ module odp_tracker
   );
 
   // Local copies of the reset's last stage, one for each pipe, each bank, the miss unit, the park
-  // unit, the dirty log, each crossbar, the host and request slices and each verdict slice. They
-  // load in step with rst, so every unit leaves reset in the same cycle, and each drives the
-  // resets and clock gate enables of its own unit only. Scan takes the pin through rst.
+  // unit and the dirty log. They load in step with rst, so every unit leaves reset in the same
+  // cycle, and each drives the resets and clock gate enables of its own unit only. Scan takes the
+  // pin through rst.
   localparam int RESET_MISS = 4 + NUM_BANKS;
   localparam int RESET_PARK = RESET_MISS + 1;
   localparam int RESET_DIRTY = RESET_PARK + 1;
-  localparam int RESET_REQ_XBAR = RESET_DIRTY + 1;
-  localparam int RESET_RSP_XBAR = RESET_REQ_XBAR + 1;
-  localparam int RESET_HOST = RESET_RSP_XBAR + 1;
-  localparam int RESET_REQUEST = RESET_HOST + 1;
-  localparam int RESET_VERDICT_WEST = RESET_REQUEST + 1;
-  localparam int RESET_VERDICT_EAST = RESET_VERDICT_WEST + 4;
-  localparam int RESET_COPIES = RESET_VERDICT_EAST + 4;
+  localparam int RESET_COPIES = RESET_DIRTY + 1;
 
   logic [RESET_COPIES-1:0] unit_rst;
 
@@ -193,15 +187,21 @@ module odp_tracker
   logic        replayed;
 
   // core init and port enables
-  // Each pipe and the east edge have their own enable flop, loaded from the reset
-  // synchronizer one stage ahead, so ports close in the cycle in which the flops see
-  // rst and no transfer lands on the edge that resets the logic behind it. Being flops
+  // Each edge has its own enable flop, loaded from the reset synchronizer one
+  // stage ahead, so ports close in the cycle in which the flops see rst and no
+  // transfer lands on the edge that resets the logic behind it. Being flops
   // near their ports, the enables reach the pins within the port budgets.
   logic [NUM_BANKS-1:0] bank_init_done;
   logic initialised;
+  logic run_west;
   logic run_east;
 
   assign initialised = cfg_loaded & (&bank_init_done);
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    run_west <= ~rst & ~rst_next & initialised;
+  end
 
   (* keep *)
   always_ff @(posedge clk) begin
@@ -218,13 +218,6 @@ module odp_tracker
   logic [3:0]   pipe_fault_ready;
 
   for (genvar pipe = 0; pipe < 4; pipe++) begin : g_pipe
-    logic run_q;
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      run_q <= ~rst & ~rst_next & initialised;
-    end
-
     odp_pipe #(
       .PIPE_ID   (pipe),
       .BANK_BITS (BANK_BITS),
@@ -232,7 +225,7 @@ module odp_tracker
     ) u_pipe (
       .clk         (clk),
       .rst         (unit_rst[pipe]),
-      .run         (run_q),
+      .run         (run_west),
       .test_en     (scan_en),
       .pl_valid    (pl_valid[pipe]),
       .pl_desc     (pl_desc[pipe]),
@@ -262,7 +255,7 @@ module odp_tracker
       .WIDTH (16)
     ) u_verdict_west (
       .clk       (clk),
-      .rst       (unit_rst[RESET_VERDICT_WEST + pipe]),
+      .rst       (rst),
       .rst_next  (rst_next),
       .enable    (initialised),
       .in_valid  (pipe_vd_valid[pipe]),
@@ -278,7 +271,7 @@ module odp_tracker
       .WIDTH (16)
     ) u_verdict_east (
       .clk       (clk),
-      .rst       (unit_rst[RESET_VERDICT_EAST + pipe]),
+      .rst       (rst),
       .rst_next  (rst_next),
       .enable    (initialised),
       .in_valid  (carry_valid),
@@ -302,7 +295,7 @@ module odp_tracker
     .NUM_BANKS (NUM_BANKS)
   ) u_req_xbar (
     .clk              (clk),
-    .rst              (unit_rst[RESET_REQ_XBAR]),
+    .rst              (rst),
     .pipe_lookup      (pipe_lookup),
     .bank_lookup      (bank_lookup),
     .hostop           (hostop),
@@ -410,7 +403,7 @@ module odp_tracker
     .NUM_BANKS (NUM_BANKS)
   ) u_rsp_xbar (
     .clk              (clk),
-    .rst              (unit_rst[RESET_RSP_XBAR]),
+    .rst              (rst),
     .bank_rsp         (bank_rsp),
     .bank_slot_free   (bank_slot_free),
     .pipe_rsp         (pipe_rsp),
@@ -465,7 +458,7 @@ module odp_tracker
     .WIDTH (128)
   ) u_host_slice (
     .clk       (clk),
-    .rst       (unit_rst[RESET_HOST]),
+    .rst       (rst),
     .rst_next  (rst_next),
     .enable    (initialised),
     .in_valid  (hp_valid),
@@ -481,7 +474,7 @@ module odp_tracker
     .WIDTH (64)
   ) u_request_slice (
     .clk       (clk),
-    .rst       (unit_rst[RESET_REQUEST]),
+    .rst       (rst),
     .rst_next  (rst_next),
     .enable    (initialised),
     .in_valid  (request_valid),
