@@ -58,3 +58,5 @@ r23,5420498 (flow afbc821),detailed route (extracted),-63.1,-2016.2,-7.4,,0,,,,r
 r23,5420498 (flow add41f5),route repair then the whole design routed again (extracted),-103.4,-2831.1,-3.7,,0,,111774,,r23_full_reroute.rst
 e05,8cb6c1f (ECO 2 on r23's final database),ECO 2 edit on r23's final database,-129.5,,-12.2,,,,,,e05_eco_on_r23.rst
 e05,8cb6c1f (ECO 1 request mask on r23's final database),ECO 1 edit on r23's final database with sizing repair,-117.4,,-12.2,,,,,,e05_eco_on_r23.rst
+r26,1737876 (reset copies and pipe enables),clock tree (placement estimates),-0.4,-0.8,-10.6,,,,108566,,r26_reset_copies_overflow.rst
+r26,1737876 (reset copies and pipe enables),global route stopped (GRT-0116),,,,12925,,,,,r26_reset_copies_overflow.rst
