@@ -132,7 +132,8 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 # detailed route; then timing repair on its extracted parasitics, with the
 # changed nets routed again, and fill cells. The detailed route of the repair
 # starts again, up to four times in all, while each attempt ends in DRT-1231 on
-# pins not named before (detail_route_retry.tcl).
+# pins not named before, and then routes every net along its global route
+# (detail_route_retry.tcl).
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_2_route_first.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.sha
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
@@ -142,9 +143,10 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route_first.odb $(STAMPS)/repair.sha
 	$(call ORFS_RUN,flow/scripts/route_repair_extract.tcl,5_2_route_repair_extract)
 	rm -f $(RESULTS)/5_2_route_repair_open.txt
 	$(call ORFS_RUN,flow/scripts/route_repair.tcl,5_2_route_repair) NUM_CORES=$(ROUTE_CORES)
-	for try in 1 2 3 4; do \
-	  if $(call ORFS_RUN,flow/scripts/route_repair_detail.tcl,5_2_route_repair_detail_$$try) NUM_CORES=$(ROUTE_CORES); then break; fi; \
-	  test -f $(RESULTS)/5_2_route_repair_retry -a $$try -lt 4 || exit 1; \
+	for try in 1 2 3 4 all; do \
+	  if $(call ORFS_RUN,flow/scripts/route_repair_detail.tcl,5_2_route_repair_detail_$$try) NUM_CORES=$(ROUTE_CORES) \
+	      ODP_DETAIL_ALL=$$(test $$try = all && echo 1 || echo 0); then break; fi; \
+	  test -f $(RESULTS)/5_2_route_repair_retry -a $$try != all || exit 1; \
 	done
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 

@@ -6,6 +6,11 @@
 # global routes first, and an attempt that stops so leaves TAG_retry behind, so that the make
 # recipe starts another. Any other failure is an error.
 #
+# With ODP_DETAIL_ALL=1 every signal net loses its wires and keeps its guides, and the whole
+# design is routed in detail along the global routes it had: the fallback when the attempts
+# above do not end (the closing notes of 'signoff help closing' report 7 ps of slack change
+# for that on a routed block).
+#
 #   odp_detail_route TAG ARGS     ARGS go to detailed_route
 
 proc odp_find_iterm {block pin} {
@@ -30,6 +35,21 @@ proc odp_detail_route {tag route_args} {
   set open_file $::env(RESULTS_DIR)/${tag}_open.txt
   set retry_file $::env(RESULTS_DIR)/${tag}_retry
   file delete $retry_file
+
+  if {[env_var_equals ODP_DETAIL_ALL 1]} {
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        if {[llength [$net getGuides]] == 0} {
+          error "detail_route: [$net getName] has wires and no guides"
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "detail_route: every signal net is routed again along its guides ($destroyed lost their wires)"
+    file delete $open_file
+  }
 
   set open_pins {}
   if {[file exists $open_file]} {
