@@ -57,7 +57,7 @@ all: groute
 # not when a file is merely touched.
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(1); sed -n '/^# $(2)$$/,/^# $(3)$$/p' $(CONFIG); echo '$(FLOW_VARS)'; } | sha256sum > $@.new
+	@{ sha256sum $(1); sed -n '/^# $(2)$$/,/^# $(3)$$/p' $(CONFIG); echo '$(FLOW_VARS)'; $(if $(4),echo '$(4)';) } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stage inputs changed: $(notdir $@)"; fi
 endef
 
@@ -113,7 +113,7 @@ $(STAMPS)/drt.sha: FORCE
 	$(call stamp,$(LIB_TCL),detailed routing,route repair)
 
 $(STAMPS)/repair.sha: FORCE
-	$(call stamp,$(LIB_TCL) flow/scripts/fastroute.tcl flow/scripts/route_repair_extract.tcl flow/scripts/route_repair.tcl flow/scripts/route_repair_detail.tcl flow/scripts/detail_route_retry.tcl,route repair,finishing)
+	$(call stamp,$(LIB_TCL) flow/scripts/fastroute.tcl flow/scripts/route_repair_extract.tcl flow/scripts/route_repair.tcl flow/scripts/route_repair_detail.tcl flow/scripts/detail_route_retry.tcl flow/scripts/route_repair_full.tcl flow/scripts/route_repair_drt.tcl,route repair,finishing,ROUTE_REPAIR=$(ROUTE_REPAIR))
 
 $(STAMPS)/final.sha: FORCE
 	$(call stamp,$(LIB_TCL),finishing,end)
@@ -129,17 +129,27 @@ grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(call ORFS_RUN,flow/scripts/global_route.tcl,5_1_grt)
 
-# detailed route; then timing repair on its extracted parasitics, with the
-# changed nets routed again, and fill cells. The detailed route of the repair
-# starts again, up to four times in all, while each attempt ends in DRT-1231 on
-# pins not named before, and then routes every net along its global route
-# (detail_route_retry.tcl).
+# detailed route; then timing repair on its extracted parasitics, and fill cells.
+# ROUTE_REPAIR picks how the repaired design is routed:
+#   full         every wire is removed and the design routed again along the
+#                global routes that followed the edits (route_repair_full.tcl,
+#                route_repair_drt.tcl; the base of run r23)
+#   incremental  only the changed nets are routed again (route_repair.tcl,
+#                route_repair_detail.tcl); an attempt that ends in DRT-1231 on
+#                pins not named before starts another, up to four, and then
+#                every net is routed along its global route (run r25, whose
+#                edits lost 97 ps of setup on the extracted routes)
+ROUTE_REPAIR ?= full
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_2_route_first.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.sha
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
 	cp $(RESULTS)/5_2_route.odb $@
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route_first.odb $(STAMPS)/repair.sha
+ifeq ($(ROUTE_REPAIR),full)
+	$(call ORFS_RUN,flow/scripts/route_repair_full.tcl,5_2_route_repair)
+	$(call ORFS_RUN,flow/scripts/route_repair_drt.tcl,5_2_route_repair_drt) NUM_CORES=$(ROUTE_CORES)
+else
 	$(call ORFS_RUN,flow/scripts/route_repair_extract.tcl,5_2_route_repair_extract)
 	rm -f $(RESULTS)/5_2_route_repair_open.txt
 	$(call ORFS_RUN,flow/scripts/route_repair.tcl,5_2_route_repair) NUM_CORES=$(ROUTE_CORES)
@@ -148,6 +158,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route_first.odb $(STAMPS)/repair.sha
 	      ODP_DETAIL_ALL=$$(test $$try = all && echo 1 || echo 0); then break; fi; \
 	  test -f $(RESULTS)/5_2_route_repair_retry -a $$try != all || exit 1; \
 	done
+endif
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # metal fill, final database, netlist and the GDS

@@ -98,7 +98,8 @@ export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # route repair
-# Setup repair on the extracted routes (flow/scripts/route_repair.tcl) stops
+# Setup repair on the extracted routes (route_repair_full.tcl or route_repair.tcl,
+# by ROUTE_REPAIR in the Makefile) stops
 # after this many iterations; each touched net is routed again.
 # At 150 it ended 0.8 ps short on two endpoints (run r22); the margin in ps
 # covers the rounding between this view and sign-off's (run r25 ran with it).
