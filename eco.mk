@@ -56,7 +56,8 @@ $(RESULTS)/5_9_eco_edit.odb: $(RESULTS)/eco.patch flow/scripts/eco_edit.tcl $(LI
 	$(ECO_ENV) ODP_ECO_OUT=5_9_eco_edit $(call ORFS_RUN,flow/scripts/eco_edit.tcl,5_9_eco_edit)
 
 # The detailed route starts again, up to four times in all, while each attempt ends in DRT-1231
-# on pins not named before (detail_route_retry.tcl).
+# on pins not named before (detail_route_retry.tcl). The flow's final report and GDS steps then
+# run on the routed and filled database, as for the base.
 $(RESULTS)/6_final.odb: $(RESULTS)/5_9_eco_edit.odb flow/scripts/eco_route.tcl flow/scripts/eco_route_detail.tcl \
 		flow/scripts/detail_route_retry.tcl
 	rm -f $(RESULTS)/5_10_eco_route_open.txt
@@ -65,6 +66,7 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_9_eco_edit.odb flow/scripts/eco_route.tcl f
 	  if $(ECO_ENV) $(call ORFS_RUN,flow/scripts/eco_route_detail.tcl,5_10_eco_route_detail_$$try); then break; fi; \
 	  test -f $(RESULTS)/5_10_eco_route_retry -a $$try -lt 4 || exit 1; \
 	done
+	$(ORFS) do-6_final.sdc do-6_report do-gds
 
 # The stage ends with the check that the new netlist computes what the ECO synthesis does.
 ECO_NETLIST ?= $(RESULTS)/$(if $(filter 1,$(ECO_ROUTE)),6_final.v,5_9_eco_edit.v)

@@ -19,6 +19,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# 6_1_fill is where the flow's final report and GDS steps start (do-6_report, do-gds); they
+# write 6_final.odb, its DEF and netlist again from it, as for the base.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 orfs_write_db $::env(RESULTS_DIR)/6_final.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_final.sdc
 write_verilog $::env(RESULTS_DIR)/6_final.v
