@@ -120,6 +120,15 @@ proc odp_detail_route {tag route_args} {
   if {![design_is_routed]} {
     error "detail_route: nets are left open after detailed route"
   }
+  # The router ends after its last pass whether or not it reached zero.
+  set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+  if {[llength $counts] == 0} {
+    error "detail_route: the router reported no violation count"
+  }
+  set left [lindex $counts end]
+  if {$left > 0} {
+    error "detail_route: $left violations left after the detailed route"
+  }
   set rerouted 0
   dict for {name shape} $kept {
     set wire [[$block findNet $name] getWire]

@@ -119,21 +119,25 @@ if {$unguided > 0} {
 }
 puts "eco_route: [llength $names] nets routed again, $destroyed of them had wires"
 
-# The detailed router takes every net with guides for one to route: track assignment lays out
-# all of them again, and on the full design the first pass then held over 31 GB at 4 threads.
-# A net with wires and no guides is kept as routed, so every other net loses its guides here.
-set edited [dict create]
-foreach name $names {
-  dict set edited $name 1
-}
-set unguided_old 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $edited [$net getName]] && [llength [$net getGuides]] > 0} {
-    $net clearGuides
-    incr unguided_old
+# Every other net keeps its wires and its guides. A net with wires and no guides is kept as
+# routed even where it meets a new cell, and the router cannot mend that: with the guides of the
+# other nets cleared, ECO 2's route on r23 stalled at 234 to 260 violations from its third pass
+# on (run record e06). With the guides kept, the route repair's incremental route of r25 took
+# up 147 of the 112,555 kept nets and reached 0. ODP_ECO_CLEAR_GUIDES=1 clears them as before.
+if {[env_var_equals ODP_ECO_CLEAR_GUIDES 1]} {
+  set edited [dict create]
+  foreach name $names {
+    dict set edited $name 1
   }
+  set unguided_old 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $edited [$net getName]] && [llength [$net getGuides]] > 0} {
+      $net clearGuides
+      incr unguided_old
+    }
+  }
+  puts "eco_route: guides of $unguided_old other nets cleared"
 }
-puts "eco_route: guides of $unguided_old other nets cleared"
 
 # The detailed route runs in sessions of its own (eco_route_detail.tcl), since it may have to
 # start again with more nets unrouted (DRT-1231); this database is where each attempt starts.
