@@ -1346,19 +1346,22 @@ stays within 24 clock pins with it (see "Clocking"), takes the scan enable of
 its nearest partner on that clock, and enters that partner's chain directly
 after it, on the same leaf where it can.
 The route step destroys the wires of every net that the edit touched, gives
-those nets new global routes, clears the guides of every other net, and runs
-the detailed router with the flow's settings. The router takes a net with
-guides for one to route and keeps a net with wires and no guides as it is.
-Even so its first pass visits the whole die, and on r23's final database it
-held 31 to 45 GB at 4 threads without finishing (run record "ECO stage on
-r23's final database"). The detailed route runs in sessions of its own from
+those nets new global routes, and runs the detailed router with the flow's
+settings. Every other net keeps its wires and its guides, so that the router
+can take up an old net where it meets a new cell. With the guides of the
+other nets cleared, such a net stays as it is, and ECO 2's route on r23's
+final database stalled at 234 violations from its third pass on (run record
+e06). The router's first pass visits the whole die however few nets it
+routes, and held 44 to 46 GB at 10 threads. The detailed route runs in sessions of its own from
 the database that the route step writes. When one stops with DRT-1231, a pin
 without an access point on a net that the edit did not touch, the nets of the
 pins it names lose their wires and get new global routes, and the next
 session routes again, up to four attempts in all
-(``flow/scripts/detail_route_retry.tcl``; the route repair after the first
-detailed route uses the same procedure). It then fills the rows again and
-fails if any net is left open. The start database must hold the wires as the router wrote them.
+(``flow/scripts/detail_route_retry.tcl``; the incremental route repair uses
+the same procedure). It then fills the rows again, and fails if any net is
+left open or the router ends with violations. The flow's final report and
+GDS steps then make the variant's final views and GDS from the filled
+database, as for the base. The start database must hold the wires as the router wrote them.
 ``extract_parasitics`` rewrites each wire as one path through its vias and
 drops the min-area patches, and the router reads such wires as broken, so it
 took up every net of the design in the first trials (run record "ECO stage

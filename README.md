@@ -4,7 +4,7 @@
 
 ![Routed layout of run r23, M5 to M7](runs/routed.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The newest base database is that of run r23 (flow of commit add41f5, RTL 5420498), built from an empty build folder through synthesis, scan, placement, the project's clock distribution, global and detailed routing, route repair, fill and GDS. The figures below come from the whole `signoff run` on it unless the last column names another run. Every open item stands in `signoff/pending` with its figure.
+The design is **not signed off**, and release 1.0 has not been made. The base database is that of run r23 (flow of commit add41f5, RTL 5420498), built from an empty build folder through synthesis, scan, placement, the project's clock distribution, global and detailed routing, route repair, fill and GDS; `make` at this commit builds the same flow (`ROUTE_REPAIR=full`, the default). The figures below come from the whole `signoff run` on it unless the last column names another run. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
@@ -45,12 +45,15 @@ What passes on run r23: in the whole `signoff run` lock, size, structure, design
 
 What is open, each with a row in `signoff/pending`:
 
-- **Setup at SS** (-103.4 ps, 151 endpoints, led by the synchronous reset that the crossbars take straight from `u_core_reset`, with no local copy; see `runs/r23_excerpts.rst`) and **output setup** (-46.6 ps at `pl1_ready`). The route repair stage repaired on the detailed routes to +2.0 ps in the flow's view, but then had to route the whole design again, because the router misread the wires that the extraction had rewritten, and the new routes lost what the repair had gained (run record "Run r23"). The stage is now incremental (extraction in a session of its own, repair on the clean database, and only the 1,014 touched nets routed again, run record "Run r24"). Its first full-size route stopped 6 minutes into the router's first pass with DRT-1231, a pin of an untouched net left without an access point, so its slack has not been measured; the next run must destroy such nets' wires too and route again.
-- **Hold at FF** (-3.7 ps, one scan input) and **slew** (25 pins at SS, worst 0.426 ns, against 186 in r22), both from the same re-route.
+- **Setup at SS** (-103.4 ps, 151 endpoints, led by the synchronous reset that the crossbars take straight from `u_core_reset`, with no local copy; see `runs/r23_excerpts.rst`) and **output setup** (-46.6 ps at `pl1_ready`). Three attempts have missed it, each with its run record:
+  - r23: repair on the extracted detailed routes (+2.0 ps in the repair's view), then the whole design routed again: -103.4 ps extracted, against -63.1 ps before the repair.
+  - r25: the same repair with only its 1,014 nets routed again (`ROUTE_REPAIR=incremental`). The detailed route finished after four attempts, each ended by DRT-1231 on a pin of an untouched net until then, and took 2 hours; the extracted setup was -160.4 ps, because a slew buffer that the repair placed on placement estimates left a scan flop's output driving 46 µm of wire. Hold improved to +4.3 ps.
+  - r26: local reset copies for the crossbars, the host and request slices and the verdict slices, and a port enable per pipe, in the RTL (commit 1737876). The clock stage reached -0.4 ps (r23: -93.9 ps), but global route overflowed over the park store's first SRAM pair (12,925, 11,342 of it on M6), with 1,719 nets across the pair against 1,380 in r23. The RTL went back to 5420498.
+- **Hold at FF** (-3.7 ps, one scan input) and **slew** (25 pins at SS, worst 0.426 ns, against 186 in r22), both from r23's re-route.
 - **Port-register skew at SS** (38.9 ps west, 33.8 ps east, against the statement of work's 30 ps; FF passes). Sign-off's own clocks check, with its port-skew limit of 50 ps and the clock-pin slew limit of 60 ps at TT, passes.
-- **ECOs**: ECO 1 now fits its budget by request masking (98 cells added, was 3,397), but costs about 40 ps of setup on the arbiter paths that no repair within the budget has recovered yet. The ECO route step routes only the edit's nets, yet the router's first pass still covers the whole die (run record e05), so an ECO route costs about what the base's own route does. No ECO variant has been routed and signed off.
+- **ECOs**: see the table above. ECO 1 fits its budget by request masking (98 cells added, was 3,397), but costs about 40 ps of setup on the arbiter paths that no repair within the budget has recovered yet.
 
-`make signoff` from an empty build folder in one piece has not been run. Run r23 went from an empty folder to GDS in pieces on this machine: synthesis 3 min, floorplan 4.5, placement 10.5, clock tree 9, global route 20.5, detailed route 65.5, route repair 5, the whole re-route 59, fill, final and GDS 8 (about 3 h 10 min of stages), then `make handoff` 8 min and the whole `signoff run` with `--record` 54 minutes at 8 threads (its routing check 3,210 s, ir 2,414 s, rtl 1,713 s); `runs/signoff.csv` is generated by that run. CI (`.ci/run` in a clean clone with an empty environment, 4 cores) passed all 15 steps in 2,201 s on commit afbc821 and in 2,107 s on commit 2c44742.
+`make signoff` from an empty build folder in one piece has been started once (run r26, at commit 1737876, in a clean clone) and stopped at global route with the overflow above, 52 minutes in; it has not run to its end. Run r23 went from an empty folder to GDS in pieces on this machine: synthesis 3 min, floorplan 4.5, placement 10.5, clock tree 9, global route 20.5, detailed route 65.5, route repair 5, the whole re-route 59, fill, final and GDS 8 (about 3 h 10 min of stages), then `make handoff` 8 min and the whole `signoff run` with `--record` 54 minutes at 8 threads (its routing check 3,210 s, ir 2,414 s, rtl 1,713 s); `runs/signoff.csv` is generated by that run. CI (`.ci/run` in a clean clone with an empty environment, 4 cores) passed all 15 steps in 2,201 s on commit afbc821 and in 2,107 s on commit 2c44742.
 
 ## The project's own checks
 
