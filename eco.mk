@@ -66,6 +66,7 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_9_eco_edit.odb flow/scripts/eco_route.tcl f
 	  if $(ECO_ENV) $(call ORFS_RUN,flow/scripts/eco_route_detail.tcl,5_10_eco_route_detail_$$try); then break; fi; \
 	  test -f $(RESULTS)/5_10_eco_route_retry -a $$try -lt 4 || exit 1; \
 	done
+	$(ECO_ENV) $(call ORFS_RUN,flow/scripts/eco_dead_nets.tcl,5_10_eco_dead_nets)
 	$(ORFS) do-6_report do-gds
 
 # The stage ends with the check that the new netlist computes what the ECO synthesis does.
