@@ -86,8 +86,8 @@ The project's sign-off is the machine's `signoff` command; only `SIGNOFF PASS` i
 | `make bench` | `signoff run signoff/odp_tracker.toml --only lock,design,bench` |
 | `make test-unit` | the unit benches of the RTL units |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow, each stage saving its database under `build/flow` |
-| `make eco VARIANT=eco1` (also `eco2`, and `eco` on the routed `eco1`) | the ECO stage on the routed base: the patch from the revision's synthesis, the edit with every old cell locked, the incremental route, and both ECO checks (see the plan, "The ECO stage") |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow, each stage saving its database under `build/flow`; `ROUTE_REPAIR=incremental` routes only the nets that the route repair changed (run r25) instead of the whole design (`full`, the default, run r23) |
+| `make eco VARIANT=eco1` (also `eco2`, and `eco` on the routed `eco1`) | the ECO stage on the routed base: the patch from the revision's synthesis, the edit with every old cell locked, the incremental route, fill, the flow's final report and GDS, and both ECO checks (see the plan, "The ECO stage") |
 | `make bench RTL_REV=eco` (also `eco1`, `eco2`) | the bench of an ECO revision, whose RTL is `rtl/` with the patches in `eco/` applied in `build/rtl`; `RTL_REV` also reaches synthesis |
 
 `build/` should be a link to a folder outside the checkout; every result is rebuilt from committed files by `make`.
