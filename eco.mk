@@ -45,10 +45,15 @@ $(RESULTS)/5_9_eco_start.v: $(RESULTS)/5_9_eco_start.odb flow/scripts/eco_netlis
 # stage"): the cone comparison finds no arbiter left in the flat netlist and needs 3,397 gates.
 ECO_PATCH_SCRIPT = $(if $(filter eco1,$(ECO_TAG)),flow/scripts/eco_mask.py,flow/scripts/eco_diff.py)
 
+# eco/TAG.differs lists points that sign-off's equiv found different after an earlier edit and
+# that the random patterns of the cone comparison did not show; each takes its whole ECO cone.
+ECO_DIFFERS ?= $(wildcard eco/$(ECO_TAG).differs)
+
 eco-patch: $(RESULTS)/eco.patch
-$(RESULTS)/eco.patch: $(RESULTS)/5_9_eco_start.v $(ECO_SYNTH) $(ECO_PYTHON)
+$(RESULTS)/eco.patch: $(RESULTS)/5_9_eco_start.v $(ECO_SYNTH) $(ECO_PYTHON) $(ECO_DIFFERS)
 	$(PYTHON) $(ECO_PATCH_SCRIPT) --base $< --eco $(ECO_SYNTH) --platform $(FLOW_HOME)/platforms/asap7 \
-		--tag $(ECO_TAG) --patch $@.new | tee $(REPORTS)/$(notdir $(basename $(ECO_PATCH_SCRIPT))).txt
+		--tag $(ECO_TAG) --patch $@.new $(if $(ECO_DIFFERS),--differs $(ECO_DIFFERS)) \
+		| tee $(REPORTS)/$(notdir $(basename $(ECO_PATCH_SCRIPT))).txt
 	mv $@.new $@
 
 eco-edit: $(RESULTS)/5_9_eco_edit.odb

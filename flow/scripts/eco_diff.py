@@ -88,6 +88,9 @@ def main():
     parser.add_argument("--patch", required=True)
     parser.add_argument("--ignore", nargs="*", default=["port:scan_out[*"],
                         help="endpoints that the layout adds to (scan outputs), not compared")
+    parser.add_argument("--differs", help="points that a formal comparison of an earlier edit found "
+                        "different (lines 'differs outputs NAME' or 'differs registers NAME'); each "
+                        "takes its whole ECO cone, since random patterns did not show them")
     arguments = parser.parse_args()
 
     cells = load_cells(arguments.platform)
@@ -277,6 +280,22 @@ def main():
     if wrong:
         print(f"eco_diff: {len(wrong)} endpoints take their ECO cone: {' '.join(wrong[:8])}")
         endpoints = {name: eco.endpoints[name] for name in wrong}
+    if arguments.differs:
+        kinds = {"outputs": "port", "registers": "reg"}
+        forced = []
+        for line in Path(arguments.differs).read_text().splitlines():
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 3 or words[0] != "differs" or words[1] not in kinds:
+                raise SystemExit(f"eco_diff: unreadable line in {arguments.differs}: {line}")
+            name = f"{kinds[words[1]]}:{words[2]}"
+            if name not in eco.endpoints or name not in base.endpoints:
+                raise SystemExit(f"eco_diff: {name} from {arguments.differs} is no endpoint of both netlists")
+            forced.append(name)
+        for name in forced:
+            endpoints[name] = eco.endpoints[name]
+        print(f"eco_diff: {len(forced)} endpoints from {arguments.differs} take their ECO cone: {' '.join(forced)}")
     kept = [name for name in common if name not in endpoints
             and patched[base.endpoints[name]] != se[eco.endpoints[name]]]
     if kept:
