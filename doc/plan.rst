@@ -1388,7 +1388,20 @@ input:
        stripe removed must fail (``eco-frozen-selftest``)
 
 The sign-off's frozen check covers pins, outline, ports and the clock tree
-but not macros or the grid, hence the second check. The sign-off variants
+but not macros or the grid, hence the second check.
+
+Both the cone comparison and ``eco-check`` compare by random simulation, and
+that misses a change that shows only under rare values. On the ECO 2 route of
+r23's final database (run record e06) ``eco-check`` passed, while sign-off's
+``equiv`` found ``hrdata[1]`` (the read-back of CTRL[1]) and
+``u_cdc.config_word_data[1]`` different from the ECO synthesis, and
+``gatesim`` read CTRL[1] as 0 after a write of PARK_OFF. ``eco-check`` is
+therefore no proof: sign-off's ``equiv`` on the edit (``-D
+stage=5_9_eco_edit``) is the gate before the route. Points that it finds
+different go into ``eco/TAG.differs``, and the cone comparison then gives
+each of them its whole ECO cone. For ECO 2 that patch has 72 gates and 3
+registers, and its edit stops in placement (``eco2_cell_39 connects to
+nothing that is placed``), which is not yet solved. The sign-off variants
 ``eco1``, ``eco2`` and ``eco`` keep pins, outline, ports and the clock tree
 frozen against ``5_9_eco_start.odb``, name the three flops of ECO 2 as the
 only new clock sinks, and hold cells added to 200 and cells moved to 1,000
