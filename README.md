@@ -66,7 +66,7 @@ What is open, each with a row in `signoff/pending`:
 | Skew at port registers | `make skew SKEW_DB=...` (self-test `make skew-selftest`) | port registers within 30 ps of their clock's mean arrival, at each corner |
 | Hand-off views | `make check-views` (self-test `make check-views-selftest`) | every netlist port in the LEF and each Liberty model with its direction, the supply pins, the clocks with setup, hold and clock-to-output arcs |
 | Trial top | `make handoff-trial` (self-test `make handoff-trial-selftest`) | the LEF abstract in a small top: VDD and VSS joined from M8 straps, thirteen pins routed with no violation, and the SS model timed there |
-| ECO logic | `make eco-check VARIANT=...` (self-test `make eco-check-selftest`) | every endpoint of an ECO netlist computes what the ECO revision's synthesis computes |
+| ECO logic | `make eco-check VARIANT=...` (self-test `make eco-check-selftest`) | every endpoint of an ECO netlist computes what the ECO revision's synthesis computes, over random and mined patterns; no proof: it passed on ECO 2's route of r23, where sign-off's `equiv` found two points different (run record e06) |
 | ECO macros and grid | `make eco-frozen VARIANT=...` (self-test `make eco-frozen-selftest`) | the SRAMs' places and the power grid's shapes are those of the ECO's start database |
 
 Each self-test shows its check failing on a bad input.
