@@ -51,3 +51,35 @@ Not checked here
   sign-off run, reported in the README's ECO table with its figures.
 * The 10 violations that stayed through 19 passes before the last one were
   not read.
+
+Whole sign-off run on this route (incomplete)
+---------------------------------------------
+
+``signoff run signoff/odp_tracker.toml -D variant=eco2 -D
+design=build/rtl/eco2/design.json -j 8 --record`` was started on the
+routed variant. The machine stopped before the run ended, so it gave no
+verdict, no ``report.json`` was kept and ``runs/signoff.csv`` has no row
+from it. The items that its console had printed by then:
+
+.. code-block:: text
+
+   PASS   lock, size, structure, bench (16 of 16 tests), grid, crossings,
+          design, frozen, coverage, macros, lvs, placement, parasitics,
+          corners, power, mutants, drc
+   N/A    rebuilt, antenna
+   FAIL   equiv: the output hrdata[1] and the register
+          u_cdc.config_word_data[1] differ from the ECO synthesis
+   FAIL   gatesim: the tests ahb_reset and eco read CTRL as 0 after a
+          write of PARK_OFF, where the reference model reads 2
+   FAIL   rtl: hrdata[1]; 40 registers, among them open_ticket[0] to [3];
+          256 and 240 registers of u_park.wait_for_q left unpaired
+   OPEN   electrical: 70 pins over the slew limit at SS (worst 0.4588 ns at
+          eco2_cell_4/A2), 10 at TT, 4 at FF
+
+The slack figures, routing, ir, clocks, sdc and the remaining items were
+not printed before the stop and were not read. The equiv and gatesim
+failures are one fault of the patch: the read-back of CTRL[1] and the
+configuration word's bit 1 do not take the new PARK_OFF register, although
+``make eco-check`` passed on this netlist. The two points are listed in
+``eco/eco2.differs``, so that the next patch copies their whole ECO cone.
+The rtl failure was not traced.
