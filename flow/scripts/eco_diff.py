@@ -280,9 +280,9 @@ def main():
     if wrong:
         print(f"eco_diff: {len(wrong)} endpoints take their ECO cone: {' '.join(wrong[:8])}")
         endpoints = {name: eco.endpoints[name] for name in wrong}
+    forced = []
     if arguments.differs:
         kinds = {"outputs": "port", "registers": "reg"}
-        forced = []
         for line in Path(arguments.differs).read_text().splitlines():
             words = line.split()
             if not words or words[0].startswith("#"):
@@ -326,9 +326,13 @@ def main():
     made = {}
     counter = itertools.count()
 
-    def copy(net, root=False):
+    # A point from --differs is copied whole, down to registers and ports: the random patterns
+    # that chose the cuts and the equal base nets are the ones that missed it.
+    made_whole = {}
+
+    def copy(net, root=False, whole=False):
         net = eco.resolve(net)
-        if net in cuts and not root:
+        if net in cuts and not root and not whole:
             return base_ref(cuts[net])
         if net in ("1'b0", "1'h0"):
             return "const:0"
@@ -340,10 +344,11 @@ def main():
                 raise SystemExit(f"eco_diff: the patch would read the clock net {net}")
             return leaf
         value = se[net]
-        if value in index and not root:
+        if value in index and not root and not whole:
             return base_ref(index[value][1])
-        if net in made:
-            return made[net]
+        memo = made_whole if whole else made
+        if net in memo:
+            return memo[net]
         driver = eco.gate_of(net)
         if driver is None:
             raise SystemExit(f"eco_diff: eco net {net} has no driver")
@@ -352,12 +357,13 @@ def main():
             return f"const:{int(value == eco_logic.MASK)}"
         name = f"{arguments.tag}_cell_{next(counter)}"
         out_net = f"{arguments.tag}_net_{name.rsplit('_', 1)[1]}"
-        made[net] = f"net:{out_net}"
-        inputs = [(pin, copy(input_net)) for pin, input_net in eco.input_nets(driver[0]) if input_net]
+        memo[net] = f"net:{out_net}"
+        inputs = [(pin, copy(input_net, whole=whole)) for pin, input_net in eco.input_nets(driver[0])
+                  if input_net]
         records.append(f"cell {name} {inst.cell}")
         records.extend(f"pin {name} {pin} {ref}" for pin, ref in inputs)
         records.append(f"out {name} {driver[1]} {out_net}")
-        return made[net]
+        return memo[net]
 
     # new registers first, so that the gates can read them
     for name in added:
@@ -381,7 +387,7 @@ def main():
         records.append(f"drive {base_ref(base_net)} {copy(net, root=True)}")
     for name, eco_net in sorted(endpoints.items()):
         target = f"{name}/D" if name.startswith("reg:") else name
-        records.append(f"endpoint {target} {copy(eco_net)}")
+        records.append(f"endpoint {target} {copy(eco_net, whole=name in forced)}")
 
     masters = Counter(record.split()[2] for record in records if record.startswith(("cell ", "flop ")))
     gates = sum(1 for record in records if record.startswith("cell "))

@@ -384,8 +384,9 @@ proc odp_eco_patch_driver {inst new_cells} {
 
 for {set round 0} {$round < 12} {incr round} {
   foreach inst $new_cells {
+    # A buffer whose patch driver has no place yet takes the mean of its neighbours for now.
     set driver [odp_eco_patch_driver $inst $new_cells]
-    if {$driver ne ""} {
+    if {$driver ne "" && [dict get $positions $driver] ne ""} {
       dict set positions $inst [dict get $positions $driver]
       continue
     }
