@@ -1399,9 +1399,18 @@ r23's final database (run record e06) ``eco-check`` passed, while sign-off's
 therefore no proof: sign-off's ``equiv`` on the edit (``-D
 stage=5_9_eco_edit``) is the gate before the route. Points that it finds
 different go into ``eco/TAG.differs``, and the cone comparison then gives
-each of them its whole ECO cone. For ECO 2 that patch has 72 gates and 3
-registers, and its edit stops in placement (``eco2_cell_39 connects to
-nothing that is placed``), which is not yet solved. The sign-off variants
+each of them its whole ECO cone: the cone is copied down to registers and
+ports, with none of the cuts or equal base nets that the random patterns
+chose, since those patterns are the ones that missed the point. A first
+version still let the cone read a cut (72 gates and 3 registers); its edit
+stopped in placement, and with a buffer placed from its neighbours it left
+``u_cdc.config_word_data[1]`` on the old function and made a loop, both
+found by ``equiv`` on the edit. With the whole copy the ECO 2 patch on r27's
+clock-tree database has 127 gates and 3 registers (130 cells added, 51
+removed), and ``equiv`` and ``rtl`` pass on the edit (run record e07). The
+``rtl`` failure of e06 (40 registers, and the 256 registers of
+``u_park.wait_for_q`` left unpaired by name) did not come back once the patch
+was right. The sign-off variants
 ``eco1``, ``eco2`` and ``eco`` keep pins, outline, ports and the clock tree
 frozen against ``5_9_eco_start.odb``, name the three flops of ECO 2 as the
 only new clock sinks, and hold cells added to 200 and cells moved to 1,000
