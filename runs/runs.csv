@@ -61,3 +61,5 @@ e05,8cb6c1f (ECO 1 request mask on r23's final database),ECO 1 edit on r23's fin
 r26,1737876 (reset copies and pipe enables),clock tree (placement estimates),-0.4,-0.8,-10.6,,,,108566,,r26_reset_copies_overflow.rst
 r26,1737876 (reset copies and pipe enables),global route stopped (GRT-0116),,,,12925,,,,,r26_reset_copies_overflow.rst
 r25,5420498 (flow 1737876),route repair with incremental detailed route (4 attempts; extracted),-160.4,-1844.6,4.3,,0,,,,r25_incremental_route_retry.rst
+e07,5420498 (ECO 2 whole-cone patch on r27 clock-tree database),ECO 2 edit (placement estimate; equiv and rtl pass),-126.1,,-13.4,,,,,,e07_eco_edit_gate.rst
+e07,5420498 (ECO 1 request mask on r27 clock-tree database),ECO 1 edit with sizing repair (placement estimate; equiv passes),-130.5,,-13.4,,,,,,e07_eco_edit_gate.rst

@@ -1,0 +1,65 @@
+ECO edits on run r27's clock-tree database, judged before any route
+===================================================================
+
+Run r27 is ``make signoff`` from an empty build folder at commit 1c31992
+(the flow of run r23, RTL 5420498). Its clock stage reproduced r23's figures
+(setup -93.9 ps, TNS -808.1 ps, hold -9.4 ps on placement parasitics). While
+it routed, both ECO edits were run with ``ECO_ROUTE=0`` on a copy of its
+``4_cts.odb`` and ``4_cts.sdc`` (``ECO_DB=...``), and sign-off's ``equiv``
+and ``rtl`` were run on each edit with ``-D stage=5_9_eco_edit``. This
+judges the patches and the edit, not the route: the start has no wires, and
+its cell names are those of the clock stage, so the patches differ in detail
+from the ones that the routed base will get. The ECO synthesis netlists
+(``eco1_syn``, ``eco2_syn``) were made again from RTL 5420498 and the
+patches in ``eco/``.
+
+ECO 2
+-----
+
+.. code-block:: text
+
+   commit 1c31992 (cone reads a cut)      patch of 72 gates and 3 registers
+                                          edit: 75 cells added, 48 removed
+                                          equiv FAIL: u_cdc.config_word_data[1] differs,
+                                            a loop through _035158_ only in the final netlist
+                                          rtl FAIL: 40 registers; 256 registers of the RTL
+                                            and 240 of the netlist (u_park.wait_for_q) unpaired
+   commit bb351db (whole cone)            patch of 127 gates and 3 registers
+                                          edit: 130 cells added, 51 removed, 0 resized, 0 moved
+                                          setup -126.1 ps, hold -13.4 ps (placement estimate
+                                            of the edit's own session)
+                                          equiv PASS (6 of 6 items, 79 s)
+                                          rtl PASS (6 of 6 items, 1,336 s at -j 2)
+
+The first patch wrote ``endpoint reg:u_cdc.config_word_data[1]/D
+base:_175809_/Y``: the register's D net corresponded to a base net that the
+patch also drives anew (a cut), so the listed point read that cut, whose
+function had been built from base nets that only the random patterns call
+equal. The whole copy of commit bb351db takes the point's ECO cone down to
+registers and ports. The placement fix of the same commit (a patch buffer
+whose driver has no place yet takes its neighbours' mean) let the edit
+through where it had stopped with ``eco2_cell_39 connects to nothing that
+is placed``.
+
+ECO 1
+-----
+
+.. code-block:: text
+
+   eco_mask: 26072 endpoints compared with the ECO netlist over 5120 patterns, 0 differ
+   eco_mask: patch of 98 gates and 0 registers, 30 base nets driven anew
+   eco_edit: setup repair resized 12 new and 21 old cells
+   eco_edit: 98 cells added, 30 removed, 21 old cells resized, 11 old cells moved
+   worst slack max -130.5, min -13.4 (placement estimate)
+   equiv PASS (6 of 6 items, 102 s)
+
+``rtl`` was not run on the ECO 1 edit.
+
+For comparison, sign-off's ``rtl`` on r27's ``4_cts.odb`` itself (base RTL)
+passed, 6 of 6 items, 1,510 s at -j 4, with no unpaired registers.
+
+Not covered here
+----------------
+
+Routing, timing on extracted wires and every other sign-off item: the edits
+on the routed base come next, each with its own record.
