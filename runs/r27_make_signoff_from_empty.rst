@@ -1,0 +1,55 @@
+make signoff from an empty build folder, on a slower host (in progress)
+=======================================================================
+
+Run r27 is ``make signoff SIGNOFF_RUN_FLAGS=--record`` in a clean clone at
+commit 1c31992 (RTL 5420498, the flow of run r23 with ``ROUTE_REPAIR=full``),
+with an empty build folder, started at 08:31:24 on a machine that had just
+been laid anew. Threads as committed: 8 for the stages, 10 for the detailed
+router.
+
+Figures so far
+--------------
+
+Each figure is the stage's own report; r23's are from its run record.
+
+.. code-block:: text
+
+   stage                        ends at   took       setup WNS   TNS          hold WNS   r23
+   synthesis                    08:38:03  6.6 min                                        3 min
+   floorplan and its check      08:46:20  8.3 min                                        4.5 min
+   placement                    09:02:23  16.1 min                                       10.5 min
+   clock tree                   09:14:59  12.6 min   -93.9 ps    -808.1 ps    -9.4 ps    9 min, same figures
+   global route                 09:46:34  31.6 min   -102.4 ps   -3,298.5 ps  +6.8 ps    20.5 min, same figures
+   detailed route               12:05:46  139 min    -63.1 ps    -2,016.2 ps  -7.4 ps    65.5 min, same figures
+                                                     (extracted, read by the route repair)
+   route repair                 12:13:59  8.2 min                                        5 min
+   whole design routed again    running at 14:00, pass 1 (5,411 violations at 70%)       59 min
+
+The first detailed route counted 44,675 violations after its first pass,
+as in r23, and ended with 0; its router reported 2 h 07 min elapsed and a
+peak of 45.9 GB. The route again after repair counted 45,271 after its first
+pass (r23: 45,271); that pass alone took 41 min 17 s with nothing else
+running, peak 47.5 GB. Every figure read so far equals r23's, so the flow
+repeats exactly at these thread counts; only the times differ.
+
+Run time
+--------
+
+The stages took 1.5 to 2.1 times r23's. The first detailed route shared the
+machine with ``.ci/run`` (4 cores) and sign-off ``rtl`` and ``equiv``
+runs for the ECO edits, and swapped 1.5 GB; the re-route had the machine to
+itself and was still about twice as slow as r23's per pass, so the host is
+slower. At this pace the stages end near 14:40, hand-off views and the whole
+sign-off run (54 min at 8 threads on r23's host) after the session's end:
+``make signoff`` from an empty folder does not fit the 5 hours asked for on
+this host. What takes longest for no gain is the second whole detailed
+route after route repair (59 min on r23's host, about 2 h here), which the
+repair's +2.0 ps did not survive (r23: -63.1 ps before, -103.4 ps after).
+
+Not done
+--------
+
+The run's hand-off views, its whole sign-off run and its own checks had not
+started when this record was written, so it gives no verdict, no
+``runs/signoff.csv`` and no final figures. The base figures in the README
+stay those of r23.
