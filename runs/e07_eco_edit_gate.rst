@@ -58,6 +58,24 @@ ECO 1
 For comparison, sign-off's ``rtl`` on r27's ``4_cts.odb`` itself (base RTL)
 passed, 6 of 6 items, 1,510 s at -j 4, with no unpaired registers.
 
+ECO 2 on r27's final database
+-----------------------------
+
+Once r27's flow had written ``6_final.odb`` (its figures equal r23's),
+``make eco-edit VARIANT=eco2`` ran on it with the committed patch script
+(172 s at 2 threads):
+
+.. code-block:: text
+
+   eco_diff: patch of 127 gates and 3 registers
+   eco_edit: 130 cells added, 52 removed, 0 old cells resized, 0 old cells moved,
+             new cells at most 74.2 um from their mean
+   worst slack max -129.5, min -12.2 (the edit's own estimate)
+   equiv PASS (6 of 6 items, 65 s)
+
+The edit was not routed: the detailed route needs about 47 GB, and the base's
+whole sign-off run held the machine for the rest of the session.
+
 Not covered here
 ----------------
 

@@ -1,5 +1,5 @@
-make signoff from an empty build folder, on a slower host (in progress)
-=======================================================================
+make signoff from an empty build folder, on a slower host
+=========================================================
 
 Run r27 is ``make signoff SIGNOFF_RUN_FLAGS=--record`` in a clean clone at
 commit 1c31992 (RTL 5420498, the flow of run r23 with ``ROUTE_REPAIR=full``),
@@ -23,7 +23,10 @@ Each figure is the stage's own report; r23's are from its run record.
    detailed route               12:05:46  139 min    -63.1 ps    -2,016.2 ps  -7.4 ps    65.5 min, same figures
                                                      (extracted, read by the route repair)
    route repair                 12:13:59  8.2 min                                        5 min
-   whole design routed again    running at 14:00, pass 1 (5,411 violations at 70%)       59 min
+   whole design routed again    14:25:17  131 min    -103.4 ps   -2,831.1 ps  -3.7 ps    59 min, same figures
+                                                     (extracted)
+   fill, final report, GDS      14:38     13 min                                         8 min
+   hand-off views               14:48     9.5 min (572 s), trial top PASS                8 min
 
 The first detailed route counted 44,675 violations after its first pass,
 as in r23, and ended with 0; its router reported 2 h 07 min elapsed and a
@@ -32,6 +35,20 @@ pass (r23: 45,271); that pass alone took 41 min 17 s with nothing else
 running, peak 47.5 GB. Every figure read so far equals r23's, so the flow
 repeats exactly at these thread counts; only the times differ.
 
+The final stage took 21,994 s (6 h 6 min) from the empty folder, against
+about 3 h 10 min of stages for r23. The project's own checks on r27's final
+database and netlist then passed, as ``make signoff`` ran them beside the
+whole sign-off run:
+
+.. code-block:: text
+
+   signoff: final pass in 21994 s
+   signoff: handoff pass in 572 s
+   signoff: scan-shift pass in 111 s
+   signoff: fourstate pass in 38 s
+   signoff: slvt-final pass in 3 s
+   signoff: check-floorplan pass in 47 s
+
 Run time
 --------
 
@@ -39,17 +56,16 @@ The stages took 1.5 to 2.1 times r23's. The first detailed route shared the
 machine with ``.ci/run`` (4 cores) and sign-off ``rtl`` and ``equiv``
 runs for the ECO edits, and swapped 1.5 GB; the re-route had the machine to
 itself and was still about twice as slow as r23's per pass, so the host is
-slower. At this pace the stages end near 14:40, hand-off views and the whole
-sign-off run (54 min at 8 threads on r23's host) after the session's end:
-``make signoff`` from an empty folder does not fit the 5 hours asked for on
-this host. What takes longest for no gain is the second whole detailed
+slower. ``make signoff`` from an empty folder does not fit the 5 hours
+asked for on this host: the flow alone took 6 h 6 min. What takes longest for no gain is the second whole detailed
 route after route repair (59 min on r23's host, about 2 h here), which the
 repair's +2.0 ps did not survive (r23: -63.1 ps before, -103.4 ps after).
 
 Not done
 --------
 
-The run's hand-off views, its whole sign-off run and its own checks had not
-started when this record was written, so it gives no verdict, no
-``runs/signoff.csv`` and no final figures. The base figures in the README
-stay those of r23.
+The whole sign-off run started at about 14:48, 6 h 17 min after the
+session began; it had not ended when this record was written, so it gives
+no verdict and no ``runs/signoff.csv``, and the skew check that follows it
+had not run. The base figures in the README stay those of r23; r27's
+extracted figures after the flow equal them.
