@@ -1,5 +1,5 @@
-ECO edits on run r27's clock-tree database, judged before any route
-===================================================================
+ECO edits on run r27's clock-tree and final databases, judged before any route
+==============================================================================
 
 Run r27 is ``make signoff`` from an empty build folder at commit 1c31992
 (the flow of run r23, RTL 5420498). Its clock stage reproduced r23's figures
@@ -73,7 +73,17 @@ Once r27's flow had written ``6_final.odb`` (its figures equal r23's),
    worst slack max -129.5, min -12.2 (the edit's own estimate)
    equiv PASS (6 of 6 items, 65 s)
 
-The edit was not routed: the detailed route needs about 47 GB, and the base's
+``make eco-edit VARIANT=eco1`` then ran on the same database (303 s):
+
+.. code-block:: text
+
+   eco_mask: patch of 98 gates and 0 registers, 30 base nets driven anew
+   eco_edit: setup repair resized 8 new and 10 old cells
+   eco_edit: 98 cells added, 30 removed, 10 old cells resized, 4 old cells moved
+   worst slack max -117.4, min -12.2 (the edit's own estimate; as on r23 in e05)
+   equiv PASS (6 of 6 items, 84 s)
+
+Neither edit was routed: a detailed route needs about 47 GB, and the base's
 whole sign-off run held the machine for the rest of the session.
 
 Not covered here

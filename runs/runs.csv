@@ -66,3 +66,4 @@ e07,5420498 (ECO 1 request mask on r27 clock-tree database),ECO 1 edit with sizi
 r27,5420498 (flow 1c31992; make signoff from empty),detailed route (extracted; same as r23),-63.1,-2016.2,-7.4,,0,,,,r27_make_signoff_from_empty.rst
 r27,5420498 (flow 1c31992; make signoff from empty),whole design routed again after route repair (extracted; same as r23),-103.4,-2831.1,-3.7,,0,,,,r27_make_signoff_from_empty.rst
 e07,5420498 (ECO 2 whole-cone patch on r27 final database),ECO 2 edit on the routed base (estimate; equiv passes),-129.5,,-12.2,,,,,,e07_eco_edit_gate.rst
+e07,5420498 (ECO 1 request mask on r27 final database),ECO 1 edit on the routed base with sizing repair (estimate; equiv passes),-117.4,,-12.2,,,,,,e07_eco_edit_gate.rst
