@@ -64,8 +64,27 @@ repair's +2.0 ps did not survive (r23: -63.1 ps before, -103.4 ps after).
 Not done
 --------
 
-The whole sign-off run started at about 14:48, 6 h 17 min after the
-session began; it had not ended when this record was written, so it gives
-no verdict and no ``runs/signoff.csv``, and the skew check that follows it
+The whole sign-off run started at about 14:48. What it had printed at 15:30
+(it runs in the clone, where the project's lock has nothing to compare, so
+``lock`` was N/A there):
+
+.. code-block:: text
+
+   PASS  rebuilt, size, structure, design, bench (15 of 15), grid, placement,
+         equiv, coverage, mutants, gatesim (22 of 22), crossings, lvs (1,189 s),
+         drc (1,264 s), macros, parasitics, corners, power, rtl (2,110 s; 1 of
+         73,377 points on 20,000 random cycles)
+   N/A   frozen (nothing frozen in the base), antenna (the kit has no rules)
+   OPEN  electrical: 25 slew pins at SS (worst _138795_/B 0.4256 ns), 8 at TT,
+         3 at FF, in func and shift
+   OPEN  slack: setup/func/SS -103.37 ps (151 of 50,691 endpoints, -2.699 ns
+         in all, u_core_reset.rst_q to u_req_xbar.bank_hostop[58]);
+         output_setup/func/SS -46.6 ps (pl1_ready, 4 endpoints); hold FF
+         -3.7 ps in func and shift (u_miss.event_mask[11] to the scan input
+         of u_miss.covered_mask[1])
+
+Each of these equals r23's. Routing, ir, clocks, sdc and the remaining items
+were still running when this record was written, so the run gives no
+verdict here and no ``runs/signoff.csv``, and the skew check that follows it
 had not run. The base figures in the README stay those of r23; r27's
 extracted figures after the flow equal them.
