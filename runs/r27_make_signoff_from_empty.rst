@@ -83,8 +83,11 @@ The whole sign-off run started at about 14:48. What it had printed at 15:30
          -3.7 ps in func and shift (u_miss.event_mask[11] to the scan input
          of u_miss.covered_mask[1])
 
-Each of these equals r23's. Routing, ir, clocks, sdc and the remaining items
-were still running when this record was written, so the run gives no
+By 16:16 it had also printed PASS for exceptions, constrained, clocks (16 of
+16), sdc (21 of 21) and ir (2 of 2), each at about 4,300 s.
+
+Each of these equals r23's. Routing and the items after it were still
+running when this record was written, so the run gives no
 verdict here and no ``runs/signoff.csv``, and the skew check that follows it
 had not run. The base figures in the README stay those of r23; r27's
 extracted figures after the flow equal them.
