@@ -67,3 +67,7 @@ r27,5420498 (flow 1c31992; make signoff from empty),detailed route (extracted; s
 r27,5420498 (flow 1c31992; make signoff from empty),whole design routed again after route repair (extracted; same as r23),-103.4,-2831.1,-3.7,,0,,,,r27_make_signoff_from_empty.rst
 e07,5420498 (ECO 2 whole-cone patch on r27 final database),ECO 2 edit on the routed base (estimate; equiv passes),-129.5,,-12.2,,,,,,e07_eco_edit_gate.rst
 e07,5420498 (ECO 1 request mask on r27 final database),ECO 1 edit on the routed base with sizing repair (estimate; equiv passes),-117.4,,-12.2,,,,,,e07_eco_edit_gate.rst
+r28,5420498 (flow d222c9a; make signoff from empty),clock tree after repair,-93.9,-808.1,-9.4,,,,,,r28_make_signoff_from_empty.rst
+r28,5420498 (flow d222c9a; make signoff from empty),global route with hold repair,-102.4,-3298.5,6.8,0,,,,,r28_make_signoff_from_empty.rst
+r28,5420498 (flow d222c9a; make signoff from empty),detailed route (extracted),-63.1,-2016.2,-7.4,,0,,,,r28_make_signoff_from_empty.rst
+r28,5420498 (flow d222c9a; make signoff from empty),whole design routed again after route repair; sign-off (extracted),-103.4,-2831.1,-3.7,,0,,111774,,r28_make_signoff_from_empty.rst
