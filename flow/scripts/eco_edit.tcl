@@ -493,6 +493,15 @@ proc odp_eco_sweepable {inst} {
   return 1
 }
 
+# A destroyed net's handle points at freed memory, and a call through it may return another
+# object's bytes instead of failing, so each destroyed handle is kept and skipped by lookup.
+set dead_nets [dict create]
+proc odp_eco_net_destroy {net} {
+  global dead_nets
+  dict set dead_nets $net 1
+  odb::dbNet_destroy $net
+}
+
 set pending $touched
 set removed_cells 0
 foreach inst $orphans {
@@ -509,7 +518,7 @@ foreach inst $orphans {
 while {[llength $pending] > 0} {
   set next_round {}
   foreach net [lsort -unique $pending] {
-    if {[catch {$net getName}]} {
+    if {[dict exists $dead_nets $net]} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -527,19 +536,19 @@ while {[llength $pending] > 0} {
   }
   set pending {}
   foreach net [lsort -unique $next_round] {
-    if {[catch {$net getName}]} {
+    if {[dict exists $dead_nets $net]} {
       continue
     }
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-      odb::dbNet_destroy $net
+      odp_eco_net_destroy $net
     } else {
       lappend pending $net
     }
   }
 }
 foreach net [lsort -unique $touched] {
-  if {![catch {$net getName}] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    odb::dbNet_destroy $net
+  if {![dict exists $dead_nets $net] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odp_eco_net_destroy $net
   }
 }
 
@@ -667,7 +676,7 @@ foreach inst $new_cells {
   }
 }
 foreach net $touched {
-  if {![catch {$net getName}]} {
+  if {![dict exists $dead_nets $net]} {
     lappend reroute [$net getName]
   }
 }
@@ -683,6 +692,11 @@ foreach inst $locked {
     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
       lappend reroute [[$iterm getNet] getName]
     }
+  }
+}
+foreach name [lsort -unique $reroute] {
+  if {[$block findNet $name] eq "NULL"} {
+    error "eco_edit: the nets to route again name [string range $name 0 80], which is no net of the edit"
   }
 }
 set stream [open $::env(RESULTS_DIR)/$::env(ODP_ECO_OUT).nets w]
