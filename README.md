@@ -35,7 +35,7 @@ The design is **not signed off**, and release 1.0 has not been made. The base da
 
 | Revision | Cells added / moved (limit 200 / 1,000) | Logic check | Routed | Sign-off | Run |
 |---|---|---|---|---|---|
-| `eco1` (ECO 1, invalidations first) | 98 / 4 (and 10 resized in place), 30 removed, on r23's and on r27's final database | the patch simulates equal to the ECO synthesis at all 26,072 endpoints; sign-off `equiv` passed on the e03, e04 and e07 edits, the last on r27's final database | not routed; setup after the edit -117.4 ps on r23 (placement estimate) | not run | e03, e04, e05, e07 |
+| `eco1` (ECO 1, invalidations first) | 98 / 4 (and 10 resized in place), 30 removed, on r28's final database | `make eco-check` passes; sign-off `equiv`, `rtl` and `gatesim` pass | 270 nets routed again, 0 violations (42 min, 44.8 GB); `routing`, `drc` and `lvs` pass | SIGNOFF OPEN: setup -121.5 ps at SS (315 endpoints, the request mask into a bank's clock-gate enable), output setup -46.3 ps, hold -3.8 ps at FF, the base's 25 slew pins; every other item passes, goals `cells_added` 98 and `cells_moved` 4 met | e08 (earlier edits: e03, e04, e05, e07) |
 | `eco2` (ECO 2, PARK_OFF) | 56 / 0, 29 removed, on r23's final database (e06); 130 / 0, 52 removed, with the whole-cone patch on r27's final database (e07) | e06's patch: sign-off `equiv`, `rtl` and `gatesim` failed on CTRL[1] (`hrdata[1]`, `u_cdc.config_word_data[1]`) although `make eco-check` passed; the whole-cone patch passes `equiv` on its edit of r27's final database, and `equiv` and `rtl` on its edit of r27's clock-tree database (e07) | e06's patch routed on r23 to 0 violations (41 min 54 s, 47.6 GB); the whole-cone patch not yet routed | e06: interrupted, with the failures above and 70 slew pins at SS | e01, e05, e06, e07 |
 | `eco` (ECO 1, then ECO 2) | not built on r23 | | | not run | |
 
