@@ -5,6 +5,23 @@ load_design 5_9_eco_edit.odb 5_9_eco_edit.sdc
 source [file join [file dirname [info script]] fastroute.tcl]
 set block [ord::get_db_block]
 
+# Nets that the edit's sweep left without any pin keep their old wires, and the detailed router
+# then reports those floating pieces as violations that no pass clears (the eco variant's
+# first route ended with 3 on one such net). They are removed, wire and all, before the route;
+# eco_dead_nets.tcl checks again after it.
+set pinless 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  odb::dbNet_destroy $net
+  incr pinless
+}
+puts "eco_route: $pinless nets without pins removed before the route"
+
 set stream [open $::env(RESULTS_DIR)/5_9_eco_edit.nets]
 set names [split [string trim [read $stream]] "\n"]
 close $stream
