@@ -1345,7 +1345,12 @@ register is a scan flop. It joins the nearest leaf of its own clock that
 stays within 24 clock pins with it (see "Clocking"), takes the scan enable of
 its nearest partner on that clock, and enters that partner's chain directly
 after it, on the same leaf where it can.
-The route step destroys the wires of every net that the edit touched, gives
+The route step first removes, wires and all, every net that the edit left
+without a pin: the sweep of dead gates takes a gate out once nothing reads it,
+and a net that only such a gate drove keeps its old wires, which the detailed
+router reports as violations that no pass clears (run record e09: 3 on one
+such net after 46 passes; the edit of ``eco`` left 48 such nets, that of
+``eco2`` 43). It then destroys the wires of every net that the edit touched, gives
 those nets new global routes, and runs the detailed router with the flow's
 settings. Every other net keeps its wires and its guides, so that the router
 can take up an old net where it meets a new cell. With the guides of the
