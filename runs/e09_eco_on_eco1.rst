@@ -44,12 +44,27 @@ that only such a gate drove is left without pins but with its old wires;
 ``eco_dead_nets.tcl`` removed those only after the route. A query on the
 edited databases counts 48 nets without pins (40 with wires) in this edit
 and 43 (34 with wires) in ECO 2's edit on the base; ECO 1's edit had none.
-Commit 98ab2f9 removes them before the route. That change has not run yet.
+Commit 98ab2f9 removes them before the route.
+
+Third attempt, commit 98ab2f9
+-----------------------------
+
+Started at about 04:13 with 10 threads for the router, on the same edit:
+
+.. code-block:: text
+
+   eco_route: 48 nets without pins removed before the route
+   eco_route: 191 nets routed again, 83 of them had wires
+   detailed route: violations after each pass 845, 189, 162, 63, 0
+
+The router reached 0 violations by 05:00. The fill, the final report, the
+GDS and the ECO checks that follow had not ended when this record was
+written, so they have no result here.
 
 Not done
 --------
 
-The ``eco`` variant has no routed database, so its sign-off run, its
+The ``eco`` variant's routed database was not finished when this record was written, so its sign-off run, its
 hand-off views and ``signoff run --release`` on it were not run. ECO 2 on the
 base (``eco2``) has an edit that passes ``equiv`` but was not routed in this
 session: each detailed route here needs 44 to 48 GB, so only one runs at a
