@@ -37,7 +37,7 @@ The design is **not signed off**, and release 1.0 has not been made. The base da
 |---|---|---|---|---|---|
 | `eco1` (ECO 1, invalidations first) | 98 / 4 (and 10 resized in place), 30 removed, on r28's final database | `make eco-check` passes; sign-off `equiv`, `rtl` and `gatesim` pass | 270 nets routed again, 0 violations (42 min, 44.8 GB); `routing`, `drc` and `lvs` pass | SIGNOFF OPEN: setup -121.5 ps at SS (315 endpoints, the request mask into a bank's clock-gate enable), output setup -46.3 ps, hold -3.8 ps at FF, the base's 25 slew pins; every other item passes, goals `cells_added` 98 and `cells_moved` 4 met | e08 (earlier edits: e03, e04, e05, e07) |
 | `eco2` (ECO 2, PARK_OFF) | 56 / 0, 29 removed, on r23's final database (e06); 130 / 0, 52 removed, with the whole-cone patch on r27's and again on r28's final database (e07; the edit's own count) | e06's patch: sign-off `equiv`, `rtl` and `gatesim` failed on CTRL[1] (`hrdata[1]`, `u_cdc.config_word_data[1]`) although `make eco-check` passed; the whole-cone patch passes `equiv` on its edits of r27's and r28's final databases, and `equiv` and `rtl` on its edit of r27's clock-tree database (e07) | e06's patch routed on r23 to 0 violations (41 min 54 s, 47.6 GB); the whole-cone patch not yet routed (its edit on r28 leaves 43 nets without pins, 34 with wires, which the route step now removes first; e09) | e06: interrupted, with the failures above and 70 slew pins at SS; none since | e01, e05, e06, e07, e09 |
-| `eco` (ECO 1, then ECO 2) | 124 / 0, 57 removed, on e08's routed `eco1` (the edit's own count) | sign-off `equiv` passes on the edit | 191 nets routed again; the route stopped with 3 violations, all on one net that the edit left without pins but with its old wires (54 min, 46.1 GB); the fix (those nets removed before the route) has not run yet | not run; no hand-off views | e09 |
+| `eco` (ECO 1, then ECO 2) | 124 / 0, 57 removed, on e08's routed `eco1` (the edit's own count) | sign-off `equiv` passes on the edit | 191 nets routed again; the first route stopped with 3 violations, all on one net that the edit left without pins but with its old wires (54 min, 46.1 GB); with those nets removed first, the second reached 0 violations in 5 passes, its final report, GDS and checks not yet finished | not run; no hand-off views | e09 |
 
 ## Status
 
@@ -51,7 +51,7 @@ What is open, each with a row in `signoff/pending`:
   - r26: local reset copies for the crossbars, the host and request slices and the verdict slices, and a port enable per pipe, in the RTL (commit 1737876). The clock stage reached -0.4 ps (r23: -93.9 ps), but global route overflowed over the park store's first SRAM pair (12,925, 11,342 of it on M6), with 1,719 nets across the pair against 1,380 in r23. The RTL went back to 5420498.
 - **Hold at FF** (-3.7 ps, one scan input) and **slew** (25 pins at SS, worst 0.426 ns, against 186 in r22), both from r23's re-route.
 - **Port-register skew at SS** (38.9 ps west, 33.8 ps east, against the statement of work's 30 ps; FF passes). Sign-off's own clocks check, with its port-skew limit of 50 ps and the clock-pin slew limit of 60 ps at TT, passes.
-- **ECOs**: see the table above. ECO 1 is routed on r28's base and its whole `signoff run` is OPEN (run e08): it fits its budget by request masking (98 cells added, was 3,397, and 4 moved) and routes clean, but its request mask puts a bank's clock-gate enable 18 ps behind the base's worst path (-121.5 ps at SS, 315 endpoints), which no repair within the budget has recovered yet. The delivered `eco` revision (ECO 2 on the routed `eco1`) stopped in its route with 3 violations on a pinless net (run e09), and ECO 2 on the base (`eco2`) has not been routed with the whole-cone patch; neither has a sign-off run, and `eco` has no hand-off views. Release 1.0 has not been made.
+- **ECOs**: see the table above. ECO 1 is routed on r28's base and its whole `signoff run` is OPEN (run e08): it fits its budget by request masking (98 cells added, was 3,397, and 4 moved) and routes clean, but its request mask puts a bank's clock-gate enable 18 ps behind the base's worst path (-121.5 ps at SS, 315 endpoints), which no repair within the budget has recovered yet. The delivered `eco` revision (ECO 2 on the routed `eco1`) first stopped in its route with 3 violations on a pinless net, then routed to 0 violations with such nets removed first (run e09), and ECO 2 on the base (`eco2`) has not been routed with the whole-cone patch; neither has a sign-off run, and `eco` has no hand-off views. Release 1.0 has not been made.
 
 `make signoff` from an empty build folder ran to its end in run r28 (commit d222c9a, `SIGNOFF_RUN_FLAGS=--record`): 16,448 s (4 h 34 min), the flow 11,838 s of it, the hand-off views 474 s and the whole `signoff run` 3,966 s; every flow figure, every sign-off item and the skew check equal r23's, so the run ends SIGNOFF OPEN on slack and electrical with the skew check failing as above, and `runs/signoff.csv` came out the same; see `runs/r28_make_signoff_from_empty.rst`. Before it, `make signoff` from an empty build folder had been started twice without reaching its end. Run r26 (commit 1737876, in a clean clone) stopped at global route with the overflow above, 52 minutes in. Run r27 (commit 1c31992, a clean clone on a machine laid anew) repeated r23's figures at every stage read (clock tree, global route, the first detailed route with 44,675 violations after its first pass and 0 at its end, the extracted -63.1 ps that the route repair starts from), but each stage took 1.5 to 2.1 times r23's time on this host (the first detailed route 139 min, the first pass of the route after repair 41 min alone), so after 5.5 hours it was still in that second detailed route; see `runs/r27_make_signoff_from_empty.rst`. Run r23 went from an empty folder to GDS in pieces on this machine: synthesis 3 min, floorplan 4.5, placement 10.5, clock tree 9, global route 20.5, detailed route 65.5, route repair 5, the whole re-route 59, fill, final and GDS 8 (about 3 h 10 min of stages), then `make handoff` 8 min and the whole `signoff run` with `--record` 54 minutes at 8 threads (its routing check 3,210 s, ir 2,414 s, rtl 1,713 s); `runs/signoff.csv` is generated by that run. CI (`.ci/run` in a clean clone with an empty environment, 4 cores) passed all 15 steps in 2,201 s on commit afbc821, in 2,107 s on commit 2c44742, in 1,891 s on commit e873b83, in 3,442 s on commit 1c31992 (beside run r27's flow on the same machine), and in 2,140 s on commit d222c9a (beside run r28's flow).
 
