@@ -193,17 +193,22 @@ module odp_cdc (
   logic        status_ack_core;
   logic [31:0] status_snapshot [5];
 
+  // After a core reset the next request waits for the configuration reload. Its handshakes
+  // take many hclk edges, so by then the AHB side has taken or let go of a request that the reset
+  // dropped. The snapshot has no reset for the same reason: it changes only as a request rises.
   always_ff @(posedge clk) begin
     if (rst) begin
       status_request <= 1'b0;
-      for (int index = 0; index < 5; index++) begin
-        status_snapshot[index] <= '0;
-      end
-    end else if (!status_request && !status_ack_core) begin
+    end else if (!status_request && !status_ack_core && cfg_loaded) begin
       status_request <= 1'b1;
-      status_snapshot <= counter;
     end else if (status_request && status_ack_core) begin
       status_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && !status_request && !status_ack_core && cfg_loaded) begin
+      status_snapshot <= counter;
     end
   end
 

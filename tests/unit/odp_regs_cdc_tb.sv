@@ -15,6 +15,7 @@ module odp_regs_cdc_tb;
   int unsigned hclk_phase;
   int unsigned clk_phase;
   int unsigned reset_rounds;
+  int unsigned clk_stretch = 0;
   int errors = 0;
   logic checking = 1'b0;
 
@@ -55,7 +56,8 @@ module odp_regs_cdc_tb;
       clk = 1'b1;
       #(clk_period / 2);
       clk = 1'b0;
-      #(clk_period - clk_period / 2);
+      #(clk_period - clk_period / 2 + clk_stretch);
+      clk_stretch = 0;
     end
   end
 
@@ -64,6 +66,7 @@ module odp_regs_cdc_tb;
   logic rst_n = 1'b0;
   logic scan_mode = 1'b0;
   logic hrst;
+  logic hrst_next;
   logic rst;
 
   logic        hsel = 1'b0;
@@ -97,7 +100,7 @@ module odp_regs_cdc_tb;
     .rst_n     (hresetn),
     .scan_mode (scan_mode),
     .rst       (hrst),
-    .rst_next  ()
+    .rst_next  (hrst_next)
   );
 
   odp_reset_sync u_core_reset (
@@ -452,6 +455,8 @@ module odp_regs_cdc_tb;
   logic request_before = 1'b0;
   logic [159:0] snapshot_before;
   logic status_request_before = 1'b0;
+  logic status_takeable;
+  logic takeable_before = 1'b0;
   logic rst_before = 1'b0;
   logic loaded_before = 1'b0;
   logic [9:0] levels_before [8];
@@ -464,6 +469,13 @@ module odp_regs_cdc_tb;
   time last_valid = 0;
   time last_core_reset = 0;
   time last_ahb_reset = 0;
+
+  // The AHB side loads the snapshot at an hclk edge that sees sync_q high and status_ack and hrst
+  // low, so a request already in the two flops is taken at the next edge (first term) or the one
+  // after (second term), and every later take answers a request sampled from now on.
+  assign status_takeable =
+      (u_cdc.u_status_request_sync.sync_q & ~u_cdc.status_ack & ~hrst)
+    | (u_cdc.u_status_request_sync.meta_q & (~u_cdc.u_status_request_sync.sync_q | hrst) & ~hrst_next);
 
   // every value a register held, so that a core level is always one of them
   always @(posedge hclk) begin
@@ -507,6 +519,12 @@ module odp_regs_cdc_tb;
       fail("status snapshot changed while its request was high");
     end
     status_request_before <= u_cdc.status_request;
+
+    // and while the AHB side can still take it, in a core reset too
+    if (checking && takeable_before && packed_counters(u_cdc.status_snapshot) != snapshot_before) begin
+      fail("status snapshot changed while the AHB side could still take it");
+    end
+    takeable_before <= status_takeable;
     snapshot_before <= packed_counters(u_cdc.status_snapshot);
 
     // the core takes exactly the word that is held
@@ -556,6 +574,27 @@ module odp_regs_cdc_tb;
         fail("status snapshots stalled");
         last_valid = $time;
       end
+    end
+  end
+
+  // core reset in the snapshot window
+  logic window_case = 1'b0;
+  logic [159:0] counts_before_reset;
+  int window_resets = 0;
+  int synchronizer_resets = 0;
+
+  always @(posedge clk) begin
+    if (window_case && rst && !rst_before && u_cdc.status_request && !u_cdc.status_ack) begin
+      window_resets++;
+      if (u_cdc.u_status_request_sync.meta_q || u_cdc.u_status_request_sync.sync_q) synchronizer_resets++;
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (window_case && packed_counters(counters_ahb) != counts_before_reset
+        && packed_counters(counters_ahb) != packed_counters(reference)) begin
+      fail($sformatf("counters %0d/%0d/%0d/%0d/%0d are neither the old values nor the core's counts",
+                     counters_ahb[0], counters_ahb[1], counters_ahb[2], counters_ahb[3], counters_ahb[4]));
     end
   end
 
@@ -614,6 +653,64 @@ module odp_regs_cdc_tb;
       write_register(12'(16 + 4 * bank), $urandom);
     end
     drain();
+  endtask
+
+  task automatic read_counters();
+    for (int counter = 0; counter < 5; counter++) begin
+      pending.push_back(ours(1'b0, 12'(64 + 4 * counter), '0));
+    end
+  endtask
+
+  // rst_n falls a given number of core edges after the status acknowledge falls, so that the
+  // core reset meets the next request at every step of its way to the AHB side.
+  task automatic reset_in_snapshot_window(input int delay, input int length);
+    int guard;
+    int arrived;
+
+    // fresh counts, already on the AHB side
+    pulses_on = 1'b1;
+    repeat (16) @(posedge clk);
+    pulses_on = 1'b0;
+    guard = 0;
+    while (packed_counters(counters_ahb) != packed_counters(reference) && guard < 200) begin
+      @(posedge hclk);
+      guard++;
+    end
+    counts_before_reset = packed_counters(reference);
+    if (guard == 200 || counts_before_reset == '0) fail("no fresh counts on the AHB side before the core reset");
+    window_case = 1'b1;
+
+    // core reset
+    @(negedge u_cdc.status_ack);
+    repeat (delay) @(posedge clk);
+    #(clk_period / 4);
+    rst_n = 1'b0;
+    repeat (length) @(posedge clk);
+    #(clk_period / 4);
+    rst_n = 1'b1;
+    read_counters();
+
+    // reload, then a snapshot of the new counts
+    guard = 0;
+    while (!cfg_loaded && guard < 20000) begin
+      @(posedge clk);
+      guard++;
+    end
+    if (!cfg_loaded) fail("cfg_loaded did not rise after a core reset in the snapshot window");
+    arrived = snapshots;
+    guard = 0;
+    while (snapshots == arrived && guard < 200) begin
+      @(posedge hclk);
+      guard++;
+    end
+    @(posedge hclk);
+    if (snapshots == arrived) fail("no snapshot after the reload");
+    if (packed_counters(counters_ahb) != packed_counters(reference)) begin
+      fail("counters after a core reset in the snapshot window are not the core's counts");
+    end
+    read_counters();
+    drain();
+    window_case = 1'b0;
   endtask
 
   // An access presented in the cycle in which hresetn rises, with hready high from another slave.
@@ -894,6 +991,18 @@ module odp_regs_cdc_tb;
       if (status_model || irq) fail("core reset set IRQ_STATUS");
     end
 
+    // core reset while a snapshot crosses, at four phases of the core clock
+    for (int phase = 0; phase < 4; phase++) begin
+      clk_stretch = clk_period / 4;
+      for (int length = 4; length <= 12; length++) begin
+        for (int delay = 0; delay < 14; delay++) begin
+          reset_in_snapshot_window(delay, length);
+        end
+      end
+    end
+    if (window_resets == 0 || synchronizer_resets == 0) fail("no core reset met a snapshot on its way to the AHB side");
+    pulses_on = 1'b1;
+
     // both resets, overlapping in either order
     naks_on = 1'b1;
     for (int round = 0; round < int'(reset_rounds); round++) begin
@@ -930,8 +1039,8 @@ module odp_regs_cdc_tb;
 
     check_wrappers();
 
-    $display("odp_regs_cdc_tb: %0d reads, %0d writes, %0d snapshots, %0d reset-held cycles",
-             completed_reads, completed_writes, snapshots, reset_stretches);
+    $display("odp_regs_cdc_tb: %0d reads, %0d writes, %0d snapshots, %0d reset-held cycles, %0d core resets in a snapshot window (%0d in the synchronizer)",
+             completed_reads, completed_writes, snapshots, reset_stretches, window_resets, synchronizer_resets);
     if (errors == 0) begin
       $display("PASS odp_regs_cdc_tb");
       $finish;
