@@ -65,10 +65,10 @@ set_output_delay {*}$ahb_arrival -max [expr {0.4 * $ahb_period}] [get_ports {sca
 set_output_delay {*}$ahb_arrival -min 0 [get_ports {scan_out[7]}]
 
 # Resets
-# rst_n and hresetn are asynchronous. Each is sampled by the two-flop odp_reset_sync of its own domain,
+# rst_n and hresetn are asynchronous. Each is sampled by the three-flop odp_reset_sync of its own domain,
 # and in shift it reaches every register of that domain through the bypass. A zero input delay gives the
-# pin its clock, without a reference pin so that the bound stays put when the tree is built. We bound the
-# pin's paths to one period of that clock and drop hold, which means nothing for an asynchronous edge.
+# pin its clock, without a reference pin so that the bound stays put when the tree is built. The pin's
+# paths are bounded to one period of that clock and hold is dropped, which means nothing for an asynchronous edge.
 set_input_delay 0 -clock core_clk [get_ports rst_n]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
@@ -80,8 +80,8 @@ set_false_path -hold -from [get_ports hresetn]
 
 # Crossings
 # Every path between the clocks lies in odp_cdc, into a two-flop odp_sync or into a register that takes
-# handshake data held stable from req to ack. We bound both directions to one core period, shorter than
-# the two receiving edges that the synchronised req takes, and drop hold because the clocks are asynchronous.
+# handshake data held stable from req to ack. Both directions are bounded to one core period, shorter than
+# the two receiving edges that the synchronised req takes, and hold is dropped because the clocks are asynchronous.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks ahb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ahb_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks ahb_clk]

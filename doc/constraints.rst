@@ -111,7 +111,7 @@ Exceptions
        the bound below does not move with the tree.
    * - ``set_max_delay -ignore_clock_latency`` of one period of its own clock from ``rst_n`` and
        from ``hresetn``, with ``set_false_path -hold``
-     - the pins are asynchronous. In ``func`` each reaches only the first stage of its two-flop
+     - the pins are asynchronous. In ``func`` each reaches only the first stage of its three-flop
        ``odp_reset_sync``, and in ``shift`` it reaches every register of its domain through the
        bypass (10 ns). A hold check means nothing for an asynchronous edge.
    * - ``set_max_delay -ignore_clock_latency`` of one core period from ``ahb_clk`` to ``core_clk``

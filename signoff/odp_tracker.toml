@@ -35,7 +35,7 @@ output_pct = [0.0, 40.0]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
-reason = "asynchronous reset pins, each sampled only by the two-flop odp_reset_sync of its own domain"
+reason = "asynchronous reset pins, each sampled only by the three-flop odp_reset_sync of its own domain"
 
 # odp_cdc: handshake requests and acknowledges
 [[crossing]]
