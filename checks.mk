@@ -79,18 +79,23 @@ fourstate-selftest:
 early: $(RESULTS)/3_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
-# The whole sign-off: the design rebuilt to GDS, the signoff command on it,
-# and the project's own checks on the final database and netlist. The signoff
-# run goes beside the own checks; every step runs, each is timed and counted,
-# and the last line gives the totals and the time (scripts/signoff_steps.sh).
-# SIGNOFF_RUN_FLAGS=--record renews runs/signoff.csv from the run's figures.
+# The whole sign-off: every revision rebuilt to GDS (the base by the flow, the ECO revisions by
+# their ECO stages), the signoff command on each and the project's own checks. Every step runs,
+# each is timed and counted, and the last line gives the totals and the time
+# (scripts/signoff_steps.sh). SIGNOFF_RUN_FLAGS=--record renews the revision's rows of
+# runs/signoff.csv from the run's figures.
+#
+#   make signoff-full                          the base
+#   make signoff-full VARIANT=eco RTL_REV=eco  an ECO revision, from its ECO stage's database
 SIGNOFF_RUN_FLAGS ?=
-signoff-full: $(RESULTS)/6_final.gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/full $(SIGNOFF_RUN_FLAGS)
+SIGNOFF_DB := $(if $(filter eco1 eco2 eco,$(VARIANT)),$(RESULTS)/6_final.odb,$(RESULTS)/6_final.gds)
+signoff-full: $(SIGNOFF_DB)
+	@test "$(VARIANT)" = "$(RTL_REV)" || { echo "signoff-full: VARIANT=$(VARIANT) needs RTL_REV=$(VARIANT)"; exit 1; }
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_REV) --out build/signoff/full$(REV_SUFFIX) $(SIGNOFF_RUN_FLAGS)
 
 # The signoff run extracts one SPEF a corner (SS, TT, FF); each skew session
 # reads its own corner's.
-SIGNOFF_SPEF := build/signoff/full/parasitics
+SIGNOFF_SPEF := build/signoff/full$(REV_SUFFIX)/parasitics
 skew-final: $(RESULTS)/6_final.odb
 	@test -f $(SIGNOFF_SPEF)/SS.spef -a -f $(SIGNOFF_SPEF)/FF.spef || { \
 		echo "skew-final: no SS.spef and FF.spef in $(SIGNOFF_SPEF)"; exit 1; }
