@@ -260,17 +260,21 @@ hold on it.
    * - ``rst_n`` alone
      - The core drops every placement, verdict, ticket, parked payload, miss
        entry, page request, invalidation in progress, queued dirty record and
-       cached line, and the counters clear. A replay or park payload in
-       progress is cut without ``tlast``. After the pin rises each bank clears
-       its 256 sets while the core takes its configuration from the registers
-       again, and then every core port opens at one edge. No core port
+       cached line, and the counts restart from 0. A replay or park payload
+       in progress is cut without ``tlast``. After the pin rises each bank
+       clears its 256 sets while the core takes its configuration from the
+       registers again, and then every core port opens at one edge. No core port
        transfers at the first 260 edges after the pin rises. The registers
-       keep their values and the AHB port keeps working.
+       keep their values and the AHB port keeps working. The counter
+       registers keep their old counts until the core has taken its
+       configuration again, and then read 0 before any new count.
    * - ``hresetn`` alone
-     - The registers return to their reset values and ``irq`` falls. The core
-       keeps running and takes the reset values of ARB_PRIO and CTRL within the
-       crossing time. An AHB transfer that arrives during the reset is held
-       with ``hreadyout`` low until the reset ends.
+     - The registers return to their reset values and ``irq`` falls. The
+       counter registers read 0 until the next snapshot of the core's counts
+       arrives, within the crossing time. The core keeps running and takes
+       the reset values of ARB_PRIO and CTRL within the crossing time. An AHB
+       transfer that arrives during the reset is held with ``hreadyout`` low
+       until the reset ends.
    * - both
      - As for ``rst_n`` alone, and the core ports open only after the AHB side
        has left reset and sent its configuration.

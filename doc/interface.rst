@@ -427,10 +427,14 @@ for replay when all of the following hold:
 * every ticket opened earlier that covers one of its pages has finished its
   replay.
 
-Released tickets replay one at a time, oldest first. Before the first beat of
-a replay, the ticket's pages are logged, and marked dirty where their line is
-cached and the page is present. The ticket is free again after the replay's
-last beat has been transferred.
+Tickets replay one at a time. When several tickets are ready, the one opened
+first is released and replays first. A released ticket sends a mark for each
+line of its pages to the line's bank, which logs the pages and marks them dirty
+where the line is cached and the page is present. The replay starts once these
+marks are queued, so their records can trail its beats (see Dirty log). The
+ticket is free again after the replay's last beat has been transferred. Its
+segments are free again as the replay reads them, and those that an early
+``tlast`` left unused once the payload is complete.
 
 .. list-table:: Park (``pk_``) and replay (``rp_``) streams
    :header-rows: 1
@@ -459,11 +463,15 @@ last beat has been transferred.
      -
      - the placement's descriptor, on every beat
    * - order
-     - beats of one payload back to back, payloads not interleaved
-     - one replay at a time, beats back to back
+     - ``pk_tvalid`` can fall between the beats of a payload, and payloads
+       are not interleaved
+     - one replay at a time, its beats in order
    * - rate
      - at most one beat every two cycles
-     - up to one beat a cycle
+     - one beat a cycle while ``rp_tready`` stays high, less one cycle when
+       parked beats start to arrive during the replay (see Requests that
+       meet). After ``rp_tready`` was low, ``rp_tvalid`` can be low for a
+       cycle.
 
 Beats past the payload's length or past its ``tlast`` are accepted and dropped,
 and so is a beat whose ``tid`` has no open ticket awaiting payload. A payload
@@ -501,11 +509,14 @@ Host port
      - pages to invalidate
 
 Bits not listed are ignored, and a message with another code in [127:124] is
-accepted and dropped. The port takes at most one message a cycle, in order.
-``hp_ready`` falls while the bank of a message has no room in its host queue,
-and while an INVALIDATE waits for one of four invalidation slots. Operations
-for one bank are performed there in the order of the host port, and operations
-for different banks in any order.
+accepted and dropped. The port takes at most one message a cycle, in order,
+into a two-message intake. ``hp_ready`` falls when the intake is full. That
+happens while the message at its head waits for room in its bank's host queue
+or for one of four invalidation slots, and for single cycles while other
+work of the host side goes first, such as the dirty mark of a fill or replay.
+A slot frees when its INV_DONE is queued for ``pr_``. Operations for one bank
+are performed there in the order of the host port, and operations for
+different banks in any order.
 
 * FILL installs the line as described under misses. The pages of every
   INVALIDATE of the line accepted while its fill is outstanding are installed
@@ -520,11 +531,11 @@ for different banks in any order.
   and takes them out of an outstanding fill of the line. Pages that an
   unreleased ticket covers become absent for that ticket again and are
   requested again. Until the invalidation completes, a decision counts its
-  pages as absent. Its INV_DONE leaves once the verdicts of all placements
-  accepted before the invalidation's bank operation, which include all those
-  accepted before the INVALIDATE itself, and the replays released before that
-  operation have been transferred, and once the dirty records of those
-  placements and replays have been transferred on ``dl_``. After INV_DONE no
+  pages as absent. Its INV_DONE is transferred at a later edge than the
+  verdicts of all placements accepted before the invalidation's bank
+  operation, which include all those accepted before the INVALIDATE itself,
+  every beat of the replays released before that operation, and the dirty
+  records of those placements and replays on ``dl_``. After INV_DONE no
   WRITE verdict or replay covers an invalidated page unless a PAGE_READY or
   FILL accepted after the INVALIDATE made the page present again.
 
@@ -537,8 +548,9 @@ The host must keep these rules. Progress rests on them.
    present, by a PAGE_READY that covers its pages, also when they were present
    already. One PAGE_READY may answer several requests.
 3. At most four INVALIDATEs are outstanding (sent and not yet completed by
-   INV_DONE). A fifth waits on ``hp_`` and holds every message behind it,
-   including the FILLs that the pending completions may be waiting for.
+   INV_DONE). A fifth is taken into the intake and waits there for a slot,
+   and it holds every message behind it, including the FILLs that the pending
+   completions may be waiting for.
 4. Answering a FILL_REQ or PAGE_REQ must not wait for an INV_DONE, and taking
    a message from ``pr_`` must not wait for ``hp_ready``. A completion can wait for
    a verdict that waits for a fill.
@@ -580,7 +592,10 @@ PAGE_REQ for the same page is outstanding, that is, sent and not yet answered
 by a PAGE_READY. The merge table holds 16 lines, and requests beyond it are
 sent without merging. Every absent page of a decision is therefore covered by
 a PAGE_REQ sent at or after the decision, or by one outstanding at the
-decision. The order of messages on ``pr_`` is free.
+decision. A page can still be requested again while a request for it is
+outstanding, when the table is full or when a PAGE_READY taken just before
+the request left clears its record, and the host answers each request (rule
+2). The order of messages on ``pr_`` is free.
 
 Dirty log
 ---------
@@ -600,19 +615,20 @@ Dirty log
 
 Bits not listed are 0. A record is made by a lookup that sets dirty bits (the
 newly set pages), by every fill that answers waiting pieces (their present
-pages) and by every line of a ticket before its replay (the ticket's pages in
-that line). The record of a fill or a ticket names all its pages, also those
-that an INVALIDATE has made absent in the meantime, which are not set dirty.
+pages) and by every line of a ticket when its replay starts (the ticket's
+pages in that line). The record of a fill or a ticket names all its pages,
+also those that an INVALIDATE has made absent in the meantime, which are not
+set dirty.
 No record is dropped. When ``dl_ready`` stays low the banks stop,
 and with them the lookups.
 
 Every page of a WRITE verdict or a replay appears in a record that leaves after
 the acceptance of every INVALIDATE of that page whose INV_DONE left before the
 placement was accepted (or after reset, when there is none). A record can
-trail its verdict, but it never trails the INV_DONE of its page. When an
-INVALIDATE's INV_DONE leaves, the records of every WRITE verdict and replay
-that the INV_DONE waits for (see Host port) have already been transferred on
-``dl_``.
+trail its verdict or its replay's beats, but it never trails the INV_DONE of
+its page. When an INVALIDATE's INV_DONE leaves, the records of every WRITE
+verdict and replay that the INV_DONE waits for (see Host port) have already
+been transferred on ``dl_``.
 
 The log is conservative. A page can be logged more than once, and a record
 can name a page that was not written, such as a present page of a placement
@@ -653,12 +669,12 @@ read-only registers are ignored.
      - IRQ_STATUS
      - W1C
      - 0
-     - [0] an RNR NAK was decided since the bit was last cleared
+     - [0] an RNR NAK was decided since the bit was last cleared, other bits 0
    * - 0x00C
      - IRQ_ENABLE
      - RW
      - 0
-     - [0] enables ``irq`` for IRQ_STATUS[0]
+     - [0] enables ``irq`` for IRQ_STATUS[0], other bits 0
    * - 0x010 + 4b
      - ARB_PRIO[b], b = 0 to 7
      - RW
@@ -694,7 +710,8 @@ read-only registers are ignored.
 
 ``irq`` is a registered copy of IRQ_STATUS[0] AND IRQ_ENABLE[0], so it
 follows them one ``hclk`` cycle later. Counters are 32 bits and wrap. They
-count in the core and only a core reset clears them.
+count in the core, and only a core reset clears the counts. What the counter
+registers read across resets is given under Resets.
 
 Register values cross to the core, and counts and events cross back, through
 handshakes between the clock domains. Each of these effects takes at most
@@ -705,8 +722,11 @@ handshakes between the clock domains. Each of these effects takes at most
 * IRQ_STATUS[0] being set after the NAK verdict's transfer (it can also be
   set before).
 
-When a write clears IRQ_STATUS[0]
-in the cycle in which a NAK sets it, the bit stays set. A reset does not set it.
+When a write clears IRQ_STATUS[0] in the cycle in which a NAK sets it, the bit
+stays set. The bit is set when CNT_NAKS grows between two snapshots of the
+counters. A reset does not set it, and the first snapshot after ``hresetn``
+only sets the reference, so a NAK decided while the AHB side is in reset may
+or may not set the bit after the reset.
 
 Arbitration
 -----------
@@ -788,11 +808,13 @@ bank. Outside it progress is not guaranteed.
 Performance
 -----------
 
-Each pipe accepts at most one placement a cycle. The rate that the
-specification asks for is one placement every 3 cycles on each pipe, 1.33 per
-ns for the four. The testbench reports two figures from one sustained run
-(``workload``), which also gives the switching activity for power. The last
-column gives the values it measures with four banks.
+Each pipe accepts at most one placement a cycle and gives at most one verdict
+every other cycle, so the four pipes sustain at most 2.0 placements per ns.
+The rate that the specification asks for is one placement every 3 cycles on
+each pipe, 1.33 per ns for the four. The testbench reports two figures from
+one sustained run (``workload``), which also gives the switching activity for
+power. The last column gives the values of the bench's ``workload`` run of
+sign-off run r28, with four banks.
 
 .. list-table:: Figures measured by the testbench
    :header-rows: 1
@@ -803,13 +825,20 @@ column gives the values it measures with four banks.
      - Goal
      - Measured
    * - ``placements_per_ns``
-     - descriptors accepted on the four pipes per ns over at least 10,000
-       cycles, with every ``plN_valid`` held high, each pipe walking a separate
-       set of lines (so consecutive lines fall in consecutive banks), the pages
-       present and written once before, every output port ready and the host
-       side answering at once
+     - descriptors accepted on the four pipes per ns over a window of 10,000
+       cycles with every ``plN_valid`` held high. Each pipe walks four
+       consecutive lines of its own (64 pages, one line in each bank) and
+       then starts again at the first. Each placement starts at the byte
+       after the previous one and has a length drawn evenly from 64, 128,
+       256, 300, 512, 1,024, 1,500 and 4,096 bytes (985 on average, about 66
+       placements a line), shortened where it would run past the last page.
+       Every page is present and has been written at least once before the
+       window. In the window one page, 32 pages ahead of a pipe, is
+       invalidated every 1,250 cycles, the pipes in turn, so the walk faults
+       and parks there. Every output port is ready, and the host answers each
+       FILL_REQ and PAGE_REQ 1 to 4 cycles after taking it.
      - at least 1.33
-     - 1.35
+     - 1.453
    * - ``hit_latency_cycles``
      - the largest latency of an uncontended single-page hit (line cached,
        page present, block otherwise idle, ``vdN_ready`` high), counted in
@@ -823,7 +852,7 @@ edge after the one that loads it, and subtracts one.
 
 Two workloads check the rate when lookups concentrate on one bank. With one
 line per pipe and two pipes sharing a bank the rate stays at 1.33 per ns or
-more (the testbench measures 2.0). With all four pipes on one line a bank
+more (2.0 in the same run). With all four pipes on one line a bank
 gives one clean hit a cycle, so the rate is 1.0 per ns, and this is the stated
 limit of the design. The bank of a line is given in "odp_tracker plan", section Bitmap
 cache.
@@ -951,8 +980,9 @@ the case comes from.
      - R13
    * - Park writes and replay reads at the store
      - Parked beats take the store first, at most one every two cycles, and
-       replay reads use the other cycles. A replay keeps one beat a cycle
-       while a payload is parked.
+       replay reads use the other cycles. A replay can lose one cycle when
+       parked beats start to arrive during it, and then keeps one beat a
+       cycle.
      - R15
    * - The host side and the pipes at one bank
      - As under Arbitration.
@@ -969,8 +999,7 @@ the case comes from.
      - The decision reads the bit once, and either value is allowed within
        the crossing time (see ECO revisions).
      -
-   * - Messages on ``pr_``, replays that share no page, records from different
-       banks
+   * - Messages on ``pr_``, records from different banks
      - The order is free.
      -
 
@@ -996,19 +1025,24 @@ transfer. Both clocks must run for the core to finish its initialisation.
    * - ``rst_n`` alone
      - Every placement, verdict, ticket, parked payload, miss entry, page
        request, invalidation in progress, queued dirty record and cached line
-       is dropped, and the counters clear. A replay or park payload in
-       progress is cut without ``tlast``. After the pin rises, each bank
+       is dropped, and the counts restart from 0. A replay or park payload
+       in progress is cut without ``tlast``. After the pin rises, each bank
        clears its 256 sets (256 cycles) while the core takes every
        configuration word from the registers again, and then all core ports
        open at one edge.
-     - Registers keep their values and work throughout. Counters read their
-       old values until the first new count arrives.
+     - Registers keep their values and work throughout. The counter
+       registers keep their old values until the core has taken its
+       configuration again. Within the crossing time after that, and before
+       any new count, they read 0, all five together, and then the core's
+       counts. The 0 values can arrive up to about three ``hclk`` cycles
+       (12 ns) after the core ports open.
    * - ``hresetn`` alone
      - Keeps running. After the AHB side leaves reset the core takes the
        reset values of ARB_PRIO and CTRL, which keep the arbitration rule,
        within the crossing time given under Registers.
-     - Registers return to their reset values and ``irq`` falls. Counters
-       read 0 until the first count arrives.
+     - Registers return to their reset values and ``irq`` falls. The
+       counter registers read 0 until the next snapshot of the core's counts
+       arrives, within the crossing time.
    * - both
      - As for ``rst_n`` alone. The core's ports open only after the AHB side
        has left reset and sent its configuration.

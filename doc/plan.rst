@@ -395,7 +395,11 @@ The low half waits in a 128-bit register, and with the high half the beat is
 written into its half of the row, so no row is gathered. A replay reads one row
 (two beats) per access. Writes come at most every other cycle and take the
 SRAMs first, and replay reads use the cycles between them. The store therefore
-takes 16 bytes a cycle and replays 32 bytes a cycle, also both at once.
+takes 16 bytes a cycle and replays 32 bytes a cycle. Writes keep a fixed
+parity, so when parked beats start to arrive on the parity of a running
+replay's reads, one read waits a cycle behind a write and ``rp_tvalid`` is low
+for that cycle. The reads then fall between the writes, and the replay keeps
+32 bytes a cycle.
 
 Clocks, resets and modes
 ------------------------
@@ -983,12 +987,12 @@ cycles. Four banks give 4 clean hits or 2 writes a cycle, against the 1.33
 lookups a cycle that the four pipes need at the specified rate, and eight
 banks would give twice as many.
 
-A pipe takes at most one descriptor and issues at most one lookup a cycle, so
-it can run at up to one placement a cycle, less the second lookup of a
-placement that crosses a line (one page crossing in 16). A hit holds its
-tracker entry for seven cycles, until its verdict leaves the pipe, so the eight
-entries cover it. The specified rate of one placement in 3 cycles is a third
-of this.
+A pipe takes at most one descriptor and issues at most one lookup a cycle,
+but its head gets a verdict only every other cycle (see Lookup pipeline), so
+a pipe gives at most 0.5 placements a cycle and the four pipes 2.0 per ns. A
+hit holds its tracker entry for seven cycles, until its verdict leaves the
+pipe, so the eight entries cover it. The specified rate of one placement in 3
+cycles is two thirds of this.
 
 The slot credits set the rate of one pipe into one bank. A credit is taken at
 edge 1 and comes back with the grant's ``slot_free``, which reaches the pipe
@@ -996,9 +1000,9 @@ at edge 4 or 5, so each credit turns round in four or five cycles and the two
 credits carry 0.4 to 0.5 lookups a cycle. That is above the 0.33 a pipe needs,
 but an added register stage in the crossbars would bring it below, and then a
 third credit is needed. A pipe that sends several placements in a row to one
-line, as the testbench's sustained workload does, runs at this rate. Two miss credits are enough for a bank to grant a lookup
-every cycle, as a credit that does not miss comes back two cycles after its
-grant.
+line runs at this rate. Two miss credits are enough for a bank to grant a
+lookup every cycle, as a credit that does not miss comes back two cycles after
+its grant.
 
 .. list-table::
    :header-rows: 1
@@ -1009,13 +1013,14 @@ grant.
      - Limit
    * - consecutive placements of each pipe in different banks, pages already
        dirty
-     - up to 4.0
-     - pipe intake
-   * - each pipe walking its lines, several placements per line
-     - 1.6
+     - 2.0
+     - one verdict every other cycle per pipe
+   * - several placements in a row to one line on each pipe, pages already
+       dirty
+     - 1.6 to 2.0
      - slot credits
    * - one line per pipe, two pipes sharing a bank
-     - 1.6
+     - 1.6 to 2.0
      - slot credits
    * - three pipes into one bank, each at the specified rate
      - 1.0, as specified
@@ -1027,14 +1032,17 @@ grant.
      - 1.0
      - dirty log, one record a cycle
 
-The testbench measures these rates at four banks in its ``workload`` and
-``arbitration`` runs. Walking lines gives 1.57 placements per ns,
-one line per pipe 2.0, three pipes into one bank 1.0 and four pipes on one
-line 1.0.
+The testbench measures these rates at four banks. In the bench's ``workload``
+run of sign-off run r28 the sustained walk that defines ``placements_per_ns``
+("odp_tracker interface", section Performance) gives 1.453 placements per ns,
+and one line per pipe gives 2.0. The
+``arbitration`` run of r28 gives 1.0 for three pipes into one bank and 1.0 for
+four pipes on one line.
 
 The park store takes a beat every other cycle (16 bytes a cycle) and replays
 32 bytes a cycle, so a 4,096-byte payload takes 256 cycles to park and 128 to
-replay.
+replay, or 129 when parked beats start to arrive during the replay (see
+Memories).
 
 Floorplan
 ---------
@@ -1590,10 +1598,8 @@ banks, the later ones (runs r04, r05 and r08) at 4.
      - 9 (testbench, ``workload`` run), with a slice at each end of the
        verdict's run to the east edge and the judgement registered
    * - ``placements_per_ns``
-     - 1.6
-     - 1.453 at 4 banks in the testbench's ``workload`` with the registered
-       judgement, the 128-bit park transport and the pipes' spare intake
-       register; 1.29 to 1.66 in earlier revisions
+     - 1.6 to 2.0, less the faults of the walk
+     - 1.453 at 4 banks, the bench's ``workload`` run of sign-off run r28
    * - wires over the west bank pair
      - about 1,030 of 1,510 tracks at 4 banks
      - 916 nets, 56% of the tracks (r04); over the first park pair 1,287

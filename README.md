@@ -1,6 +1,6 @@
 # odp_tracker
 
-`odp_tracker` is the on-demand-paging receive page tracker of an 800 Gb/s RDMA NIC. It sits between the receive packet buffer (west edge) and the DMA write engine and host interface (east edge), and decides for every receive placement whether the DMA engine may write it now. Four placement pipes split each placement into 4 KB pages and look them up in a page-present bitmap cached in SRAM banks. Hits on present pages are marked dirty and logged, a miss fetches the bitmap line from the host, and an absent page raises a page request while the payload is parked on chip or refused with an RNR NAK. The block is built in ASAP7 for a 1.0 GHz core clock and a 250 MHz AHB-Lite register clock, flat, with twelve SRAMs, on a die of 671.706 x 93.42 um.
+`odp_tracker` is the on-demand-paging receive page tracker of an 800 Gb/s RDMA NIC. It sits between the receive packet buffer (west edge) and the DMA write engine and host interface (east edge), and decides for every receive placement whether the DMA engine may write it now. Four placement pipes split each placement into 4 KB pages and look them up in a page-present bitmap cached in SRAM banks. Hits on present pages are marked dirty and logged, a miss fetches the bitmap line from the host, and an absent page raises a page request while the payload is parked on chip or refused with an RNR NAK. The block is built in ASAP7 for a 1.0 GHz core clock and a 250 MHz AHB-Lite register clock, flat, with eight SRAMs, on a die of 671.706 x 93.42 um.
 
 ![Routed layout of run r23, M5 to M7](runs/routed.png)
 
@@ -80,7 +80,7 @@ The project's sign-off is the machine's `signoff` command; only `SIGNOFF PASS` i
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, mutants and coverage through `signoff`, the four-state check and its self-test, the unit benches, the self-tests of the floorplan, skew and views checks, the trial top on the committed views and its self-test, the flow through placement with its gates, the scan shift on the placed netlist, and `signoff run --early` on the placed database; its last line gives the totals |
-| `make signoff` | the design rebuilt to GDS and its hand-off views, then the whole `signoff run` beside the project's own checks on the final database and netlist (scan shift, four-state, SLVT share, floorplan), and the skew check on the sign-off SPEF last; each step timed and counted (`scripts/signoff_steps.sh`); `SIGNOFF_RUN_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every revision rebuilt and signed off: the base to GDS and its hand-off views, its whole `signoff run` beside the project's own checks on its final database and netlist (scan shift, four-state, SLVT share, floorplan), then the ECO stages `eco1`, `eco` (on the routed `eco1`) and `eco2` with their ECO checks and a scan shift each, the hand-off views of `eco`, one whole `signoff run` per ECO revision with its variant and design file, and the skew check on the base's sign-off SPEF last; each step timed and counted (`scripts/signoff_steps.sh`); `SIGNOFF_RUN_FLAGS=--record` renews each revision's rows of `runs/signoff.csv` |
 | `make handoff VARIANT=...` | the hand-off views of a routed variant in its `results/handoff`: GDS, netlist, LEF abstract, SPEF and a Liberty model at SS, TT and FF, and the SDC of each mode, then `make check-views` and `make handoff-trial` on them (see "odp_tracker integration") |
 | `make picture-final` | `runs/routed.png`, M5 to M7 of the final GDS |
 | `make bench` | `signoff run signoff/odp_tracker.toml --only lock,design,bench` |
