@@ -491,7 +491,8 @@ module odp_pipe
   // The judgement is registered and the verdict register, pointers and sequence count load from
   // that flop a cycle later, so the entry select and state decode never meet the wide load fanout.
   // A verdict is judged only when the register will be empty at its load, and never in the cycle
-  // of a load, which still gives one verdict every other cycle, above the intake rate.
+  // of a load, which still gives one verdict every other cycle, above the specified rate of one
+  // placement in three cycles.
   assign vd_valid = verdict_valid & run;
   assign leave = vd_valid & vd_ready;
   assign room = ~verdict_valid | leave;

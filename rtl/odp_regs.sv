@@ -1,8 +1,9 @@
 // AHB-Lite register slave of the page tracker
 //
 // Transfers take no wait state. The address phase is captured whenever hready is high, and the
-// register is written or read in the data phase. The capture register has no reset, because our
-// synchronized reset ends two edges after hresetn and the master may start a transfer in between.
+// register is written or read in the data phase. The capture register has no reset, because the
+// synchronized reset ends three edges after hresetn rises and the master may start a transfer in
+// between.
 // Such a transfer waits with hreadyout low and is performed in the first cycle out of reset.
 module odp_regs #(
   parameter int NUM_BANKS = 8
