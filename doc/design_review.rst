@@ -256,7 +256,8 @@ plan against the statement of work and the floorplan.
        drops a clean page at INV_DONE loses the write.
      - serious
      - A completion fence. After the tails and busy tickets have drained and
-       every MARK pending at the INVALIDATED notice has been sent,
+       every MARK pending at the INVALIDATED notice or appearing before that
+       drain (a fill being walked or marking, a park mark) has been sent,
        ``odp_miss`` sends an empty MARK to the line's bank. The bank sends a
        marker west to the first hop of the dirty chain, and each hop lets it
        pass only after the records that its own queue held when the marker
@@ -270,7 +271,8 @@ plan against the statement of work and the floorplan.
        ``msgs_fence_at_notice``; ``odp_miss`` unit bench,
        ``completion_marks``; ``odp_bank`` unit bench (markers at a hop);
        ``tb inval_fence_own_record``, ``tb inval_fence_upstream``,
-       ``tb inval_fence_held_mark``
+       ``tb inval_fence_held_mark``, ``tb inval_fill_order`` (in the
+       ``fence_upstream`` run)
    * - R25
      - A pipe takes a bank's miss response in a later cycle than the bank
        operation, and the fill's answer to the piece arrives first, so the

@@ -316,8 +316,11 @@ merges them into requests that the host has not yet answered.
 
 Each of the four invalidation slots records, when its INVALIDATED notice
 arrives, the tail of every pipe, the tickets whose replays are released, and
-the MARKs still waiting in ``odp_miss`` (miss entries in the marking state,
-and a park mark taken but not yet sent). A pipe's tail counts the placements
+the MARKs still to come from ``odp_miss`` (miss entries whose fill is being
+walked or whose MARK waits, and a park mark taken but not yet sent). Until
+every head has reached its recorded tail and no recorded ticket is replaying,
+the slot adds each such MARK source that appears later, since a fill or a
+replay of a placement that it waits for can start after the notice. A pipe's tail counts the placements
 transferred on its ``plN_`` port and its head the verdicts transferred on
 ``vdN_``, so a placement counts from its transfer until its verdict has left,
 also while it waits in the pipe's spare or input register or in the verdict slice.
@@ -334,7 +337,7 @@ It goes through these steps, each after the one before:
 
 1. Every pipe's head has reached its recorded tail, none of the recorded
    tickets is still replaying, and every recorded MARK has been sent as a
-   MARK operation.
+   MARK operation or its fill has ended with no page to mark.
 2. The slot sends the fence, a MARK with an empty mask and the slot number in
    its key, to the bank of the invalidated line. It needs a host queue credit
    like any host operation.

@@ -973,6 +973,18 @@ package odp_ref_pkg;
       mask = data[15:0];
       case (op)
         HOST_FILL: begin
+          // A placement taken while the fill was outstanding is logged after the fill,
+          // by the fill's MARK or by its own lookup of the installed line.
+          if (fill_pending.exists(line)) begin
+            foreach (placements[id]) begin
+              odp_placement entry;
+              entry = placements[id];
+              if (entry.verdict_time >= 0 || entry.accepted < fill_pending[line]) continue;
+              for (int which = 0; which < entry.npages; which++) begin
+                if (line_of(entry.page[which]) == line) entry.clear_since[which] = now;
+              end
+            end
+          end
           fill_pending.delete(line);
           line_filled[line] = 1;
           for (int index = 0; index < 16; index++) page(page_in_line(line, index)).last_clear = now;

@@ -116,7 +116,7 @@ module odp_miss
   logic [BANK_BITS-1:0] fill_mark_bank;
   logic fill_mark_go;
   logic [1:0] entries_freed;
-  logic [MISS_ENTRIES-1:0] marking;
+  logic [MISS_ENTRIES-1:0] marks_pending;
   logic [INVAL_SLOTS-1:0] slot_active;
   logic [KEY_BITS-1:0] slot_key [INVAL_SLOTS];
   logic [15:0] slot_mask [INVAL_SLOTS];
@@ -560,7 +560,7 @@ module odp_miss
     .picked_fill_inval (picked_fill_inval),
     .picked_fill_entry (picked_fill_entry),
     .freed         (entries_freed),
-    .marking       (marking)
+    .marks_pending (marks_pending)
   );
 
   // miss credits, one a cycle, round robin to banks holding fewer than two
@@ -694,7 +694,7 @@ module odp_miss
     .tail             (tail),
     .head             (head),
     .busy             (busy),
-    .marking          (marking),
+    .marks_pending    (marks_pending),
     .park_waiting     (park_valid),
     .park_issued      (park_go),
     .bank_open        (bank_open),

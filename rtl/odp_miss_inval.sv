@@ -1,10 +1,11 @@
 // Invalidation slots and their completion
 //
 // A slot is taken when its INVALIDATE goes to the bank. Its INVALIDATED notice snapshots each
-// pipe's tail, park's busy tickets and the MARK ops still waiting in odp_miss. Once every head has
-// reached its snapshot, no snapshot ticket is busy and those MARKs have left, the slot sends a
-// fence (a MARK with an empty mask) to the line's bank. The dirty log reports the fence when every
-// record ahead of it has left on dl_, and then the INV_DONE is queued.
+// pipe's tail, park's busy tickets and the MARK ops still to come from odp_miss (miss entries
+// filling or marking, and the park mark register). Until every head has reached its snapshot and
+// no snapshot ticket is busy, MARK sources that start later are added too. Once all of these are
+// done, the slot sends a fence (a MARK with an empty mask) to the line's bank. The dirty log
+// reports the fence when every record ahead of it has left on dl_, and then the INV_DONE is queued.
 module odp_miss_inval
   import odp_pkg::*;
 #(
@@ -33,7 +34,7 @@ module odp_miss_inval
   input  logic [3:0]             tail [NUM_PIPES],
   input  logic [3:0]             head [NUM_PIPES],
   input  logic [15:0]            busy,
-  input  logic [MISS_ENTRIES-1:0] marking,
+  input  logic [MISS_ENTRIES-1:0] marks_pending,
   input  logic                   park_waiting,
   input  logic                   park_issued,
 
@@ -98,6 +99,7 @@ module odp_miss_inval
   logic [INVAL_SLOTS-1:0] park_snapshot;
   logic [INVAL_SLOTS-1:0] free_vector;
   logic [INVAL_SLOTS-1:0] free_pick;
+  logic [INVAL_SLOTS-1:0] sources_open;
   logic [INVAL_SLOTS-1:0] drained;
   logic [INVAL_SLOTS-1:0] fence_ready;
   logic [INVAL_SLOTS-1:0] fence_pick;
@@ -108,8 +110,8 @@ module odp_miss_inval
     for (int slot = 0; slot < INVAL_SLOTS; slot++) begin
       free_vector[slot] = state[slot] == SLOT_FREE;
       slot_active[slot] = state[slot] != SLOT_FREE;
-      drained[slot] = (&passed[slot]) & (busy_snapshot[slot] == '0) & (marks_snapshot[slot] == '0)
-                    & ~park_snapshot[slot];
+      sources_open[slot] = ~(&passed[slot]) | (busy_snapshot[slot] != '0);
+      drained[slot] = ~sources_open[slot] & (marks_snapshot[slot] == '0) & ~park_snapshot[slot];
       fence_ready[slot] = (state[slot] == SLOT_FENCE) & bank_open[bank[slot]];
       done_ready[slot] = state[slot] == SLOT_DONE;
     end
@@ -197,7 +199,7 @@ module odp_miss_inval
               tail_snapshot[slot] <= tail;
               passed[slot] <= '0;
               busy_snapshot[slot] <= busy;
-              marks_snapshot[slot] <= marking;
+              marks_snapshot[slot] <= marks_pending;
               park_snapshot[slot] <= park_waiting & ~park_issued;
             end
           end
@@ -223,16 +225,17 @@ module odp_miss_inval
           end
         endcase
 
-        // A MARKING entry leaves that state only when its MARK op is sent, and the park mark
-        // register empties only when its MARK op is sent, so both can clear their snapshot bits.
+        // A recorded bit clears once its MARK op has been sent or none is coming. Mark sources
+        // are added while the flags and busy bits before this edge still wait, so a fill or a
+        // replay that starts its MARK after the notice is waited for as well.
         // Heads move by one at most, so every value up to the snapshot is seen and the flag
         // can latch. After 16 more verdicts the difference alone would look unfinished again.
         if (state[slot] == SLOT_DRAIN) begin
           busy_snapshot[slot] <= busy_snapshot[slot] & busy;
-          marks_snapshot[slot] <= marks_snapshot[slot] & marking;
-          if (park_issued) begin
-            park_snapshot[slot] <= 1'b0;
-          end
+          marks_snapshot[slot] <= marks_pending
+                                & (marks_snapshot[slot] | {MISS_ENTRIES{sources_open[slot]}});
+          park_snapshot[slot] <= (park_snapshot[slot] | (park_waiting & sources_open[slot]))
+                               & ~park_issued;
           for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
             if (caught_up(head[pipe], tail_snapshot[slot][pipe])) begin
               passed[slot][pipe] <= 1'b1;

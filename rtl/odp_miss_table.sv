@@ -4,7 +4,8 @@
 // the request port, and its piece is written into the waiter table under its piece id. A FILLED
 // notice walks the entry's waiters one a cycle, answers each with its absent pages and gathers
 // their present pages into the fill's MARK. The entry keeps that MARK (state MARKING) until the
-// host op has been sent, so the walk never waits for a host slot.
+// host op has been sent, so the walk never waits for a host slot. Entries that are FILLING or
+// MARKING are flagged as marks to come, for the invalidation slots.
 module odp_miss_table
   import odp_pkg::*;
 #(
@@ -64,7 +65,7 @@ module odp_miss_table
   output logic [3:0]           picked_fill_entry,
 
   output logic [1:0]           freed,
-  output logic [MISS_ENTRIES-1:0] marking
+  output logic [MISS_ENTRIES-1:0] marks_pending
 );
 
   localparam int WAITERS = 64;
@@ -129,6 +130,7 @@ module odp_miss_table
   logic [MISS_ENTRIES-1:0] is_alloc;
   logic [MISS_ENTRIES-1:0] is_requested;
   logic [MISS_ENTRIES-1:0] is_open;
+  logic [MISS_ENTRIES-1:0] is_filling;
   logic [MISS_ENTRIES-1:0] is_marking;
 
   always_comb begin
@@ -136,7 +138,8 @@ module odp_miss_table
       is_free[entry] = state[entry] == ENTRY_FREE;
       is_alloc[entry] = state[entry] == ENTRY_ALLOC;
       is_requested[entry] = state[entry] == ENTRY_REQUESTED;
-      is_open[entry] = is_alloc[entry] | is_requested[entry] | (state[entry] == ENTRY_FILLING);
+      is_filling[entry] = state[entry] == ENTRY_FILLING;
+      is_open[entry] = is_alloc[entry] | is_requested[entry] | is_filling[entry];
       is_marking[entry] = state[entry] == ENTRY_MARKING;
     end
   end
@@ -409,7 +412,7 @@ module odp_miss_table
   assign finish_marks = walk_mark != '0;
   assign finish_free = walk_finish & ~finish_marks;
   assign freed = 2'(finish_free) + 2'(mark_take);
-  assign marking = is_marking;
+  assign marks_pending = is_filling | is_marking;
 
   always_ff @(posedge clk) begin
     if (rst) begin

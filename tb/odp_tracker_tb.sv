@@ -232,6 +232,7 @@ module odp_tracker_tb;
   bit hold_page [logic [43:0]];
   int next_invalidation;
   int last_invalidation;
+  longint invalidation_done [int];
 
   // dirty records captured for the arbitration checks
   bit capture_dirty;
@@ -421,6 +422,7 @@ module odp_tracker_tb;
         end
       end
     end
+    if (data[63:60] == REQ_INV_DONE) invalidation_done[int'(data[15:0])] = cycle;
   endfunction
 
   function automatic void check_held(input bit pending, input bit valid_now, input bit same, input string port);
@@ -1632,6 +1634,105 @@ module odp_tracker_tb;
     wait_idle(6000, "bank 1 writes behind a slow log");
   endtask
 
+  // Pipes 1 to 3 hit eight cached lines of one bank and the host sends page-ready
+  // updates for them, so the bank's host queue stays busy. In each round pipe 0
+  // writes a cold line of that bank, and its fill is held until an INVALIDATE of
+  // another line there has been taken. The INV_DONE must follow the fill's record
+  // of the write, since the write was accepted before the INVALIDATE.
+  //
+  // The updates come on about one cycle in seven. A host that refills the queue at
+  // every free slot keeps the fill's MARK out of it, and the INV_DONE waits as long.
+  localparam int FILL_ORDER_ROUNDS = 40;
+
+  bit fill_order_busy;
+
+  task automatic fill_order_traffic(input logic [39:0] lines [$]);
+    while (fill_order_busy) begin
+      for (int pipe = 1; pipe < 4; pipe++) begin
+        if (pl_queue[pipe].size() < 2) begin
+          void'(place(pipe, page_in_line(lines[random.below(lines.size())], random.below(16)), 64 * random.below(64), 64));
+        end
+      end
+      if (hp_queue.size() < 2 && random.chance(15)) send_ready(lines[random.below(lines.size())], 16'(1) << random.below(16));
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic fill_order_round(input int round, input int bank, input logic [39:0] spare, inout int late);
+    logic [39:0] cold;
+    logic [43:0] key;
+    logic [15:0] mask;
+    int tag;
+    int id;
+    int count;
+    longint logged;
+    cold = fresh_line(bank, 29);
+    preload_line(cold, 16'hFFFF);
+    key = page_in_line(cold, round % 16);
+    mask = 16'(1) << (round % 16);
+
+    // a write that misses, its fill held
+    hold_line[cold] = 1;
+    tag = place(0, key, 0, 64);
+    wait_fill_request(cold, 500, "write to a cold line of the busy bank");
+    cycles(random.range(40, 80));
+
+    // the INVALIDATE is taken, then the fill with every page present
+    id = send_invalidate(spare, mask);
+    count = 0;
+    while (!model.invalidation_pending(id) && count < 500) begin
+      @(posedge clk);
+      count++;
+    end
+    cycles(random.range(10, 30));
+    hold_line.delete(cold);
+    send_fill(cold);
+    expect_kind(tag, KIND_WRITE, "write answered by the fill");
+    wait_invalidation(id, 2000, "invalidation behind an answered write");
+
+    // record of the write ahead of the INV_DONE
+    cycles(10);
+    logged = model.page(key).last_logged;
+    if (invalidation_done.exists(id) && (logged < tag_accepted[tag] || logged >= invalidation_done[id])) begin
+      $display("bench: round %0d, INV_DONE %0d at cycle %0d, record of page %h %s", round, id, invalidation_done[id], key,
+               logged < tag_accepted[tag] ? "not yet sent" : $sformatf("at cycle %0d", logged));
+      late++;
+    end
+    send_ready(spare, mask);
+  endtask
+
+  task automatic inval_fill_order();
+    logic [39:0] lines [$];
+    logic [39:0] spare;
+    int levels [5];
+    int bank;
+    int late;
+    bank = 2 % num_banks;
+    levels = '{1, 1, 1, 1, 1};
+    set_levels(bank, levels);
+    for (int index = 0; index < 8; index++) lines.push_back(fresh_line(bank, 28));
+    spare = fresh_line(bank, 28);
+    lines.push_back(spare);
+    prime_lines(lines);
+    void'(lines.pop_back());
+
+    late = 0;
+    fill_order_busy = 1;
+    fork
+      fill_order_traffic(lines);
+      begin
+        for (int round = 0; round < FILL_ORDER_ROUNDS; round++) fill_order_round(round, bank, spare, late);
+        fill_order_busy = 0;
+      end
+    join
+    wait_idle(4000, "after the fill order rounds");
+    $display("bench: %0d of %0d rounds sent the INV_DONE before the record of the older write", late, FILL_ORDER_ROUNDS);
+    if (late > 0) model.error($sformatf("%0d of %0d INV_DONEs left before the record of a write answered by a later fill", late,
+                                        FILL_ORDER_ROUNDS));
+    reg_write(REG_ARB_PRIO + 12'(4 * bank), ARB_PRIO_RESET);
+    case_done("inval_fill_order");
+  endtask
+
   // The fence of an invalidation of a bank 1 line meets the records of older
   // writes to bank 0 lines that wait upstream of hop 1.
   task automatic test_fence_upstream();
@@ -1646,6 +1747,8 @@ module odp_tracker_tb;
 
     dirty_chain_share();
     case_done("dirty_chain_share");
+
+    inval_fill_order();
   endtask
 
   task automatic test_invalidation();
@@ -3324,6 +3427,7 @@ module odp_tracker_tb;
       "ahb_reset": test_ahb_reset();
       "random": test_random();
       "fence_upstream": test_fence_upstream();
+      "inval_fill_order": inval_fill_order();
       "eco": test_eco();
       default: model.error($sformatf("unknown test %s", test_name));
     endcase
