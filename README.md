@@ -4,7 +4,7 @@
 
 ![Routed layout of run r23, M5 to M7](runs/routed.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The base database is that of run r23 (flow of commit add41f5, RTL 5420498), built again with the same figures by `make signoff` from an empty folder in run r28, built from an empty build folder through synthesis, scan, placement, the project's clock distribution, global and detailed routing, route repair, fill and GDS; `make` at this commit builds the same flow (`ROUTE_REPAIR=full`, the default). The figures below come from the whole `signoff run` on it unless the last column names another run. Every open item stands in `signoff/pending` with its figure.
+The design is **not signed off**, and release 1.0 has not been made. The base database is that of run r23 (flow of commit add41f5, RTL 5420498), built again with the same figures by `make signoff` from an empty folder in run r28, built from an empty build folder through synthesis, scan, placement, the project's clock distribution, global and detailed routing, route repair, fill and GDS; `make` at this commit builds the same flow (`ROUTE_REPAIR=full`, the default). The figures below come from the whole `signoff run` on it unless the last column names another run. Each open item of a revision that a whole `signoff run` has judged (the base in r23 and r28, `eco1` in e08) stands in `signoff/pending`, keyed by revision and item, with its figure and run; `eco` and `eco2` have had no sign-off run and have no rows.
 
 ## Targets and measured results
 
