@@ -246,9 +246,12 @@ plan against the statement of work and the floorplan.
      - serious
      - ``odp_miss`` takes FILLED at once and answers the waiters. The MARK
        waits in the miss entry, in a marking state, for a host queue credit,
-       and no MISS joins a marking entry.
+       and no MISS joins a marking entry. Host messages for the bank take
+       turns with it for the credits, so a host that refills the queue at
+       every freed slot cannot keep it out.
      - message model, ``msgs_filled_waits_for_slot``; ``odp_miss`` unit
-       bench, ``mark_waits_for_slot``
+       bench, ``mark_waits_for_slot``; ``tb inval_fill_starve`` (in the
+       ``fence_upstream`` run)
    * - R24
      - A fill answers a placement, and its WRITE leaves while the fill's MARK
        still waits. The host invalidates the page, nothing holds the

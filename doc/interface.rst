@@ -512,8 +512,9 @@ Bits not listed are ignored, and a message with another code in [127:124] is
 accepted and dropped. The port takes at most one message a cycle, in order,
 into a two-message intake. ``hp_ready`` falls when the intake is full. That
 happens while the message at its head waits for room in its bank's host queue
-or for one of four invalidation slots, and for single cycles while other
-work of the host side goes first, such as the dirty mark of a fill or replay.
+or for one of four invalidation slots, and while other work of the host side
+goes first, such as the dirty mark of a fill or replay. A fill's dirty mark
+and host messages for its bank take turns for that bank's room.
 A slot frees when its INV_DONE is queued for ``pr_``. Operations for one bank
 are performed there in the order of the host port, and operations for
 different banks in any order.

@@ -117,6 +117,7 @@ module odp_miss
   logic fill_mark_go;
   logic [1:0] entries_freed;
   logic [MISS_ENTRIES-1:0] marks_pending;
+  logic [NUM_BANKS-1:0] marking_banks;
   logic [INVAL_SLOTS-1:0] slot_active;
   logic [KEY_BITS-1:0] slot_key [INVAL_SLOTS];
   logic [15:0] slot_mask [INVAL_SLOTS];
@@ -268,14 +269,18 @@ module odp_miss
   // Host op arbitration. Park marks go first, so a park mark of the line is never behind its
   // fence, then fences, then host messages and fill marks take turns. A host message yields to
   // fill marks that could go in the previous cycle, which keeps the search over the MARKING
-  // entries off its path, and a cycle is lost when that credit has just gone.
+  // entries off its path, and a cycle is lost when that credit has just gone. It also yields to
+  // a fill mark of its own bank while that bank has no credit, or a host that refills the queue
+  // at every freed slot would take each credit as it returns and starve the mark.
   logic host_turn;
   logic fill_mark_waiting;
   logic fill_mark_turn;
+  logic [NUM_BANKS-1:0] marking_banks_q;
   logic issue;
 
   assign fence_go = fence_valid & ~park_go;
-  assign host_go = host_wants & ~park_go & ~fence_go & (host_turn | ~fill_mark_waiting);
+  assign host_go = host_wants & ~park_go & ~fence_go
+                 & (host_turn | ~(fill_mark_waiting | marking_banks_q[host_bank]));
   assign fill_mark_turn = ~park_go & ~fence_go & ~host_go;
   assign fill_mark_go = fill_mark_valid & fill_mark_turn;
   assign host_pop = host_go | host_drop;
@@ -289,8 +294,10 @@ module odp_miss
     if (rst) begin
       host_turn <= 1'b0;
       fill_mark_waiting <= 1'b0;
+      marking_banks_q <= '0;
     end else begin
       fill_mark_waiting <= fill_mark_valid & ~fill_mark_go;
+      marking_banks_q <= marking_banks;
       if (host_go) begin
         host_turn <= 1'b0;
       end else if (fill_mark_go) begin
@@ -560,7 +567,8 @@ module odp_miss
     .picked_fill_inval (picked_fill_inval),
     .picked_fill_entry (picked_fill_entry),
     .freed         (entries_freed),
-    .marks_pending (marks_pending)
+    .marks_pending (marks_pending),
+    .marking_banks (marking_banks)
   );
 
   // miss credits, one a cycle, round robin to banks holding fewer than two

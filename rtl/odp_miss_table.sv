@@ -65,7 +65,8 @@ module odp_miss_table
   output logic [3:0]           picked_fill_entry,
 
   output logic [1:0]           freed,
-  output logic [MISS_ENTRIES-1:0] marks_pending
+  output logic [MISS_ENTRIES-1:0] marks_pending,
+  output logic [NUM_BANKS-1:0]  marking_banks
 );
 
   localparam int WAITERS = 64;
@@ -413,6 +414,13 @@ module odp_miss_table
   assign finish_free = walk_finish & ~finish_marks;
   assign freed = 2'(finish_free) + 2'(mark_take);
   assign marks_pending = is_filling | is_marking;
+
+  always_comb begin
+    marking_banks = '0;
+    for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+      marking_banks[line[entry].bank] = marking_banks[line[entry].bank] | is_marking[entry];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -233,6 +233,7 @@ module odp_tracker_tb;
   int next_invalidation;
   int last_invalidation;
   longint invalidation_done [int];
+  longint fill_taken [logic [39:0]];
 
   // dirty records captured for the arbitration checks
   bit capture_dirty;
@@ -512,6 +513,7 @@ module odp_tracker_tb;
     if (hp_valid && hp_ready) begin
       if (trace) $display("trace %0d hp %h", cycle, hp_data);
       model.host_sent(hp_data);
+      if (hp_data[127:124] == HOST_FILL) fill_taken[hp_data[119:80]] = cycle;
       if (hp_queue.size() > 0) void'(hp_queue.pop_front());
     end
 
@@ -1640,25 +1642,42 @@ module odp_tracker_tb;
   // another line there has been taken. The INV_DONE must follow the fill's record
   // of the write, since the write was accepted before the INVALIDATE.
   //
-  // The updates come on about one cycle in seven. A host that refills the queue at
-  // every free slot keeps the fill's MARK out of it, and the INV_DONE waits as long.
+  // In inval_fill_order the updates come on about one cycle in seven. In
+  // inval_fill_starve the host keeps an update waiting on hp_ at all times, so the
+  // bank's host queue is refilled at every freed slot. The fill's MARK takes turns
+  // with the updates for the queue's room there, and the record and the INV_DONE
+  // must both follow the FILL within FILL_STARVE_LIMIT cycles.
   localparam int FILL_ORDER_ROUNDS = 40;
 
-  bit fill_order_busy;
+  // Once taken, the FILL waits behind at most one update in the intake and four in
+  // the host queue, and with turns its MARK waits behind at most four more. The bank
+  // performs a host operation about every six cycles here, so the record leaves some
+  // 60 cycles after the FILL, and the fence and pr_ add a few tens more. The limit
+  // leaves three times that. A MARK that gets no room waits as long as the updates go on.
+  localparam int FILL_STARVE_LIMIT = 400;
 
-  task automatic fill_order_traffic(input logic [39:0] lines [$]);
+  bit fill_order_busy;
+  bit fill_order_starved;
+  int fill_order_updates;
+  longint fill_order_done_max;
+  longint fill_order_record_max;
+
+  task automatic fill_order_traffic(input logic [39:0] lines [$], input bit flood);
     while (fill_order_busy) begin
       for (int pipe = 1; pipe < 4; pipe++) begin
         if (pl_queue[pipe].size() < 2) begin
           void'(place(pipe, page_in_line(lines[random.below(lines.size())], random.below(16)), 64 * random.below(64), 64));
         end
       end
-      if (hp_queue.size() < 2 && random.chance(15)) send_ready(lines[random.below(lines.size())], 16'(1) << random.below(16));
+      if (hp_queue.size() < 2 && (flood || random.chance(15))) begin
+        send_ready(lines[random.below(lines.size())], 16'(1) << random.below(16));
+        fill_order_updates++;
+      end
       @(posedge clk);
     end
   endtask
 
-  task automatic fill_order_round(input int round, input int bank, input logic [39:0] spare, inout int late);
+  task automatic fill_order_round(input int round, input int bank, input logic [39:0] spare, input int limit, inout int late);
     logic [39:0] cold;
     logic [43:0] key;
     logic [15:0] mask;
@@ -1666,6 +1685,7 @@ module odp_tracker_tb;
     int id;
     int count;
     longint logged;
+    longint taken;
     cold = fresh_line(bank, 29);
     preload_line(cold, 16'hFFFF);
     key = page_in_line(cold, round % 16);
@@ -1688,6 +1708,23 @@ module odp_tracker_tb;
     hold_line.delete(cold);
     send_fill(cold);
     expect_kind(tag, KIND_WRITE, "write answered by the fill");
+
+    // record and INV_DONE within the limit; past it the updates stop
+    taken = cycle;
+    if (limit > 0) begin
+      if (fill_taken.exists(cold)) taken = fill_taken[cold];
+      else model.error($sformatf("round %0d: the write was answered before its FILL was taken", round));
+      while ((!invalidation_done.exists(id) || model.page(key).last_logged < tag_accepted[tag]) && cycle - taken < limit) begin
+        @(posedge clk);
+      end
+      if (!invalidation_done.exists(id) || model.page(key).last_logged < tag_accepted[tag]) begin
+        model.error($sformatf("round %0d: %0d cycles after the FILL of line %h was taken, the record of its write %s and INV_DONE %0d %s",
+                              round, cycle - taken, cold, model.page(key).last_logged < tag_accepted[tag] ? "is not sent" : "is sent",
+                              id, invalidation_done.exists(id) ? "is sent" : "is not sent"));
+        fill_order_starved = 1;
+        fill_order_busy = 0;
+      end
+    end
     wait_invalidation(id, 2000, "invalidation behind an answered write");
 
     // record of the write ahead of the INV_DONE
@@ -1698,15 +1735,27 @@ module odp_tracker_tb;
                logged < tag_accepted[tag] ? "not yet sent" : $sformatf("at cycle %0d", logged));
       late++;
     end
+    if (limit > 0 && invalidation_done.exists(id) && logged >= tag_accepted[tag]) begin
+      if (fill_order_starved) begin
+        $display("bench: round %0d, FILL taken at cycle %0d, updates stopped at cycle %0d, record %0d and INV_DONE %0d cycles after the FILL",
+                 round, taken, taken + limit, logged - taken, invalidation_done[id] - taken);
+      end
+      if (invalidation_done[id] - taken > fill_order_done_max) fill_order_done_max = invalidation_done[id] - taken;
+      if (logged - taken > fill_order_record_max) fill_order_record_max = logged - taken;
+    end
     send_ready(spare, mask);
   endtask
 
-  task automatic inval_fill_order();
+  task automatic inval_fill_order(input bit flood);
     logic [39:0] lines [$];
     logic [39:0] spare;
     int levels [5];
     int bank;
     int late;
+    int rounds;
+    longint start;
+    string name;
+    name = flood ? "inval_fill_starve" : "inval_fill_order";
     bank = 2 % num_banks;
     levels = '{1, 1, 1, 1, 1};
     set_levels(bank, levels);
@@ -1717,20 +1766,34 @@ module odp_tracker_tb;
     void'(lines.pop_back());
 
     late = 0;
+    rounds = 0;
+    fill_order_starved = 0;
+    fill_order_updates = 0;
+    fill_order_done_max = 0;
+    fill_order_record_max = 0;
+    start = cycle;
     fill_order_busy = 1;
     fork
-      fill_order_traffic(lines);
+      fill_order_traffic(lines, flood);
       begin
-        for (int round = 0; round < FILL_ORDER_ROUNDS; round++) fill_order_round(round, bank, spare, late);
+        while (rounds < FILL_ORDER_ROUNDS && !fill_order_starved) begin
+          fill_order_round(rounds, bank, spare, flood ? FILL_STARVE_LIMIT : 0, late);
+          rounds++;
+        end
         fill_order_busy = 0;
       end
     join
+    $display("bench: %0d page-ready updates in %0d cycles of %0d rounds", fill_order_updates, cycle - start, rounds);
     wait_idle(4000, "after the fill order rounds");
-    $display("bench: %0d of %0d rounds sent the INV_DONE before the record of the older write", late, FILL_ORDER_ROUNDS);
+    $display("bench: %0d of %0d rounds sent the INV_DONE before the record of the older write", late, rounds);
     if (late > 0) model.error($sformatf("%0d of %0d INV_DONEs left before the record of a write answered by a later fill", late,
-                                        FILL_ORDER_ROUNDS));
+                                        rounds));
+    if (flood) begin
+      $display("bench: after the FILL was taken, the record within %0d cycles and the INV_DONE within %0d (limit %0d)",
+               fill_order_record_max, fill_order_done_max, FILL_STARVE_LIMIT);
+    end
     reg_write(REG_ARB_PRIO + 12'(4 * bank), ARB_PRIO_RESET);
-    case_done("inval_fill_order");
+    case_done(name);
   endtask
 
   // The fence of an invalidation of a bank 1 line meets the records of older
@@ -1748,7 +1811,8 @@ module odp_tracker_tb;
     dirty_chain_share();
     case_done("dirty_chain_share");
 
-    inval_fill_order();
+    inval_fill_order(0);
+    inval_fill_order(1);
   endtask
 
   task automatic test_invalidation();
@@ -3427,7 +3491,8 @@ module odp_tracker_tb;
       "ahb_reset": test_ahb_reset();
       "random": test_random();
       "fence_upstream": test_fence_upstream();
-      "inval_fill_order": inval_fill_order();
+      "inval_fill_order": inval_fill_order(0);
+      "inval_fill_starve": inval_fill_order(1);
       "eco": test_eco();
       default: model.error($sformatf("unknown test %s", test_name));
     endcase
