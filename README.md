@@ -4,7 +4,7 @@
 
 ![Routed layout of run r23, M5 to M7](runs/routed.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The base database is that of run r23 (flow of commit add41f5, RTL 5420498), built again with the same figures by `make signoff` from an empty folder in run r28, built from an empty build folder through synthesis, scan, placement, the project's clock distribution, global and detailed routing, route repair, fill and GDS; `make` at this commit builds the same flow (`ROUTE_REPAIR=full`, the default). The figures below come from the whole `signoff run` on it unless the last column names another run. Each open item of a revision that a whole `signoff run` has judged (the base in r23 and r28, `eco1` in e08) stands in `signoff/pending`, keyed by revision and item, with its figure and run; `eco` and `eco2` have had no sign-off run and have no rows.
+The design is **not signed off**, and release 1.0 has not been made. The RTL at this commit mends three defects found after layout: an INV_DONE could leave before the dirty record of an older write that a later FILL answered (commit ce96359), a host that refills a bank's host queue at every freed slot could keep a fill's dirty mark, and with it that INV_DONE, out for as long as it went on (2dc7607), and a core reset could change the counter snapshot while the AHB side was taking it (bc1f82b). No layout of this RTL has finished: run r29, the base flow from an empty folder at commit 2dc7607, is in progress (`runs/r29_mended_rtl.rst`), and the ECO revisions need their ECO stages and sign-off runs on it again (`make signoff` now runs them all). Every layout figure below is therefore of RTL 5420498, before the mends: the base database of run r23 (flow of commit add41f5), built again with the same figures by `make signoff` from an empty folder in run r28, through synthesis, scan, placement, the project's clock distribution, global and detailed routing, route repair, fill and GDS, and the ECO runs e08 and e09 on it. The figures come from the whole `signoff run` on r23 unless the last column names another run; the bench figures (rate, latency) are the same on the mended RTL (`make bench` at 2dc7607). Each open item of a revision that a whole `signoff run` has judged (the base in r23 and r28, `eco1` in e08) stands in `signoff/pending`, keyed by revision and item, with its figure and run; `eco` and `eco2` have had no sign-off run and have no rows.
 
 ## Targets and measured results
 
@@ -52,8 +52,17 @@ What is open, each with a row in `signoff/pending`:
 - **Hold at FF** (-3.7 ps, one scan input) and **slew** (25 pins at SS, worst 0.426 ns, against 186 in r22), both from r23's re-route.
 - **Port-register skew at SS** (38.9 ps west, 33.8 ps east, against the statement of work's 30 ps; FF passes). Sign-off's own clocks check, with its port-skew limit of 50 ps and the clock-pin slew limit of 60 ps at TT, passes.
 - **ECOs**: see the table above. ECO 1 is routed on r28's base and its whole `signoff run` is OPEN (run e08): it fits its budget by request masking (98 cells added, was 3,397, and 4 moved) and routes clean, but its request mask puts a bank's clock-gate enable 18 ps behind the base's worst path (-121.5 ps at SS, 315 endpoints), which no repair within the budget has recovered yet. The delivered `eco` revision (ECO 2 on the routed `eco1`) first stopped in its route with 3 violations on a pinless net, then routed to 0 violations with such nets removed first (run e09), and ECO 2 on the base (`eco2`) has not been routed with the whole-cone patch; neither has a sign-off run, and `eco` has no hand-off views. Release 1.0 has not been made.
+- **Layout of the mended RTL**: none has finished. Run r29 (base, from an empty folder at 2dc7607) is in progress; the figures above and the pending rows are those of RTL 5420498.
 
-`make signoff` from an empty build folder ran to its end in run r28 (commit d222c9a, `SIGNOFF_RUN_FLAGS=--record`): 16,448 s (4 h 34 min), the flow 11,838 s of it, the hand-off views 474 s and the whole `signoff run` 3,966 s; every flow figure, every sign-off item and the skew check equal r23's, so the run ends SIGNOFF OPEN on slack and electrical with the skew check failing as above, and `runs/signoff.csv` came out the same; see `runs/r28_make_signoff_from_empty.rst`. Before it, `make signoff` from an empty build folder had been started twice without reaching its end. Run r26 (commit 1737876, in a clean clone) stopped at global route with the overflow above, 52 minutes in. Run r27 (commit 1c31992, a clean clone on a machine laid anew) repeated r23's figures at every stage read (clock tree, global route, the first detailed route with 44,675 violations after its first pass and 0 at its end, the extracted -63.1 ps that the route repair starts from), but each stage took 1.5 to 2.1 times r23's time on this host (the first detailed route 139 min, the first pass of the route after repair 41 min alone), so after 5.5 hours it was still in that second detailed route; see `runs/r27_make_signoff_from_empty.rst`. Run r23 went from an empty folder to GDS in pieces on this machine: synthesis 3 min, floorplan 4.5, placement 10.5, clock tree 9, global route 20.5, detailed route 65.5, route repair 5, the whole re-route 59, fill, final and GDS 8 (about 3 h 10 min of stages), then `make handoff` 8 min and the whole `signoff run` with `--record` 54 minutes at 8 threads (its routing check 3,210 s, ir 2,414 s, rtl 1,713 s); `runs/signoff.csv` is generated by that run. CI (`.ci/run` in a clean clone with an empty environment, 4 cores) passed all 15 steps in 2,201 s on commit afbc821, in 2,107 s on commit 2c44742, in 1,891 s on commit e873b83, in 3,442 s on commit 1c31992 (beside run r27's flow on the same machine), and in 2,140 s on commit d222c9a (beside run r28's flow).
+Weaknesses that are known and not mended:
+
+- The ECO edit's sweep leaves nets without pins (48 in `eco`'s edit on r28, 43 in `eco2`'s); the ECO route step removes them, wires and all, before it routes (run e09).
+- The bench's `inval_fill_starve` case bounds the wait for a fill's record and its INV_DONE at 400 cycles after the FILL, about three times the longest seen (126 cycles); it catches a starved mark, not a milder unfairness, and runs only at four banks on one bank.
+- The model cannot tell whether a record is due for a write that opens a miss on a line that was evicted and fetched again, since it does not see evictions.
+- `tests/unit/run_regs.sh mutants` stops at its set-up: the dirty-log mutants name text that `odp_dirty_log.sv` no longer has, and its synthesis of the dirty log does not read `odp_slice.sv`, so six mutants are never run. The 19 register and crossing mutants are killed. The step is outside CI, which runs the script's lint and simulation.
+- The counter snapshot waits for the configuration reload after a core reset; that reload takes nine handshakes through the `hclk` synchronizers, far longer than the AHB side needs to take or drop an old request. An `hresetn` shorter than its four-cycle minimum could still let a take meet a new load (found by reasoning, not seen in a run).
+
+Since commit f0642d0 `make signoff` also runs the ECO stages, the hand-off views of `eco` and a whole `signoff run` per ECO revision; in that form it has not yet been run from an empty folder. In its earlier form, base only, `make signoff` from an empty build folder ran to its end in run r28 (commit d222c9a, `SIGNOFF_RUN_FLAGS=--record`): 16,448 s (4 h 34 min), the flow 11,838 s of it, the hand-off views 474 s and the whole `signoff run` 3,966 s; every flow figure, every sign-off item and the skew check equal r23's, so the run ends SIGNOFF OPEN on slack and electrical with the skew check failing as above, and `runs/signoff.csv` came out the same; see `runs/r28_make_signoff_from_empty.rst`. Before it, `make signoff` from an empty build folder had been started twice without reaching its end. Run r26 (commit 1737876, in a clean clone) stopped at global route with the overflow above, 52 minutes in. Run r27 (commit 1c31992, a clean clone on a machine laid anew) repeated r23's figures at every stage read (clock tree, global route, the first detailed route with 44,675 violations after its first pass and 0 at its end, the extracted -63.1 ps that the route repair starts from), but each stage took 1.5 to 2.1 times r23's time on this host (the first detailed route 139 min, the first pass of the route after repair 41 min alone), so after 5.5 hours it was still in that second detailed route; see `runs/r27_make_signoff_from_empty.rst`. Run r23 went from an empty folder to GDS in pieces on this machine: synthesis 3 min, floorplan 4.5, placement 10.5, clock tree 9, global route 20.5, detailed route 65.5, route repair 5, the whole re-route 59, fill, final and GDS 8 (about 3 h 10 min of stages), then `make handoff` 8 min and the whole `signoff run` with `--record` 54 minutes at 8 threads (its routing check 3,210 s, ir 2,414 s, rtl 1,713 s); `runs/signoff.csv` is generated by that run. CI (`.ci/run` in a clean clone with an empty environment, 4 cores) passed all 15 steps in 2,201 s on commit afbc821, in 2,107 s on commit 2c44742, in 1,891 s on commit e873b83, in 3,442 s on commit 1c31992 (beside run r27's flow on the same machine), and in 2,140 s on commit d222c9a (beside run r28's flow).
 
 ## The project's own checks
 
