@@ -39,14 +39,16 @@ done
 # packed structs (rsp[bank].valid in odp_pipe, an assertion in elab_expr.cc), so
 # the RTL goes through read_slang and comes out as flat Verilog for Icarus. An X
 # on a mux select then spreads to the mux output where the RTL would take one
-# branch, so this errs on the strict side. The SRAM model and the clock-gate
-# cell stay instances and Icarus reads their own models.
+# branch, so this errs on the strict side. A write to a variable bit of a vector
+# comes out as a bit-wise mux cell that Icarus does not know, so bwmuxmap turns
+# it into gates first. The SRAM model and the clock-gate cell stay instances and
+# Icarus reads their own models.
 export TMPDIR=/tmp
 ram_model=$source_root/rtl/models/fakeram_256x128.sv
 if ! yosys -q -l "$out/lower.log" -p "read_liberty -lib $cell_liberty; \
     read_verilog -sv -lib $ram_model; \
     read_slang $files --top odp_tracker; \
-    hierarchy -check -top odp_tracker; \
+    hierarchy -check -top odp_tracker; bwmuxmap; \
     write_verilog -noattr $out/odp_tracker_lowered.v" > /dev/null 2>&1; then
   tail -20 "$out/lower.log"
   fail "yosys could not read the RTL"
