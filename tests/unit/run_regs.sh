@@ -125,7 +125,7 @@ if wants synth; then
   for top in odp_regs odp_cdc odp_dirty_log odp_sync odp_reset_sync odp_icg; do
     cat >"$synth/$top.ys" <<EOF
 read_liberty -lib $synth/SEQ.lib
-read_slang $rtl/odp_pkg.sv $rtl/odp_sync.sv $rtl/odp_reset_sync.sv $rtl/odp_icg.sv $rtl/odp_regs.sv $rtl/odp_cdc.sv $rtl/odp_dirty_log.sv --top $top
+read_slang $rtl/odp_pkg.sv $rtl/odp_sync.sv $rtl/odp_reset_sync.sv $rtl/odp_icg.sv $rtl/odp_regs.sv $rtl/odp_cdc.sv $rtl/odp_slice.sv $rtl/odp_dirty_log.sv --top $top
 hierarchy -check -top $top
 synth -top $top -flatten
 select -assert-none t:\$dlatch t:\$adlatch t:\$_DLATCH_* t:\$_DLATCHSR_*
@@ -177,25 +177,30 @@ mutants = [
     ("placement_bit0", "odp_cdc.sv", "assign placement_count = 3'(placement_q[0]) + 3'(placement_q[1])", "assign placement_count = 3'(placement_q[0]) + 3'(placement_q[0])"),
     ("snapshot_not_held", "odp_cdc.sv", "    end else if (status_request && status_ack_core) begin\n      status_request <= 1'b0;\n    end", "    end else if (status_request && status_ack_core) begin\n      status_request <= 1'b0;\n    end else begin\n      status_snapshot <= counter;\n    end"),
     ("counters_kept_in_reset", "odp_cdc.sv", "      for (int index = 0; index < 5; index++) begin\n        counter[index] <= '0;\n      end\n    end else begin", "    end else begin"),
-    ("dl_open_in_reset", "odp_dirty_log.sv", "assign dl_valid = ~empty & run & ~rst;", "assign dl_valid = ~empty & run;"),
-    ("dl_without_run", "odp_dirty_log.sv", "assign dl_valid = ~empty & run & ~rst;", "assign dl_valid = ~empty & ~rst;"),
+    ("dl_open_in_reset", "odp_dirty_log.sv", "    .rst_next  (rst_next),", "    .rst_next  (1'b0),"),
+    ("dl_without_run", "odp_dirty_log.sv", "    .enable    (enable),", "    .enable    (1'b1),"),
     ("full_at_seven", "odp_dirty_log.sv", "assign dirty_ready = ~full;", "assign dirty_ready = ~full & (write_pointer[2:0] + 3'd1 != read_pointer[2:0]);"),
     ("dl_kind", "odp_dirty_log.sv", "{DL_DIRTY, 4'd0, head.key, head.mask}", "{4'd2, 4'd0, head.key, head.mask}"),
     ("reset_one_flop", "odp_reset_sync.sv", "    sync_q <= meta_q;", "    sync_q <= rst_n;"),
-    ("scan_mux_swapped", "odp_reset_sync.sv", "assign rst = scan_mode ? ~rst_n : ~sync_q;", "assign rst = ~sync_q;"),
+    ("scan_mux_swapped", "odp_reset_sync.sv", "assign rst = scan_mode ? ~rst_n : rst_q;", "assign rst = rst_q;"),
     ("sync_one_flop", "odp_sync.sv", "    sync_q <= meta_q;", "    sync_q <= d;"),
 ]
+# A mutant whose text is gone fails the set-up, and the others are still built and run.
+missing = 0
 for name, file, old, new in mutants:
+    if (rtl / file).read_text().count(old) != 1:
+        print(f"mutant {name}: the text to replace is not found exactly once in {file}")
+        missing += 1
+        continue
     folder = out / name
     folder.mkdir()
     for source in rtl.glob("*.sv"):
         text = source.read_text()
         if source.name == file:
-            if text.count(old) != 1:
-                sys.exit(f"mutant {name}: the text to replace is not found exactly once in {file}")
             text = text.replace(old, new)
         (folder / source.name).write_text(text)
     (folder / "bench").write_text("dirty" if file == "odp_dirty_log.sv" else "regs")
+sys.exit(1 if missing else 0)
 EOF
   if [ $? -ne 0 ]; then
     failures+=("mutant set-up")
@@ -205,7 +210,8 @@ EOF
     bench=$(cat "$folder/bench")
     if [ "$bench" = dirty ]; then
       binary=$folder/obj/Vodp_dirty_log_tb
-      build_bench "$folder/obj" odp_dirty_log_tb "$folder/odp_pkg.sv" "$folder/odp_reset_sync.sv" "$folder/odp_dirty_log.sv" "$unit/odp_dirty_log_tb.sv"
+      build_bench "$folder/obj" odp_dirty_log_tb "$folder/odp_pkg.sv" "$folder/odp_reset_sync.sv" "$folder/odp_slice.sv" \
+        "$folder/odp_dirty_log.sv" "$unit/odp_dirty_log_tb.sv"
       runs=("$binary +verilator+seed+1" "$binary +verilator+seed+2")
     else
       binary=$folder/obj/Vodp_regs_cdc_tb
