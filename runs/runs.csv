@@ -73,4 +73,4 @@ r28,5420498 (flow d222c9a; make signoff from empty),detailed route (extracted),-
 r28,5420498 (flow d222c9a; make signoff from empty),whole design routed again after route repair; sign-off (extracted),-103.4,-2831.1,-3.7,,0,,111774,,r28_make_signoff_from_empty.rst
 e08,5420498 with eco/eco1.patch (ECO 1 on r28's final database),ECO 1 routed; sign-off (extracted),-121.5,-10590,-3.8,,0,18065.1,111842,,e08_eco1_routed.rst
 e09,5420498 with eco/eco1.patch and eco/eco2.patch (ECO 2 on e08's eco1),ECO 2 edit on the routed eco1; route stopped with 3 violations,,,,,3,,,,e09_eco_on_eco1.rst
-r29,2dc7607 (mended; flow of r28),clock tree (run in progress),-21.3,-64.4,-15.1,,,,,,r29_mended_rtl.rst
+r29,2dc7607 (mended; flow of r28),clock tree; global route stopped with overflow 9476 (GRT-0116),-21.3,-64.4,-15.1,9476,,,,,r29_mended_rtl.rst

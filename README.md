@@ -4,7 +4,7 @@
 
 ![Routed layout of run r23, M5 to M7](runs/routed.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The RTL at this commit mends three defects found after layout: an INV_DONE could leave before the dirty record of an older write that a later FILL answered (commit ce96359), a host that refills a bank's host queue at every freed slot could keep a fill's dirty mark, and with it that INV_DONE, out for as long as it went on (2dc7607), and a core reset could change the counter snapshot while the AHB side was taking it (bc1f82b). No layout of this RTL has finished: run r29, the base flow from an empty folder at commit 2dc7607, is in progress (`runs/r29_mended_rtl.rst`), and the ECO revisions need their ECO stages and sign-off runs on it again (`make signoff` now runs them all). Every layout figure below is therefore of RTL 5420498, before the mends: the base database of run r23 (flow of commit add41f5), built again with the same figures by `make signoff` from an empty folder in run r28, through synthesis, scan, placement, the project's clock distribution, global and detailed routing, route repair, fill and GDS, and the ECO runs e08 and e09 on it. The figures come from the whole `signoff run` on r23 unless the last column names another run; the bench figures (rate, latency) are the same on the mended RTL (`make bench` at 2dc7607). Each open item of a revision that a whole `signoff run` has judged (the base in r23 and r28, `eco1` in e08) stands in `signoff/pending`, keyed by revision and item, with its figure and run; `eco` and `eco2` have had no sign-off run and have no rows.
+The design is **not signed off**, and release 1.0 has not been made. The RTL at this commit mends three defects found after layout: an INV_DONE could leave before the dirty record of an older write that a later FILL answered (commit ce96359), a host that refills a bank's host queue at every freed slot could keep a fill's dirty mark, and with it that INV_DONE, out for as long as it went on (2dc7607), and a core reset could change the counter snapshot while the AHB side was taking it (bc1f82b). No layout of this RTL exists: run r29, the base flow from an empty folder on it, stopped at global route with 9,476 overflow over the park store's first SRAM pair, as run r26 did (`runs/r29_mended_rtl.rst`), so the floorplan or placement has to keep the park store, its tickets and the miss table on one side of that pair before the base, and then the ECO revisions, can be laid out and signed off again (`make signoff` now runs them all). Every layout figure below is therefore of RTL 5420498, before the mends: the base database of run r23 (flow of commit add41f5), built again with the same figures by `make signoff` from an empty folder in run r28, through synthesis, scan, placement, the project's clock distribution, global and detailed routing, route repair, fill and GDS, and the ECO runs e08 and e09 on it. The figures come from the whole `signoff run` on r23 unless the last column names another run; the bench figures (rate, latency) are the same on the mended RTL (`make bench` at 2dc7607). Each open item of a revision that a whole `signoff run` has judged (the base in r23 and r28, `eco1` in e08) stands in `signoff/pending`, keyed by revision and item, with its figure and run; `eco` and `eco2` have had no sign-off run and have no rows.
 
 ## Targets and measured results
 
@@ -52,7 +52,7 @@ What is open, each with a row in `signoff/pending`:
 - **Hold at FF** (-3.7 ps, one scan input) and **slew** (25 pins at SS, worst 0.426 ns, against 186 in r22), both from r23's re-route.
 - **Port-register skew at SS** (38.9 ps west, 33.8 ps east, against the statement of work's 30 ps; FF passes). Sign-off's own clocks check, with its port-skew limit of 50 ps and the clock-pin slew limit of 60 ps at TT, passes.
 - **ECOs**: see the table above. ECO 1 is routed on r28's base and its whole `signoff run` is OPEN (run e08): it fits its budget by request masking (98 cells added, was 3,397, and 4 moved) and routes clean, but its request mask puts a bank's clock-gate enable 18 ps behind the base's worst path (-121.5 ps at SS, 315 endpoints), which no repair within the budget has recovered yet. The delivered `eco` revision (ECO 2 on the routed `eco1`) first stopped in its route with 3 violations on a pinless net, then routed to 0 violations with such nets removed first (run e09), and ECO 2 on the base (`eco2`) has not been routed with the whole-cone patch; neither has a sign-off run, and `eco` has no hand-off views. Release 1.0 has not been made.
-- **Layout of the mended RTL**: none has finished. Run r29 (base, from an empty folder at 2dc7607) is in progress; the figures above and the pending rows are those of RTL 5420498.
+- **Layout of the mended RTL**: run r29 (RTL of 2dc7607, flow of r28) passed the clock stage at -21.3 ps setup and stopped at global route (GRT-0116, 9,476 overflow, 8,184 of it on M6, all over the park store's first SRAM pair). 1,653 nets cross that pair at the clock stage against 1,380 in r23: the placer put the park store's flops east of it and the miss table west of it, as in r26. The global placer has no region constraint, so the fix lies in the floorplan or in seeding those units on one side; it has not been tried. Until then the figures above and the pending rows are those of RTL 5420498.
 
 Weaknesses that are known and not mended:
 
