@@ -67,6 +67,12 @@ of the pair, x < 380 and x > 410 um, and the flops of each unit by 50 um bin):
    u_miss.u_table          1,096       211       109
    u_park.g_ticket           242       643       498
 
+Of the 1,653 nets, 1,109 are driven by a placement buffer, 236 by a logic
+gate and 146 by a park store flop. Traced back through buffers, 994 start at
+a logic gate (synthesis flattens them, so they carry no unit name) and 128 at
+``u_sram_0``'s read data, which must cross the pair to reach the replay
+output whatever the placement.
+
 As in r26, the park store's flops went east of the pair while the miss table
 stayed west of it and the tickets split, so their traffic crosses the macros,
 where only M6 runs east-west. The mends add a few gates to the miss unit; the
