@@ -129,24 +129,31 @@ grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(call ORFS_RUN,flow/scripts/global_route.tcl,5_1_grt)
 
-# detailed route; then timing repair on its extracted parasitics, and fill cells.
-# ROUTE_REPAIR picks how the repaired design is routed:
+# detailed route; then, if asked, timing repair on its extracted parasitics;
+# then fill cells. ROUTE_REPAIR picks the repair and how the repaired design
+# is routed:
+#   none         no repair; the detailed route is final. In run r28 the
+#                repair and the second whole route took 72 of the flow's 197
+#                minutes and took setup from -63.1 to -103.4 ps (hold from
+#                -7.4 to -3.7 ps).
 #   full         every wire is removed and the design routed again along the
 #                global routes that followed the edits (route_repair_full.tcl,
-#                route_repair_drt.tcl; the base of run r23)
+#                route_repair_drt.tcl; the base of runs r23 and r28)
 #   incremental  only the changed nets are routed again (route_repair.tcl,
 #                route_repair_detail.tcl); an attempt that ends in DRT-1231 on
 #                pins not named before starts another, up to four, and then
 #                every net is routed along its global route (run r25, whose
 #                edits lost 97 ps of setup on the extracted routes)
-ROUTE_REPAIR ?= full
+ROUTE_REPAIR ?= none
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_2_route_first.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.sha
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
 	cp $(RESULTS)/5_2_route.odb $@
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route_first.odb $(STAMPS)/repair.sha
-ifeq ($(ROUTE_REPAIR),full)
+ifeq ($(ROUTE_REPAIR),none)
+	cp $(RESULTS)/5_2_route_first.odb $(RESULTS)/5_2_route.odb
+else ifeq ($(ROUTE_REPAIR),full)
 	$(call ORFS_RUN,flow/scripts/route_repair_full.tcl,5_2_route_repair)
 	$(call ORFS_RUN,flow/scripts/route_repair_drt.tcl,5_2_route_repair_drt) NUM_CORES=$(ROUTE_CORES)
 else

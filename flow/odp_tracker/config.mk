@@ -38,14 +38,19 @@ export SYNTH_HIERARCHICAL = 0
 export ABC_CLOCK_PERIOD_IN_PS = $(shell sed -nE 's/.*-period\s+([0-9.]+).*/\1/p' $(ODP_FUNC_SDC) | head -1)
 
 # floorplan
-# The core is one SRAM (84 um) and a 5.1 um channel tall, 330 rows of 0.27 um,
-# and as wide as 46% utilization of the cells, their scan flops and the
-# macros needs. flow/scripts/outline.py derived the width from the first
-# synthesis of the full RTL; it is kept fixed for later syntheses.
-export CORE_WIDTH ?= 667.386
+# The core is one SRAM (84 um) and a 9.42 um channel tall, 346 rows of
+# 0.27 um. It first stood at 667.386 x 89.1 um (a 5.1 um channel), the width
+# that flow/scripts/outline.py derived for 46% utilization of the cells, their
+# scan flops and the macros from the first synthesis of the full RTL. When the
+# nets across the park store's first SRAM pair outgrew the tracks over it (run
+# r29, global-route overflow of 9,476, all there), the core grew 16 rows
+# (4.32 um, two steps of the 2.16 um grid of rows and M4 tracks) and gave up
+# 29.7 um of width (550 sites), so that the die keeps the area declared at
+# the RTL freeze (62,750 um2) and the core its area: 6.8:1 (run r31).
+export CORE_WIDTH ?= 637.686
 export CORE_MARGIN_X = 2.16
 export CORE_MARGIN_Y = 2.16
-export CORE_HEIGHT = 89.1
+export CORE_HEIGHT = 93.42
 export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN_Y)" | bc)
 export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN_Y)" | bc)
 

@@ -22,8 +22,8 @@ set ::odp_logic_shares {0.31 0.13 0.14 0.08 0.34}
 # channel carries wires only.
 set ::odp_macro_halo_x 2.16
 
-# outline (um): 330 rows of 0.27 um and a margin of 8 rows, so that rows, M4
-# tracks and the SRAM pins fall on one grid
+# outline (um): 346 rows of 0.27 um (config.mk) and a margin of 8 rows, so
+# that rows, M4 tracks and the SRAM pins fall on one grid
 set ::odp_row_height 0.27
 set ::odp_sram_height 84.0
 set ::odp_channel_min 5.0
