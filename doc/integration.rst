@@ -1,7 +1,7 @@
 odp_tracker integration
 =======================
 
-``odp_tracker`` is delivered as a hard macro of 671.706 x 93.42 µm in ASAP7. It
+``odp_tracker`` is delivered as a hard macro of 642.006 x 97.74 µm in ASAP7. It
 is flat, routes on M1 to M7 and takes its supplies on M7 straps. The receive
 packet buffer lies against its west edge, the DMA write engine and the host
 interface to the east, and other blocks along its north and south edges. It
@@ -21,13 +21,14 @@ the run that gave them.
 Outline and pins
 ----------------
 
-The die is 671.706 x 93.42 µm and the core sits 2.16 µm inside it on every
+The die is 642.006 x 97.74 µm and the core sits 2.16 µm inside it on every
 side. Each signal pin is a rectangle of the layer's width, 0.24 µm deep, on
 the die edge. Within a group the pins follow the natural order of their names
 (``pl0_desc[0]`` first), from south to north on the west and east edges and
 from west to east on the north edge. The south edge has no pin. The positions
-are set by the floorplan script, which has not changed since run r11, so the
-table holds for the base run too. It was read from the LEF abstract of r11.
+are set by the floorplan script from the outline. The table gives the pins'
+centres as the floorplan of run r31 placed them, read from its global-route
+database.
 
 .. list-table::
    :header-rows: 1
@@ -40,37 +41,37 @@ table holds for the base run too. It was read from the LEF abstract of r11.
      - Count
    * - ``pl0_`` to ``pl3_``, 98 each, ``pl0_`` southmost
      - west
-     - y 2.22 to 52.88
+     - y 2.22 to 55.38
      - M4, M6
      - 392
    * - ``pk_``
      - west
-     - y 53.05 to 91.16
+     - y 55.50 to 95.48
      - M4, M6
      - 295
    * - ``vd0_`` to ``vd3_``, 18 each, ``vd0_`` southmost
      - east
-     - y 2.22 to 10.90
+     - y 2.22 to 11.34
      - M4, M6
      - 72
    * - ``rp_``
      - east
-     - y 11.05 to 58.96
+     - y 11.48 to 61.74
      - M4, M6
      - 391
    * - ``hp_``
      - east
-     - y 59.10 to 74.96
+     - y 61.88 to 78.48
      - M4, M6
      - 130
    * - ``pr_``
      - east
-     - y 75.08 to 83.02
+     - y 78.64 to 86.99
      - M4, M6
      - 66
    * - ``dl_``
      - east
-     - y 83.20 to 91.15
+     - y 87.13 to 95.50
      - M4, M6
      - 66
    * - AHB-Lite, ``irq``, ``hclk``, ``hresetn``, ``rst_n``
@@ -85,7 +86,7 @@ table holds for the base run too. It was read from the LEF abstract of r11.
      - 18
    * - ``clk``
      - north
-     - x 335.82
+     - x 320.99
      - M5
      - 1
    * - ``VDD``, ``VSS``
@@ -94,8 +95,8 @@ table holds for the base run too. It was read from the LEF abstract of r11.
      - M7
      - 2
 
-Pins on the west and east edges alternate between M4 and M6, about 0.13 µm
-apart on the west edge and 0.12 µm on the east. The north pins stand 0.336 or
+Pins on the west and east edges alternate between M4 and M6, about 0.14 µm
+apart on the west edge and 0.13 µm on the east. The north pins stand 0.336 or
 0.384 µm apart, on M5 tracks. ``hclk`` is at
 x = 7.84 µm, ``hresetn`` at 20.94 µm and ``rst_n`` at 36.68 µm, among the AHB
 pins.
@@ -125,7 +126,7 @@ between its die and its core. The abstract's obstructions start 0.053 µm above
 the south edge, a sliver in which no wire fits.
 
 The north neighbour must also leave the north pins reachable. Over x = 0 to
-45 µm, and over x = 335 to 337 µm for ``clk``, it keeps M4 to M6 free for at
+45 µm, and over x = 320 to 322 µm for ``clk``, it keeps M4 to M6 free for at
 least 4 µm beyond the 2.16 µm gap. That is room for the 108 west-end pins to
 turn from M5 onto horizontal tracks (54 tracks of M4 take 2.6 µm and 54 of M6
 take 3.5 µm). The south neighbour needs no opening. The west and east
@@ -134,9 +135,9 @@ neighbours meet the pins with wiring of their own at the spans above.
 Supplies
 --------
 
-``VDD`` (0.70 V at TT) and ``VSS`` are the block's M7 straps, 62 of each,
-0.288 µm wide and 10.8 µm apart, running up the core from y = 2.151 to
-91.269 µm. The ``VDD`` straps start at x = 5.10 µm and the ``VSS`` straps at
+``VDD`` (0.70 V at TT) and ``VSS`` are the block's M7 straps, 59 of each
+(run r31's floorplan), 0.288 µm wide and 10.8 µm apart, running up the core
+from y = 2.151 to 95.589 µm. The ``VDD`` straps start at x = 5.10 µm and the ``VSS`` straps at
 x = 4.716 µm. The top joins them from M8 straps across the block, with a via
 at every crossing. In the trial top of ``make handoff-trial``, M8 straps of
 0.8 µm at a 20 µm pitch were joined to them by the top's grid generator with

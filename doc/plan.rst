@@ -859,13 +859,31 @@ their scan flops and the SRAMs take 47.4% before placement (48% placed, r13).
 The height stays at one SRAM and the channel, because a lower core would leave
 too little room above the SRAMs for the wires that cross them.
 
+That room ran out in run r29: on the RTL of the INV_DONE fence, 1,653 nets
+crossed the park store's first SRAM pair at the clock stage, against about
+1,510 tracks (see "Wires across a bank pair"), and global route stopped with
+an overflow of 9,476, all of it over that pair. The core is now 637.686 x
+93.42 µm (6.8:1), 346 rows: 16 rows (4.32 µm, two steps of the 2.16 µm grid
+of rows and M4 tracks) taller, which widens the channel to 9.42 µm, and 550
+sites (29.7 µm) narrower, so that the die, 642.006 x 97.74 µm (62,749.7
+µm²), keeps within the area declared at the RTL freeze and the core keeps
+its area (59,572.6 µm², against 59,464.1 µm²). Run r31 on this outline
+placed 1,081 nets across that pair (r29: 1,403, both counted on the placed
+database as nets with pins on both sides) and global route ended with no
+overflow.
+
 Wires across a bank pair
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Over a macro the only horizontal layer free is M6 (84.0 / 0.064 = 1,312
-tracks), of which the supply pairs take about 90. The 5.1 µm channel adds M2,
-M4 and M6 tracks (141, 106 and 79), about 290 once the M2 rails are left out.
-About 1,510 horizontal tracks cross each SRAM column.
+tracks), of which the supply pairs take about 90. The first channel of 5.1 µm
+added M2, M4 and M6 tracks (141, 106 and 79), about 290 once the M2 rails are
+left out, so about 1,510 horizontal tracks crossed each SRAM column; the
+tables below count against that figure. The channel of 9.42 µm (see Outline)
+adds 241, 196 and 147, so about 1,770 cross each column now. The global
+router counts every track of M5 to M7, where over a column no pin or cell
+via takes one; with its stock derating of 10% there, r29's overflow was
+9,476, and 44 with none on the same database (see the run record).
 
 .. list-table::
    :header-rows: 1
@@ -1120,7 +1138,7 @@ replay, host and request buses stay at the east end.
      - 1
      - ``clk``
 
-An 89.1 µm edge has 1,856 M4 and 1,392 M6 tracks, so the 725 east pins fit
+A 93.42 µm edge has 1,946 M4 and 1,459 M6 tracks, so the 725 east pins fit
 at every other track of the two layers together with room to spare.
 
 The block routes on M1 to M7, and its supply pins are its M7 straps. Standard
@@ -1139,15 +1157,15 @@ core clock's distribution in three levels: a trunk that is balanced by
 construction, a tree from each tap made by the flow's tree builder, and
 leaves of at most 20 clock pins, each with a driver of its own.
 
-The trunk is a one-dimensional H-tree along the core's middle row (y = 46.7
+The trunk is a one-dimensional H-tree along the core's middle row (y = 48.87
 µm). Its root stands at the middle of the core, and each of four levels halves
-the span, so every branch of a level has the same length (166.8, 83.4, 41.7
-and 20.9 µm) and ends at one of 16 taps spaced 41.7 µm apart. The two branches
+the span, so every branch of a level has the same length (159.4, 79.7, 39.9
+and 19.9 µm) and ends at one of 16 taps spaced 39.9 µm apart. The two branches
 out of the root get a repeater halfway, so no wire is longer than a quarter of
 the core. Every trunk buffer is a BUFx12. A buffer that would fall on an SRAM
 pair moves to the near side of the pair, up to 17 µm off its ideal point, so
-the wire from the root to a tap is 294 to 354 µm instead of the same for
-every tap. The tap padding below absorbs the difference (about 10 ps at SS).
+the wire from the root to a tap is 283 to 349 µm along the core (run r31's
+clock-tree database) instead of the same for every tap. The tap padding below absorbs the difference (about 10 ps at SS).
 
 Each register on ``clk`` belongs to the tap nearest to it. Within a tap's
 column the registers are split into clusters of at most 20 pins and at most
@@ -1510,7 +1528,9 @@ RTL freeze
 The RTL is frozen at commit 64bd7da, the revision that run r08 took through
 the clock tree to routing. The outline at the freeze is a die of 671.706 x
 93.420 µm and a core of 667.386 x 89.100 µm (7.5:1), at 46.7% placed
-utilization (``make check-floorplan``, r08). A later RTL change needs a
+utilization (``make check-floorplan``, r08). Run r31 changed it to a die of
+642.006 x 97.740 µm and a core of 637.686 x 93.420 µm (6.8:1) of the same
+area (see Outline). A later RTL change needs a
 reason from a report, a review or a failing test, and is listed here.
 
 .. list-table::
@@ -1581,7 +1601,8 @@ banks, the later ones (runs r04, r05 and r08) at 4.
    * - core outline
      - 89.1 x 582 µm
      - 89.1 x 883 µm for 8 banks (r01); 89.1 x 667.4 µm (7.5:1) for 4, die
-       93.42 x 671.7 µm, 46.7% utilization placed (r04)
+       93.42 x 671.7 µm, 46.7% utilization placed (r04); 93.42 x 637.7 µm
+       (6.8:1), die 97.74 x 642.0 µm (r31)
    * - worst setup slack at placement
      - at least -50 ps
      - -639 ps at 8 banks (r02) and -303 ps at 4 (r04), both before

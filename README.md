@@ -1,6 +1,6 @@
 # odp_tracker
 
-`odp_tracker` is the on-demand-paging receive page tracker of an 800 Gb/s RDMA NIC. It sits between the receive packet buffer (west edge) and the DMA write engine and host interface (east edge), and decides for every receive placement whether the DMA engine may write it now. Four placement pipes split each placement into 4 KB pages and look them up in a page-present bitmap cached in SRAM banks. Hits on present pages are marked dirty and logged, a miss fetches the bitmap line from the host, and an absent page raises a page request while the payload is parked on chip or refused with an RNR NAK. The block is built in ASAP7 for a 1.0 GHz core clock and a 250 MHz AHB-Lite register clock, flat, with eight SRAMs, on a die of 671.706 x 93.42 um.
+`odp_tracker` is the on-demand-paging receive page tracker of an 800 Gb/s RDMA NIC. It sits between the receive packet buffer (west edge) and the DMA write engine and host interface (east edge), and decides for every receive placement whether the DMA engine may write it now. Four placement pipes split each placement into 4 KB pages and look them up in a page-present bitmap cached in SRAM banks. Hits on present pages are marked dirty and logged, a miss fetches the bitmap line from the host, and an absent page raises a page request while the payload is parked on chip or refused with an RNR NAK. The block is built in ASAP7 for a 1.0 GHz core clock and a 250 MHz AHB-Lite register clock, flat, with eight SRAMs, on a die of 642.006 x 97.74 um.
 
 ![Routed layout of run r23, M5 to M7](runs/routed.png)
 
@@ -27,7 +27,7 @@ The design is **not signed off**, and release 1.0 has not been made. The RTL at 
 | Cells | about 50,000 planned, 100,000 ceiling | 108,240 from synthesis, 111,774 in the final netlist, cell area 18,055 um2, 92.7 mW (see the plan, "Cell count") | r23 |
 | SLVT share of cells | at most 25% | 5.8% in the final netlist | r23, `scripts/slvt_share.py` |
 | Starting utilization | 46% | 47.8% placed | r23, `make check-floorplan` |
-| Outline | about 7:1, long axis east-west; die at most 62,751 um2 | core 667.386 x 89.1 um (7.5:1), die 671.706 x 93.42 um (62,750.8 um2) | `flow/odp_tracker/config.mk` |
+| Outline | about 7:1, long axis east-west; die at most 62,751 um2 | core 637.686 x 93.42 um (6.8:1), die 642.006 x 97.74 um (62,749.7 um2), since run r31; 667.386 x 89.1 um (7.5:1) before, in r23 | `flow/odp_tracker/config.mk` |
 | Static IR drop | under 3% per rail | VDD 1.07% (7.48 mV of 0.70 V), VSS 1.06%, fed over the rails' 62 M7 pin shapes | r23, `signoff run` (ir) |
 | Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants killed | pass | r23, `signoff run` (coverage, mutants) |
 
@@ -95,7 +95,7 @@ The project's sign-off is the machine's `signoff` command; only `SIGNOFF PASS` i
 | `make bench` | `signoff run signoff/odp_tracker.toml --only lock,design,bench` |
 | `make test-unit` | the unit benches of the RTL units |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow, each stage saving its database under `build/flow`; `ROUTE_REPAIR=incremental` routes only the nets that the route repair changed (run r25) instead of the whole design (`full`, the default, run r23) |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow, each stage saving its database under `build/flow`; the detailed route is final (`ROUTE_REPAIR=none`, the default since run r31); `ROUTE_REPAIR=full` repairs timing on its extracted parasitics and routes the whole design again (runs r23 and r28), `incremental` only the nets that the repair changed (run r25) |
 | `make eco VARIANT=eco1` (also `eco2`, and `eco` on the routed `eco1`) | the ECO stage on the routed base: the patch from the revision's synthesis, the edit with every old cell locked, the incremental route, fill, the flow's final report and GDS, and both ECO checks (see the plan, "The ECO stage") |
 | `make bench RTL_REV=eco` (also `eco1`, `eco2`) | the bench of an ECO revision, whose RTL is `rtl/` with the patches in `eco/` applied in `build/rtl`; `RTL_REV` also reaches synthesis |
 
