@@ -32,7 +32,9 @@ column names a model check, it is the broken variant that shows the failure
 again, and the model's passing checks cover the fix. Row R26 comes from the
 first placement, and rows R11 and R20 give their fixes as changed by it.
 Rows R27 to R30 come from a review, by reading, of the clock distribution's
-plan against the statement of work and the floorplan.
+plan against the statement of work and the floorplan. Row R31 comes from the
+global route of run r29, and rows R32 and R33 from a review, by reading, of
+the outline that replaced r29's.
 
 .. list-table::
    :header-rows: 1
@@ -375,3 +377,34 @@ plan against the statement of work and the floorplan.
        34 ps at TT). Each added pin delays its leaf by about 0.4 ps at SS.
      - Sign-off of ``eco2`` and ``eco``, clocks (clock-pin slew at TT and
        port skew)
+   * - R31
+     - On the RTL of the INV_DONE fence, 1,653 nets cross the park store's
+       first SRAM pair after the tree's and repair's buffers, against about
+       1,510 tracks over the pair and its 5.1 µm channel. The park store's
+       flops lie east of the pair and the miss table's west of it, and
+       global route stops with an overflow of 9,476, all over that pair
+       (run r29, as r26 before it).
+     - major
+     - The core is 16 rows taller and 550 sites narrower at the same die
+       area (637.686 x 93.42 µm), which widens the channel to 9.42 µm, and
+       the global router counts every M5 to M7 track (none is taken by a pin
+       or cell via over a column). The plan gives the first park pair's
+       crossing count against its tracks ("Wires across a bank pair").
+     - Run r31: nets across the pair on the placed database, global route
+       with no overflow, detailed route
+   * - R32
+     - At a core height of 93.42 µm the core grid's M6 supply pairs, at a
+       pitch of 10.8 µm from 5.4 µm, put a ninth pair at 93.8 to 94.5 µm, in
+       the channel, where the floorplan script said the channel kept all its
+       M6 tracks. It takes about 12 of the channel's 147 M6 tracks.
+     - minor
+     - The pair stays, and the script's comment and the plan count it. The
+       track figures of the plan leave it out of the channel's M6 tracks.
+     - Run r31, global route with no overflow and detailed route
+   * - R33
+     - The floorplan script and the floorplan check still allow a channel of
+       5 µm, so r29's outline of 5.1 µm, which overflowed, would pass both.
+     - minor
+     - Both require 9.4 µm.
+     - ``make check-floorplan-selftest`` (a case with r29's 5.1 µm channel
+       must be rejected for its channel); ``make check-floorplan`` on run r31

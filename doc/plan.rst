@@ -853,7 +853,7 @@ their scan flops and macros over the core.
 
 The cells came out at 2.5 times the early estimate's area, so 8 banks would
 give a core of 89.1 x 883 µm, near 10:1 against the 7:1 asked for. At four
-banks the flow sets the core 667.4 µm wide, about 7.5:1. The 4-bank synthesis
+banks the flow first set the core 667.4 µm wide, about 7.5:1. The 4-bank synthesis
 of run r13 would need 688 µm for 46%, and in the 667.4 µm core its cells,
 their scan flops and the SRAMs take 47.4% before placement (48% placed, r13).
 The height stays at one SRAM and the channel, because a lower core would leave
@@ -863,14 +863,15 @@ That room ran out in run r29: on the RTL of the INV_DONE fence, 1,653 nets
 crossed the park store's first SRAM pair at the clock stage, against about
 1,510 tracks (see "Wires across a bank pair"), and global route stopped with
 an overflow of 9,476, all of it over that pair. The core is now 637.686 x
-93.42 µm (6.8:1), 346 rows: 16 rows (4.32 µm, two steps of the 2.16 µm grid
+93.42 µm (6.8:1, the die 6.6:1), 346 rows: 16 rows (4.32 µm, two steps of the 2.16 µm grid
 of rows and M4 tracks) taller, which widens the channel to 9.42 µm, and 550
 sites (29.7 µm) narrower, so that the die, 642.006 x 97.74 µm (62,749.7
 µm²), keeps within the area declared at the RTL freeze and the core keeps
 its area (59,572.6 µm², against 59,464.1 µm²). Run r31 on this outline
 placed 1,081 nets across that pair (r29: 1,403, both counted on the placed
 database as nets with pins on both sides) and global route ended with no
-overflow.
+overflow. The floorplan script and the floorplan check require a channel of
+at least 9.4 µm.
 
 Wires across a bank pair
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -882,8 +883,21 @@ left out, so about 1,510 horizontal tracks crossed each SRAM column; the
 tables below count against that figure. The channel of 9.42 µm (see Outline)
 adds 241, 196 and 147, so about 1,770 cross each column now. The global
 router counts every track of M5 to M7, where over a column no pin or cell
-via takes one; with its stock derating of 10% there, r29's overflow was
-9,476, and 44 with none on the same database (see the run record).
+via takes one. With the project's earlier derating of 10% there (the
+platform's is 25%), r29's overflow was 9,476, and 44 with none on the same
+database (run record "A taller core for the park store's first SRAM pair").
+In the logic regions M5 to M7 carry little (5.5, 31.6 and 0.2% of their
+tracks after r31's global route), so the via stacks that do take tracks there
+leave room. At this height a ninth M6 supply pair of the core grid falls in
+the channel, at its north edge, and takes about 12 of its 147 M6 tracks.
+
+The crossing that sizes the outline is the first park pair's, since the park
+store's logic lies on both sides of it as well as the traffic that runs the
+length. The global router sees about 1,690 tracks there (the channel's M2 and
+M4 at its 25% derating). Run r31 placed 1,081 nets across it (64%), r29 1,403
+and, after the tree's and repair's buffers, 1,653 (98% of the new figure), so
+the outline holds only while placement keeps the park store's and the miss
+table's flops off opposite sides of the pair (see that run record).
 
 .. list-table::
    :header-rows: 1
@@ -938,8 +952,8 @@ the east bank pair, where no responses or levels of further banks pass. At 8
 banks the west pair would carry about 990 (66%). The first global route
 overflowed over the first park pair with the full 256-bit write bus (263
 wires), so the park write transport is now 128 bits at half rate
-(``pk_tready`` on every other cycle). That takes 129 wires off every pair, and
-the outline stays as it is.
+(``pk_tready`` on every other cycle). That takes 129 wires off every pair. The
+outline changed later for the first park pair (see Outline).
 
 Compare window
 ~~~~~~~~~~~~~~
@@ -1078,33 +1092,33 @@ verdicts, replays and host traffic leave at the east.
 
    * - Span, from the flow's settings
      - Contents
-   * - 0 to 165 µm
+   * - 0 to 158 µm
      - the four pipes, stacked north to south beside their ``plN_`` pins, the
        park intake and bank 0's logic. ``odp_regs`` and ``odp_cdc`` in the
        north-west corner under the AHB pins.
-   * - 165 to 199 µm
+   * - 158 to 192 µm
      - bank pair 0-1, SRAM 0 in R0 and SRAM 1 in MY
-   * - 199 to 268 µm
+   * - 192 to 257 µm
      - the logic of banks 1 and 2
-   * - 268 to 302 µm
+   * - 257 to 291 µm
      - bank pair 2-3
-   * - 302 to 376 µm
+   * - 291 to 361 µm
      - bank 3's logic and a third of ``odp_park``
-   * - 376 to 410 µm
+   * - 361 to 395 µm
      - the first park pair
-   * - 410 to 452 µm
+   * - 395 to 435 µm
      - a third of ``odp_park``
-   * - 452 to 486 µm
+   * - 435 to 469 µm
      - the second park pair
-   * - 486 to 667 µm
+   * - 469 to 640 µm
      - the rest of ``odp_park``, ``odp_miss``, ``odp_dirty_log``, the east
        ends of the crossbars, the verdict slices and the replay, host,
        request and dirty-log ports
 
 The logic between the columns is shared out in proportion to the flops of
-each region (31, 13, 14, 8 and 34% of the width that the SRAMs leave). These
-spans follow from the flow's core width of 667.4 µm, and no 4-bank placement
-is recorded yet.
+each region (31, 13, 14, 8 and 34% of the width that the SRAMs leave). The
+spans are those of the SRAM columns that run r31's floorplan placed in its
+core of 637.7 µm.
 
 The SRAMs stand flush with the south edge of the core, so their address,
 enable and clock pins lie at the north end next to the channel. In every pair
@@ -1145,9 +1159,9 @@ The block routes on M1 to M7, and its supply pins are its M7 straps. Standard
 cells take their supply from M1 and M2 rails, tied through M5 and M6 straps to
 the M7 straps. Over each SRAM column, M5 straps land on the macro's M4 rails
 and sparse M6 pairs (about one pair every 10 µm, some 90 tracks) join them to
-M7. Without those M6 pairs the SRAM current would run through the channel's M2
-rails and drop about 0.3 V. The static IR drop must stay under 3% per rail,
-with 5 mW assumed for each SRAM.
+M7, since the rows and their rails stop at the column's sides and the macro
+has no other way up. The static IR drop must stay under 3% per rail, with
+5 mW assumed for each SRAM.
 
 Clocking
 --------

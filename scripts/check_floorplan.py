@@ -21,7 +21,8 @@ BANKS = 4
 PARKS = 4
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_PIN_LAYER = "M7"
-CHANNEL_MIN_UM = 5.0
+# A 5.1 um channel over the SRAMs overflowed in global route (run r29).
+CHANNEL_MIN_UM = 9.4
 
 WEST = ["pl*", "pk_*"]
 EAST = ["vd*", "rp_*", "hp_*", "pr_*", "dl_*"]

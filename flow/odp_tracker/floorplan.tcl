@@ -140,9 +140,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Cells: M1 and M2 rails, M5 and M7 straps up the core, M6 straps along it.
-# The M6 pairs stop below the SRAM's top, so the channel keeps all its M6
-# tracks, and over the SRAM columns they are the sparse pairs that join the
-# macro grid to M7. The block's supply pins are its M7 straps.
+# Over the SRAM columns the M6 pairs are the sparse pairs that join the macro
+# grid to M7. At a core height of 93.42 um the ninth pair falls in the
+# channel, at its north edge. The block's supply pins are its M7 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins

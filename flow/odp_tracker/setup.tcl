@@ -26,7 +26,8 @@ set ::odp_macro_halo_x 2.16
 # that rows, M4 tracks and the SRAM pins fall on one grid
 set ::odp_row_height 0.27
 set ::odp_sram_height 84.0
-set ::odp_channel_min 5.0
+# a 5.1 um channel overflowed in global route (run r29)
+set ::odp_channel_min 9.4
 
 # pins by edge; the north pins sit at the west end, clk at the middle
 set ::odp_west_pins {pl0_* pl1_* pl2_* pl3_* pk_*}
