@@ -13,9 +13,9 @@ it is in "odp_tracker plan".
 
 Every view comes from ``make handoff VARIANT=...`` on a routed database (see
 Views). The views committed for the base variant were made from the final
-database of run r23 (RTL 5420498, detailed routes with no violation, LVS
-clean, setup still 103 ps short at SS, so the models carry that miss). They
-will be made again from the base database that signs off. Figures below name
+database of run r31 (RTL 2dc7607, detailed routes with no violation, setup
+still short at SS, so the models carry that miss). They will be made again
+from the base database that signs off. Figures below name
 the run that gave them.
 
 Outline and pins

@@ -74,3 +74,7 @@ r28,5420498 (flow d222c9a; make signoff from empty),whole design routed again af
 e08,5420498 with eco/eco1.patch (ECO 1 on r28's final database),ECO 1 routed; sign-off (extracted),-121.5,-10590,-3.8,,0,18065.1,111842,,e08_eco1_routed.rst
 e09,5420498 with eco/eco1.patch and eco/eco2.patch (ECO 2 on e08's eco1),ECO 2 edit on the routed eco1; route stopped with 3 violations,,,,,3,,,,e09_eco_on_eco1.rst
 r29,2dc7607 (mended; flow of r28),clock tree; global route stopped with overflow 9476 (GRT-0116),-21.3,-64.4,-15.1,9476,,,,,r29_mended_rtl.rst
+r30,2dc7607 (outline of r29; no global-route derating on M5-M7),clock tree after repair,-28.3,-75.3,-21.1,,,,,,r31_taller_core.rst
+r30,2dc7607 (outline of r29; no global-route derating on M5-M7),global route before repair; stopped by hand in setup repair,-161.3,-69732.4,-29.5,0,,,,,r31_taller_core.rst
+r31,2dc7607 (core 637.686 x 93.42 um; flow 2b410ef),clock tree after repair,0.1,0.0,-12.4,,,,,,r31_taller_core.rst
+r31,2dc7607 (core 637.686 x 93.42 um; flow 2b410ef),global route with repair,-32.6,-282.6,9.1,0,,,,,r31_taller_core.rst

@@ -2,7 +2,7 @@
 
 `odp_tracker` is the on-demand-paging receive page tracker of an 800 Gb/s RDMA NIC. It sits between the receive packet buffer (west edge) and the DMA write engine and host interface (east edge), and decides for every receive placement whether the DMA engine may write it now. Four placement pipes split each placement into 4 KB pages and look them up in a page-present bitmap cached in SRAM banks. Hits on present pages are marked dirty and logged, a miss fetches the bitmap line from the host, and an absent page raises a page request while the payload is parked on chip or refused with an RNR NAK. The block is built in ASAP7 for a 1.0 GHz core clock and a 250 MHz AHB-Lite register clock, flat, with eight SRAMs, on a die of 642.006 x 97.74 um.
 
-![Routed layout of run r23, M5 to M7](runs/routed.png)
+![Routed layout of run r31, M5 to M7](runs/routed.png)
 
 The design is **not signed off**, and release 1.0 has not been made. The RTL at this commit mends three defects found after layout: an INV_DONE could leave before the dirty record of an older write that a later FILL answered (commit ce96359), a host that refills a bank's host queue at every freed slot could keep a fill's dirty mark, and with it that INV_DONE, out for as long as it went on (2dc7607), and a core reset could change the counter snapshot while the AHB side was taking it (bc1f82b). No layout of this RTL exists: run r29, the base flow from an empty folder on it, stopped at global route with 9,476 overflow over the park store's first SRAM pair, as run r26 did (`runs/r29_mended_rtl.rst`), so the floorplan or placement has to keep the park store, its tickets and the miss table on one side of that pair before the base, and then the ECO revisions, can be laid out and signed off again (`make signoff` now runs them all). Every layout figure below is therefore of RTL 5420498, before the mends: the base database of run r23 (flow of commit add41f5), built again with the same figures by `make signoff` from an empty folder in run r28, through synthesis, scan, placement, the project's clock distribution, global and detailed routing, route repair, fill and GDS, and the ECO runs e08 and e09 on it. The figures come from the whole `signoff run` on r23 unless the last column names another run; the bench figures (rate, latency) are the same on the mended RTL (`make bench` at 2dc7607). Each open item of a revision that a whole `signoff run` has judged (the base in r23 and r28, `eco1` in e08) stands in `signoff/pending`, keyed by revision and item, with its figure and run; `eco` and `eco2` have had no sign-off run and have no rows.
 
