@@ -87,6 +87,45 @@ check.
 
 .. image:: routed.png
 
+Sign-off
+--------
+
+``make handoff`` (views check and trial top pass), then ``make signoff-full
+SIGNOFF_RUN_FLAGS=--record`` from 03:03 to 04:09 and ``make skew-final``::
+
+   FAIL  slack        33 of 37 items passed
+         fail pending/output_setup/func/SS: nothing fails under the pending row ...: remove the row
+         fail setup/func/SS: -0.060844 ns, u_core_reset.rst_q$_DFF_P_/QN to u_req_xbar.bank_hostop[37]$_SDFF_PP0_/D; 169 of 50652 endpoints miss, by 2.214 ns in all
+         fail hold/func/FF: -0.002807 ns, g_bank[2].u_bank.init_set_q[1]$_SDFFE_PP0N_/QN to g_bank[2].u_bank.u_sram.u_ram/addr_in[1]; 3 of 50642 endpoints miss
+   OPEN  electrical   7 of 13 items passed (slew: 179 pins at SS, 57 at TT, 53 at FF, in both modes)
+   FAIL  clocks       15 of 16 items passed
+         fail port_skew/func/SS/core_clk: 0.052452 ns (at most 0.05), g_pipe[1].u_pipe.intake_desc[88]$_SDFFE_PP0P_/CLK at 0.3969, mean 0.4493
+   SIGNOFF FAIL odp_tracker-base (not signed off): 26 passed; failed: slack, clocks; open: electrical
+
+   corner group clock     regs   min ps   max ps  mean ps  spread off mean
+   slow   west  core_clk  1069    396.9    487.9    449.3    91.0     52.4
+   slow   east  core_clk  1052    441.9    501.3    449.3    59.4     52.0
+   fast   west  core_clk  1069    252.3    308.6    280.2    56.3     28.4
+   fast   east  core_clk  1052    270.9    311.0    280.2    40.2     30.9
+
+.. code-block:: text
+
+                             r23 (RTL 5420498, repaired and routed again)   r31
+   setup WNS / TNS, SS       -103.4 ps / -2.70 ns (151 endpoints)            -60.8 ps / -2.21 ns (169)
+   output setup, SS          -46.6 ps                                        met
+   hold WNS, FF              -3.7 ps (1 endpoint)                            -2.8 ps (3)
+   slew pins SS / TT / FF    25 / 8 / 3                                      179 / 57 / 53
+   port skew SS west / east  38.9 / 33.8 ps                                  52.4 / 52.0 ps
+   IR drop VDD / VSS         1.07 / 1.06%                                    0.74 / 0.76%
+   cells, final netlist      111,774                                         111,289
+
+The slew misses sit on placement buffers (worst ``place21671/A``, 0.410 ns)
+that no repair on extracted parasitics has seen, and the port-register skew
+grew with the taps that moved off the SRAM pairs; neither was worked on in
+this run. After the run the pending rows were renewed with these figures,
+the stale output-setup row removed and a row added for the port skew; the
+whole run was not repeated.
+
 Result
 ------
 

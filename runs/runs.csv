@@ -78,3 +78,4 @@ r30,2dc7607 (outline of r29; no global-route derating on M5-M7),clock tree after
 r30,2dc7607 (outline of r29; no global-route derating on M5-M7),global route before repair; stopped by hand in setup repair,-161.3,-69732.4,-29.5,0,,,,,r31_taller_core.rst
 r31,2dc7607 (core 637.686 x 93.42 um; flow 2b410ef),clock tree after repair,0.1,0.0,-12.4,,,,,,r31_taller_core.rst
 r31,2dc7607 (core 637.686 x 93.42 um; flow 2b410ef),global route with repair,-32.6,-282.6,9.1,0,,,,,r31_taller_core.rst
+r31,2dc7607 (core 637.686 x 93.42 um; flow 2b410ef),detailed route without route repair; sign-off (extracted),-60.8,-2214,-2.8,0,0,17948.5,111289,47.7,r31_taller_core.rst

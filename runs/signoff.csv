@@ -8,19 +8,19 @@ odp_tracker-base,bench_replay_beats_per_cycle,0.977
 odp_tracker-base,bench_three_pipes_one_bank_placements_per_ns,1.006
 odp_tracker-base,bench_window_end_ns,11946
 odp_tracker-base,bench_window_start_ns,1946
-odp_tracker-base,cell_area_um2,18055.3
-odp_tracker-base,core_area_um2,59464.1
-odp_tracker-base,die_area_um2,62750.8
-odp_tracker-base,excepted_endpoints,33534
+odp_tracker-base,cell_area_um2,17948.5
+odp_tracker-base,core_area_um2,59572.6
+odp_tracker-base,die_area_um2,62749.7
+odp_tracker-base,excepted_endpoints,33462
 odp_tracker-base,exceptions,12
-odp_tracker-base,hold_slack_ns,-0.003726
+odp_tracker-base,hold_slack_ns,-0.002807
 odp_tracker-base,max_delays_ns,15
 odp_tracker-base,period_ns,1
-odp_tracker-base,power_mw,92.6639
-odp_tracker-base,setup_slack_ns,-0.103373
-odp_tracker-base,synth_cells,108240
-odp_tracker-base,timed_endpoints,102651
-odp_tracker-base,wire_length_um,1.21567e+06
+odp_tracker-base,power_mw,92.4229
+odp_tracker-base,setup_slack_ns,-0.060844
+odp_tracker-base,synth_cells,108369
+odp_tracker-base,timed_endpoints,102572
+odp_tracker-base,wire_length_um,1.16926e+06
 odp_tracker-eco1,bench_hit_latency_cycles,9
 odp_tracker-eco1,bench_line_per_pipe_placements_per_ns,2
 odp_tracker-eco1,bench_one_line_placements_per_ns,1.011

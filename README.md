@@ -4,7 +4,7 @@
 
 ![Routed layout of run r31, M5 to M7](runs/routed.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The RTL at this commit mends three defects found after layout: an INV_DONE could leave before the dirty record of an older write that a later FILL answered (commit ce96359), a host that refills a bank's host queue at every freed slot could keep a fill's dirty mark, and with it that INV_DONE, out for as long as it went on (2dc7607), and a core reset could change the counter snapshot while the AHB side was taking it (bc1f82b). No layout of this RTL exists: run r29, the base flow from an empty folder on it, stopped at global route with 9,476 overflow over the park store's first SRAM pair, as run r26 did (`runs/r29_mended_rtl.rst`), so the floorplan or placement has to keep the park store, its tickets and the miss table on one side of that pair before the base, and then the ECO revisions, can be laid out and signed off again (`make signoff` now runs them all). Every layout figure below is therefore of RTL 5420498, before the mends: the base database of run r23 (flow of commit add41f5), built again with the same figures by `make signoff` from an empty folder in run r28, through synthesis, scan, placement, the project's clock distribution, global and detailed routing, route repair, fill and GDS, and the ECO runs e08 and e09 on it. The figures come from the whole `signoff run` on r23 unless the last column names another run; the bench figures (rate, latency) are the same on the mended RTL (`make bench` at 2dc7607). Each open item of a revision that a whole `signoff run` has judged (the base in r23 and r28, `eco1` in e08) stands in `signoff/pending`, keyed by revision and item, with its figure and run; `eco` and `eco2` have had no sign-off run and have no rows.
+The design is **not signed off**, and release 1.0 has not been made. The RTL at this commit mends three defects found after layout: an INV_DONE could leave before the dirty record of an older write that a later FILL answered (commit ce96359), a host that refills a bank's host queue at every freed slot could keep a fill's dirty mark, and with it that INV_DONE, out for as long as it went on (2dc7607), and a core reset could change the counter snapshot while the AHB side was taking it (bc1f82b). The base revision of this RTL is laid out in run r31 (`runs/r31_taller_core.rst`): run r29 had overflowed in global route over the park store's first SRAM pair, so the core is now 637.686 x 93.42 um at the same die area, with a 9.42 um channel, and the global router counts every M5 to M7 track; r31 routed to 0 violations with the detailed route final (`ROUTE_REPAIR=none`). Its whole `signoff run` (`--record`) ended SIGNOFF FAIL: setup -60.8 ps, hold -2.8 ps and slew are open rows, but the port skew of `clocks` (52.5 ps against 50) had no row and the row for output setup, which now passes, was stale; both rows are mended in `signoff/pending` since, without a second whole run, which would then end OPEN on slack, electrical and clocks. The ECO revisions have not been laid out on this RTL: their figures below are of RTL 5420498 on the bases of runs r23 and r28 (runs e08 and e09), and `eco` and `eco2` have had no sign-off run and have no rows. Base figures come from the `signoff run` of r31 unless the last column names another run.
 
 ## Targets and measured results
 
@@ -12,24 +12,24 @@ The design is **not signed off**, and release 1.0 has not been made. The RTL at 
 
 | Target (statement of work) | Limit | Measured | Run |
 |---|---|---|---|
-| Placements per ns, sustained, four pipes | at least 1.33 | 1.453 | bench `workload`, `signoff run` of r23 (`runs/signoff.csv`) |
-| Uncontended hit latency | at most 12 cycles | 9 cycles | bench `workload`, `signoff run` of r23 |
-| Core clock, `func`, extracted, SS | setup and hold slack >= 0 | setup -103.4 ps (151 of 50,691 endpoints, the synchronous reset from `u_core_reset.rst_q`), output setup -46.6 ps (`pl1_ready`, 4 endpoints); hold met | r23, `signoff run` (slack) |
-| Core clock, `func`, TT and FF | setup and hold slack >= 0 | setup met at TT and FF, hold met at TT; hold -3.7 ps at FF (1 endpoint, scan input of `u_miss.covered_mask[1]`) | r23, `signoff run` (slack) |
-| Scan shift, `shift`, 100 MHz | setup and hold slack >= 0 | setup met; hold -3.7 ps at FF, the same path as in `func` | r23, `signoff run` (slack) |
-| Slew, capacitance and fanout | no violation | 25 pins over the 0.32 ns slew limit at SS (worst 0.426 ns), 8 at TT, 3 at FF, in both modes | r23, `signoff run` (electrical) |
-| Skew at port registers | within 30 ps of the mean arrival | 38.9 ps (west) and 33.8 ps (east) at SS, 25.2 and 23.1 ps at FF | r23, `make skew-final` on the sign-off SPEF |
-| Clock insertion delay, `core_clk` port registers | as low as the outline allows | mean 455.6 ps at SS, 276.0 ps at FF; `ahb_clk` 107.8 and 62.8 ps | r23, `make skew-final` |
-| Detailed routing | no violation | the router converged to 0 violations in the first route (65 min) and in the re-route after repair (59 min), 10 threads, 45.8 GB; sign-off's routing check passes | r23, `signoff run` (routing) |
-| DRC and LVS | clean | judged DRC rules pass; LVS passes | r23, `signoff run` (drc, lvs) |
-| RTL against the final netlist | every point proven | passes (73,377 compare points, one of them on 20,000 random cycles), `equiv` and `gatesim` pass too | r23, `signoff run` (rtl, equiv, gatesim) |
-| Scan | 8 chains, 7 on `core_clk` and 1 on `ahb_clk` | 8 chains, 23,883 flops, a pattern flushed through each on the final netlist | r23, `make scan-shift` |
-| Cells | about 50,000 planned, 100,000 ceiling | 108,240 from synthesis, 111,774 in the final netlist, cell area 18,055 um2, 92.7 mW (see the plan, "Cell count") | r23 |
-| SLVT share of cells | at most 25% | 5.8% in the final netlist | r23, `scripts/slvt_share.py` |
-| Starting utilization | 46% | 47.8% placed | r23, `make check-floorplan` |
+| Placements per ns, sustained, four pipes | at least 1.33 | 1.453 | bench `workload`, `signoff run` of r31 (`runs/signoff.csv`) |
+| Uncontended hit latency | at most 12 cycles | 9 cycles | bench `workload`, `signoff run` of r31 |
+| Core clock, `func`, extracted, SS | setup and hold slack >= 0 | setup -60.8 ps (169 of 50,652 endpoints, -2.21 ns in all, led by the synchronous reset from `u_core_reset.rst_q` into the crossbars); output setup met (r23: -46.6 ps at `pl1_ready`); hold met | r31, `signoff run` (slack) |
+| Core clock, `func`, TT and FF | setup and hold slack >= 0 | setup met at TT and FF, hold met at TT; hold -2.8 ps at FF (3 endpoints, bank 2's `init_set_q[1]` into its SRAM's `addr_in[1]`) | r31, `signoff run` (slack) |
+| Scan shift, `shift`, 100 MHz | setup and hold slack >= 0 | setup met; hold -2.8 ps at FF, the same paths as in `func` | r31, `signoff run` (slack) |
+| Slew, capacitance and fanout | no violation | 179 pins over the 0.32 ns slew limit at SS (worst 0.410 ns, at placement buffers), 57 at TT, 53 at FF, in both modes; the detailed route has no route repair (r23, with it: 25, 8 and 3) | r31, `signoff run` (electrical) |
+| Skew at port registers | within 30 ps of the mean arrival | 52.4 ps (west, `pl1_valid`) and 52.0 ps (east, `rp_tready`) at SS, 28.4 and 30.9 ps at FF; sign-off's own port-skew limit of 50 ps fails at SS too (52.5 ps) | r31, `make skew-final` on the sign-off SPEF; `signoff run` (clocks) |
+| Clock insertion delay, `core_clk` port registers | as low as the outline allows | mean 449.3 ps at SS, 280.2 ps at FF; `ahb_clk` 109.2 and 63.9 ps | r31, `make skew-final` |
+| Detailed routing | no violation | 0 violations after six iterations (42,488 after the first), 2 h 05 min at 12 threads, 48.6 GB; global route with no overflow; sign-off's routing check passes | r31, `signoff run` (routing) |
+| DRC and LVS | clean | judged DRC rules pass; LVS passes | r31, `signoff run` (drc, lvs) |
+| RTL against the final netlist | every point proven | passes (73,389 compare points, 4 of them on 20,000 random cycles), `equiv` and `gatesim` pass too | r31, `signoff run` (rtl, equiv, gatesim) |
+| Scan | 8 chains, 7 on `core_clk` and 1 on `ahb_clk` | 8 chains, 23,887 flops, a pattern flushed through each on the final netlist | r31, `make scan-shift` |
+| Cells | about 50,000 planned, 100,000 ceiling | 108,369 from synthesis, 111,289 in the final netlist, cell area 17,948 um2, 92.4 mW (see the plan, "Cell count") | r31 |
+| SLVT share of cells | at most 25% | 5.7% in the final netlist | r31, `scripts/slvt_share.py` |
+| Starting utilization | 46% | 47.7% placed | r31, `make check-floorplan` |
 | Outline | about 7:1, long axis east-west; die at most 62,751 um2 | core 637.686 x 93.42 um (6.8:1), die 642.006 x 97.74 um (62,749.7 um2), since run r31; 667.386 x 89.1 um (7.5:1) before, in r23 | `flow/odp_tracker/config.mk` |
-| Static IR drop | under 3% per rail | VDD 1.07% (7.48 mV of 0.70 V), VSS 1.06%, fed over the rails' 62 M7 pin shapes | r23, `signoff run` (ir) |
-| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants killed | pass | r23, `signoff run` (coverage, mutants) |
+| Static IR drop | under 3% per rail | VDD 0.74% (5.2 mV of 0.70 V), VSS 0.76%, fed over the rails' 59 M7 pin shapes | r31, `signoff run` (ir) |
+| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants killed | pass; 4 mutants survive (in `odp_park`, `odp_miss_table`, `odp_pipe` and `odp_miss_inval`), listed under weaknesses | r31, `signoff run` (coverage, mutants) |
 
 ### ECO revisions
 
@@ -41,18 +41,18 @@ The design is **not signed off**, and release 1.0 has not been made. The RTL at 
 
 ## Status
 
-What passes on run r23: in the whole `signoff run` lock, size, structure, design, bench, equiv, coverage, crossings, lvs, grid, macros, gatesim, placement, power, parasitics, corners, mutants, ir, constrained, sdc, exceptions and goals passed, rtl, drc, clocks and routing passed but for their stale pending rows (since removed), so the run ended SIGNOFF FAIL on those rows and would otherwise have been OPEN on slack and electrical alone, and antenna had nothing to judge (the kit has no antenna rules). `signoff run --only rebuilt` then found the committed views, made again from r23, equal to fresh ones. The own checks scan shift, four-state, SLVT share and floorplan pass on the final database and netlist.
+What passes on run r31 (RTL 2dc7607): in the whole `signoff run` lock, rebuilt (the committed views, made from r31 by `make handoff`), size, structure, placement, design, grid, bench, crossings, equiv, coverage, macros, gatesim, parasitics, corners, lvs, mutants, power, ir, drc, routing, rtl, exceptions, constrained, sdc and goals passed, and antenna had nothing to judge (the kit has no antenna rules). `make handoff` passed `check-views` and the trial top on r31's views. The own checks scan shift, four-state, SLVT share and floorplan pass on its final database and netlist.
 
 What is open, each with a row in `signoff/pending`:
 
-- **Setup at SS** (-103.4 ps, 151 endpoints, led by the synchronous reset that the crossbars take straight from `u_core_reset`, with no local copy; see `runs/r23_excerpts.rst`) and **output setup** (-46.6 ps at `pl1_ready`). Three attempts have missed it, each with its run record:
+- **Setup at SS**: -60.8 ps, 169 endpoints, led as before by the synchronous reset that the crossbars take straight from `u_core_reset`, with no local copy. The taller core and its shorter wires took it from r23's -103.4 ps; the detailed route is final, with no repair after it. Earlier attempts, on RTL 5420498, each with its run record:
   - r23: repair on the extracted detailed routes (+2.0 ps in the repair's view), then the whole design routed again: -103.4 ps extracted, against -63.1 ps before the repair.
   - r25: the same repair with only its 1,014 nets routed again (`ROUTE_REPAIR=incremental`). The detailed route finished after four attempts, each ended by DRT-1231 on a pin of an untouched net until then, and took 2 hours; the extracted setup was -160.4 ps, because a slew buffer that the repair placed on placement estimates left a scan flop's output driving 46 µm of wire. Hold improved to +4.3 ps.
   - r26: local reset copies for the crossbars, the host and request slices and the verdict slices, and a port enable per pipe, in the RTL (commit 1737876). The clock stage reached -0.4 ps (r23: -93.9 ps), but global route overflowed over the park store's first SRAM pair (12,925, 11,342 of it on M6), with 1,719 nets across the pair against 1,380 in r23. The RTL went back to 5420498.
-- **Hold at FF** (-3.7 ps, one scan input) and **slew** (25 pins at SS, worst 0.426 ns, against 186 in r22), both from r23's re-route.
-- **Port-register skew at SS** (38.9 ps west, 33.8 ps east, against the statement of work's 30 ps; FF passes). Sign-off's own clocks check, with its port-skew limit of 50 ps and the clock-pin slew limit of 60 ps at TT, passes.
+- **Hold at FF** (-2.8 ps, 3 endpoints into bank 2's SRAM address pins) and **slew** (179 pins at SS, worst 0.410 ns, 57 at TT, 53 at FF), both on r31's detailed route without route repair; r23's repaired and re-routed design had 25 slew pins and -3.7 ps of hold, for 40 ps less setup.
+- **Port-register skew**: 52.4 ps (west) and 52.0 ps (east) at SS and 30.9 ps (east) at FF against the statement of work's 30 ps (`make skew-final`), and sign-off's own limit of 50 ps at SS (`clocks`, 52.5 ps). r23 had 38.9 and 33.8 ps at SS. These rows were added after r31's whole run, which therefore ended SIGNOFF FAIL, as did the stale row for output setup that r31 passes (removed); no whole run has been made with the rows as they stand.
 - **ECOs**: see the table above. ECO 1 is routed on r28's base and its whole `signoff run` is OPEN (run e08): it fits its budget by request masking (98 cells added, was 3,397, and 4 moved) and routes clean, but its request mask puts a bank's clock-gate enable 18 ps behind the base's worst path (-121.5 ps at SS, 315 endpoints), which no repair within the budget has recovered yet. The delivered `eco` revision (ECO 2 on the routed `eco1`) first stopped in its route with 3 violations on a pinless net, then routed to 0 violations with such nets removed first (run e09), and ECO 2 on the base (`eco2`) has not been routed with the whole-cone patch; neither has a sign-off run, and `eco` has no hand-off views. Release 1.0 has not been made.
-- **Layout of the mended RTL**: run r29 (RTL of 2dc7607, flow of r28) passed the clock stage at -21.3 ps setup and stopped at global route (GRT-0116, 9,476 overflow, 8,184 of it on M6, all over the park store's first SRAM pair). 1,653 nets cross that pair at the clock stage against 1,380 in r23: the placer put the park store's flops east of it and the miss table west of it, as in r26. The global placer has no region constraint, so the fix lies in the floorplan or in seeding those units on one side; it has not been tried. Until then the figures above and the pending rows are those of RTL 5420498.
+- **ECO revisions of the mended RTL**: none laid out. The ECO rows in `signoff/pending` and the ECO table are of RTL 5420498 on r28's base (e08, e09). `make eco VARIANT=eco1`, `eco` and `eco2` on r31's base, their hand-off views and sign-off runs come next.
 
 Weaknesses that are known and not mended:
 
@@ -62,7 +62,11 @@ Weaknesses that are known and not mended:
 - The register bench checks the scan bypass of the AHB reset only on `rst`: a probe that removed the bypass mux from `rst_next` passed it (seeds 1 and 2), and `odp_slice` has no mutants of its own in `run_regs.sh`.
 - The counter snapshot waits for the configuration reload after a core reset; that reload takes nine handshakes through the `hclk` synchronizers, far longer than the AHB side needs to take or drop an old request. An `hresetn` shorter than its four-cycle minimum could still let a take meet a new load (found by reasoning, not seen in a run).
 
-Since commit f0642d0 `make signoff` also runs the ECO stages, the hand-off views of `eco` and a whole `signoff run` per ECO revision; in that form it has not yet been run from an empty folder. In its earlier form, base only, `make signoff` from an empty build folder ran to its end in run r28 (commit d222c9a, `SIGNOFF_RUN_FLAGS=--record`): 16,448 s (4 h 34 min), the flow 11,838 s of it, the hand-off views 474 s and the whole `signoff run` 3,966 s; every flow figure, every sign-off item and the skew check equal r23's, so the run ends SIGNOFF OPEN on slack and electrical with the skew check failing as above, and `runs/signoff.csv` came out the same; see `runs/r28_make_signoff_from_empty.rst`. Before it, `make signoff` from an empty build folder had been started twice without reaching its end. Run r26 (commit 1737876, in a clean clone) stopped at global route with the overflow above, 52 minutes in. Run r27 (commit 1c31992, a clean clone on a machine laid anew) repeated r23's figures at every stage read (clock tree, global route, the first detailed route with 44,675 violations after its first pass and 0 at its end, the extracted -63.1 ps that the route repair starts from), but each stage took 1.5 to 2.1 times r23's time on this host (the first detailed route 139 min, the first pass of the route after repair 41 min alone), so after 5.5 hours it was still in that second detailed route; see `runs/r27_make_signoff_from_empty.rst`. Run r23 went from an empty folder to GDS in pieces on this machine: synthesis 3 min, floorplan 4.5, placement 10.5, clock tree 9, global route 20.5, detailed route 65.5, route repair 5, the whole re-route 59, fill, final and GDS 8 (about 3 h 10 min of stages), then `make handoff` 8 min and the whole `signoff run` with `--record` 54 minutes at 8 threads (its routing check 3,210 s, ir 2,414 s, rtl 1,713 s); `runs/signoff.csv` is generated by that run. CI (`.ci/run` in a clean clone with an empty environment, 4 cores) passed all 15 steps in 2,201 s on commit afbc821, in 2,107 s on commit 2c44742, in 1,891 s on commit e873b83, in 3,442 s on commit 1c31992 (beside run r27's flow on the same machine), in 2,140 s on commit d222c9a (beside run r28's flow), and in 4,017 s on commit 93fef4d (a machine on which the flow's stages took 1.5 to 2.7 times r28's time; flow-ci alone 2,465 s). At commit 2dc7607 the four-state check and its self-test had failed in CI (Icarus rejected the bit-wise mux cells of the new `marking_banks`); a92e3ba maps them to gates.
+- Four mutants survive in r31's `signoff run` (the check passes its bars): `!same[0]` stuck at 0 in `odp_park.sv` (`event_opened_neighbour`), `is_requested[8]` stuck at 0 in `odp_miss_table.sv` (`host_update`), the `decision` case match stuck at 1 in `odp_pipe.sv` (`decision_fields`) and `~park_snapshot[slot]` stuck at 1 in `odp_miss_inval.sv` (`drained`). None has a test that kills it yet.
+- The first park pair is the outline's limit: r31 placed 1,081 nets across it against about 1,690 tracks that the global router sees, but r29's placement of the same RTL put 1,653 across after buffering, 98% of that figure (the plan, "Wires across a bank pair").
+- The detailed route is final (`ROUTE_REPAIR=none`), so nothing repairs slew and hold on extracted parasitics; the open slew and hold rows come from that.
+
+Run r31 was not `make signoff` from an empty folder: it ran as `make grt` and then `make final` in a separate checkout with the settings of commit 2b410ef (comments differ), and its build folder was then moved into place for then `make handoff`, the own checks and `make signoff-full SIGNOFF_RUN_FLAGS=--record` (1 h 6 min) and `make skew-final`. Since commit f0642d0 `make signoff` also runs the ECO stages, the hand-off views of `eco` and a whole `signoff run` per ECO revision; in that form it has not yet been run from an empty folder. In its earlier form, base only, `make signoff` from an empty build folder ran to its end in run r28 (commit d222c9a, `SIGNOFF_RUN_FLAGS=--record`): 16,448 s (4 h 34 min), the flow 11,838 s of it, the hand-off views 474 s and the whole `signoff run` 3,966 s; every flow figure, every sign-off item and the skew check equal r23's, so the run ends SIGNOFF OPEN on slack and electrical with the skew check failing as above, and `runs/signoff.csv` came out the same; see `runs/r28_make_signoff_from_empty.rst`. Before it, `make signoff` from an empty build folder had been started twice without reaching its end. Run r26 (commit 1737876, in a clean clone) stopped at global route with the overflow above, 52 minutes in. Run r27 (commit 1c31992, a clean clone on a machine laid anew) repeated r23's figures at every stage read (clock tree, global route, the first detailed route with 44,675 violations after its first pass and 0 at its end, the extracted -63.1 ps that the route repair starts from), but each stage took 1.5 to 2.1 times r23's time on this host (the first detailed route 139 min, the first pass of the route after repair 41 min alone), so after 5.5 hours it was still in that second detailed route; see `runs/r27_make_signoff_from_empty.rst`. Run r23 went from an empty folder to GDS in pieces on this machine: synthesis 3 min, floorplan 4.5, placement 10.5, clock tree 9, global route 20.5, detailed route 65.5, route repair 5, the whole re-route 59, fill, final and GDS 8 (about 3 h 10 min of stages), then `make handoff` 8 min and the whole `signoff run` with `--record` 54 minutes at 8 threads (its routing check 3,210 s, ir 2,414 s, rtl 1,713 s); `runs/signoff.csv` is generated by that run. CI (`.ci/run` in a clean clone with an empty environment, 4 cores) passed all 15 steps in 2,201 s on commit afbc821, in 2,107 s on commit 2c44742, in 1,891 s on commit e873b83, in 3,442 s on commit 1c31992 (beside run r27's flow on the same machine), in 2,140 s on commit d222c9a (beside run r28's flow), and in 4,017 s on commit 93fef4d (a machine on which the flow's stages took 1.5 to 2.7 times r28's time; flow-ci alone 2,465 s). At commit 2dc7607 the four-state check and its self-test had failed in CI (Icarus rejected the bit-wise mux cells of the new `marking_banks`); a92e3ba maps them to gates.
 
 ## The project's own checks
 
