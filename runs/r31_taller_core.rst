@@ -124,7 +124,8 @@ that no repair on extracted parasitics has seen, and the port-register skew
 grew with the taps that moved off the SRAM pairs; neither was worked on in
 this run. After the run the pending rows were renewed with these figures,
 the stale output-setup row removed and a row added for the port skew; the
-whole run was not repeated.
+whole run was not repeated. ``signoff run --only slack,electrical`` with the
+renewed rows ended OPEN on both (04:28); ``clocks`` was not run again.
 
 Result
 ------

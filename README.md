@@ -50,7 +50,7 @@ What is open, each with a row in `signoff/pending`:
   - r25: the same repair with only its 1,014 nets routed again (`ROUTE_REPAIR=incremental`). The detailed route finished after four attempts, each ended by DRT-1231 on a pin of an untouched net until then, and took 2 hours; the extracted setup was -160.4 ps, because a slew buffer that the repair placed on placement estimates left a scan flop's output driving 46 µm of wire. Hold improved to +4.3 ps.
   - r26: local reset copies for the crossbars, the host and request slices and the verdict slices, and a port enable per pipe, in the RTL (commit 1737876). The clock stage reached -0.4 ps (r23: -93.9 ps), but global route overflowed over the park store's first SRAM pair (12,925, 11,342 of it on M6), with 1,719 nets across the pair against 1,380 in r23. The RTL went back to 5420498.
 - **Hold at FF** (-2.8 ps, 3 endpoints into bank 2's SRAM address pins) and **slew** (179 pins at SS, worst 0.410 ns, 57 at TT, 53 at FF), both on r31's detailed route without route repair; r23's repaired and re-routed design had 25 slew pins and -3.7 ps of hold, for 40 ps less setup.
-- **Port-register skew**: 52.4 ps (west) and 52.0 ps (east) at SS and 30.9 ps (east) at FF against the statement of work's 30 ps (`make skew-final`), and sign-off's own limit of 50 ps at SS (`clocks`, 52.5 ps). r23 had 38.9 and 33.8 ps at SS. These rows were added after r31's whole run, which therefore ended SIGNOFF FAIL, as did the stale row for output setup that r31 passes (removed); no whole run has been made with the rows as they stand.
+- **Port-register skew**: 52.4 ps (west) and 52.0 ps (east) at SS and 30.9 ps (east) at FF against the statement of work's 30 ps (`make skew-final`), and sign-off's own limit of 50 ps at SS (`clocks`, 52.5 ps). r23 had 38.9 and 33.8 ps at SS. These rows were added after r31's whole run, which therefore ended SIGNOFF FAIL, as did the stale row for output setup that r31 passes (removed); no whole run has been made with the rows as they stand; `signoff run --only slack,electrical` on r31 with them ended OPEN on both, and `clocks` has not been run again.
 - **ECOs**: see the table above. ECO 1 is routed on r28's base and its whole `signoff run` is OPEN (run e08): it fits its budget by request masking (98 cells added, was 3,397, and 4 moved) and routes clean, but its request mask puts a bank's clock-gate enable 18 ps behind the base's worst path (-121.5 ps at SS, 315 endpoints), which no repair within the budget has recovered yet. The delivered `eco` revision (ECO 2 on the routed `eco1`) first stopped in its route with 3 violations on a pinless net, then routed to 0 violations with such nets removed first (run e09), and ECO 2 on the base (`eco2`) has not been routed with the whole-cone patch; neither has a sign-off run, and `eco` has no hand-off views. Release 1.0 has not been made.
 - **ECO revisions of the mended RTL**: none laid out. The ECO rows in `signoff/pending` and the ECO table are of RTL 5420498 on r28's base (e08, e09). `make eco VARIANT=eco1`, `eco` and `eco2` on r31's base, their hand-off views and sign-off runs come next.
 
