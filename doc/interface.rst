@@ -469,9 +469,9 @@ segments are free again as the replay reads them, and those that an early
    * - rate
      - at most one beat every two cycles
      - one beat a cycle while ``rp_tready`` stays high, less one cycle when
-       parked beats start to arrive during the replay (see Requests that
-       meet). After ``rp_tready`` was low, ``rp_tvalid`` can be low for a
-       cycle.
+       parked beats arrive during the replay or in the two cycles before its
+       first beat (see Requests that meet). After ``rp_tready`` was low,
+       ``rp_tvalid`` can be low for a cycle.
 
 Beats past the payload's length or past its ``tlast`` are accepted and dropped,
 and so is a beat whose ``tid`` has no open ticket awaiting payload. A payload
@@ -510,8 +510,9 @@ Host port
 
 Bits not listed are ignored, and a message with another code in [127:124] is
 accepted and dropped. The port takes at most one message a cycle, in order,
-into a two-message intake. ``hp_ready`` falls when the intake is full. That
-happens while the message at its head waits for room in its bank's host queue
+and holds up to four, two in the register slice at its pins and two in the
+intake. ``hp_ready`` falls when it holds four. That happens while the message
+at the head of the intake waits for room in its bank's host queue
 or for one of four invalidation slots, and while other work of the host side
 goes first, such as the dirty mark of a fill or replay. A fill's dirty mark
 and host messages for its bank take turns for that bank's room.
@@ -549,7 +550,7 @@ The host must keep these rules. Progress rests on them.
    present, by a PAGE_READY that covers its pages, also when they were present
    already. One PAGE_READY may answer several requests.
 3. At most four INVALIDATEs are outstanding (sent and not yet completed by
-   INV_DONE). A fifth is taken into the intake and waits there for a slot,
+   INV_DONE). A fifth is taken and waits in the port for a slot,
    and it holds every message behind it, including the FILLs that the pending
    completions may be waiting for.
 4. Answering a FILL_REQ or PAGE_REQ must not wait for an INV_DONE, and taking
@@ -982,8 +983,8 @@ the case comes from.
    * - Park writes and replay reads at the store
      - Parked beats take the store first, at most one every two cycles, and
        replay reads use the other cycles. A replay can lose one cycle when
-       parked beats start to arrive during it, and then keeps one beat a
-       cycle.
+       parked beats arrive during it or in the two cycles before its first
+       beat, and then keeps one beat a cycle.
      - R15
    * - The host side and the pipes at one bank
      - As under Arbitration.

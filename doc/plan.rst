@@ -399,10 +399,11 @@ written into its half of the row, so no row is gathered. A replay reads one row
 (two beats) per access. Writes come at most every other cycle and take the
 SRAMs first, and replay reads use the cycles between them. The store therefore
 takes 16 bytes a cycle and replays 32 bytes a cycle. Writes keep a fixed
-parity, so when parked beats start to arrive on the parity of a running
-replay's reads, one read waits a cycle behind a write and ``rp_tvalid`` is low
-for that cycle. The reads then fall between the writes, and the replay keeps
-32 bytes a cycle.
+parity, and a replay's reads start before its first beat reaches ``rp_``. When
+parked beats arrive on the parity of the reads, during the replay or in the
+two cycles before its first beat, one read waits a cycle behind a write and
+``rp_tvalid`` is low for that cycle. The reads then fall between the writes,
+and the replay keeps 32 bytes a cycle.
 
 Clocks, resets and modes
 ------------------------
@@ -1076,8 +1077,8 @@ four pipes on one line.
 
 The park store takes a beat every other cycle (16 bytes a cycle) and replays
 32 bytes a cycle, so a 4,096-byte payload takes 256 cycles to park and 128 to
-replay, or 129 when parked beats start to arrive during the replay (see
-Memories).
+replay, or 129 when parked beats arrive during the replay or in the two
+cycles before its first beat (see Memories).
 
 Floorplan
 ---------
