@@ -1490,6 +1490,17 @@ the pointer enables by their values over the random patterns, from a model of
 the bank's request logic. It simulates the patched netlist against the ECO
 synthesis before it writes the patch.
 
+Synthesis does not always keep a pipe's request as a net. In the base of run
+r31, 12 of the 16 requests either have no net of their own or reach the grant
+on other paths as well, since the gates that read the slot's count also feed
+the host's grant directly. For such a pipe the count bits are masked instead,
+at every gate that reads them on the way to the grant: each of those gates is
+copied with its count inputs taken from masked bits, and the copy drives its
+net. Gates that feed only the count's own update keep the bare bits. The
+masked request for the hold is then built from the masked count and the
+bank's open term. A request net is used only where it cuts every path from
+the count to the grant, which the script checks on the netlist.
+
 Every grant passes the mask, so the mask's own delay adds to the bank's
 paths into the C stage, its clock gate and the SRAM address. The host term is
 therefore built from registers in every bank, even where synthesis has a net

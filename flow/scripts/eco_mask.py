@@ -36,6 +36,7 @@ HOST_SLOTS = 4
 HOST_INVAL_BIT = 61
 DONT_USE = ["*x1p*", "*xp*", "SDF*", "ICG*"]
 ENABLE_DEPTH = 6
+CONSTANT_NETS = {"1'b0", "1'b1", "1'h0", "1'h1"}
 
 
 def fanout(logic, nets):
@@ -56,6 +57,22 @@ def fanout(logic, nets):
                 if net and net not in reached:
                     reached.add(net)
                     pending.append(net)
+    return reached
+
+
+def reach_around(logic, nets, blocked):
+    """Nets that depend on the given nets through gates, on paths that pass no blocked net"""
+    reached = {logic.resolve(net) for net in nets}
+    pending = list(reached)
+    while pending:
+        for reader in logic._gate_readers.get(pending.pop(), []):
+            inst = logic.instances[reader]
+            for pin in logic.cells[inst.cell].outputs:
+                net = inst.pins.get(pin)
+                if net and net not in reached:
+                    reached.add(net)
+                    if net not in blocked:
+                        pending.append(net)
     return reached
 
 
@@ -279,7 +296,7 @@ def main():
         request = [any_of(f"g_pipe_slot[{pipe}].count_q", 2) & pipe_open for pipe in range(PIPES)]
         request.append(host_waiting & opened & (note_room | ~(fill | inval)) & (dirty_room | ~mark) & mask)
         return {
-            "prefix": prefix, "request": request, "inval": inval, "host_waiting": host_waiting,
+            "prefix": prefix, "request": request, "pipe_open": pipe_open, "inval": inval, "host_waiting": host_waiting,
             "level": [(q(f"levels_q[{2 * index + 1}]"), q(f"levels_q[{2 * index}]")) for index in range(PIPES + 1)],
             "last": [q(f"u_arb.last_q[{index}]") for index in range(PIPES + 1)],
             "read": read,
@@ -338,22 +355,88 @@ def main():
         copy = patch.cell(old.cell, {name: ref for name, (ref, _) in zip(cells[old.cell].inputs, inputs)}, values, stage)
         return build(wanted, [(copy, None)] + literals, values, stage, what)
 
+    fanout(base, set())
+    readers = base._gate_readers
+    net_endpoints = {}
+    for name, net in base.endpoints.items():
+        net_endpoints.setdefault(net, []).append(name)
+
+    def count_readers(prefix, pipe):
+        """A slot's count bits (their register outputs and the buffer and inverter copies), and
+        the gates reading them whose outputs reach more than the count's own update"""
+        bits = {}
+        for bit in range(2):
+            register = f"{prefix}g_pipe_slot[{pipe}].count_q[{bit}]"
+            if register not in qn:
+                raise SystemExit(f"eco_mask: no register {register}")
+            pending = [(qn[register], False)]
+            while pending:
+                net, true = pending.pop()
+                if net in bits:
+                    continue
+                bits[net] = (bit, true)
+                for reader in readers.get(net, []):
+                    inst = base.instances[reader]
+                    if len(cells[inst.cell].inputs) != 1 or not inst.pins.get("Y"):
+                        continue
+                    out = base.resolve(inst.pins["Y"])
+                    if sb[out] == sb[net]:
+                        pending.append((out, true))
+                    elif sb[out] == ~sb[net] & mask:
+                        pending.append((out, not true))
+        own = {base.endpoints[f"reg:{prefix}g_pipe_slot[{pipe}].count_q[{bit}]"] for bit in range(2)}
+        request_side = set()
+        for net in bits:
+            for reader in readers.get(net, []):
+                inst = base.instances[reader]
+                outputs = [base.resolve(inst.pins[pin]) for pin in cells[inst.cell].outputs if inst.pins.get(pin)]
+                if any(out in bits for out in outputs):
+                    continue
+                reach = fanout(base, set(outputs))
+                if any(reached in net_endpoints and reached not in own for reached in reach):
+                    if list(cells[inst.cell].outputs) != ["Y"]:
+                        raise SystemExit(f"eco_mask: {reader} reads a count bit on the way to the grant "
+                                         f"and has more than one output")
+                    request_side.add(reader)
+        return bits, sorted(request_side)
+
     # Requests: the root of each pipe's request net (its first net in the netlist, before any
-    # buffer or inverter copies), masked where the host's invalidation beats the pipe
+    # buffer or inverter copies), masked where the host's invalidation beats the pipe. Where
+    # synthesis folded a request into the arbiter's gates, so that no net carries it, the
+    # slot's count bits are masked instead at the gates that read them on the way to the
+    # grant. The count's own update keeps the bare bits.
     banks_found = {}
     targets = {}
+    folded = {}
     for bank in banks:
         signals = model(bank)
         roots = []
         for pipe in range(PIPES):
             value = signals["request"][pipe]
             candidates = [net for net in nets_of(value) if base.gate_of(net) is not None]
-            if not candidates:
-                raise SystemExit(f"eco_mask: bank {bank} has no net of pipe {pipe}'s request")
             downstream = set()
             for other in candidates:
                 downstream |= fanout(base, {other}) - {other}
             pipe_roots = [net for net in candidates if net not in downstream]
+            if pipe_roots:
+                # the roots must cut every path from the count to the grant
+                own = {base.endpoints[f"reg:{signals['prefix']}g_pipe_slot[{pipe}].count_q[{bit}]"] for bit in range(2)}
+                _, request_side = count_readers(signals["prefix"], pipe)
+                outputs = {base.resolve(base.instances[reader].pins["Y"]) for reader in request_side}
+                around = reach_around(base, outputs - set(pipe_roots), set(pipe_roots))
+                if any(net in net_endpoints and net not in own for net in around):
+                    print(f"eco_mask: bank {bank} pipe {pipe}: the count reaches the grant around the "
+                          f"request on {', '.join(pipe_roots)}")
+                    pipe_roots = []
+            if not pipe_roots:
+                folded[(bank, pipe)] = count_readers(signals["prefix"], pipe)
+                if not folded[(bank, pipe)][1]:
+                    raise SystemExit(f"eco_mask: bank {bank} has no net of pipe {pipe}'s request "
+                                     f"and no gate reading its count on the way to the grant")
+                for reader in folded[(bank, pipe)][1]:
+                    targets[base.resolve(base.instances[reader].pins["Y"])] = (bank, pipe)
+                roots.append([])
+                continue
             roots.append([(net, sb[net] == value) for net in pipe_roots])
             for net in pipe_roots:
                 targets[net] = (bank, pipe)
@@ -362,6 +445,7 @@ def main():
     changed_by_requests = fanout(base, set(targets))
     stage_requests = []
     overrides = {}
+    copies = []
     for bank in banks:
         signals, roots = banks_found[bank]["signals"], banks_found[bank]["roots"]
         avoid = changed_by_requests
@@ -409,6 +493,40 @@ def main():
             last = need(signals["last"][pipe], avoid, "a last grant")
             beaten = build(lambda sat_out, over: sat_out | (~over), [last, (above, None)], sb, stage_requests,
                            "the pipe beaten by the host")
+            if (bank, pipe) in folded:
+                bits, request_side = folded[(bank, pipe)]
+                made = {}
+
+                def masked_bit(bit, true):
+                    if (bit, true) not in made:
+                        pair = [None, None]
+                        for net, (other, polarity) in bits.items():
+                            if other == bit and pair[0 if polarity else 1] is None:
+                                pair[0 if polarity else 1] = patch.note(net)
+                        wanted = ((lambda count, term, beat: count & ~(term & beat)) if true else
+                                  (lambda count, term, beat: ~count | (term & beat)))
+                        made[(bit, true)] = build(wanted, [tuple(pair), (host_term, None), (beaten, None)],
+                                                  sb, stage_requests, "a masked count bit")
+                    return made[(bit, true)]
+
+                for reader in request_side:
+                    pins = {}
+                    for pin, net in base.input_nets(reader):
+                        if net is None or net in CONSTANT_NETS:
+                            raise SystemExit(f"eco_mask: {reader}/{pin} is tied or open")
+                        pins[pin] = masked_bit(*bits[net]) if net in bits else net
+                    copies.append((reader, pins))
+
+                # the masked request itself, for the hold
+                waiting = build(lambda low, high: low | high, [(masked_bit(0, True), None), (masked_bit(1, True), None)],
+                                sb, stage_requests, "a masked count")
+                request = build(lambda count, opened: count & opened,
+                                [(waiting, None), need(signals["pipe_open"], avoid, "the pipes' open term")],
+                                sb, stage_requests, "a masked request")
+                roots[pipe].append((request, True))
+                print(f"eco_mask: bank {bank} pipe {pipe}: request folded into the arbiter, count masked at "
+                      f"{', '.join(request_side)}")
+                continue
             for net, true in roots[pipe]:
                 if true:
                     new = replace(net, lambda old, term, beat: old & ~(term & beat),
@@ -419,8 +537,22 @@ def main():
                 overrides[net] = patch.values[new]
                 patch.records.append(f"drive {patch.ref(net)} {new}")
             print(f"eco_mask: bank {bank} pipe {pipe}: request on {', '.join(net for net, _ in roots[pipe])}")
-    reads_requests = {ref: net for ref, net in patch.reads.items()}
+    # The copies of the gates that read a folded request's count bits, in netlist order, so that a
+    # copy reading the output of another one sees its masked value. Such reads follow the mask
+    # and make no loop.
     masked = base.resimulate(sb, overrides)
+    before_copies = set(patch.reads)
+    rank = {name: number for number, name in enumerate(base.order())}
+    for reader, pins in sorted(copies, key=lambda copy: rank[copy[0]]):
+        inst = base.instances[reader]
+        pins = {pin: ref if ref.startswith("net:") else patch.note(ref) for pin, ref in pins.items()}
+        new = patch.cell(inst.cell, pins, masked, stage_requests)
+        out = base.resolve(inst.pins["Y"])
+        overrides[out] = patch.values[new]
+        patch.records.append(f"drive {patch.ref(out)} {new}")
+        masked = base.resimulate(masked, {out: overrides[out]})
+    copy_reads = set(patch.reads) - before_copies
+    reads_requests = {ref: net for ref, net in patch.reads.items()}
 
     # ECO grant to the host with an invalidation, for finding the pointer enables
     def host_wins(bank):
@@ -529,7 +661,7 @@ def main():
         left = []
         for pipe in range(PIPES):
             for net, true in banks_found[bank]["roots"][pipe][:1]:
-                ref = patch.note(net)
+                ref = net if net.startswith("net:") else patch.note(net)
                 left.append((ref, None) if true else (None, ref))
         hold_ref = (None, build(lambda *tables: ~tables[0] | functools.reduce(operator.or_, tables[1:]),
                                 [(banks_found[bank]["host_term"], None)] + left, masked, stage_enables, "the hold"))
@@ -545,7 +677,7 @@ def main():
     # no loop: the mask reads nothing that a request or enable feeds, the hold nothing that an
     # enable feeds
     for ref, net in reads_requests.items():
-        if net in changed_by_requests or net in changed_by_enables:
+        if net in changed_by_enables or net in changed_by_requests and ref not in copy_reads:
             raise SystemExit(f"eco_mask: the mask would read {ref}, which it changes")
     for ref, net in patch.reads.items():
         if net in changed_by_enables:
