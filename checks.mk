@@ -17,7 +17,7 @@ SIGNOFF_REV := $(if $(filter base,$(RTL_REV)),,-D variant=$(RTL_REV)) $(if $(fil
 SIGNOFF_JOBS ?=
 SIGNOFF_RTL = $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_REV) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
-.PHONY: test-unit bench mutants coverage fourstate fourstate-selftest early signoff-quick ci bench-eco bench-eco-selftest
+.PHONY: test-unit bench mutants coverage fourstate fourstate-selftest early signoff-quick ci bench-eco bench-eco-selftest rate-draws rate-draws-selftest
 
 include model/murphi/model.mk
 
@@ -52,6 +52,26 @@ bench-eco-selftest:
 		for log in $$folder/bench/run.*.log; do echo "$$log: $$(grep '^BENCH' $$log | tail -1)"; done; \
 	done
 	echo "bench-eco-selftest: PASS (the cases of each ECO failed on the base RTL)"
+
+# placements_per_ns of one workload window for seeds 1 to 40, at 4 and 8 banks; fails while the
+# lowest draw is below 1.33
+rate-draws:
+	$(PYTHON) scripts/rate_draws.py --out build/rate_draws
+
+# The check must fail on a run with a bench error and on a run that prints no placements_per_ns.
+RATE_DRAWS_BAD := build/rate_draws-selftest
+rate-draws-selftest:
+	rm -rf $(RATE_DRAWS_BAD)
+	mkdir -p $(RATE_DRAWS_BAD)
+	if $(PYTHON) scripts/rate_draws.py --out $(RATE_DRAWS_BAD)/runs --banks 4 --seeds 1 --plusarg +windows=0 \
+			> $(RATE_DRAWS_BAD)/no-window.log 2>&1; then \
+		echo "rate-draws-selftest: a run with a bench error passed"; exit 1; fi
+	grep "^RATE_DRAWS MISS .*+windows=0" $(RATE_DRAWS_BAD)/no-window.log
+	if $(PYTHON) scripts/rate_draws.py --out $(RATE_DRAWS_BAD)/runs --banks 4 --seeds 1 --plusarg +test=park \
+			> $(RATE_DRAWS_BAD)/other-test.log 2>&1; then \
+		echo "rate-draws-selftest: a run without the figure passed"; exit 1; fi
+	grep "^RATE_DRAWS MISS .*run reports test park" $(RATE_DRAWS_BAD)/other-test.log
+	echo "rate-draws-selftest: PASS (the check failed on both bad inputs)"
 
 # no control output is X or Z after reset (Icarus)
 fourstate:
@@ -110,7 +130,7 @@ signoff:
 	bash scripts/signoff_steps.sh "$(MAKE)" build/signoff-steps
 
 # CI: every step runs, each is counted, and the last line gives the totals
-CI_STEPS := bench bench-eco mutants coverage fourstate fourstate-selftest test-unit check-floorplan-selftest skew-selftest check-views-selftest handoff-trial handoff-trial-selftest flow-ci scan-shift-placed early
+CI_STEPS := bench bench-eco rate-draws-selftest mutants coverage fourstate fourstate-selftest test-unit check-floorplan-selftest skew-selftest check-views-selftest handoff-trial handoff-trial-selftest flow-ci scan-shift-placed early
 ci:
 	@mkdir -p build/ci
 	@passed=0; failed=0; \

@@ -815,8 +815,8 @@ every other cycle, so the four pipes sustain at most 2.0 placements per ns.
 The rate that the specification asks for is one placement every 3 cycles on
 each pipe, 1.33 per ns for the four. The testbench reports two figures from
 one sustained run (``workload``), which also gives the switching activity for
-power. The last column gives the values of the bench's ``workload`` run of
-sign-off run r28, with four banks.
+power from its first window. The last column gives the values of the bench's
+``workload`` run at four banks on RTL 2dc7607.
 
 .. list-table:: Figures measured by the testbench
    :header-rows: 1
@@ -838,9 +838,13 @@ sign-off run r28, with four banks.
        window. In the window one page, 32 pages ahead of a pipe, is
        invalidated every 1,250 cycles, the pipes in turn, so the walk faults
        and parks there. Every output port is ready, and the host answers each
-       FILL_REQ and PAGE_REQ 1 to 4 cycles after taking it.
+       FILL_REQ and PAGE_REQ 1 to 4 cycles after taking it. The figure is the
+       lowest of eight such windows in the run, each with its own draw of
+       lengths. Between two windows the walk goes on without invalidations
+       for at least 1,000 cycles, until every page is present and written
+       again.
      - at least 1.33
-     - 1.453
+     - 1.287, not met
    * - ``hit_latency_cycles``
      - the largest latency of an uncontended single-page hit (line cached,
        page present, block otherwise idle, ``vdN_ready`` high), counted in
@@ -851,6 +855,11 @@ sign-off run r28, with four banks.
 
 A testbench that samples at rising edges first sees ``vdN_valid`` high one
 edge after the one that loads it, and subtracts one.
+
+The rate goal is not met. Three of the eight windows of the ``workload`` run
+fall below 1.33, and single windows with seeds 1 to 40 give 1.301 to 1.464 at
+four banks and 1.339 to 1.603 at eight. The cause and the runs are given in
+"odp_tracker verification", section Placement rate.
 
 Two workloads check the rate when lookups concentrate on one bank. With one
 line per pipe and two pipes sharing a bank the rate stays at 1.33 per ns or

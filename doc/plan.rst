@@ -1068,12 +1068,14 @@ its grant.
      - 1.0
      - dirty log, one record a cycle
 
-The testbench measures these rates at four banks. In the bench's ``workload``
-run of sign-off run r28 the sustained walk that defines ``placements_per_ns``
-("odp_tracker interface", section Performance) gives 1.453 placements per ns,
-and one line per pipe gives 2.0. The
-``arbitration`` run of r28 gives 1.0 for three pipes into one bank and 1.0 for
-four pipes on one line.
+The testbench measures these rates at four banks. The sustained walk that
+defines ``placements_per_ns`` ("odp_tracker interface", section Performance)
+falls below 1.33 placements per ns in some draws of its lengths, where faults
+and parks pile up: the lowest of the eight windows of the bench's
+``workload`` run on RTL 2dc7607 is 1.287, and one window with seeds 1 to 40
+gives 1.301 to 1.464 ("odp_tracker verification", section Placement rate).
+One line per pipe gives 2.0 in the same run. The ``arbitration`` run of r28
+gives 1.0 for three pipes into one bank and 1.0 for four pipes on one line.
 
 The park store takes a beat every other cycle (16 bytes a cycle) and replays
 32 bytes a cycle, so a 4,096-byte payload takes 256 cycles to park and 128 to
@@ -1649,7 +1651,8 @@ banks, the later ones (runs r04, r05 and r08) at 4.
        verdict's run to the east edge and the judgement registered
    * - ``placements_per_ns``
      - 1.6 to 2.0, less the faults of the walk
-     - 1.453 at 4 banks, the bench's ``workload`` run of sign-off run r28
+     - 1.287 at 4 banks, the lowest of the eight windows of the bench's
+       ``workload`` run on RTL 2dc7607 (goal 1.33, not met)
    * - wires over the west bank pair
      - about 1,030 of 1,510 tracks at 4 banks
      - 916 nets, 56% of the tracks (r04); over the first park pair 1,287

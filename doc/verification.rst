@@ -83,10 +83,14 @@ line when it ends.
      - Covers
      - Rows and rules
    * - ``+test=workload``
-     - ``rate_walking_lines``: 10,000 cycles with every ``plN_valid`` high,
-       each pipe walking four lines of its own, pages written once before,
-       the host unmapping a page far ahead every 1,250 cycles. Prints
-       ``placements_per_ns`` and the window for power. ``rate_line_per_pipe``:
+     - ``rate_walking_lines``: eight windows of 10,000 cycles with every
+       ``plN_valid`` high, each pipe walking four lines of its own, pages
+       written once before, the host unmapping a page far ahead every 1,250
+       cycles. Between windows the walk goes on without unmapping for at
+       least 1,000 cycles, until every page is present and written again.
+       Prints each window's rate, ``placements_per_ns`` as the lowest, and
+       the first window for power (``+windows=N`` sets the count).
+       ``rate_line_per_pipe``:
        one line per pipe, pipes 2 and 3 in one bank. Then uncontended hits for
        ``hit_latency_cycles``, and a tail with every output held back.
      - R9, Performance
@@ -212,7 +216,7 @@ Figures
      - Measured in
      - Check
    * - ``placements_per_ns``
-     - ``workload``, walking lines
+     - ``workload``, walking lines, lowest of eight windows
      - at least 1.33
    * - ``line_per_pipe_placements_per_ns``
      - ``workload``, one line per pipe
@@ -221,7 +225,7 @@ Figures
      - ``workload``, twelve single-page hits
      - at most 12
    * - ``window_start_ns``, ``window_end_ns``
-     - ``workload``, the measured window
+     - ``workload``, the first measured window
      - power window
    * - ``one_line_placements_per_ns``
      - ``arbitration``
@@ -240,8 +244,12 @@ Results
 -------
 
 On the current RTL (``NUM_BANKS`` = 4) all eleven runs pass in the sign-off's
-bench check, and their simulations take about 10 s together on a shared
-machine. The ECO revisions are under ECO revisions below.
+bench check. The ``workload`` run reports a rate below the goal, as described
+under Placement rate below. The rate is no bench error, so that gate-level
+runs and mutants still judge every other check of the run, and the sign-off's
+goals check judges the figure. The simulations take about 17 s together on a
+shared machine, 8.4 s of them in the ``workload`` run (97 us simulated). The
+ECO revisions are under ECO revisions below.
 
 The first runs found two faults, both in the invalidation completion, and the RTL
 now counts placements and verdicts at the ports to fix them. An INV_DONE left
@@ -264,7 +272,7 @@ verdict slices were added, before a verdict that waited on its port for
      - Value
      - Goal
    * - ``placements_per_ns``
-     - 1.453
+     - 1.287, not met
      - at least 1.33
    * - ``line_per_pipe_placements_per_ns``
      - 2.00
@@ -290,6 +298,87 @@ least one run: an arbiter without the sit-out, an invalidation that keeps
 dirty bits, all-ones ``tkeep`` on replays, and a pipe that ignores the held
 filter.
 
+Placement rate
+~~~~~~~~~~~~~~
+
+The rate over one window depends on the draw of lengths, so the ``workload``
+run measures eight windows and takes the lowest. At four banks the windows
+give these rates, with the PARK and NAK verdicts counted in each from a
+``+trace`` of the same run.
+
+.. list-table:: Windows of the ``workload`` run, four banks
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Window
+     - Placements per ns
+     - PARK
+     - NAK
+   * - 1
+     - 1.453
+     - 142
+     - 59
+   * - 2
+     - 1.346
+     - 170
+     - 101
+   * - 3
+     - 1.379
+     - 145
+     - 75
+   * - 4
+     - 1.287
+     - 165
+     - 113
+   * - 5
+     - 1.346
+     - 147
+     - 94
+   * - 6
+     - 1.443
+     - 147
+     - 57
+   * - 7
+     - 1.318
+     - 149
+     - 70
+   * - 8
+     - 1.303
+     - 172
+     - 101
+
+``make rate-draws`` runs the same walk for one window with seeds 1 to 40, at
+four banks and at eight. The seed sets the draw of lengths (and the phase of
+``hclk``).
+
+.. list-table:: ``placements_per_ns`` of one window, seeds 1 to 40
+   :header-rows: 1
+   :widths: 16 16 16 16 36
+
+   * - Banks
+     - Lowest
+     - Median
+     - Highest
+     - Draws below 1.33
+   * - 4
+     - 1.301
+     - 1.383
+     - 1.464
+     - 2 (seeds 7 and 34)
+   * - 8
+     - 1.339
+     - 1.410
+     - 1.603
+     - 0
+
+The goal of at least 1.33 is therefore not met, and ``make rate-draws`` fails
+on it. The rate is lost where the walk faults. NAK verdicts are most frequent in the slowest windows (113 and 101
+at 1.287 and 1.303, against 57 and 59 at 1.443 and 1.453). Each
+invalidated page makes the next placement of its pipe fault and park, and
+placements that cover a page of an open ticket park behind it. A placement on
+a page that the held filter flags waits for a decision, and the decision unit
+takes five cycles for each one.
+
 Coverage and the project's own checks
 -------------------------------------
 
@@ -306,6 +395,18 @@ unpacked array of packed structs, which the RTL uses). Data inputs are left X,
 and after both resets the 18 control outputs must be 0 or 1 before every clock
 edge for 600 core cycles. It passes; its self-test fails it on a slice whose
 valid flop has lost its reset and on a machine without Icarus.
+
+``make rate-draws`` builds the bench at four banks and at eight, and runs
+``+test=workload +windows=1`` for seeds 1 to 40, four at a time, in about
+4 minutes. The bench sets no parameter of the design, so the eight-bank build
+reads a copy of the top whose ``NUM_BANKS`` default is 8. Every run must print
+its figure and end with BENCH PASS and no error. The
+lowest, median and highest figure and the draws below 1.33 go to
+``build/rate_draws/report.txt``, and the check fails when a run cannot be
+judged or the lowest figure is below 1.33. It fails on the current RTL. It
+also failed on a run asked for no window (``+windows=0``) and on a run of
+another test (``make rate-draws-selftest``). The bench's own check between windows failed when a window was
+started 300 cycles after an unmapping without the walk, in a copy of the bench.
 
 ``make scan-shift`` traces the eight chains of a gate netlist from each
 ``scan_in`` to its ``scan_out`` and flushes a walking one and random bits
