@@ -3,7 +3,7 @@ odp_tracker-base,bench_hit_latency_cycles,9
 odp_tracker-base,bench_line_per_pipe_placements_per_ns,2
 odp_tracker-base,bench_one_line_placements_per_ns,1.011
 odp_tracker-base,bench_park_write_beats_per_cycle,0.517
-odp_tracker-base,bench_placements_per_ns,1.453
+odp_tracker-base,bench_placements_per_ns,1.287
 odp_tracker-base,bench_replay_beats_per_cycle,0.977
 odp_tracker-base,bench_three_pipes_one_bank_placements_per_ns,1.006
 odp_tracker-base,bench_window_end_ns,11946
@@ -16,7 +16,7 @@ odp_tracker-base,exceptions,12
 odp_tracker-base,hold_slack_ns,-0.002807
 odp_tracker-base,max_delays_ns,15
 odp_tracker-base,period_ns,1
-odp_tracker-base,power_mw,92.4229
+odp_tracker-base,power_mw,93.942
 odp_tracker-base,setup_slack_ns,-0.060844
 odp_tracker-base,synth_cells,108369
 odp_tracker-base,timed_endpoints,102572
