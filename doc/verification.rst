@@ -107,7 +107,10 @@ line when it ends.
        the ninth verdict held), ``inval_fifth_waits`` (four completions held
        by ``vd1_ready`` and a fifth INVALIDATE behind them),
        ``inval_replay_release``, ``inval_fill_race`` (the INVALIDATE before
-       and after the FILL), ``inval_parked_page``,
+       and after the FILL), ``inval_fill_every_entry`` (sixteen cold lines
+       miss one after another, so each holds a miss entry, and in four rounds
+       four of them are invalidated while every fill is held, the fills then
+       carrying bits read before the INVALIDATEs), ``inval_parked_page``,
        ``inval_incomplete_payload``, ``inval_pending_decision``,
        ``inval_clears_dirty``, ``inval_fence_own_record`` (a fence that
        reaches dirty-chain hop 1 from upstream behind a record of bank 1,
@@ -159,7 +162,14 @@ line when it ends.
        records up to a full chain, and then the fill arrives, so its MARK
        waits in the last bank's host queue while a bank 0 line is
        invalidated. The log lets out only the older writes' records, and the
-       INV_DONE must wait for the MARK's record. ``dirty_chain_share``:
+       INV_DONE must wait for the MARK's record. ``inval_fence_replay_mark``:
+       the same with a ticket on a line of the last bank, released by the last
+       of three PAGE_READYs that fill that bank's host queue behind the held
+       MARK. The ticket's own MARK cannot enter the queue, its replay ends,
+       and then four INVALIDATEs of the bank 0 line take the four
+       invalidation slots. The log lets out the fill's record too and holds
+       the replay's, which every INV_DONE must follow.
+       ``dirty_chain_share``:
        three pipes write clean pages of bank 1 lines without pause while
        ``dl_ready`` is high every third cycle, and pipe 3 writes twelve clean
        pages of a bank 0 line. Every bank 0 write must get its verdict within
@@ -247,9 +257,11 @@ On the current RTL (``NUM_BANKS`` = 4) all eleven runs pass in the sign-off's
 bench check. The ``workload`` run reports a rate below the goal, as described
 under Placement rate below. The rate is no bench error, so that gate-level
 runs and mutants still judge every other check of the run, and the sign-off's
-goals check judges the figure. The simulations take about 17 s together on a
-shared machine, 8.4 s of them in the ``workload`` run (97 us simulated). The
-ECO revisions are under ECO revisions below.
+goals check judges the figure. The simulations take about 15 s together on a
+shared machine, 7.3 s of them in the ``workload`` run (97 us simulated), when
+the eleven runs of the sign-off's bench build are run one after another.
+``inval_fill_every_entry`` and ``inval_fence_replay_mark`` add about 1,900
+and 4,500 cycles, some 0.4 s. The ECO revisions are under ECO revisions below.
 
 The first runs found two faults, both in the invalidation completion, and the RTL
 now counts placements and verdicts at the ports to fix them. An INV_DONE left
@@ -435,7 +447,11 @@ RTL with the fence markers sent to hop 0, and then also held behind queued
 host operations. The second of these drew the same four survivors, and none
 of its mutants fell in the new hold, which the ``odp_bank`` unit bench covers.
 The current RTL drew three survivors, and with ``dirty_chain_share`` and
-``ready_at_split_open`` the same draw leaves two, both explained below.
+``ready_at_split_open`` the same draw leaves two, both explained below. With
+the early gate enables the draw left four in CI's sign-off report: the same
+two, the mark gate of miss entry 8 and the wait of one invalidation slot for
+the park MARK register. ``inval_fill_every_entry`` and
+``inval_fence_replay_mark`` answer the last two, as the last two rows show.
 
 .. list-table:: Mutant check, figures from the sign-off report
    :header-rows: 1
@@ -477,6 +493,15 @@ The current RTL drew three survivors, and with ``dirty_chain_share`` and
      - 29 of 30 (96.7 %)
      - 18 of 20 (90 %)
      - 3
+   * - with ``inval_fill_every_entry``, and ``inval_fence_replay_mark`` with
+       one INVALIDATE
+     - 29 of 30 (96.7 %)
+     - 18 of 20 (90 %), 1 proved equivalent
+     - 3
+   * - with ``inval_fence_replay_mark`` in all four slots
+     - 29 of 30 (96.7 %)
+     - 19 of 20 (95 %), 1 proved equivalent
+     - 2
 
 .. list-table:: Survivors and their answers
    :header-rows: 1
@@ -531,16 +556,48 @@ The current RTL drew three survivors, and with ``dirty_chain_share`` and
        is requested
      - A FILL installs pages that a PAGE_READY or INVALIDATE accepted before
        it should have changed
-     - ``fill_marks_every_entry`` in the ``odp_miss`` unit bench
+     - ``inval_fill_every_entry``, and ``fill_marks_every_entry`` in the
+       ``odp_miss`` unit bench
+   * - An invalidation slot drains without waiting for a park MARK that has
+       no room in its bank's host queue
+     - An INV_DONE ahead of the record of a replay that started before the
+       INVALIDATE
+     - ``inval_fence_replay_mark``
 
-The mark gate survivor came with the early gate enables. No run of the
-top-level bench has a PAGE_READY or INVALIDATE meet miss entry 8 while it is
-requested, where the mutant would show. The unit bench case fills
-all sixteen entries, sends a PAGE_READY to each while entries 8 to 15 are still
-allocated and an INVALIDATE while all are requested, and checks every FILL's
-present bits. It fails on a copy of the RTL with this mutant, and with the
-same mutant on an allocated entry. The sign-off mutant check runs only the
-top-level bench, so the mutant still counts there as a survivor.
+The mark gate survivor came with the early gate enables. The unit bench case
+fills all sixteen entries, sends a PAGE_READY to each while entries 8 to 15
+are still allocated and an INVALIDATE while all are requested, and checks
+every FILL's present bits. It fails on a copy of the RTL with this mutant, and
+with the same mutant on an allocated entry. The sign-off mutant check runs
+only the top-level bench, so ``inval_fill_every_entry`` now drives the same
+meeting at the ports. The lines miss one at a time, each after the FILL_REQ
+of the one before, so the order of the misses is the order in which the
+entries are taken. On the mutant the INVALIDATE of the ninth line does not
+reach its entry, the stale FILL installs page 5 present, and the placement
+on it after the INV_DONE gets WRITE.
+
+.. code-block:: text
+
+   ERROR at cycle 6188: pipe 0 seq 19 (desc 1e0000065d50000800000050): WRITE
+   but page 1e0000065d5 is unmapped in the host's table
+
+An invalidation slot waits for the park MARK register as well as for the
+busy tickets and the fill MARKs. A replay starts once its MARK is in that
+register, and the MARK waits there while its bank's host queue is full, so the
+replay can end before the MARK has even reached the bank. Without the wait the
+fence leaves first, and the hop no longer holds it, because the MARK is not
+yet among the host operations queued at the hop. ``inval_fence_replay_mark``
+builds this with a fill MARK that has no room for its record at the head of
+the last bank's host queue, and three PAGE_READYs behind it. The drawn mutant
+drops the wait in the term of slot 2 alone, so the case takes all four slots
+with four INVALIDATEs. A first form with one INVALIDATE used only slot 0 and
+missed it. On copies of the RTL without the wait in any one slot the
+INV_DONE of that slot left while the log held the replay's record.
+
+.. code-block:: text
+
+   ERROR at cycle 21600: invalidation 69 (taken at cycle 21429) completes
+   before the dirty record of page 1f0000058b5, written at cycle 21420
 
 The other survivors stay, because no legal input makes them visible, or none
 that the specification constrains. Pipe 3's decision fields are read only in the
@@ -791,9 +848,10 @@ in flight as a possible ticket, so under heavy traffic it accepts almost any
 NAK, and the directed store-full cases carry the real check. The arbitration
 is seen only through writes that set dirty bits, with the host's grants
 inferred from gaps. An output's data is checked only while its valid is high,
-since the specification leaves it free otherwise. A replay's MARK held in
-another bank's host queue is not driven at the top, only a fill's, since the
-bank treats both alike. Scan and gate-level behaviour are not covered here.
+since the specification leaves it free otherwise. A replay's MARK is driven
+at the top only while it waits for room in its bank's host queue, and a MARK
+held in that queue only for a fill, since the bank treats both alike. Scan
+and gate-level behaviour are not covered here.
 ``inval_first`` places an INVALIDATE's grant by the verdicts of the lookups on
 its pages, and its sweep rests on the host message's path to the bank taking
 the same time in every round, which the bench can only see through the

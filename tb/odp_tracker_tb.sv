@@ -12,6 +12,7 @@ module odp_tracker_tb;
   localparam int CORE_OPEN_EDGES = 260;
   localparam int AHB_RESET_EDGES = 3;
   localparam int HIT_LATENCY_LIMIT = 12;
+  localparam int MISS_ENTRIES = 16;
 
   // register writes, counts and IRQ_STATUS cross within 1 us
   localparam int CROSSING_CYCLES = 1000;
@@ -1569,14 +1570,24 @@ module odp_tracker_tb;
   // chain behind a held log, so once the fill arrives its MARK finds no room for
   // its record. The INV_DONE must follow that record, since the fill's placement
   // was accepted before the INVALIDATE. chain_full is set once the writes stall.
-  task automatic fence_mark_round(input int count, inout bit chain_full);
+  //
+  // With replay_mark, a ticket on a line of the last bank is released behind the
+  // held MARK, by the last of three PAGE_READYs that fill that bank's host queue,
+  // so the ticket's own MARK cannot enter the queue yet. Its replay runs to the end,
+  // and then four INVALIDATEs of the bank 0 line take the four invalidation slots.
+  // The log also lets out the fill's record and then holds the replay's, which
+  // every INV_DONE must follow as well.
+  task automatic fence_mark_round(input int count, input bit replay_mark, inout bit chain_full);
     logic [39:0] written [2];
     logic [39:0] filled;
     logic [39:0] invalidated;
+    logic [39:0] parked;
+    logic [43:0] parked_page;
     int last_bank;
     int fill_tag;
+    int ticket_tag;
     int tags [$];
-    int id;
+    int ids [$];
     int waited;
     bit all_decided;
     last_bank = num_banks - 1;
@@ -1591,7 +1602,20 @@ module odp_tracker_tb;
     void'(place(1, page_in_line(written[0], 15), 0, 64));
     void'(place(2, page_in_line(written[1], 15), 0, 64));
     void'(place(3, page_in_line(invalidated, 15), 0, 64));
+    if (replay_mark) begin
+      parked = fresh_line(last_bank, 31);
+      parked_page = page_in_line(parked, 5);
+      preload_line(parked, 16'hFFDF);
+      void'(place(0, page_in_line(parked, 15), 0, 64));
+    end
     wait_idle(2000, "warming for a held MARK");
+
+    // the ticket, its page held
+    if (replay_mark) begin
+      hold_page[parked_page] = 1;
+      ticket_tag = place(0, parked_page, 0, 64);
+      expect_kind(ticket_tag, KIND_PARK, "ticket on the last bank");
+    end
 
     // a write that misses, its fill kept back
     hold_line[filled] = 1;
@@ -1613,6 +1637,7 @@ module odp_tracker_tb;
     if (!all_decided) begin
       chain_full = 1;
       hold_line.delete(filled);
+      if (replay_mark) hold_page.delete(parked_page);
       dl_hold = 0;
       wait_idle(3000, "dirty chain full");
       return;
@@ -1622,16 +1647,29 @@ module odp_tracker_tb;
     hold_line.delete(filled);
     expect_kind(fill_tag, KIND_WRITE, "write answered by the fill");
     cycles(20);
-    id = send_invalidate(invalidated, 16'h0008);
+    if (replay_mark) begin
+      send_ready(written[0], 16'h0001);
+      send_ready(written[1], 16'h0001);
+      hold_page.delete(parked_page);
+      send_ready(parked, 16'h0020);
+      wait_replay(ticket_tag, 300, "replay released behind a held MARK");
+      cycles(4);
+      for (int page = 0; page < 4; page++) ids.push_back(send_invalidate(invalidated, 16'd1 << page));
+    end
+    else begin
+      ids.push_back(send_invalidate(invalidated, 16'h0008));
+    end
     wait_host_sent(200);
     cycles(150);
-    if (!model.invalidation_pending(id)) model.error("invalidation completed while a MARK record waited for dl_ready");
-    dl_budget = count;
+    foreach (ids[index]) begin
+      if (!model.invalidation_pending(ids[index])) model.error("invalidation completed while a MARK record waited for dl_ready");
+    end
+    dl_budget = replay_mark ? count + 1 : count;
     dl_hold = 0;
     cycles(100);
     dl_budget = -1;
-    wait_invalidation(id, 2000, "fence and a MARK of another bank");
-    send_ready(invalidated, 16'h0008);
+    foreach (ids[index]) wait_invalidation(ids[index], 2000, "fence and a MARK of another bank");
+    send_ready(invalidated, replay_mark ? 16'h000F : 16'h0008);
     wait_idle(3000, $sformatf("held MARK with %0d records ahead", count));
   endtask
 
@@ -1853,15 +1891,58 @@ module odp_tracker_tb;
     case_done("inval_fence_upstream");
 
     chain_full = 0;
-    for (int count = 6; count <= 24 && !chain_full; count++) fence_mark_round(count, chain_full);
+    for (int count = 6; count <= 24 && !chain_full; count++) fence_mark_round(count, 0, chain_full);
     if (!chain_full) model.error("the dirty chain took 24 records behind a held log, so no MARK was held");
     case_done("inval_fence_held_mark");
+
+    chain_full = 0;
+    for (int count = 6; count <= 24 && !chain_full; count++) fence_mark_round(count, 1, chain_full);
+    if (!chain_full) model.error("the dirty chain took 24 records behind a held log, so no replay MARK was held");
+    case_done("inval_fence_replay_mark");
 
     dirty_chain_share();
     case_done("dirty_chain_share");
 
     inval_fill_order(0);
     inval_fill_order(1);
+  endtask
+
+  // Sixteen cold lines miss one after another, each when the FILL_REQ of the one
+  // before has left, so that every miss entry holds one of them. Four of the lines
+  // are invalidated while all sixteen fills are held, and the fills then carry bits
+  // read before the INVALIDATEs. The invalidated pages must be installed absent. The
+  // four rounds invalidate the lines that missed in turn, four at a time.
+  task automatic inval_fill_entries(input int round);
+    logic [39:0] lines [MISS_ENTRIES];
+    int tags [MISS_ENTRIES];
+    int ids [4];
+    int faults [4];
+    for (int index = 0; index < MISS_ENTRIES; index++) begin
+      lines[index] = fresh_line(index % num_banks, 30);
+      preload_line(lines[index], 16'hFFFF);
+      hold_line[lines[index]] = 1;
+      tags[index] = place(index % 4, page_in_line(lines[index], 1), 0, 256);
+      wait_fill_request(lines[index], 500, "miss entries held by their fills");
+    end
+
+    for (int index = 0; index < 4; index++) ids[index] = send_invalidate(lines[4 * round + index], 16'h0020);
+    for (int index = 0; index < MISS_ENTRIES; index++) begin
+      hold_line.delete(lines[index]);
+      send_stale_fill(lines[index], 16'hFFFF);
+    end
+    foreach (tags[index]) expect_kind(tags[index], KIND_WRITE, "miss answered by a held fill");
+    foreach (ids[index]) wait_invalidation(ids[index], 2000, "invalidation of a line with a held fill");
+
+    for (int index = 0; index < 4; index++) begin
+      hold_page[page_in_line(lines[4 * round + index], 5)] = 1;
+      faults[index] = place(index, page_in_line(lines[4 * round + index], 5), 0, 256);
+    end
+    for (int index = 0; index < 4; index++) begin
+      expect_fault(faults[index], 2'b01, $sformatf("page invalidated under the fill of miss %0d of %0d", 4 * round + index + 1,
+                                                   MISS_ENTRIES));
+      hold_page.delete(page_in_line(lines[4 * round + index], 5));
+    end
+    wait_idle(3000, "after the held fills");
   endtask
 
   task automatic test_invalidation();
@@ -2018,6 +2099,9 @@ module odp_tracker_tb;
     hold_page.delete(page_in_line(cold, 8));
     wait_idle(3000, "after the fill and invalidation");
     case_done("inval_fill_race");
+
+    for (int round = 0; round < MISS_ENTRIES / 4; round++) inval_fill_entries(round);
+    case_done("inval_fill_every_entry");
 
     // a present page of a parked placement is invalidated before the replay
     cold = fresh_line(7 % num_banks, 8);
