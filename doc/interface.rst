@@ -816,7 +816,8 @@ The rate that the specification asks for is one placement every 3 cycles on
 each pipe, 1.33 per ns for the four. The testbench reports two figures from
 one sustained run (``workload``), which also gives the switching activity for
 power from its first window. The last column gives the values of the bench's
-``workload`` run at four banks on RTL 2dc7607.
+``workload`` run at four banks in the second whole sign-off run of r31 (RTL
+2dc7607).
 
 .. list-table:: Figures measured by the testbench
    :header-rows: 1

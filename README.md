@@ -4,7 +4,7 @@
 
 ![Routed layout of run r31, M5 to M7](runs/routed.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The RTL at this commit mends three defects found after layout: an INV_DONE could leave before the dirty record of an older write that a later FILL answered (commit ce96359), a host that refills a bank's host queue at every freed slot could keep a fill's dirty mark, and with it that INV_DONE, out for as long as it went on (2dc7607), and a core reset could change the counter snapshot while the AHB side was taking it (bc1f82b). The base revision of this RTL is laid out in run r31 (`runs/r31_taller_core.rst`): run r29 had overflowed in global route over the park store's first SRAM pair, so the core is now 637.686 x 93.42 um at the same die area, with a 9.42 um channel, and the global router counts every M5 to M7 track; r31 routed to 0 violations with the detailed route final (`ROUTE_REPAIR=none`). Its whole `signoff run` (`--record`) ended SIGNOFF FAIL: setup -60.8 ps, hold -2.8 ps and slew are open rows, but the port skew of `clocks` (52.5 ps against 50) had no row and the row for output setup, which now passes, was stale; both rows are mended in `signoff/pending` since, without a second whole run, which would then end OPEN on slack, electrical and clocks. The ECO revisions have not been laid out on this RTL: their figures below are of RTL 5420498 on the bases of runs r23 and r28 (runs e08 and e09), and `eco` and `eco2` have had no sign-off run and have no rows. Base figures come from the `signoff run` of r31 unless the last column names another run.
+The design is **not signed off**, and release 1.0 has not been made. The RTL at this commit mends three defects found after layout: an INV_DONE could leave before the dirty record of an older write that a later FILL answered (commit ce96359), a host that refills a bank's host queue at every freed slot could keep a fill's dirty mark, and with it that INV_DONE, out for as long as it went on (2dc7607), and a core reset could change the counter snapshot while the AHB side was taking it (bc1f82b). The base revision of this RTL is laid out in run r31 (`runs/r31_taller_core.rst`): run r29 had overflowed in global route over the park store's first SRAM pair, so the core is now 637.686 x 93.42 um at the same die area, with a 9.42 um channel, and the global router counts every M5 to M7 track; r31 routed to 0 violations with the detailed route final (`ROUTE_REPAIR=none`). Its second whole `signoff run` (`--record`, with the bench that judges the placement rate over eight windows) ended SIGNOFF FAIL only because the pending row of the port skew had no blank between its key and its reason; with the row mended, `signoff run --only clocks` ends OPEN, so the base is open on slack (setup -60.8 ps, hold -2.8 ps), electrical (slew), clocks (port skew 52.5 ps) and goals (placement rate 1.287 against 1.33). The sustained placement rate misses its goal: the bench now takes the lowest of eight windows of the workload walk, and `make rate-draws` gives 1.301 to 1.464 over 40 draws at four banks (`runs/rate_draws.rst`). The ECO revisions are not yet laid out on this RTL (run e10, `runs/e10_ecos_on_r31.rst`): ECO 1's patch needed a change in `eco_mask.py`, since synthesis of r31 keeps no request net for 8 of the 16 pipes, and now fits in 170 of the 200 cells that the goal allows; its detailed route on r31's base had not finished when this commit was made, `eco` (ECO 2 on the routed `eco1`) has not started, and ECO 2's route on the base was stopped in its second pass. The ECO table and the ECO rows of `signoff/pending` are therefore still of RTL 5420498 on the bases of runs r23 and r28 (runs e08 and e09), apart from the rows of the placement-rate goal and of eco1's port skew, which the bench and the frozen clock tree give alike. Base figures come from the second whole `signoff run` of r31 unless the last column names another run.
 
 ## Targets and measured results
 
@@ -12,7 +12,7 @@ The design is **not signed off**, and release 1.0 has not been made. The RTL at 
 
 | Target (statement of work) | Limit | Measured | Run |
 |---|---|---|---|
-| Placements per ns, sustained, four pipes | at least 1.33 | 1.453 | bench `workload`, `signoff run` of r31 (`runs/signoff.csv`) |
+| Placements per ns, sustained, four pipes | at least 1.33 | 1.287, not met: the lowest of the workload run's eight windows (1.453 in the first); one window over seeds 1 to 40 gives 1.301 to 1.464 at four banks and 1.339 to 1.603 at eight | bench `workload`, `signoff run` of r31 (`runs/signoff.csv`); `make rate-draws` (`runs/rate_draws.rst`) |
 | Uncontended hit latency | at most 12 cycles | 9 cycles | bench `workload`, `signoff run` of r31 |
 | Core clock, `func`, extracted, SS | setup and hold slack >= 0 | setup -60.8 ps (169 of 50,652 endpoints, -2.21 ns in all, led by the synchronous reset from `u_core_reset.rst_q` into the crossbars); output setup met (r23: -46.6 ps at `pl1_ready`); hold met | r31, `signoff run` (slack) |
 | Core clock, `func`, TT and FF | setup and hold slack >= 0 | setup met at TT and FF, hold met at TT; hold -2.8 ps at FF (3 endpoints, bank 2's `init_set_q[1]` into its SRAM's `addr_in[1]`) | r31, `signoff run` (slack) |
@@ -24,12 +24,12 @@ The design is **not signed off**, and release 1.0 has not been made. The RTL at 
 | DRC and LVS | clean | judged DRC rules pass; LVS passes | r31, `signoff run` (drc, lvs) |
 | RTL against the final netlist | every point proven | passes (73,389 compare points, 4 of them on 20,000 random cycles), `equiv` and `gatesim` pass too | r31, `signoff run` (rtl, equiv, gatesim) |
 | Scan | 8 chains, 7 on `core_clk` and 1 on `ahb_clk` | 8 chains, 23,887 flops, a pattern flushed through each on the final netlist | r31, `make scan-shift` |
-| Cells | about 50,000 planned, 100,000 ceiling | 108,369 from synthesis, 111,289 in the final netlist, cell area 17,948 um2, 92.4 mW (see the plan, "Cell count") | r31 |
+| Cells | about 50,000 planned, 100,000 ceiling | 108,369 from synthesis, 111,289 in the final netlist, cell area 17,948 um2, 93.9 mW in the workload run's first window (see the plan, "Cell count") | r31 |
 | SLVT share of cells | at most 25% | 5.7% in the final netlist | r31, `scripts/slvt_share.py` |
 | Starting utilization | 46% | 47.7% placed | r31, `make check-floorplan` |
 | Outline | about 7:1, long axis east-west; die at most 62,751 um2 | core 637.686 x 93.42 um (6.8:1), die 642.006 x 97.74 um (62,749.7 um2), since run r31; 667.386 x 89.1 um (7.5:1) before, in r23 | `flow/odp_tracker/config.mk` |
 | Static IR drop | under 3% per rail | VDD 0.74% (5.2 mV of 0.70 V), VSS 0.76%, fed over the rails' 59 M7 pin shapes | r31, `signoff run` (ir) |
-| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants killed | pass; 4 mutants survive (in `odp_park`, `odp_miss_table`, `odp_pipe` and `odp_miss_inval`), listed under weaknesses | r31, `signoff run` (coverage, mutants) |
+| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants killed | pass; 4 mutants survive in r31's run, 2 with the bench's two new cases (29 of 30 and 19 of 20 caught), listed under weaknesses | r31, `signoff run` (coverage, mutants); `signoff run --only design,bench,mutants` with the new cases |
 
 ### ECO revisions
 
@@ -41,7 +41,7 @@ The design is **not signed off**, and release 1.0 has not been made. The RTL at 
 
 ## Status
 
-What passes on run r31 (RTL 2dc7607): in the whole `signoff run` lock, rebuilt (the committed views, made from r31 by `make handoff`), size, structure, placement, design, grid, bench, crossings, equiv, coverage, macros, gatesim, parasitics, corners, lvs, mutants, power, ir, drc, routing, rtl, exceptions, constrained, sdc and goals passed, and antenna had nothing to judge (the kit has no antenna rules). `make handoff` passed `check-views` and the trial top on r31's views. The own checks scan shift, four-state, SLVT share and floorplan pass on its final database and netlist.
+What passes on run r31 (RTL 2dc7607): in its second whole `signoff run` (2 h 46 min, beside the ECO routes) lock, rebuilt (the committed views, made from r31 by `make handoff`), size, structure, placement, design, grid, bench, crossings, equiv, coverage, macros, gatesim, parasitics, corners, lvs, mutants, power, ir, drc, routing, rtl, exceptions, constrained and sdc passed, and antenna had nothing to judge (the kit has no antenna rules). `make handoff` passed `check-views` and the trial top on r31's views. The own checks scan shift, four-state, SLVT share and floorplan pass on its final database and netlist.
 
 What is open, each with a row in `signoff/pending`:
 
@@ -50,9 +50,10 @@ What is open, each with a row in `signoff/pending`:
   - r25: the same repair with only its 1,014 nets routed again (`ROUTE_REPAIR=incremental`). The detailed route finished after four attempts, each ended by DRT-1231 on a pin of an untouched net until then, and took 2 hours; the extracted setup was -160.4 ps, because a slew buffer that the repair placed on placement estimates left a scan flop's output driving 46 µm of wire. Hold improved to +4.3 ps.
   - r26: local reset copies for the crossbars, the host and request slices and the verdict slices, and a port enable per pipe, in the RTL (commit 1737876). The clock stage reached -0.4 ps (r23: -93.9 ps), but global route overflowed over the park store's first SRAM pair (12,925, 11,342 of it on M6), with 1,719 nets across the pair against 1,380 in r23. The RTL went back to 5420498.
 - **Hold at FF** (-2.8 ps, 3 endpoints into bank 2's SRAM address pins) and **slew** (179 pins at SS, worst 0.410 ns, 57 at TT, 53 at FF), both on r31's detailed route without route repair; r23's repaired and re-routed design had 25 slew pins and -3.7 ps of hold, for 40 ps less setup.
-- **Port-register skew**: 52.4 ps (west) and 52.0 ps (east) at SS and 30.9 ps (east) at FF against the statement of work's 30 ps (`make skew-final`), and sign-off's own limit of 50 ps at SS (`clocks`, 52.5 ps). r23 had 38.9 and 33.8 ps at SS. These rows were added after r31's whole run, which therefore ended SIGNOFF FAIL, as did the stale row for output setup that r31 passes (removed); no whole run has been made with the rows as they stand; `signoff run --only slack,electrical` on r31 with them ended OPEN on both, and `clocks` has not been run again.
+- **Port-register skew**: 52.4 ps (west) and 52.0 ps (east) at SS and 30.9 ps (east) at FF against the statement of work's 30 ps (`make skew-final`), and sign-off's own limit of 50 ps at SS (`clocks`, 52.5 ps). r23 had 38.9 and 33.8 ps at SS. In the second whole run this row failed as written, with no blank between key and reason; mended, `signoff run --only clocks` on r31 ends OPEN on it (15 of 16 items pass, 3,558 s).
+- **Placement rate**: 1.287 placements per ns in the lowest of the workload run's eight windows against at least 1.33; 1.301 in the lowest of 40 single-window draws at four banks, none below 1.33 at eight (`make rate-draws`, which fails on it). Each invalidated page makes its pipe's next placement fault and park, placements covering a page of an open ticket park behind it, NAKs are most frequent in the slowest windows, and a placement on a page that the held filter flags waits for a decision, which takes five cycles (`runs/rate_draws.rst`). The RTL is not changed for it. The workload run no longer counts a low rate as a bench error: sign-off's goals check judges the figure, so that gate-level runs and mutants still judge the rest of the run.
 - **ECOs**: see the table above. ECO 1 is routed on r28's base and its whole `signoff run` is OPEN (run e08): it fits its budget by request masking (98 cells added, was 3,397, and 4 moved) and routes clean, but its request mask puts a bank's clock-gate enable 18 ps behind the base's worst path (-121.5 ps at SS, 315 endpoints), which no repair within the budget has recovered yet. The delivered `eco` revision (ECO 2 on the routed `eco1`) first stopped in its route with 3 violations on a pinless net, then routed to 0 violations with such nets removed first (run e09), and ECO 2 on the base (`eco2`) has not been routed with the whole-cone patch; neither has a sign-off run, and `eco` has no hand-off views. Release 1.0 has not been made.
-- **ECO revisions of the mended RTL**: none laid out. The ECO rows in `signoff/pending` and the ECO table are of RTL 5420498 on r28's base (e08, e09). `make eco VARIANT=eco1`, `eco` and `eco2` on r31's base, their hand-off views and sign-off runs come next.
+- **ECO revisions of the mended RTL**: not laid out yet (run e10). ECO 1's patch on r31's base passes the patch script's own comparison with the ECO synthesis (26,076 endpoints, 0 different) at 170 cells, and its edit reports -198.9 ps on placement parasitics (ECO 2's edit of the same base -205.2 ps on the same estimate, so the figure is no measure of ECO 1's own cost). Its first detailed route attempt ended in DRT-1231 on a pin of a bank 0 pipe slot after two passes (1,492 and 371 violations), and the second attempt was still routing when this commit was made. ECO 2's route on the base was stopped by hand after 1 h 18 min in its second pass (1,272 violations after the first) so that `eco1` and then `eco` could go first; `eco` has not started. None of the three has an ECO check, scan shift, hand-off views or `signoff run` on this RTL.
 
 Weaknesses that are known and not mended:
 
@@ -62,7 +63,7 @@ Weaknesses that are known and not mended:
 - The register bench checks the scan bypass of the AHB reset only on `rst`: a probe that removed the bypass mux from `rst_next` passed it (seeds 1 and 2), and `odp_slice` has no mutants of its own in `run_regs.sh`.
 - The counter snapshot waits for the configuration reload after a core reset; that reload takes nine handshakes through the `hclk` synchronizers, far longer than the AHB side needs to take or drop an old request. An `hresetn` shorter than its four-cycle minimum could still let a take meet a new load (found by reasoning, not seen in a run).
 
-- Four mutants survive in r31's `signoff run` (the check passes its bars): `!same[0]` stuck at 0 in `odp_park.sv` (`event_opened_neighbour`), `is_requested[8]` stuck at 0 in `odp_miss_table.sv` (`host_update`), the `decision` case match stuck at 1 in `odp_pipe.sv` (`decision_fields`) and `~park_snapshot[slot]` stuck at 1 in `odp_miss_inval.sv` (`drained`). None has a test that kills it yet.
+- Four mutants survived in both whole `signoff run`s of r31 (the check passes its bars). Two now have killing cases in the top-level bench: `is_requested[8]` stuck at 0 in `odp_miss_table.sv` (`host_update`) by `inval_fill_every_entry`, and `~park_snapshot[slot]` stuck at 1 in `odp_miss_inval.sv` (`drained`) by `inval_fence_replay_mark`; `signoff run --only design,bench,mutants` with them catches 29 of 30 and 19 of 20 on the same draw. The other two stay: the `decision` case match stuck at 1 in `odp_pipe.sv` is equivalent (the proof `tests/proofs/pipe_decision` passes), and `!same[0]` stuck at 0 in `odp_park.sv` (`event_opened_neighbour`) only delays a ticket's release to the answer of its re-sent PAGE_REQ, which the interface allows ("Requests that meet", R19). No whole run has been made with the new cases.
 - The first park pair is the outline's limit: r31 placed 1,081 nets across it against about 1,690 tracks that the global router sees, but r29's placement of the same RTL put 1,653 across after buffering, 98% of that figure (the plan, "Wires across a bank pair").
 - The detailed route is final (`ROUTE_REPAIR=none`), so nothing repairs slew and hold on extracted parasitics; the open slew and hold rows come from that.
 
@@ -75,6 +76,7 @@ Run r31 was not `make signoff` from an empty folder: it ran as `make grt` and th
 | Floorplan and scan targets | `make check-floorplan` (self-test `make check-floorplan-selftest`) | utilization, keep-outs, pin sides, macro orientation, chains, routing layers |
 | SLVT share | `scripts/slvt_share.py NETLIST` | at most 25% of the cells |
 | Four-state reset | `make fourstate` (self-test `make fourstate-selftest`) | no control output is X or Z after reset (Icarus) |
+| Placement rate over draws | `make rate-draws` (self-test `make rate-draws-selftest`) | `placements_per_ns` of one workload window for seeds 1 to 40 at four and eight banks, at least 1.33 in each; fails now (lowest 1.301 at four banks) |
 | Scan shift | `make scan-shift NETLIST=...` (self-test `make scan-shift-selftest`) | every chain traced and a pattern flushed through it on the gate netlist |
 | Skew at port registers | `make skew SKEW_DB=...` (self-test `make skew-selftest`) | port registers within 30 ps of their clock's mean arrival, at each corner |
 | Hand-off views | `make check-views` (self-test `make check-views-selftest`) | every netlist port in the LEF and each Liberty model with its direction, the supply pins, the clocks with setup, hold and clock-to-output arcs |
