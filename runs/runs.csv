@@ -81,3 +81,6 @@ r31,2dc7607 (core 637.686 x 93.42 um; flow 2b410ef),global route with repair,-32
 r31,2dc7607 (core 637.686 x 93.42 um; flow 2b410ef),detailed route without route repair; sign-off (extracted),-60.8,-2214,-2.8,0,0,17948.5,111289,47.7,r31_taller_core.rst
 e10,2dc7607 with eco/eco1.patch (ECO 1 on r31's final database; eco_mask b0baff1),ECO 1 edit on the routed base with sizing repair (placement estimate),-198.9,,-9.5,,,,,,e10_ecos_on_r31.rst
 e10,2dc7607 with eco/eco2.patch (ECO 2 on r31's final database),ECO 2 edit on the routed base (placement estimate); detailed route stopped by hand in its second pass (1272 violations after the first),-205.2,,-9.5,,,,,,e10_ecos_on_r31.rst
+e10,2dc7607 with eco/eco1.patch (ECO 1 on r31's final database),ECO 1 routed (373 nets again; 0 violations after 6 passes),,,,,0,,,,e10_ecos_on_r31.rst
+e10,2dc7607 with eco/eco1.patch and eco/eco2.patch (ECO 2 on e10's routed eco1),ECO 2 edit on the routed eco1 (placement estimate); not routed,-198.9,,-9.5,,,,,,e10_ecos_on_r31.rst
+e10,2dc7607 with eco/eco1.patch (ECO 1 on r31's final database),ECO 1 routed; sign-off (extracted),-170.2,-28860,-3.2,,0,17965.5,,,e10_ecos_on_r31.rst

@@ -25,21 +25,21 @@ odp_tracker-eco1,bench_hit_latency_cycles,9
 odp_tracker-eco1,bench_line_per_pipe_placements_per_ns,2
 odp_tracker-eco1,bench_one_line_placements_per_ns,1.011
 odp_tracker-eco1,bench_park_write_beats_per_cycle,0.517
-odp_tracker-eco1,bench_placements_per_ns,1.453
+odp_tracker-eco1,bench_placements_per_ns,1.287
 odp_tracker-eco1,bench_replay_beats_per_cycle,0.977
 odp_tracker-eco1,bench_three_pipes_one_bank_placements_per_ns,1.006
 odp_tracker-eco1,bench_window_end_ns,11946
 odp_tracker-eco1,bench_window_start_ns,1946
-odp_tracker-eco1,cell_area_um2,18065.1
-odp_tracker-eco1,core_area_um2,59464.1
-odp_tracker-eco1,die_area_um2,62750.8
-odp_tracker-eco1,excepted_endpoints,33534
+odp_tracker-eco1,cell_area_um2,17965.5
+odp_tracker-eco1,core_area_um2,59572.6
+odp_tracker-eco1,die_area_um2,62749.7
+odp_tracker-eco1,excepted_endpoints,33462
 odp_tracker-eco1,exceptions,12
-odp_tracker-eco1,hold_slack_ns,-0.003849
+odp_tracker-eco1,hold_slack_ns,-0.0032
 odp_tracker-eco1,max_delays_ns,15
 odp_tracker-eco1,period_ns,1
-odp_tracker-eco1,power_mw,92.6721
-odp_tracker-eco1,setup_slack_ns,-0.121516
-odp_tracker-eco1,synth_cells,108243
-odp_tracker-eco1,timed_endpoints,102651
-odp_tracker-eco1,wire_length_um,1.21721e+06
+odp_tracker-eco1,power_mw,93.9647
+odp_tracker-eco1,setup_slack_ns,-0.170233
+odp_tracker-eco1,synth_cells,108244
+odp_tracker-eco1,timed_endpoints,102572
+odp_tracker-eco1,wire_length_um,1.17223e+06

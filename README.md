@@ -4,7 +4,7 @@
 
 ![Routed layout of run r31, M5 to M7](runs/routed.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The RTL at this commit mends three defects found after layout: an INV_DONE could leave before the dirty record of an older write that a later FILL answered (commit ce96359), a host that refills a bank's host queue at every freed slot could keep a fill's dirty mark, and with it that INV_DONE, out for as long as it went on (2dc7607), and a core reset could change the counter snapshot while the AHB side was taking it (bc1f82b). The base revision of this RTL is laid out in run r31 (`runs/r31_taller_core.rst`): run r29 had overflowed in global route over the park store's first SRAM pair, so the core is now 637.686 x 93.42 um at the same die area, with a 9.42 um channel, and the global router counts every M5 to M7 track; r31 routed to 0 violations with the detailed route final (`ROUTE_REPAIR=none`). Its second whole `signoff run` (`--record`, with the bench that judges the placement rate over eight windows) ended SIGNOFF FAIL only because the pending row of the port skew had no blank between its key and its reason; with the row mended, `signoff run --only clocks` ends OPEN, so the base is open on slack (setup -60.8 ps, hold -2.8 ps), electrical (slew), clocks (port skew 52.5 ps) and goals (placement rate 1.287 against 1.33). The sustained placement rate misses its goal: the bench now takes the lowest of eight windows of the workload walk, and `make rate-draws` gives 1.301 to 1.464 over 40 draws at four banks (`runs/rate_draws.rst`). The ECO revisions are not yet laid out on this RTL (run e10, `runs/e10_ecos_on_r31.rst`): ECO 1's patch needed a change in `eco_mask.py`, since synthesis of r31 keeps no request net for 8 of the 16 pipes, and now fits in 170 of the 200 cells that the goal allows; its detailed route on r31's base had not finished when this commit was made, `eco` (ECO 2 on the routed `eco1`) has not started, and ECO 2's route on the base was stopped in its second pass. The ECO table and the ECO rows of `signoff/pending` are therefore still of RTL 5420498 on the bases of runs r23 and r28 (runs e08 and e09), apart from the rows of the placement-rate goal and of eco1's port skew, which the bench and the frozen clock tree give alike. Base figures come from the second whole `signoff run` of r31 unless the last column names another run.
+The design is **not signed off**, and release 1.0 has not been made. The RTL at this commit mends three defects found after layout: an INV_DONE could leave before the dirty record of an older write that a later FILL answered (commit ce96359), a host that refills a bank's host queue at every freed slot could keep a fill's dirty mark, and with it that INV_DONE, out for as long as it went on (2dc7607), and a core reset could change the counter snapshot while the AHB side was taking it (bc1f82b). The base revision of this RTL is laid out in run r31 (`runs/r31_taller_core.rst`): run r29 had overflowed in global route over the park store's first SRAM pair, so the core is now 637.686 x 93.42 um at the same die area, with a 9.42 um channel, and the global router counts every M5 to M7 track; r31 routed to 0 violations with the detailed route final (`ROUTE_REPAIR=none`). Its second whole `signoff run` (`--record`, with the bench that judges the placement rate over eight windows) ended SIGNOFF FAIL only because the pending row of the port skew had no blank between its key and its reason; with the row mended, `signoff run --only clocks` ends OPEN, so the base is open on slack (setup -60.8 ps, hold -2.8 ps), electrical (slew), clocks (port skew 52.5 ps) and goals (placement rate 1.287 against 1.33). The sustained placement rate misses its goal: the bench now takes the lowest of eight windows of the workload walk, and `make rate-draws` gives 1.301 to 1.464 over 40 draws at four banks (`runs/rate_draws.rst`). On this RTL ECO 1 is laid out on r31's base (run e10, `runs/e10_ecos_on_r31.rst`): its patch needed a change in `eco_mask.py`, since synthesis of r31 keeps no request net that cuts every path to the grant for 12 of the 16 pipes, and it fits in 170 of the 200 cells allowed; it routed to 0 violations, passes the ECO checks and scan shift, and its whole `signoff run` (`--record`) passes 25 checks and leaves setup -170.2 ps at SS open. The delivered `eco` revision (ECO 2 on the routed `eco1`) has only its edit, and ECO 2's route on the base was stopped; neither has hand-off views or a `signoff run` on this RTL. Base figures come from the second whole `signoff run` of r31 unless the last column names another run.
 
 ## Targets and measured results
 
@@ -35,9 +35,12 @@ The design is **not signed off**, and release 1.0 has not been made. The RTL at 
 
 | Revision | Cells added / moved (limit 200 / 1,000) | Logic check | Routed | Sign-off | Run |
 |---|---|---|---|---|---|
-| `eco1` (ECO 1, invalidations first) | 98 / 4 (and 10 resized in place), 30 removed, on r28's final database | `make eco-check` passes; sign-off `equiv`, `rtl` and `gatesim` pass | 270 nets routed again, 0 violations (42 min, 44.8 GB); `routing`, `drc` and `lvs` pass | SIGNOFF OPEN: setup -121.5 ps at SS (315 endpoints, the request mask into a bank's clock-gate enable), output setup -46.3 ps, hold -3.8 ps at FF, the base's 25 slew pins; every other item passes, goals `cells_added` 98 and `cells_moved` 4 met | e08 (earlier edits: e03, e04, e05, e07) |
-| `eco2` (ECO 2, PARK_OFF) | 56 / 0, 29 removed, on r23's final database (e06); 130 / 0, 52 removed, with the whole-cone patch on r27's and again on r28's final database (e07; the edit's own count) | e06's patch: sign-off `equiv`, `rtl` and `gatesim` failed on CTRL[1] (`hrdata[1]`, `u_cdc.config_word_data[1]`) although `make eco-check` passed; the whole-cone patch passes `equiv` on its edits of r27's and r28's final databases, and `equiv` and `rtl` on its edit of r27's clock-tree database (e07) | e06's patch routed on r23 to 0 violations (41 min 54 s, 47.6 GB); the whole-cone patch not yet routed (its edit on r28 leaves 43 nets without pins, 34 with wires, which the route step now removes first; e09) | e06: interrupted, with the failures above and 70 slew pins at SS; none since | e01, e05, e06, e07, e09 |
-| `eco` (ECO 1, then ECO 2) | 124 / 0, 57 removed, on e08's routed `eco1` (the edit's own count) | sign-off `equiv` passes on the edit | 191 nets routed again; the first route stopped with 3 violations, all on one net that the edit left without pins but with its old wires (54 min, 46.1 GB); with those nets removed first, the second reached 0 violations in 5 passes, its final report, GDS and checks not yet finished | not run; no hand-off views | e09 |
+| `eco1` on RTL 2dc7607 | 170 / 21 (and 29 resized in place), 32 removed, on r31's final database | `make eco-check` passes; sign-off `equiv` passes, and so do `rtl` and `gatesim`; `make scan-shift` passes (8 chains, 23,887 flops) | 373 nets routed again, 0 violations after 6 passes in the second attempt (1 h 12 min, 44.1 GB; the first ended in DRT-1231 after 2 passes); `routing`, `drc` and `lvs` pass | SIGNOFF FAIL only on a stale row (output setup now passes; removed): with the rows renewed, `signoff run --only slack,electrical` ends OPEN. Open: setup -170.2 ps at SS (526 endpoints, bank 2's read pointer through the count mask into its C-stage clock-gate enable), hold -3.2 ps at FF, slew 181/57/53 pins, port skew 52.5 ps, placement rate 1.287; every other item passes, goals `cells_added` 170 and `cells_moved` 21 met | e10 |
+| `eco` on RTL 2dc7607 | 122 added, 51 removed, on e10's routed `eco1` (the edit's own count) | patch script: every endpoint matches the ECO synthesis | not routed | not run | e10 |
+| `eco2` on RTL 2dc7607 | 121 added, 52 removed, on r31's final database (the edit's own count) | patch script: every endpoint matches | route stopped by hand in its second pass (1,272 violations after the first) | not run | e10 |
+| `eco1` (ECO 1, invalidations first), RTL 5420498 | 98 / 4 (and 10 resized in place), 30 removed, on r28's final database | `make eco-check` passes; sign-off `equiv`, `rtl` and `gatesim` pass | 270 nets routed again, 0 violations (42 min, 44.8 GB); `routing`, `drc` and `lvs` pass | SIGNOFF OPEN: setup -121.5 ps at SS (315 endpoints, the request mask into a bank's clock-gate enable), output setup -46.3 ps, hold -3.8 ps at FF, the base's 25 slew pins; every other item passes, goals `cells_added` 98 and `cells_moved` 4 met | e08 (earlier edits: e03, e04, e05, e07) |
+| `eco2` (ECO 2, PARK_OFF), RTL 5420498 | 56 / 0, 29 removed, on r23's final database (e06); 130 / 0, 52 removed, with the whole-cone patch on r27's and again on r28's final database (e07; the edit's own count) | e06's patch: sign-off `equiv`, `rtl` and `gatesim` failed on CTRL[1] (`hrdata[1]`, `u_cdc.config_word_data[1]`) although `make eco-check` passed; the whole-cone patch passes `equiv` on its edits of r27's and r28's final databases, and `equiv` and `rtl` on its edit of r27's clock-tree database (e07) | e06's patch routed on r23 to 0 violations (41 min 54 s, 47.6 GB); the whole-cone patch not yet routed (its edit on r28 leaves 43 nets without pins, 34 with wires, which the route step now removes first; e09) | e06: interrupted, with the failures above and 70 slew pins at SS; none since | e01, e05, e06, e07, e09 |
+| `eco` (ECO 1, then ECO 2), RTL 5420498 | 124 / 0, 57 removed, on e08's routed `eco1` (the edit's own count) | sign-off `equiv` passes on the edit | 191 nets routed again; the first route stopped with 3 violations, all on one net that the edit left without pins but with its old wires (54 min, 46.1 GB); with those nets removed first, the second reached 0 violations in 5 passes, its final report, GDS and checks not yet finished | not run; no hand-off views | e09 |
 
 ## Status
 
@@ -53,7 +56,7 @@ What is open, each with a row in `signoff/pending`:
 - **Port-register skew**: 52.4 ps (west) and 52.0 ps (east) at SS and 30.9 ps (east) at FF against the statement of work's 30 ps (`make skew-final`), and sign-off's own limit of 50 ps at SS (`clocks`, 52.5 ps). r23 had 38.9 and 33.8 ps at SS. In the second whole run this row failed as written, with no blank between key and reason; mended, `signoff run --only clocks` on r31 ends OPEN on it (15 of 16 items pass, 3,558 s).
 - **Placement rate**: 1.287 placements per ns in the lowest of the workload run's eight windows against at least 1.33; 1.301 in the lowest of 40 single-window draws at four banks, none below 1.33 at eight (`make rate-draws`, which fails on it). Each invalidated page makes its pipe's next placement fault and park, placements covering a page of an open ticket park behind it, NAKs are most frequent in the slowest windows, and a placement on a page that the held filter flags waits for a decision, which takes five cycles (`runs/rate_draws.rst`). The RTL is not changed for it. The workload run no longer counts a low rate as a bench error: sign-off's goals check judges the figure, so that gate-level runs and mutants still judge the rest of the run.
 - **ECOs**: see the table above. ECO 1 is routed on r28's base and its whole `signoff run` is OPEN (run e08): it fits its budget by request masking (98 cells added, was 3,397, and 4 moved) and routes clean, but its request mask puts a bank's clock-gate enable 18 ps behind the base's worst path (-121.5 ps at SS, 315 endpoints), which no repair within the budget has recovered yet. The delivered `eco` revision (ECO 2 on the routed `eco1`) first stopped in its route with 3 violations on a pinless net, then routed to 0 violations with such nets removed first (run e09), and ECO 2 on the base (`eco2`) has not been routed with the whole-cone patch; neither has a sign-off run, and `eco` has no hand-off views. Release 1.0 has not been made.
-- **ECO revisions of the mended RTL**: not laid out yet (run e10). ECO 1's patch on r31's base passes the patch script's own comparison with the ECO synthesis (26,076 endpoints, 0 different) at 170 cells, and its edit reports -198.9 ps on placement parasitics (ECO 2's edit of the same base -205.2 ps on the same estimate, so the figure is no measure of ECO 1's own cost). Its first detailed route attempt ended in DRT-1231 on a pin of a bank 0 pipe slot after two passes (1,492 and 371 violations), and the second attempt was still routing when this commit was made. ECO 2's route on the base was stopped by hand after 1 h 18 min in its second pass (1,272 violations after the first) so that `eco1` and then `eco` could go first; `eco` has not started. None of the three has an ECO check, scan shift, hand-off views or `signoff run` on this RTL.
+- **ECO revisions of the mended RTL** (run e10): `eco1` is routed on r31 (373 nets again, 0 violations in the second attempt after DRT-1231 ended the first) and its whole `signoff run` failed only on the stale output-setup row; with its rows renewed, slack and electrical end OPEN. Its count mask costs setup: -170.2 ps at SS against the base's -60.8 ps, 526 endpoints, the worst from bank 2's host read pointer into the C-stage clock-gate enable (e08's request mask on r28 cost -121.5 ps). `eco` (ECO 2 on the routed `eco1`) has its patch and edit only (122 cells added, every endpoint matching the ECO synthesis in the patch script), not its route, ECO checks, hand-off views or `signoff run`; ECO 2's route on the base was stopped by hand after 1 h 18 min in its second pass (1,272 violations after the first) so that `eco1` could go first. Each pass of an ECO detailed route took 40 to 56 minutes on this host beside a sign-off run.
 
 Weaknesses that are known and not mended:
 
@@ -63,7 +66,7 @@ Weaknesses that are known and not mended:
 - The register bench checks the scan bypass of the AHB reset only on `rst`: a probe that removed the bypass mux from `rst_next` passed it (seeds 1 and 2), and `odp_slice` has no mutants of its own in `run_regs.sh`.
 - The counter snapshot waits for the configuration reload after a core reset; that reload takes nine handshakes through the `hclk` synchronizers, far longer than the AHB side needs to take or drop an old request. An `hresetn` shorter than its four-cycle minimum could still let a take meet a new load (found by reasoning, not seen in a run).
 
-- Four mutants survived in both whole `signoff run`s of r31 (the check passes its bars). Two now have killing cases in the top-level bench: `is_requested[8]` stuck at 0 in `odp_miss_table.sv` (`host_update`) by `inval_fill_every_entry`, and `~park_snapshot[slot]` stuck at 1 in `odp_miss_inval.sv` (`drained`) by `inval_fence_replay_mark`; `signoff run --only design,bench,mutants` with them catches 29 of 30 and 19 of 20 on the same draw. The other two stay: the `decision` case match stuck at 1 in `odp_pipe.sv` is equivalent (the proof `tests/proofs/pipe_decision` passes), and `!same[0]` stuck at 0 in `odp_park.sv` (`event_opened_neighbour`) only delays a ticket's release to the answer of its re-sent PAGE_REQ, which the interface allows ("Requests that meet", R19). No whole run has been made with the new cases.
+- Four mutants survived in both whole `signoff run`s of r31 (the check passes its bars). Two now have killing cases in the top-level bench: `is_requested[8]` stuck at 0 in `odp_miss_table.sv` (`host_update`) by `inval_fill_every_entry`, and `~park_snapshot[slot]` stuck at 1 in `odp_miss_inval.sv` (`drained`) by `inval_fence_replay_mark`; `signoff run --only design,bench,mutants` with them catches 29 of 30 and 19 of 20 on the same draw. The other two stay: the `decision` case match stuck at 1 in `odp_pipe.sv` is equivalent (the proof `tests/proofs/pipe_decision` passes), and `!same[0]` stuck at 0 in `odp_park.sv` (`event_opened_neighbour`) only delays a ticket's release to the answer of its re-sent PAGE_REQ, which the interface allows ("Requests that meet", R19). The whole `signoff run` of `eco1` (run e10) has them and lists the same two survivors; no whole run of the base has been made with them.
 - The first park pair is the outline's limit: r31 placed 1,081 nets across it against about 1,690 tracks that the global router sees, but r29's placement of the same RTL put 1,653 across after buffering, 98% of that figure (the plan, "Wires across a bank pair").
 - The detailed route is final (`ROUTE_REPAIR=none`), so nothing repairs slew and hold on extracted parasitics; the open slew and hold rows come from that.
 
