@@ -46,6 +46,12 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
+# threshold swap from the routed database to the one that the final report reads
+VT_ENV = ODP_VT_DB=$(RESULTS)/6_1_routed.odb ODP_VT_OUT=$(RESULTS)/6_1_fill.odb \
+	ODP_VT_RECORD=$(REPORTS)/vt_swap.txt ODP_SHIFT_SDC=$(abspath constraints/odp_tracker.shift.sdc)
+VT_SWAP = env $(VT_ENV) $(call ORFS_RUN,flow/scripts/vt_swap.tcl,6_1_vt_swap) && \
+	env $(VT_ENV) $(call ORFS_RUN,flow/scripts/vt_swap_apply.tcl,6_1_vt_swap_apply)
+
 LIB_TCL := $(wildcard flow/lib/*.tcl) flow/odp_tracker/setup.tcl
 
 .PHONY: all synth floorplan place groute cts grt route final flow-ci pictures picture-final check-floorplan check-floorplan-selftest clean FORCE
@@ -118,6 +124,9 @@ $(STAMPS)/repair.sha: FORCE
 $(STAMPS)/final.sha: FORCE
 	$(call stamp,$(LIB_TCL),finishing,end)
 
+$(STAMPS)/vt.sha: FORCE
+	$(call stamp,flow/scripts/vt_swap.tcl flow/scripts/vt_swap_apply.tcl,finishing,end)
+
 # clock tree, with the SRAM clock pins hung on the register tree and timing
 # repaired at both corners against the SDC read again on the built tree
 cts: $(RESULTS)/4_cts.odb
@@ -168,11 +177,21 @@ else
 endif
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# metal fill, final database, netlist and the GDS
+# metal fill; then the threshold swap on the routed database (vt_swap.tcl), the final
+# database, netlist and the GDS. 6_1_routed is the database ahead of the swap, where the ECO
+# stages start: a swap moves no cell and no wire, and each revision gets its own.
 final: $(RESULTS)/6_final.gds
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
-	$(ORFS) do-finish
+ifeq ($(filter eco1 eco2 eco,$(or $(ECO_REV),$(VARIANT))),)
+$(RESULTS)/6_1_routed.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc
+	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_1_routed.sdc
+	cp $(RESULTS)/6_1_fill.odb $@
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_1_routed.odb $(STAMPS)/vt.sha
+	$(VT_SWAP)
+	$(ORFS) do-6_final.sdc do-6_report
 	$(ORFS) do-gds
+endif
 
 # Hand-off views of a routed variant, in results/handoff: GDS, netlist, LEF
 # abstract, SPEF and a Liberty model at each corner, and the SDC of each mode,

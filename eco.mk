@@ -12,7 +12,7 @@
 ECO_REV ?= $(VARIANT)
 ECO_FROM = $(if $(filter eco,$(ECO_REV)),eco1,base)
 ECO_TAG = $(if $(filter eco1,$(ECO_REV)),eco1,eco2)
-ECO_DB ?= $(WORK)/$(ECO_FROM)/results/6_final.odb
+ECO_DB ?= $(WORK)/$(ECO_FROM)/results/6_1_routed.odb
 ECO_SYNTH ?= $(WORK)/$(ECO_REV)_syn/results/1_synth.v
 ECO_ROUTE ?= 1
 ECO_PYTHON := flow/scripts/eco_diff.py flow/scripts/eco_mask.py flow/scripts/eco_logic.py scripts/scan_netlist.py
@@ -61,9 +61,9 @@ $(RESULTS)/5_9_eco_edit.odb: $(RESULTS)/eco.patch flow/scripts/eco_edit.tcl $(LI
 	$(ECO_ENV) ODP_ECO_OUT=5_9_eco_edit $(call ORFS_RUN,flow/scripts/eco_edit.tcl,5_9_eco_edit)
 
 # The detailed route starts again, up to four times in all, while each attempt ends in DRT-1231
-# on pins not named before (detail_route_retry.tcl). The flow's final report and GDS steps then
-# run on the routed and filled database, as for the base.
-$(RESULTS)/6_final.odb: $(RESULTS)/5_9_eco_edit.odb flow/scripts/eco_route.tcl flow/scripts/eco_route_detail.tcl \
+# on pins not named before (detail_route_retry.tcl). The threshold swap, the flow's final report
+# and GDS steps then run on the routed and filled database, as for the base.
+$(RESULTS)/6_1_routed.odb: $(RESULTS)/5_9_eco_edit.odb flow/scripts/eco_route.tcl flow/scripts/eco_route_detail.tcl \
 		flow/scripts/detail_route_retry.tcl
 	rm -f $(RESULTS)/5_10_eco_route_open.txt
 	$(ECO_ENV) $(call ORFS_RUN,flow/scripts/eco_route.tcl,5_10_eco_route)
@@ -72,6 +72,11 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_9_eco_edit.odb flow/scripts/eco_route.tcl f
 	  test -f $(RESULTS)/5_10_eco_route_retry -a $$try -lt 4 || exit 1; \
 	done
 	$(ECO_ENV) $(call ORFS_RUN,flow/scripts/eco_dead_nets.tcl,5_10_eco_dead_nets)
+	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_1_routed.sdc
+	cp $(RESULTS)/6_1_fill.odb $@
+
+$(RESULTS)/6_final.odb: $(RESULTS)/6_1_routed.odb flow/scripts/vt_swap.tcl flow/scripts/vt_swap_apply.tcl
+	$(VT_SWAP)
 	$(ORFS) do-6_report do-gds
 
 # The stage ends with the check that the new netlist computes what the ECO synthesis does.

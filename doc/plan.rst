@@ -1265,6 +1265,41 @@ fast corners together. The flow's tree builder and its settings on the
 earlier runs are described in the run records r11 to r13. With the builder's
 own tree, gate clock pins were reached 100 to 270 ps before their registers.
 
+Threshold swap
+--------------
+
+The detailed route is final, so the last misses of setup, hold and slew are
+mended on the routed database by changing the threshold of cells, never their
+size or place. The RVT, LVT and SLVT cells of one function and drive share
+one footprint and one pin layout, so a swap moves no cell and touches no wire,
+and the GDS is simply written again (``flow/scripts/vt_swap.tcl``). The script
+extracts the routed wires with the platform's rules and times both corners
+with the functional constraints:
+
+1. Setup at SS. For each endpoint under a 3 ps margin, the cells of its worst
+   path go to SLVT, longest stage first, until the endpoint meets the margin.
+   The launching flop is tried last.
+2. Slew. The driver of every net whose loads see more than the 0.32 ns limit
+   goes to SLVT, which drives harder.
+3. Hold at FF. For each endpoint under 2 ps, the longest stages of its path
+   go one threshold slower, while their setup slack stays above 25 ps.
+
+A cell goes faster only while its own hold slack is above 10 ps. Clock
+buffers and clock gates are never changed, because the tree's balance rests
+on them. The extraction rewrites the wires that it reads (the min-area
+patches go, and sign-off's LVS then found 23 database wires missing from the
+GDS), so this session only chooses the swaps. A second session makes them on
+the routed database as it was written, reads the ``shift`` constraints, since
+the functional ones hold ``scan_en`` low, and gives every swapped cell on a
+shift path under 2 ps its old cell back
+(``flow/scripts/vt_swap_apply.tcl``). Each swap is listed in the variant's
+``reports/vt_swap.txt``.
+
+The ECO stages start from the routed database ahead of the swap
+(``6_1_routed.odb``), and each revision ends with a swap of its own, which
+suits the timing of its own edits. What a swap leaves open needs larger cells
+or new buffers, and so a new route.
+
 ECO provisions
 --------------
 

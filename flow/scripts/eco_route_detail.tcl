@@ -13,6 +13,10 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 odp_detail_route 5_10_eco_route $route_args
+
+# The routed database before fill: filler placement once spent over an hour in row 0 after a
+# clean route, and the route should not be lost with it.
+orfs_write_db $::env(RESULTS_DIR)/5_10_eco_routed.odb
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
