@@ -64,13 +64,14 @@ $(RESULTS)/5_9_eco_edit.odb: $(RESULTS)/eco.patch flow/scripts/eco_edit.tcl $(LI
 # on pins not named before (detail_route_retry.tcl). The threshold swap, the flow's final report
 # and GDS steps then run on the routed and filled database, as for the base.
 $(RESULTS)/6_1_routed.odb: $(RESULTS)/5_9_eco_edit.odb flow/scripts/eco_route.tcl flow/scripts/eco_route_detail.tcl \
-		flow/scripts/detail_route_retry.tcl
+		flow/scripts/detail_route_retry.tcl flow/scripts/eco_fill.tcl
 	rm -f $(RESULTS)/5_10_eco_route_open.txt
 	$(ECO_ENV) $(call ORFS_RUN,flow/scripts/eco_route.tcl,5_10_eco_route)
 	for try in 1 2 3 4; do \
 	  if $(ECO_ENV) $(call ORFS_RUN,flow/scripts/eco_route_detail.tcl,5_10_eco_route_detail_$$try); then break; fi; \
 	  test -f $(RESULTS)/5_10_eco_route_retry -a $$try -lt 4 || exit 1; \
 	done
+	$(ECO_ENV) $(call ORFS_RUN,flow/scripts/eco_fill.tcl,5_10_eco_fill)
 	$(ECO_ENV) $(call ORFS_RUN,flow/scripts/eco_dead_nets.tcl,5_10_eco_dead_nets)
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_1_routed.sdc
 	cp $(RESULTS)/6_1_fill.odb $@

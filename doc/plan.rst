@@ -1385,8 +1385,9 @@ The ECO stage
 
 An ECO is built by one make target on the routed database it starts from:
 ``make eco VARIANT=eco1`` and ``make eco VARIANT=eco2`` start from the
-routed base, and ``make eco VARIANT=eco`` runs ECO 2 on the routed ``eco1``.
-The stage copies its start database into the variant as
+routed base, and ``make eco VARIANT=eco`` runs ECO 2 on the routed ``eco1``,
+each from the routed database ahead of its threshold swap
+(``6_1_routed.odb``). The stage copies its start database into the variant as
 ``5_9_eco_start.odb``, writes its netlist, and compares that netlist with the
 revision synthesized anew in a variant of its own (``eco1_syn``, ``eco2_syn``
 or ``eco_syn``). The start netlist is used rather than the base synthesis, so
@@ -1445,9 +1446,9 @@ pins it names lose their wires and get new global routes, and the next
 session routes again, up to four attempts in all
 (``flow/scripts/detail_route_retry.tcl``; the incremental route repair uses
 the same procedure). It then fills the rows again, and fails if any net is
-left open or the router ends with violations. The flow's final report and
-GDS steps then make the variant's final views and GDS from the filled
-database, as for the base. The start database must hold the wires as the router wrote them.
+left open or the router ends with violations. The revision's own threshold
+swap (see "Threshold swap"), the flow's final report and GDS steps then make
+the variant's final views and GDS from the filled database, as for the base. The start database must hold the wires as the router wrote them.
 ``extract_parasitics`` rewrites each wire as one path through its vias and
 drops the min-area patches, and the router reads such wires as broken, so it
 took up every net of the design in the first trials (run record "ECO stage

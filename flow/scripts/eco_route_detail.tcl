@@ -14,19 +14,9 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
 }
 odp_detail_route 5_10_eco_route $route_args
 
-# The routed database before fill: filler placement once spent over an hour in row 0 after a
-# clean route, and the route should not be lost with it.
+# Fill runs in a session of its own from the DEF (eco_fill.tcl). On ECO 2's route of eco1 the
+# database's instance table looped in dbInst::create at the same filler, in the router's
+# session and in a fresh one; read from the DEF, the same fill took 2 s.
 orfs_write_db $::env(RESULTS_DIR)/5_10_eco_routed.odb
+write_def $::env(RESULTS_DIR)/5_10_eco_routed.def
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# 6_1_fill is where the flow's final report and GDS steps start (do-6_report, do-gds); they
-# write 6_final.odb, its DEF and netlist again from it, as for the base.
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-orfs_write_db $::env(RESULTS_DIR)/6_final.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_final.sdc
-write_verilog $::env(RESULTS_DIR)/6_final.v

@@ -19,3 +19,13 @@ max = 200
 [[goal]]
 figure = "cells_moved"
 max = 1000
+
+# hand-off views of the delivered revision: the committed LEF abstract and Liberty models
+# against those that make handoff VARIANT=eco has just built from this database
+[[rebuilt]]
+committed = "views/eco/odp_tracker.lef"
+built = "build/flow/eco/results/handoff/odp_tracker.lef"
+
+[[rebuilt]]
+committed = "views/eco/odp_tracker_*.lib"
+built = "build/flow/eco/results/handoff/odp_tracker_*.lib"
