@@ -14,18 +14,18 @@ The design is **not signed off**, and release 1.0 has not been made. The RTL at 
 |---|---|---|---|
 | Placements per ns, sustained, four pipes | at least 1.33 | 1.287, not met: the lowest of the workload run's eight windows (1.453 in the first); one window over seeds 1 to 40 gives 1.301 to 1.464 at four banks and 1.339 to 1.603 at eight | bench `workload`, `signoff run` of r31 (`runs/signoff.csv`); `make rate-draws` (`runs/rate_draws.rst`) |
 | Uncontended hit latency | at most 12 cycles | 9 cycles | bench `workload`, `signoff run` of r31 |
-| Core clock, `func`, extracted, SS | setup and hold slack >= 0 | setup -60.8 ps (169 of 50,652 endpoints, -2.21 ns in all, led by the synchronous reset from `u_core_reset.rst_q` into the crossbars); output setup met (r23: -46.6 ps at `pl1_ready`); hold met | r31, `signoff run` (slack) |
-| Core clock, `func`, TT and FF | setup and hold slack >= 0 | setup met at TT and FF, hold met at TT; hold -2.8 ps at FF (3 endpoints, bank 2's `init_set_q[1]` into its SRAM's `addr_in[1]`) | r31, `signoff run` (slack) |
-| Scan shift, `shift`, 100 MHz | setup and hold slack >= 0 | setup met; hold -2.8 ps at FF, the same paths as in `func` | r31, `signoff run` (slack) |
-| Slew, capacitance and fanout | no violation | 179 pins over the 0.32 ns slew limit at SS (worst 0.410 ns, at placement buffers), 57 at TT, 53 at FF, in both modes; the detailed route has no route repair (r23, with it: 25, 8 and 3) | r31, `signoff run` (electrical) |
+| Core clock, `func`, extracted, SS | setup and hold slack >= 0 | setup -5.6 ps (10 of 50,652 endpoints, -46.7 ps in all, the clock-gate enables of the park store's output gate, reached over two long wires whose cells are all SLVT); hold met; r31 before the threshold swap: -60.8 ps at 169 endpoints | r32, `signoff run` (slack) |
+| Core clock, `func`, TT and FF | setup and hold slack >= 0 | met (r31 before the swap: hold -2.8 ps at FF) | r32, `signoff run` (slack) |
+| Scan shift, `shift`, 100 MHz | setup and hold slack >= 0 | met at every corner | r32, `signoff run` (slack) |
+| Slew, capacitance and fanout | no violation | 69 pins over the 0.32 ns slew limit at SS (worst 0.386 ns), 48 at TT, 51 at FF, in both modes; r31 before the swap: 179, 57 and 53 | r32, `signoff run` (electrical) |
 | Skew at port registers | within 30 ps of the mean arrival | 52.4 ps (west, `pl1_valid`) and 52.0 ps (east, `rp_tready`) at SS, 28.4 and 30.9 ps at FF; sign-off's own port-skew limit of 50 ps fails at SS too (52.5 ps) | r31, `make skew-final` on the sign-off SPEF; `signoff run` (clocks) |
 | Clock insertion delay, `core_clk` port registers | as low as the outline allows | mean 449.3 ps at SS, 280.2 ps at FF; `ahb_clk` 109.2 and 63.9 ps | r31, `make skew-final` |
 | Detailed routing | no violation | 0 violations after six iterations (42,488 after the first), 2 h 05 min at 12 threads, 48.6 GB; global route with no overflow; sign-off's routing check passes | r31, `signoff run` (routing) |
-| DRC and LVS | clean | judged DRC rules pass; LVS passes | r31, `signoff run` (drc, lvs) |
+| DRC and LVS | clean | judged DRC rules pass; LVS passes | r32, `signoff run` (drc, lvs) |
 | RTL against the final netlist | every point proven | passes (73,389 compare points, 4 of them on 20,000 random cycles), `equiv` and `gatesim` pass too | r31, `signoff run` (rtl, equiv, gatesim) |
 | Scan | 8 chains, 7 on `core_clk` and 1 on `ahb_clk` | 8 chains, 23,887 flops, a pattern flushed through each on the final netlist | r31, `make scan-shift` |
 | Cells | about 50,000 planned, 100,000 ceiling | 108,369 from synthesis, 111,289 in the final netlist, cell area 17,948 um2, 93.9 mW in the workload run's first window (see the plan, "Cell count") | r31 |
-| SLVT share of cells | at most 25% | 5.7% in the final netlist | r31, `scripts/slvt_share.py` |
+| SLVT share of cells | at most 25% | 5.8% in the final netlist (144 cells swapped) | r32, `scripts/slvt_share.py` |
 | Starting utilization | 46% | 47.7% placed | r31, `make check-floorplan` |
 | Outline | about 7:1, long axis east-west; die at most 62,751 um2 | core 637.686 x 93.42 um (6.8:1), die 642.006 x 97.74 um (62,749.7 um2), since run r31; 667.386 x 89.1 um (7.5:1) before, in r23 | `flow/odp_tracker/config.mk` |
 | Static IR drop | under 3% per rail | VDD 0.74% (5.2 mV of 0.70 V), VSS 0.76%, fed over the rails' 59 M7 pin shapes | r31, `signoff run` (ir) |
@@ -104,8 +104,8 @@ The project's sign-off is the machine's `signoff` command; only `SIGNOFF PASS` i
 | `make bench` | `signoff run signoff/odp_tracker.toml --only lock,design,bench` |
 | `make test-unit` | the unit benches of the RTL units |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow, each stage saving its database under `build/flow`; the detailed route is final (`ROUTE_REPAIR=none`, the default since run r31); `ROUTE_REPAIR=full` repairs timing on its extracted parasitics and routes the whole design again (runs r23 and r28), `incremental` only the nets that the repair changed (run r25) |
-| `make eco VARIANT=eco1` (also `eco2`, and `eco` on the routed `eco1`) | the ECO stage on the routed base: the patch from the revision's synthesis, the edit with every old cell locked, the incremental route, fill, the flow's final report and GDS, and both ECO checks (see the plan, "The ECO stage") |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow, each stage saving its database under `build/flow`; the detailed route is final (`ROUTE_REPAIR=none`, the default since run r31), and `final` ends with the threshold swap on the routed database (since run r32; the plan, "Threshold swap"); `ROUTE_REPAIR=full` repairs timing on its extracted parasitics and routes the whole design again (runs r23 and r28), `incremental` only the nets that the repair changed (run r25) |
+| `make eco VARIANT=eco1` (also `eco2`, and `eco` on the routed `eco1`) | the ECO stage on the routed base ahead of its threshold swap: the patch from the revision's synthesis, the edit with every old cell locked, the incremental route, fill, the revision's own threshold swap, the flow's final report and GDS, and both ECO checks (see the plan, "The ECO stage") |
 | `make bench RTL_REV=eco` (also `eco1`, `eco2`) | the bench of an ECO revision, whose RTL is `rtl/` with the patches in `eco/` applied in `build/rtl`; `RTL_REV` also reaches synthesis |
 
 `build/` should be a link to a folder outside the checkout; every result is rebuilt from committed files by `make`.
