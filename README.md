@@ -4,7 +4,7 @@
 
 ![Routed layout of run r31, M5 to M7](runs/routed.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The RTL at this commit mends three defects found after layout: an INV_DONE could leave before the dirty record of an older write that a later FILL answered (commit ce96359), a host that refills a bank's host queue at every freed slot could keep a fill's dirty mark, and with it that INV_DONE, out for as long as it went on (2dc7607), and a core reset could change the counter snapshot while the AHB side was taking it (bc1f82b). The base revision of this RTL is laid out in run r31 (`runs/r31_taller_core.rst`): run r29 had overflowed in global route over the park store's first SRAM pair, so the core is now 637.686 x 93.42 um at the same die area, with a 9.42 um channel, and the global router counts every M5 to M7 track; r31 routed to 0 violations with the detailed route final (`ROUTE_REPAIR=none`). Its second whole `signoff run` (`--record`, with the bench that judges the placement rate over eight windows) ended SIGNOFF FAIL only because the pending row of the port skew had no blank between its key and its reason; with the row mended, `signoff run --only clocks` ends OPEN, so the base is open on slack (setup -60.8 ps, hold -2.8 ps), electrical (slew), clocks (port skew 52.5 ps) and goals (placement rate 1.287 against 1.33). The sustained placement rate misses its goal: the bench now takes the lowest of eight windows of the workload walk, and `make rate-draws` gives 1.301 to 1.464 over 40 draws at four banks (`runs/rate_draws.rst`). On this RTL ECO 1 is laid out on r31's base (run e10, `runs/e10_ecos_on_r31.rst`): its patch needed a change in `eco_mask.py`, since synthesis of r31 keeps no request net that cuts every path to the grant for 12 of the 16 pipes, and it fits in 170 of the 200 cells allowed; it routed to 0 violations, passes the ECO checks and scan shift, and its whole `signoff run` (`--record`) passes 25 checks and leaves setup -170.2 ps at SS open. The delivered `eco` revision (ECO 2 on the routed `eco1`) has only its edit, and ECO 2's route on the base was stopped; neither has hand-off views or a `signoff run` on this RTL. Base figures come from the second whole `signoff run` of r31 unless the last column names another run.
+The design is **not signed off**, and release 1.0 has not been made. The RTL at this commit mends three defects found after layout: an INV_DONE could leave before the dirty record of an older write that a later FILL answered (commit ce96359), a host that refills a bank's host queue at every freed slot could keep a fill's dirty mark, and with it that INV_DONE, out for as long as it went on (2dc7607), and a core reset could change the counter snapshot while the AHB side was taking it (bc1f82b). The base revision of this RTL is routed in run r31 (`runs/r31_taller_core.rst`, a core of 637.686 x 93.42 um at the same die area, the detailed route final), and run r32 ends the flow with a threshold swap on that routed database (`runs/r32_threshold_swap.rst`): cells on failing paths change between RVT, LVT and SLVT, which moves no cell and no wire. r32's whole `signoff run` (`--record`) ends SIGNOFF OPEN, with 25 checks passed and four open under their rows: slack (setup -5.6 ps at 10 clock-gate enables; hold met everywhere), electrical (69 slew pins at SS), clocks (port skew 52.5 ps against 50) and goals (placement rate 1.287 against 1.33; `make rate-draws` gives 1.301 to 1.464 over 40 draws at four banks, `runs/rate_draws.rst`). ECO 1 is laid out on r31's routed base (run e10) and has its own threshold swap (run e11): its whole `signoff run` is OPEN on the base's items, with setup -5.8 ps. The delivered `eco` revision (ECO 2 on the routed `eco1`) is routed, swapped and checked in run e11; see the ECO table for its sign-off. ECO 2 on the base alone (`eco2`) has its edit only. Base figures come from r32's whole `signoff run` unless the last column names another run.
 
 ## Targets and measured results
 
@@ -44,19 +44,15 @@ The design is **not signed off**, and release 1.0 has not been made. The RTL at 
 
 ## Status
 
-What passes on run r31 (RTL 2dc7607): in its second whole `signoff run` (2 h 46 min, beside the ECO routes) lock, rebuilt (the committed views, made from r31 by `make handoff`), size, structure, placement, design, grid, bench, crossings, equiv, coverage, macros, gatesim, parasitics, corners, lvs, mutants, power, ir, drc, routing, rtl, exceptions, constrained and sdc passed, and antenna had nothing to judge (the kit has no antenna rules). `make handoff` passed `check-views` and the trial top on r31's views. The own checks scan shift, four-state, SLVT share and floorplan pass on its final database and netlist.
+What passes on run r32 (RTL 2dc7607, r31's route with the threshold swap): in its whole `signoff run` (`--record`, 1 h 4 min beside the ECO stages) lock, rebuilt (the committed views, made from r32 by `make handoff`), size, structure, placement, design, grid, bench, crossings, equiv, coverage, macros, gatesim, parasitics, corners, lvs, mutants, power, ir, drc, routing, rtl, exceptions, constrained and sdc passed, and antenna had nothing to judge (the kit has no antenna rules). `make handoff` passed `check-views` and the trial top on r32's views. The own checks scan shift and SLVT share pass on its final netlist.
 
 What is open, each with a row in `signoff/pending`:
 
-- **Setup at SS**: -60.8 ps, 169 endpoints, led as before by the synchronous reset that the crossbars take straight from `u_core_reset`, with no local copy. The taller core and its shorter wires took it from r23's -103.4 ps; the detailed route is final, with no repair after it. Earlier attempts, on RTL 5420498, each with its run record:
-  - r23: repair on the extracted detailed routes (+2.0 ps in the repair's view), then the whole design routed again: -103.4 ps extracted, against -63.1 ps before the repair.
-  - r25: the same repair with only its 1,014 nets routed again (`ROUTE_REPAIR=incremental`). The detailed route finished after four attempts, each ended by DRT-1231 on a pin of an untouched net until then, and took 2 hours; the extracted setup was -160.4 ps, because a slew buffer that the repair placed on placement estimates left a scan flop's output driving 46 µm of wire. Hold improved to +4.3 ps.
-  - r26: local reset copies for the crossbars, the host and request slices and the verdict slices, and a port enable per pipe, in the RTL (commit 1737876). The clock stage reached -0.4 ps (r23: -93.9 ps), but global route overflowed over the park store's first SRAM pair (12,925, 11,342 of it on M6), with 1,719 nets across the pair against 1,380 in r23. The RTL went back to 5420498.
-- **Hold at FF** (-2.8 ps, 3 endpoints into bank 2's SRAM address pins) and **slew** (179 pins at SS, worst 0.410 ns, 57 at TT, 53 at FF), both on r31's detailed route without route repair; r23's repaired and re-routed design had 25 slew pins and -3.7 ps of hold, for 40 ps less setup.
-- **Port-register skew**: 52.4 ps (west) and 52.0 ps (east) at SS and 30.9 ps (east) at FF against the statement of work's 30 ps (`make skew-final`), and sign-off's own limit of 50 ps at SS (`clocks`, 52.5 ps). r23 had 38.9 and 33.8 ps at SS. In the second whole run this row failed as written, with no blank between key and reason; mended, `signoff run --only clocks` on r31 ends OPEN on it (15 of 16 items pass, 3,558 s).
+- **Setup at SS**: -5.6 ps at 10 endpoints, the clock-gate enables of the park store's output gate. The path from `u_park.u_store.out_valid_q` crosses two long wires whose cells are all SLVT after the swap, and clock gates are not swapped. Before the swap r31 had -60.8 ps at 169 endpoints. Earlier attempts, each with its run record: route repair on the extracted routes and the whole design routed again (r23, -103.4 ps), the same repair with only its nets routed again (r25, -160.4 ps), local reset copies in the RTL (r26, which overflowed in global route and was reverted).
+- **Slew**: 69 pins at SS (worst 0.386 ns), 48 at TT and 51 at FF, where the driver is SLVT already or the swap's hold guard kept it; larger drivers or more buffers need a new route. r31 had 179, 57 and 53.
+- **Port-register skew**: 52.5 ps at SS against sign-off's 50 ps (`clocks`), and 52.4 ps (west) and 52.0 ps (east) at SS and 30.9 ps (east) at FF against the statement of work's 30 ps (`make skew-final` on r31's sign-off SPEF; the swap changes no clock cell). r23 had 38.9 and 33.8 ps at SS.
 - **Placement rate**: 1.287 placements per ns in the lowest of the workload run's eight windows against at least 1.33; 1.301 in the lowest of 40 single-window draws at four banks, none below 1.33 at eight (`make rate-draws`, which fails on it). Each invalidated page makes its pipe's next placement fault and park, placements covering a page of an open ticket park behind it, NAKs are most frequent in the slowest windows, and a placement on a page that the held filter flags waits for a decision, which takes five cycles (`runs/rate_draws.rst`). The RTL is not changed for it. The workload run no longer counts a low rate as a bench error: sign-off's goals check judges the figure, so that gate-level runs and mutants still judge the rest of the run.
-- **ECOs**: see the table above. ECO 1 is routed on r28's base and its whole `signoff run` is OPEN (run e08): it fits its budget by request masking (98 cells added, was 3,397, and 4 moved) and routes clean, but its request mask puts a bank's clock-gate enable 18 ps behind the base's worst path (-121.5 ps at SS, 315 endpoints), which no repair within the budget has recovered yet. The delivered `eco` revision (ECO 2 on the routed `eco1`) first stopped in its route with 3 violations on a pinless net, then routed to 0 violations with such nets removed first (run e09), and ECO 2 on the base (`eco2`) has not been routed with the whole-cone patch; neither has a sign-off run, and `eco` has no hand-off views. Release 1.0 has not been made.
-- **ECO revisions of the mended RTL** (run e10): `eco1` is routed on r31 (373 nets again, 0 violations in the second attempt after DRT-1231 ended the first) and its whole `signoff run` failed only on the stale output-setup row; with its rows renewed, slack and electrical end OPEN. Its count mask costs setup: -170.2 ps at SS against the base's -60.8 ps, 526 endpoints, the worst from bank 2's host read pointer into the C-stage clock-gate enable (e08's request mask on r28 cost -121.5 ps). `eco` (ECO 2 on the routed `eco1`) has its patch and edit only (122 cells added, every endpoint matching the ECO synthesis in the patch script), not its route, ECO checks, hand-off views or `signoff run`; ECO 2's route on the base was stopped by hand after 1 h 18 min in its second pass (1,272 violations after the first) so that `eco1` could go first. Each pass of an ECO detailed route took 40 to 56 minutes on this host beside a sign-off run.
+- **ECOs**: see the table above.
 
 Weaknesses that are known and not mended:
 
