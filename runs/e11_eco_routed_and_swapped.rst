@@ -35,6 +35,14 @@ fill placed 183,395 fillers in 2 s. The fill is now a session of its own
 ``eco-frozen`` pass on the result (8 macros and 143,625 grid shapes
 unchanged), and so does ``make scan-shift`` (8 chains, 23,890 flops).
 
+The first whole ``signoff run`` of the result failed its grid check at once:
+366,790 supply pins on no net, all of fillers (``FILLER_0_2/VDD`` and so
+on). A DEF carries no global connection rules, so ``global_connect`` after
+the fill tied nothing. ``eco_fill.tcl`` now sets the two rules again before
+it connects; the run was stopped, and the filled and swapped databases of
+e11 were connected by the same two rules before the final report and GDS
+were made again.
+
 The cause inside the database was not found: the first lookup of the same
 name in the routed database returned at once, and no instance of the
 database has a filler's name.
@@ -54,3 +62,17 @@ Threshold swap
    slew pins after         71                 84
 
 The figures are the stage's own (``6_1_vt_swap.log``).
+
+``eco1``'s whole ``signoff run`` after its swap (``--record``) ends SIGNOFF
+OPEN: 25 checks pass, and slack (setup -5.8 ps at 18 endpoints, the base's
+path into the park store's output gate), electrical (69, 48 and 51 slew
+pins), clocks (port skew 52.5 ps) and goals (placement rate 1.287) stay open
+under their rows. Hold passes at every corner (+3.0 ps). Goals
+``cells_added`` 170 and ``cells_moved`` 21 are met, with 575 cells resized in
+place.
+
+For ``eco`` the swap could not take up ECO 2's own gates: the worst path,
+``u_miss.u_decide.line_first[31]`` to ``open_ticket[0]``, is all SLVT and
+misses by 117.4 ps in the stage's timing, because the ECO's park-off gating
+drives 9 and 13 fF from an ``INVx1`` and an ``OR3x1`` with 115 to 160 ps
+slews. ECO 2's edit sizes no cell (only ECO 1's edit has a setup repair).

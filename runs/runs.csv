@@ -86,3 +86,4 @@ e10,2dc7607 with eco/eco1.patch and eco/eco2.patch (ECO 2 on e10's routed eco1),
 e10,2dc7607 with eco/eco1.patch (ECO 1 on r31's final database),ECO 1 routed; sign-off (extracted),-170.2,-28860,-3.2,,0,17965.5,,,e10_ecos_on_r31.rst
 r32,2dc7607,threshold swap on r31's routed database (144 cells); sign-off (extracted),-5.6,-46.7,0.0,0,0,,111289,,r32_threshold_swap.rst
 e11,2dc7607 with eco/eco1.patch (ECO 1 on r31's routed database),threshold swap on e10's routed eco1 (617 cells); sign-off (extracted),-5.8,-81.7,0.0,,0,,,,r32_threshold_swap.rst
+e11,2dc7607 with eco/eco1.patch and eco/eco2.patch (ECO 2 on e10's routed eco1),ECO 2 routed (0 violations after 5 passes); fill from the routed DEF; threshold swap (673 cells); the swap's own timing,-118.0,-660.5,0.0,,0,,111498,,e11_eco_routed_and_swapped.rst

@@ -13,11 +13,11 @@ odp_tracker-base,core_area_um2,59572.6
 odp_tracker-base,die_area_um2,62749.7
 odp_tracker-base,excepted_endpoints,33462
 odp_tracker-base,exceptions,12
-odp_tracker-base,hold_slack_ns,-0.002807
+odp_tracker-base,hold_slack_ns,0.002045
 odp_tracker-base,max_delays_ns,15
 odp_tracker-base,period_ns,1
-odp_tracker-base,power_mw,93.942
-odp_tracker-base,setup_slack_ns,-0.060844
+odp_tracker-base,power_mw,93.9476
+odp_tracker-base,setup_slack_ns,-0.005594
 odp_tracker-base,synth_cells,108369
 odp_tracker-base,timed_endpoints,102572
 odp_tracker-base,wire_length_um,1.16926e+06
@@ -35,11 +35,11 @@ odp_tracker-eco1,core_area_um2,59572.6
 odp_tracker-eco1,die_area_um2,62749.7
 odp_tracker-eco1,excepted_endpoints,33462
 odp_tracker-eco1,exceptions,12
-odp_tracker-eco1,hold_slack_ns,-0.0032
+odp_tracker-eco1,hold_slack_ns,0.00298
 odp_tracker-eco1,max_delays_ns,15
 odp_tracker-eco1,period_ns,1
-odp_tracker-eco1,power_mw,93.9647
-odp_tracker-eco1,setup_slack_ns,-0.170233
+odp_tracker-eco1,power_mw,93.9911
+odp_tracker-eco1,setup_slack_ns,-0.005804
 odp_tracker-eco1,synth_cells,108244
 odp_tracker-eco1,timed_endpoints,102572
 odp_tracker-eco1,wire_length_um,1.17223e+06

@@ -10,7 +10,10 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(RESULTS_DIR)/5_10_eco_routed.def
 read_sdc $::env(RESULTS_DIR)/5_9_eco_edit.sdc
 
+# A DEF carries no global connection rules, so the fillers' supply pins need them again.
 filler_placement $::env(FILL_CELLS)
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 

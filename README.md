@@ -35,9 +35,9 @@ The design is **not signed off**, and release 1.0 has not been made. The RTL at 
 
 | Revision | Cells added / moved (limit 200 / 1,000) | Logic check | Routed | Sign-off | Run |
 |---|---|---|---|---|---|
-| `eco1` on RTL 2dc7607 | 170 / 21 (and 29 resized in place), 32 removed, on r31's final database | `make eco-check` passes; sign-off `equiv` passes, and so do `rtl` and `gatesim`; `make scan-shift` passes (8 chains, 23,887 flops) | 373 nets routed again, 0 violations after 6 passes in the second attempt (1 h 12 min, 44.1 GB; the first ended in DRT-1231 after 2 passes); `routing`, `drc` and `lvs` pass | SIGNOFF FAIL only on a stale row (output setup now passes; removed): with the rows renewed, `signoff run --only slack,electrical` ends OPEN. Open: setup -170.2 ps at SS (526 endpoints, bank 2's read pointer through the count mask into its C-stage clock-gate enable), hold -3.2 ps at FF, slew 181/57/53 pins, port skew 52.5 ps, placement rate 1.287; every other item passes, goals `cells_added` 170 and `cells_moved` 21 met | e10 |
-| `eco` on RTL 2dc7607 | 122 added, 51 removed, on e10's routed `eco1` (the edit's own count) | patch script: every endpoint matches the ECO synthesis | not routed | not run | e10 |
-| `eco2` on RTL 2dc7607 | 121 added, 52 removed, on r31's final database (the edit's own count) | patch script: every endpoint matches | route stopped by hand in its second pass (1,272 violations after the first) | not run | e10 |
+| `eco1` on RTL 2dc7607 | 170 / 21 (and 29 resized in place), 32 removed, on r31's routed database; then 617 cells change threshold | `make eco-check` and `eco-frozen` pass; sign-off `equiv`, `rtl`, `gatesim` and `frozen` pass; `make scan-shift` passes (8 chains, 23,887 flops) | 373 nets routed again, 0 violations after 6 passes in the second attempt (1 h 12 min, 44.1 GB; the first ended in DRT-1231 after 2 passes, e10); `routing`, `drc` and `lvs` pass | SIGNOFF OPEN (whole run, `--record`), 25 checks passed; open: setup -5.8 ps at SS (18 endpoints, the base's worst path; e10 had -170.2 ps at 526 before the swap), hold met, slew 69/48/51 pins, port skew 52.5 ps, placement rate 1.287; goals `cells_added` 170 and `cells_moved` 21 met (575 cells resized in place) | e10, e11 |
+| `eco` on RTL 2dc7607 (delivered) | 122 added, 51 removed, on e10's routed `eco1`; then 673 cells change threshold | `make eco-check` and `eco-frozen` pass; `make scan-shift` passes (8 chains, 23,890 flops); `make handoff VARIANT=eco` passes `check-views` and the trial top | 0 violations after 5 passes (1 h 18 min of detailed routing, 45.3 GB, in the second attempt; the first also reached 0, but its fill never ended), fill read from the routed DEF | whole `signoff run` (`--record`) not finished at this commit; setup -117.4 ps at SS in the swap's own timing (ECO 2's park-off gates, see the weaknesses), hold met | e11 |
+| `eco2` on RTL 2dc7607 | 121 added, 52 removed, on r31's final database (the edit's own count) | patch script: every endpoint matches | route stopped by hand in its second pass (1,272 violations after the first); not routed since | not run | e10 |
 | `eco1` (ECO 1, invalidations first), RTL 5420498 | 98 / 4 (and 10 resized in place), 30 removed, on r28's final database | `make eco-check` passes; sign-off `equiv`, `rtl` and `gatesim` pass | 270 nets routed again, 0 violations (42 min, 44.8 GB); `routing`, `drc` and `lvs` pass | SIGNOFF OPEN: setup -121.5 ps at SS (315 endpoints, the request mask into a bank's clock-gate enable), output setup -46.3 ps, hold -3.8 ps at FF, the base's 25 slew pins; every other item passes, goals `cells_added` 98 and `cells_moved` 4 met | e08 (earlier edits: e03, e04, e05, e07) |
 | `eco2` (ECO 2, PARK_OFF), RTL 5420498 | 56 / 0, 29 removed, on r23's final database (e06); 130 / 0, 52 removed, with the whole-cone patch on r27's and again on r28's final database (e07; the edit's own count) | e06's patch: sign-off `equiv`, `rtl` and `gatesim` failed on CTRL[1] (`hrdata[1]`, `u_cdc.config_word_data[1]`) although `make eco-check` passed; the whole-cone patch passes `equiv` on its edits of r27's and r28's final databases, and `equiv` and `rtl` on its edit of r27's clock-tree database (e07) | e06's patch routed on r23 to 0 violations (41 min 54 s, 47.6 GB); the whole-cone patch not yet routed (its edit on r28 leaves 43 nets without pins, 34 with wires, which the route step now removes first; e09) | e06: interrupted, with the failures above and 70 slew pins at SS; none since | e01, e05, e06, e07, e09 |
 | `eco` (ECO 1, then ECO 2), RTL 5420498 | 124 / 0, 57 removed, on e08's routed `eco1` (the edit's own count) | sign-off `equiv` passes on the edit | 191 nets routed again; the first route stopped with 3 violations, all on one net that the edit left without pins but with its old wires (54 min, 46.1 GB); with those nets removed first, the second reached 0 violations in 5 passes, its final report, GDS and checks not yet finished | not run; no hand-off views | e09 |
@@ -55,6 +55,9 @@ What is open, each with a row in `signoff/pending`:
 - **ECOs**: see the table above.
 
 Weaknesses that are known and not mended:
+
+- ECO 2's routed database on `eco1` made filler placement loop in `dbInst::create` at one filler, in two sessions; why was not found. The ECO fill now reads the routed DEF, where the same fill takes seconds (run e11). `eco1`'s route (e10) was made before that change and was not run again.
+- The threshold swap leaves ECO 2's own gates at their synthesized sizes: the delivered `eco` misses setup by about 117 ps at `u_miss.u_decide.open_ticket`, where ECO 2's park-off gating drives 9 to 13 fF from an INVx1 and an OR3x1. Larger cells need a new route of those nets.
 
 - The ECO edit's sweep leaves nets without pins (48 in `eco`'s edit on r28, 43 in `eco2`'s); the ECO route step removes them, wires and all, before it routes (run e09).
 - The bench's `inval_fill_starve` case bounds the wait for a fill's record and its INV_DONE at 400 cycles after the FILL, about three times the longest seen (126 cycles); it catches a starved mark, not a milder unfairness, and runs only at four banks on one bank.
