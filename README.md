@@ -57,7 +57,7 @@ What is open, each with a row in `signoff/pending`:
 Weaknesses that are known and not mended:
 
 - ECO 2's routed database on `eco1` made filler placement loop in `dbInst::create` at one filler, in two sessions; why was not found. The ECO fill now reads the routed DEF, where the same fill takes seconds (run e11). `eco1`'s route (e10) was made before that change and was not run again.
-- The threshold swap leaves ECO 2's own gates at their synthesized sizes: the delivered `eco` misses setup by about 117 ps at `u_miss.u_decide.open_ticket`, where ECO 2's park-off gating drives 9 to 13 fF from an INVx1 and an OR3x1. Larger cells need a new route of those nets.
+- ECO 2's edit copies the synthesized cone and neither sizes nor buffers it, and the threshold swap cannot take that up: the delivered `eco` misses setup by 117.4 ps at `u_miss.u_decide.open_ticket` (ECO 2's park-off gating drives 9 to 13 fF from an INVx1 and an OR3x1), its new flop `u_cdc.ctrl_level[1]` drives 49.4 fF against the 46.08 fF limit, and its PARK_OFF nets add slew pins up to 0.539 ns. Sizing and buffers in ECO 2's edit, within its 200-cell budget (122 used), need a new ECO route.
 
 - The ECO edit's sweep leaves nets without pins (48 in `eco`'s edit on r28, 43 in `eco2`'s); the ECO route step removes them, wires and all, before it routes (run e09).
 - The bench's `inval_fill_starve` case bounds the wait for a fill's record and its INV_DONE at 400 cycles after the FILL, about three times the longest seen (126 cycles); it catches a starved mark, not a milder unfairness, and runs only at four banks on one bank.
