@@ -76,3 +76,20 @@ For ``eco`` the swap could not take up ECO 2's own gates: the worst path,
 misses by 117.4 ps in the stage's timing, because the ECO's park-off gating
 drives 9 and 13 fF from an ``INVx1`` and an ``OR3x1`` with 115 to 160 ps
 slews. ECO 2's edit sizes no cell (only ECO 1's edit has a setup repair).
+
+``eco``'s second whole ``signoff run`` (``--record``, 1 h 5 min) ends SIGNOFF
+FAIL: 26 checks pass, among them ``grid``, ``frozen``, ``equiv``, ``rtl``,
+``gatesim``, ``lvs``, ``drc`` and ``routing``. It failed on items that had no
+row when it started, all on ECO 2's own nets:
+
+.. code-block:: text
+
+   fail capacitance/func/SS: 1 pins over; worst u_cdc.ctrl_level[1]$_SDFFE_PP0P_/QN 49.36 fF (at most 46.08)
+   fail slew/func/TT: 125.78 ps (at most 60), u_cdc.ctrl_level[1]$_SDFFE_PP0P_/CLK; 21 of 23890 pins over
+   fail setup/func/SS: -0.1174 ns (at least 0), u_miss.u_decide.line_first[31]$_SDFF_PP0_/QN
+        to u_miss.u_decide.open_ticket[0]$_SDFFE_PP0P_/D; 23 of 50659 endpoints miss
+
+The rows are now in ``signoff/pending``; ``signoff run --only electrical``
+with them ends OPEN, and clocks (65 minutes alone) was not run again. The fix
+that follows is sizing and buffering in ECO 2's edit, within its budget
+(122 of 200 cells used), and a new ECO route.
