@@ -857,10 +857,13 @@ power from its first window. The last column gives the values of the bench's
 A testbench that samples at rising edges first sees ``vdN_valid`` high one
 edge after the one that loads it, and subtracts one.
 
-The rate goal is not met. Three of the eight windows of the ``workload`` run
-fall below 1.33, and single windows with seeds 1 to 40 give 1.301 to 1.464 at
-four banks and 1.339 to 1.603 at eight. The cause and the runs are given in
-"odp_tracker verification", section Placement rate.
+The rate goal is not met, and the figure misses it in nearly every draw of
+the lengths. Over seeds 1 to 40 the lowest of eight windows is 1.200 to 1.327
+at four banks (below 1.33 in all 40 runs) and 1.220 to 1.369 at eight (below
+1.33 in 36 of 40). The first window of a run starts with nothing parked and is
+faster than the later ones: first windows alone give 1.301 to 1.464 at four
+banks. The cause and the runs are given in "odp_tracker verification",
+section Placement rate.
 
 Two workloads check the rate when lookups concentrate on one bank. With one
 line per pipe and two pipes sharing a bank the rate stays at 1.33 per ns or

@@ -1070,10 +1070,11 @@ its grant.
 
 The testbench measures these rates at four banks. The sustained walk that
 defines ``placements_per_ns`` ("odp_tracker interface", section Performance)
-falls below 1.33 placements per ns in some draws of its lengths, where faults
-and parks pile up: the lowest of the eight windows of the bench's
-``workload`` run on RTL 2dc7607 is 1.287, and one window with seeds 1 to 40
-gives 1.301 to 1.464 ("odp_tracker verification", section Placement rate).
+falls below 1.33 placements per ns in nearly every draw of its lengths, where
+faults and parks pile up: the lowest of the eight windows of the bench's
+``workload`` run on RTL 2dc7607 is 1.287, and over seeds 1 to 40 the lowest of
+eight windows is 1.200 to 1.327 at four banks and 1.220 to 1.369 at eight
+("odp_tracker verification", section Placement rate).
 One line per pipe gives 2.0 in the same run. The ``arbitration`` run of r28
 gives 1.0 for three pipes into one bank and 1.0 for four pipes on one line.
 
@@ -1688,7 +1689,8 @@ banks, the later ones (runs r04, r05 and r08) at 4.
    * - ``placements_per_ns``
      - 1.6 to 2.0, less the faults of the walk
      - 1.287 at 4 banks, the lowest of the eight windows of the bench's
-       ``workload`` run on RTL 2dc7607 (goal 1.33, not met)
+       ``workload`` run on RTL 2dc7607 (goal 1.33, not met); 1.200 to 1.327
+       at 4 banks and 1.220 to 1.369 at 8 over seeds 1 to 40
    * - wires over the west bank pair
      - about 1,030 of 1,510 tracks at 4 banks
      - 916 nets, 56% of the tracks (r04); over the first park pair 1,287

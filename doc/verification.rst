@@ -359,32 +359,56 @@ give these rates, with the PARK and NAK verdicts counted in each from a
      - 172
      - 101
 
-``make rate-draws`` runs the same walk for one window with seeds 1 to 40, at
-four banks and at eight. The seed sets the draw of lengths (and the phase of
-``hclk``).
+The same walk ran with seeds 1 to 40 at four banks and at eight, eight
+windows a run as the figure is defined (``scripts/rate_draws.py --plusarg
++windows=8``). The seed sets the draw of lengths (and the phase of ``hclk``).
+At eight banks the bank function puts the lines of pipes 0 and 2 in banks 0
+to 3 and those of pipes 1 and 3 in banks 4 to 7. ``make rate-draws`` runs one
+window a run, which is the first window: it starts from the pass that writes
+every page, with nothing parked, and is faster than the later windows.
 
-.. list-table:: ``placements_per_ns`` of one window, seeds 1 to 40
+.. list-table:: ``placements_per_ns`` over seeds 1 to 40
    :header-rows: 1
-   :widths: 16 16 16 16 36
+   :widths: 28 18 18 18 18
 
-   * - Banks
+   * - Figure
      - Lowest
      - Median
      - Highest
-     - Draws below 1.33
-   * - 4
+     - Below 1.33
+   * - Lowest of eight windows, 4 banks
+     - 1.200
+     - 1.264
+     - 1.327
+     - 40 of 40 runs
+   * - Lowest of eight windows, 8 banks
+     - 1.220
+     - 1.290
+     - 1.369
+     - 36 of 40 runs
+   * - First window, 4 banks
      - 1.301
      - 1.383
      - 1.464
-     - 2 (seeds 7 and 34)
-   * - 8
+     - 2 of 40 (seeds 7 and 34)
+   * - First window, 8 banks
      - 1.339
      - 1.410
      - 1.603
-     - 0
+     - 0 of 40
+   * - Windows 2 to 8, 4 banks
+     - 1.200
+     - 1.335
+     - 1.495
+     - 134 of 280
+   * - Windows 2 to 8, 8 banks
+     - 1.220
+     - 1.354
+     - 1.569
+     - 92 of 280
 
-The goal of at least 1.33 is therefore not met, and ``make rate-draws`` fails
-on it. The rate is lost where the walk faults. NAK verdicts are most frequent in the slowest windows (113 and 101
+The goal of at least 1.33 is therefore not met in nearly every run, at four
+banks and at eight, and ``make rate-draws`` fails on it too. The rate is lost where the walk faults. NAK verdicts are most frequent in the slowest windows (113 and 101
 at 1.287 and 1.303, against 57 and 59 at 1.443 and 1.453). Each
 invalidated page makes the next placement of its pipe fault and park, and
 placements that cover a page of an open ticket park behind it. A placement on
@@ -409,8 +433,8 @@ edge for 600 core cycles. It passes; its self-test fails it on a slice whose
 valid flop has lost its reset and on a machine without Icarus.
 
 ``make rate-draws`` builds the bench at four banks and at eight, and runs
-``+test=workload +windows=1`` for seeds 1 to 40, four at a time, in about
-4 minutes. The bench sets no parameter of the design, so the eight-bank build
+``+test=workload +windows=1`` (the first window of each run) for seeds 1 to
+40, four at a time, in about 4 minutes. The bench sets no parameter of the design, so the eight-bank build
 reads a copy of the top whose ``NUM_BANKS`` default is 8. Every run must print
 its figure and end with BENCH PASS and no error. The
 lowest, median and highest figure and the draws below 1.33 go to

@@ -4,7 +4,7 @@
 
 ![Routed layout of run r31, M5 to M7](runs/routed.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The RTL at this commit mends three defects found after layout: an INV_DONE could leave before the dirty record of an older write that a later FILL answered (commit ce96359), a host that refills a bank's host queue at every freed slot could keep a fill's dirty mark, and with it that INV_DONE, out for as long as it went on (2dc7607), and a core reset could change the counter snapshot while the AHB side was taking it (bc1f82b). The base revision of this RTL is routed in run r31 (`runs/r31_taller_core.rst`, a core of 637.686 x 93.42 um at the same die area, the detailed route final), and run r32 ends the flow with a threshold swap on that routed database (`runs/r32_threshold_swap.rst`): cells on failing paths change between RVT, LVT and SLVT, which moves no cell and no wire. r32's whole `signoff run` (`--record`) ends SIGNOFF OPEN, with 25 checks passed and four open under their rows: slack (setup -5.6 ps at 10 clock-gate enables; hold met everywhere), electrical (69 slew pins at SS), clocks (port skew 52.5 ps against 50) and goals (placement rate 1.287 against 1.33; `make rate-draws` gives 1.301 to 1.464 over 40 draws at four banks, `runs/rate_draws.rst`). ECO 1 is laid out on r31's routed base (run e10) and has its own threshold swap (run e11): its whole `signoff run` is OPEN on the base's items, with setup -5.8 ps. The delivered `eco` revision (ECO 2 on the routed `eco1`) is routed, swapped and checked in run e11, and its whole `signoff run` fails on ECO 2's own unsized and unbuffered nets (setup -117.4 ps, a capacitance and a clock-slew miss); see the ECO table. ECO 2 on the base alone (`eco2`) has its edit only. Base figures come from r32's whole `signoff run` unless the last column names another run.
+The design is **not signed off**, and release 1.0 has not been made. The RTL at this commit mends three defects found after layout: an INV_DONE could leave before the dirty record of an older write that a later FILL answered (commit ce96359), a host that refills a bank's host queue at every freed slot could keep a fill's dirty mark, and with it that INV_DONE, out for as long as it went on (2dc7607), and a core reset could change the counter snapshot while the AHB side was taking it (bc1f82b). The base revision of this RTL is routed in run r31 (`runs/r31_taller_core.rst`, a core of 637.686 x 93.42 um at the same die area, the detailed route final), and run r32 ends the flow with a threshold swap on that routed database (`runs/r32_threshold_swap.rst`): cells on failing paths change between RVT, LVT and SLVT, which moves no cell and no wire. r32's whole `signoff run` (`--record`) ends SIGNOFF OPEN, with 25 checks passed and four open under their rows: slack (setup -5.6 ps at 10 clock-gate enables; hold met everywhere), electrical (69 slew pins at SS), clocks (port skew 52.5 ps against 50) and goals (placement rate 1.287 against 1.33; over seeds 1 to 40 the lowest of eight windows is 1.200 to 1.369 at four and eight banks and below 1.33 in 76 of the 80 runs, `runs/rate_draws.rst`). ECO 1 is laid out on r31's routed base (run e10) and has its own threshold swap (run e11): its whole `signoff run` is OPEN on the base's items, with setup -5.8 ps. The delivered `eco` revision (ECO 2 on the routed `eco1`) is routed, swapped and checked in run e11, and its whole `signoff run` fails on ECO 2's own unsized and unbuffered nets (setup -117.4 ps, a capacitance and a clock-slew miss); see the ECO table. ECO 2 on the base alone (`eco2`) has its edit only. Base figures come from r32's whole `signoff run` unless the last column names another run.
 
 ## Targets and measured results
 
@@ -12,7 +12,7 @@ The design is **not signed off**, and release 1.0 has not been made. The RTL at 
 
 | Target (statement of work) | Limit | Measured | Run |
 |---|---|---|---|
-| Placements per ns, sustained, four pipes | at least 1.33 | 1.287, not met: the lowest of the workload run's eight windows (1.453 in the first); one window over seeds 1 to 40 gives 1.301 to 1.464 at four banks and 1.339 to 1.603 at eight | bench `workload`, `signoff run` of r31 (`runs/signoff.csv`); `make rate-draws` (`runs/rate_draws.rst`) |
+| Placements per ns, sustained, four pipes | at least 1.33 | 1.287, not met: the lowest of the workload run's eight windows. Over seeds 1 to 40 the lowest of eight windows is 1.200 to 1.327 at four banks (median 1.264, below 1.33 in all 40 runs) and 1.220 to 1.369 at eight (median 1.290, below 1.33 in 36 of 40). The first window of a run, which starts with nothing parked, gives 1.301 to 1.464 at four banks and 1.339 to 1.603 at eight | bench `workload`, `signoff run` of r31 (`runs/signoff.csv`); `scripts/rate_draws.py --plusarg +windows=8` and `make rate-draws` (`runs/rate_draws.rst`) |
 | Uncontended hit latency | at most 12 cycles | 9 cycles | bench `workload`, `signoff run` of r31 |
 | Core clock, `func`, extracted, SS | setup and hold slack >= 0 | setup -5.6 ps (10 of 50,652 endpoints, -46.7 ps in all, the clock-gate enables of the park store's output gate, reached over two long wires whose cells are all SLVT); hold met; r31 before the threshold swap: -60.8 ps at 169 endpoints | r32, `signoff run` (slack) |
 | Core clock, `func`, TT and FF | setup and hold slack >= 0 | met (r31 before the swap: hold -2.8 ps at FF) | r32, `signoff run` (slack) |
@@ -51,7 +51,7 @@ What is open, each with a row in `signoff/pending`:
 - **Setup at SS**: -5.6 ps at 10 endpoints, the clock-gate enables of the park store's output gate. The path from `u_park.u_store.out_valid_q` crosses two long wires whose cells are all SLVT after the swap, and clock gates are not swapped. Before the swap r31 had -60.8 ps at 169 endpoints. Earlier attempts, each with its run record: route repair on the extracted routes and the whole design routed again (r23, -103.4 ps), the same repair with only its nets routed again (r25, -160.4 ps), local reset copies in the RTL (r26, which overflowed in global route and was reverted).
 - **Slew**: 69 pins at SS (worst 0.386 ns), 48 at TT and 51 at FF, where the driver is SLVT already or the swap's hold guard kept it; larger drivers or more buffers need a new route. r31 had 179, 57 and 53.
 - **Port-register skew**: 52.5 ps at SS against sign-off's 50 ps (`clocks`), and 52.4 ps (west) and 52.0 ps (east) at SS and 30.9 ps (east) at FF against the statement of work's 30 ps (`make skew-final` on r31's sign-off SPEF; the swap changes no clock cell). r23 had 38.9 and 33.8 ps at SS.
-- **Placement rate**: 1.287 placements per ns in the lowest of the workload run's eight windows against at least 1.33; 1.301 in the lowest of 40 single-window draws at four banks, none below 1.33 at eight (`make rate-draws`, which fails on it). Each invalidated page makes its pipe's next placement fault and park, placements covering a page of an open ticket park behind it, NAKs are most frequent in the slowest windows, and a placement on a page that the held filter flags waits for a decision, which takes five cycles (`runs/rate_draws.rst`). The RTL is not changed for it. The workload run no longer counts a low rate as a bench error: sign-off's goals check judges the figure, so that gate-level runs and mutants still judge the rest of the run.
+- **Placement rate**: 1.287 placements per ns in the lowest of the workload run's eight windows against at least 1.33. The figure misses the goal in nearly every draw of the lengths: over seeds 1 to 40 the lowest of eight windows is 1.200 to 1.327 at four banks and 1.220 to 1.369 at eight, below 1.33 in 40 and 36 of the 40 runs. Single windows of `make rate-draws` are the first window of each run, which starts from the pass that writes every page with nothing parked and runs faster than the later ones (1.301 to 1.464 at four banks); that check fails too. Each invalidated page makes its pipe's next placement fault and park, placements covering a page of an open ticket park behind it, NAKs are most frequent in the slowest windows, and a placement on a page that the held filter flags waits for a decision, which takes five cycles (`runs/rate_draws.rst`). The RTL is not changed for it. The workload run no longer counts a low rate as a bench error: sign-off's goals check judges the figure, so that gate-level runs and mutants still judge the rest of the run.
 - **ECOs**: see the table above.
 
 Weaknesses that are known and not mended:
@@ -78,7 +78,7 @@ Run r31 was not `make signoff` from an empty folder: it ran as `make grt` and th
 | Floorplan and scan targets | `make check-floorplan` (self-test `make check-floorplan-selftest`) | utilization, keep-outs, pin sides, macro orientation, chains, routing layers |
 | SLVT share | `scripts/slvt_share.py NETLIST` | at most 25% of the cells |
 | Four-state reset | `make fourstate` (self-test `make fourstate-selftest`) | no control output is X or Z after reset (Icarus) |
-| Placement rate over draws | `make rate-draws` (self-test `make rate-draws-selftest`) | `placements_per_ns` of one workload window for seeds 1 to 40 at four and eight banks, at least 1.33 in each; fails now (lowest 1.301 at four banks) |
+| Placement rate over draws | `make rate-draws` (self-test `make rate-draws-selftest`) | `placements_per_ns` of the first workload window of a run for seeds 1 to 40 at four and eight banks, at least 1.33 in each; fails now (lowest 1.301 at four banks). The figure as defined, the lowest of eight windows, comes from `scripts/rate_draws.py --plusarg +windows=8` (`runs/rate_draws.rst`) |
 | Scan shift | `make scan-shift NETLIST=...` (self-test `make scan-shift-selftest`) | every chain traced and a pattern flushed through it on the gate netlist |
 | Skew at port registers | `make skew SKEW_DB=...` (self-test `make skew-selftest`) | port registers within 30 ps of their clock's mean arrival, at each corner |
 | Hand-off views | `make check-views` (self-test `make check-views-selftest`) | every netlist port in the LEF and each Liberty model with its direction, the supply pins, the clocks with setup, hold and clock-to-output arcs |
