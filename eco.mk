@@ -16,9 +16,9 @@ ECO_DB ?= $(WORK)/$(ECO_FROM)/results/6_1_routed.odb
 ECO_SYNTH ?= $(WORK)/$(ECO_REV)_syn/results/1_synth.v
 ECO_ROUTE ?= 1
 ECO_PYTHON := flow/scripts/eco_diff.py flow/scripts/eco_mask.py flow/scripts/eco_logic.py scripts/scan_netlist.py
-# ECO 1's mask sits in front of every grant, so its edit ends with a setup repair by sizing
+# The edit ends with a repair of the new nets' slew and capacitance and a setup repair by sizing
 # (plan, "The ECO stage"); ECO_REPAIR=0 leaves it out.
-ECO_REPAIR ?= $(if $(filter eco1,$(ECO_TAG)),1,0)
+ECO_REPAIR ?= 1
 ECO_ENV = env ODP_ECO_START=5_9_eco_start ODP_ECO_TAG=$(ECO_TAG) ODP_ECO_PATCH=$(RESULTS)/eco.patch \
 	ODP_ECO_REPAIR=$(ECO_REPAIR)
 

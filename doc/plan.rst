@@ -1549,13 +1549,36 @@ read pointer, and one ``AO221`` takes the high bit and the empty count. The
 four request gates of a bank lie 65 to 115 um apart, so the term is driven by
 an ``INVx6`` that the edit places beside its gate, and each request gate
 (``AOI221``) takes the term and the pipe's own beaten flag, which comes from
-the level and last-grant registers. For ECO 1 the edit ends with a setup
-repair by sizing alone (``ECO_REPAIR``), on the new cells and the old cells
-that drive or load them, with every other cell held. The resizer's buffering is left out, because it stops
-(RSZ-3006) when it would put a buffer in front of a held cell. Resized old
-cells are legalized with the new ones and count as resized, and as moved only
-where their place changes. On r23's clock stage the cost of ECO 1 falls from
-116 to 40 ps of setup (run record "ECO 1 timing").
+the level and last-grant registers.
+
+Each new gate is first placed at the mean of the cells it connects to, and
+each new flop beside the partner whose clock leaf it joins, so that its clock
+wire stays short. Patch cells that end up driving nothing go with the base
+cells they replace and are not counted as added. The edit then ends with a
+repair (``ECO_REPAIR``, on unless set to 0), on the new cells and the old
+cells that drive or load them, with every other cell held:
+
+1. New gates on paths that fail with placement parasitics move onto the
+   straight line between the fixed cells that bound their run on the path,
+   worst path first. The mean of all neighbours pulls a gate towards early
+   side inputs: ECO 2's park-off gating sat up to 80 um east of both the old
+   gate that feeds it and its endpoints, so that the path into
+   ``u_miss.u_decide.open_ticket`` crossed the same wire three times.
+2. A net of an old cell that then reaches a new gate more than 25 um from its
+   driver gets a ``BUFx4`` beside the driver for its new loads alone, so that
+   its old loads keep their slew.
+3. ``repair_design`` mends slew and capacitance on the nets that new cells
+   drive, with every other net held. A new flop beside its clock partner may
+   drive a long wire, as ``u_cdc.ctrl_level[1]`` does to the decision.
+4. ``repair_timing -setup -sequence sizeup`` sizes the new and the free old
+   cells. Its buffering is left out, because the resizer stops (RSZ-3006)
+   when it would put a buffer in front of a held cell.
+
+Resized old cells are legalized with the new ones and count as resized, and
+as moved only where their place changes. On r23's clock stage sizing alone
+took the cost of ECO 1 from 116 to 40 ps of setup (run record "ECO 1
+timing"); steps 1 to 3 came later and took ECO 2's worst path on the routed
+``eco1`` from -119.8 to +89.3 ps with placement parasitics (run record e12).
 
 .. list-table::
    :header-rows: 1

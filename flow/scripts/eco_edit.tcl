@@ -382,37 +382,46 @@ proc odp_eco_patch_driver {inst new_cells} {
   return ""
 }
 
-for {set round 0} {$round < 12} {incr round} {
-  foreach inst $new_cells {
-    # A buffer whose patch driver has no place yet takes the mean of its neighbours for now.
-    set driver [odp_eco_patch_driver $inst $new_cells]
-    if {$driver ne "" && [dict get $positions $driver] ne ""} {
-      dict set positions $inst [dict get $positions $driver]
-      continue
-    }
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach other [odp_eco_neighbours $inst] {
-      if {[dict exists $positions $other]} {
-        if {[dict get $positions $other] eq ""} {
-          continue
-        }
-        lassign [dict get $positions $other] x y
-      } else {
-        set box [$other getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+# cells of $fixed keep their positions
+proc odp_eco_place_rounds {fixed} {
+  global new_cells positions
+  for {set round 0} {$round < 12} {incr round} {
+    foreach inst $new_cells {
+      if {[dict exists $fixed $inst]} {
+        continue
       }
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr count
-    }
-    if {$count > 0} {
-      dict set positions $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      # A buffer whose patch driver has no place yet takes the mean of its neighbours for now.
+      set driver [odp_eco_patch_driver $inst $new_cells]
+      if {$driver ne "" && [dict get $positions $driver] ne ""} {
+        dict set positions $inst [dict get $positions $driver]
+        continue
+      }
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach other [odp_eco_neighbours $inst] {
+        if {[dict exists $positions $other]} {
+          if {[dict get $positions $other] eq ""} {
+            continue
+          }
+          lassign [dict get $positions $other] x y
+        } else {
+          set box [$other getBBox]
+          set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+      if {$count > 0} {
+        dict set positions $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      }
     }
   }
 }
+odp_eco_place_rounds {}
+
 foreach inst $new_cells {
   if {[dict get $positions $inst] eq ""} {
     error "eco_edit: [$inst getName] connects to nothing that is placed"
@@ -422,7 +431,9 @@ foreach inst $new_cells {
 }
 
 # New flops join the nearest leaf of their own clock that has room (24 pins), take the scan
-# enable of their nearest partner, and go into its chain right after it.
+# enable of their nearest partner, and go into its chain right after it. Each then moves beside
+# the partner whose leaf it joined, so that its clock wire stays short, and the new gates take
+# their places again around the flops; repair below buffers a data wire that grew long.
 proc odp_eco_distance {inst other} {
   lassign [$inst getLocation] x y
   lassign [$other getLocation] other_x other_y
@@ -438,11 +449,13 @@ dict for {name inst} $new_flops {
     set net [[$partner findITerm CLK] getNet]
     if {[llength [$net getITerms]] < 25} {
       set leaf $net
+      set leaf_partner $partner
       break
     }
   }
   if {$leaf eq ""} {
-    set leaf [[[lindex $partners 0] findITerm CLK] getNet]
+    set leaf_partner [lindex $partners 0]
+    set leaf [[$leaf_partner findITerm CLK] getNet]
   }
   [$inst findITerm CLK] connect $leaf
 
@@ -470,6 +483,19 @@ dict for {name inst} $new_flops {
   odp_eco_reconnect [$next findITerm SI] [[$inst findITerm QN] getNet]
   lappend report [format "eco_edit: %s on leaf %s (%d pins), in the chain after %s and before %s" \
     $name [$leaf getName] [llength [$leaf getITerms]] [$stitched getName] [$next getName]]
+  set box [$leaf_partner getBBox]
+  dict set positions $inst [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+if {[dict size $new_flops] > 0} {
+  set fixed [dict create]
+  dict for {name inst} $new_flops {
+    dict set fixed $inst 1
+  }
+  odp_eco_place_rounds $fixed
+  foreach inst $new_cells {
+    lassign [dict get $positions $inst] x y
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  }
 }
 
 # Cells that now drive nothing go, and with them what fed only them.
@@ -502,6 +528,11 @@ proc odp_eco_net_destroy {net} {
   odb::dbNet_destroy $net
 }
 
+# by name, since a destroyed handle may point at another object afterwards
+set new_names {}
+foreach inst $new_cells {
+  lappend new_names [$inst getName]
+}
 set pending $touched
 set removed_cells 0
 foreach inst $orphans {
@@ -551,6 +582,17 @@ foreach net [lsort -unique $touched] {
     odp_eco_net_destroy $net
   }
 }
+set kept {}
+foreach name $new_names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend report "eco_edit: patch cell $name drove nothing and went with the swept cells"
+    incr removed_cells -1
+  } else {
+    lappend kept $inst
+  }
+}
+set new_cells $kept
 
 # Legal places for the new cells only: every other cell is locked meanwhile.
 set locked {}
@@ -578,10 +620,12 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Setup repair by sizing alone, of the new cells and of the old cells that drive or load them;
-# every other cell is held. Buffering is left out, since the resizer stops (RSZ-3006) when a
-# buffer would go in front of a held cell.
+# Repair of the new cells and of the old cells that drive or load them; every other cell is held.
+# Slew and capacitance first, by buffers on the new nets, then setup by sizing alone: buffering
+# in the setup repair is left out, since the resizer stops (RSZ-3006) when a buffer would go in
+# front of a held cell.
 set resized_old 0
+set repair_cells {}
 if {[env_var_exists_and_non_empty ODP_ECO_REPAIR] && $::env(ODP_ECO_REPAIR)} {
   set free [dict create]
   foreach inst $new_cells {
@@ -611,6 +655,202 @@ if {[env_var_exists_and_non_empty ODP_ECO_REPAIR] && $::env(ODP_ECO_REPAIR)} {
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
   }
+  estimate_parasitics -placement
+
+  # New gates on failing paths move onto the straight line between the fixed cells that bound
+  # their run on the path, worst path first: the mean of all neighbours pulls a gate towards
+  # early side inputs and can send a path back and forth across its wire.
+  set gate_names {}
+  set output_pins {}
+  foreach inst $new_cells {
+    if {![dict exists $new_flops [odp_eco_plain [$inst getName]]]} {
+      dict set gate_names [odp_eco_plain [$inst getName]] $inst
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend output_pins [get_pins -quiet "[odp_eco_plain [$inst getName]]/[[$iterm getMTerm] getName]"]
+        }
+      }
+    }
+  }
+  set output_pins [concat {*}$output_pins]
+  set chain_moved [dict create]
+  if {[llength $output_pins] > 0} {
+    foreach path_end [find_timing_paths -path_delay max -through $output_pins -group_path_count 200 \
+                        -endpoint_path_count 1 -slack_max 0] {
+      set cells {}
+      foreach pin [[$path_end path] pins] {
+        set name [odp_eco_plain [get_full_name [$pin instance]]]
+        if {[catch {odp_eco_inst $name}]} {
+          # a port: it bounds no run
+          set name ""
+        }
+        if {[llength $cells] == 0 || [lindex $cells end] ne $name} {
+          lappend cells $name
+        }
+      }
+      set run {}
+      set from ""
+      foreach name $cells {
+        if {[dict exists $gate_names $name]} {
+          if {$from ne ""} {
+            lappend run $name
+          }
+          continue
+        }
+        if {[llength $run] > 0 && $from ne "" && $name ne ""} {
+          lassign [[odp_eco_inst $from] getLocation] x0 y0
+          lassign [[odp_eco_inst $name] getLocation] x1 y1
+          set count [expr {[llength $run] + 1}]
+          set step 0
+          foreach gate $run {
+            incr step
+            if {![dict exists $chain_moved $gate]} {
+              [dict get $gate_names $gate] setLocation [expr {round($x0 + ($x1 - $x0) * $step / double($count))}] \
+                [expr {round($y0 + ($y1 - $y0) * $step / double($count))}]
+              dict set chain_moved $gate 1
+            }
+          }
+        }
+        set run {}
+        set from $name
+      }
+    }
+  }
+  puts "eco_edit: [dict size $chain_moved] new gates moved onto their failing paths"
+
+  # A net of an old cell that now reaches a new gate far from its driver gets a buffer beside
+  # the driver for its new loads alone, so that the old loads keep their slew.
+  set is_new [dict create]
+  foreach inst $new_cells {
+    dict set is_new $inst 1
+  }
+  set new_loads [dict create]
+  foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      dict lappend new_loads $net $iterm
+    }
+  }
+  set split_master [$db findMaster BUFx4_ASAP7_75t_R]
+  dict for {net loads} $new_loads {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [dict exists $is_new $driver]} {
+      continue
+    }
+    set far 0
+    foreach iterm $loads {
+      if {[odp_eco_distance $driver [$iterm getInst]] > 25000} {
+        set far 1
+      }
+    }
+    if {!$far} {
+      continue
+    }
+    set name "${tag}_split_[llength $repair_cells]"
+    set buffer [odb::dbInst_create $block $split_master $name]
+    set split_net [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $split_net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend repair_cells $buffer
+    dict set masters_before $buffer [$split_master getName]
+  }
+  puts "eco_edit: [llength $repair_cells] buffers split new loads far from an old driver off its net"
+  if {[dict size $chain_moved] > 0 || [llength $repair_cells] > 0} {
+    foreach inst $locked {
+      $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    estimate_parasitics -placement
+  }
+
+  # Slew and capacitance repair on the nets that new cells drive, every other net held: a new
+  # flop beside its clock partner may drive a long wire to logic elsewhere. A net that an old
+  # cell drives stays as it is, since a buffer would have to go in front of held loads too.
+  set free_nets [dict create]
+  foreach inst [concat $new_cells $repair_cells] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        dict set free_nets $net 1
+      }
+    }
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {![dict exists $free_nets $net] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  # by name, since the repair may take out a patch buffer and reuse its memory for a new one
+  set names_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set names_before [$inst getName] 1
+  }
+  set new_names {}
+  foreach inst $new_cells {
+    lappend new_names [$inst getName]
+  }
+  set split_names {}
+  foreach inst $repair_cells {
+    lappend split_names [$inst getName]
+  }
+  set split_count [llength $repair_cells]
+  set held_names {}
+  foreach net $held_nets {
+    lappend held_names [$net getName]
+  }
+  repair_design -verbose
+  set new_cells {}
+  foreach name $new_names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      lappend new_cells $inst
+    } else {
+      puts "eco_edit: design repair took out $name"
+    }
+  }
+  set repair_cells {}
+  foreach name $split_names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      lappend repair_cells $inst
+    } else {
+      puts "eco_edit: design repair took out $name"
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $names_before [$inst getName]]} {
+      lappend repair_cells $inst
+      dict set masters_before $inst [[$inst getMaster] getName]
+    }
+  }
+  foreach name $held_names {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 0
+    }
+  }
+  puts "eco_edit: design repair added [expr {[llength $repair_cells] - $split_count}] buffers"
+
   estimate_parasitics -placement
   repair_timing -setup -sequence sizeup -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal -skip_vt_swap -max_iterations 200 -verbose
@@ -659,16 +899,17 @@ foreach inst $new_cells {
 foreach line $report {
   puts $line
 }
-puts [format "eco_edit: %d cells added, %d removed, %d old cells resized, %d old cells moved, new cells at most %.1f um from their mean" \
-  [llength $new_cells] $removed_cells $resized_old $moved [odp_um $displacement]]
+puts [format "eco_edit: %d cells added (%d of them buffers of the repair), %d removed, %d old cells resized, %d old cells moved, new cells at most %.1f um from their mean" \
+  [expr {[llength $new_cells] + [llength $repair_cells]}] [llength $repair_cells] $removed_cells $resized_old $moved [odp_um $displacement]]
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# nets whose wires the route step redoes: those of the new cells and those that changed pins
+# nets whose wires the route step redoes: those of the new cells and buffers and those that
+# changed pins
 set reroute {}
-foreach inst $new_cells {
+foreach inst [concat $new_cells $repair_cells] {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
       lappend reroute [[$iterm getNet] getName]
