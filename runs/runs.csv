@@ -87,3 +87,7 @@ e10,2dc7607 with eco/eco1.patch (ECO 1 on r31's final database),ECO 1 routed; si
 r32,2dc7607,threshold swap on r31's routed database (144 cells); sign-off (extracted),-5.6,-46.7,0.0,0,0,,111289,,r32_threshold_swap.rst
 e11,2dc7607 with eco/eco1.patch (ECO 1 on r31's routed database),threshold swap on e10's routed eco1 (617 cells); sign-off (extracted),-5.8,-81.7,0.0,,0,,,,r32_threshold_swap.rst
 e11,2dc7607 with eco/eco1.patch and eco/eco2.patch (ECO 2 on e10's routed eco1),ECO 2 routed (0 violations after 5 passes); fill from the routed DEF; threshold swap (673 cells); the swap's own timing,-118.0,-660.5,0.0,,0,,111498,,e11_eco_routed_and_swapped.rst
+e12,2dc7607 with eco/eco1.patch and eco/eco2.patch (ECO 2 on e10's routed eco1),ECO 2 edit with its repair (gates onto failing paths; 10 split buffers; 6 repair_design buffers) on the routed eco1 (placement estimate; ECO 2's endpoints +89.3 ps),-198.9,,-9.5,,,,,,e12_eco2_edit_repair.rst
+e12,2dc7607 with eco/eco2.patch (ECO 2 on r32's routed database),ECO 2 edit with its repair on the routed base (placement estimate; ECO 2's endpoints +78.1 ps); not routed,-25.3,,-9.5,,,,,,e12_eco2_edit_repair.rst
+e12,2dc7607 with eco/eco1.patch and eco/eco2.patch (ECO 2 on e10's routed eco1),ECO 2 routed (0 violations after 5 passes); fill from the routed DEF; threshold swap (620 cells); the swap's own timing,-5.6,-80.2,0.0,,0,,111514,,e12_eco2_edit_repair.rst
+e12,2dc7607 with eco/eco1.patch and eco/eco2.patch (ECO 2 on e10's routed eco1),ECO 2 edit with its repair; routed; threshold swap (620 cells); sign-off (extracted),-5.6,-80.2,3.0,,0,17973.8,,,e12_eco2_edit_repair.rst

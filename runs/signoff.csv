@@ -30,19 +30,19 @@ odp_tracker-eco,bench_replay_beats_per_cycle,0.977
 odp_tracker-eco,bench_three_pipes_one_bank_placements_per_ns,1.006
 odp_tracker-eco,bench_window_end_ns,11946
 odp_tracker-eco,bench_window_start_ns,1946
-odp_tracker-eco,cell_area_um2,17972
+odp_tracker-eco,cell_area_um2,17973.8
 odp_tracker-eco,core_area_um2,59572.6
 odp_tracker-eco,die_area_um2,62749.7
 odp_tracker-eco,excepted_endpoints,33470
 odp_tracker-eco,exceptions,12
-odp_tracker-eco,hold_slack_ns,0.002972
+odp_tracker-eco,hold_slack_ns,0.003003
 odp_tracker-eco,max_delays_ns,15
 odp_tracker-eco,period_ns,1
-odp_tracker-eco,power_mw,94.0338
-odp_tracker-eco,setup_slack_ns,-0.117403
+odp_tracker-eco,power_mw,94.0074
+odp_tracker-eco,setup_slack_ns,-0.005629
 odp_tracker-eco,synth_cells,108501
 odp_tracker-eco,timed_endpoints,102585
-odp_tracker-eco,wire_length_um,1.17584e+06
+odp_tracker-eco,wire_length_um,1.17449e+06
 odp_tracker-eco1,bench_hit_latency_cycles,9
 odp_tracker-eco1,bench_line_per_pipe_placements_per_ns,2
 odp_tracker-eco1,bench_one_line_placements_per_ns,1.011

@@ -4,7 +4,7 @@
 
 ![Routed layout of run r31, M5 to M7](runs/routed.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The RTL at this commit mends three defects found after layout: an INV_DONE could leave before the dirty record of an older write that a later FILL answered (commit ce96359), a host that refills a bank's host queue at every freed slot could keep a fill's dirty mark, and with it that INV_DONE, out for as long as it went on (2dc7607), and a core reset could change the counter snapshot while the AHB side was taking it (bc1f82b). The base revision of this RTL is routed in run r31 (`runs/r31_taller_core.rst`, a core of 637.686 x 93.42 um at the same die area, the detailed route final), and run r32 ends the flow with a threshold swap on that routed database (`runs/r32_threshold_swap.rst`): cells on failing paths change between RVT, LVT and SLVT, which moves no cell and no wire. r32's whole `signoff run` (`--record`) ends SIGNOFF OPEN, with 25 checks passed and four open under their rows: slack (setup -5.6 ps at 10 clock-gate enables; hold met everywhere), electrical (69 slew pins at SS), clocks (port skew 52.5 ps against 50) and goals (placement rate 1.287 against 1.33; over seeds 1 to 40 the lowest of eight windows is 1.200 to 1.369 at four and eight banks and below 1.33 in 76 of the 80 runs, `runs/rate_draws.rst`). ECO 1 is laid out on r31's routed base (run e10) and has its own threshold swap (run e11): its whole `signoff run` is OPEN on the base's items, with setup -5.8 ps. The delivered `eco` revision (ECO 2 on the routed `eco1`) is routed, swapped and checked in run e11, and its whole `signoff run` fails on ECO 2's own unsized and unbuffered nets (setup -117.4 ps, a capacitance and a clock-slew miss); see the ECO table. ECO 2 on the base alone (`eco2`) has its edit only. Base figures come from r32's whole `signoff run` unless the last column names another run.
+The design is **not signed off**, and release 1.0 has not been made. The RTL at this commit mends three defects found after layout: an INV_DONE could leave before the dirty record of an older write that a later FILL answered (commit ce96359), a host that refills a bank's host queue at every freed slot could keep a fill's dirty mark, and with it that INV_DONE, out for as long as it went on (2dc7607), and a core reset could change the counter snapshot while the AHB side was taking it (bc1f82b). The base revision of this RTL is routed in run r31 (`runs/r31_taller_core.rst`, a core of 637.686 x 93.42 um at the same die area, the detailed route final), and run r32 ends the flow with a threshold swap on that routed database (`runs/r32_threshold_swap.rst`): cells on failing paths change between RVT, LVT and SLVT, which moves no cell and no wire. r32's whole `signoff run` (`--record`) ends SIGNOFF OPEN, with 25 checks passed and four open under their rows: slack (setup -5.6 ps at 10 clock-gate enables; hold met everywhere), electrical (69 slew pins at SS), clocks (port skew 52.5 ps against 50) and goals (placement rate 1.287 against 1.33; over seeds 1 to 40 the lowest of eight windows is 1.200 to 1.369 at four and eight banks and below 1.33 in 76 of the 80 runs, `runs/rate_draws.rst`). ECO 1 is laid out on r31's routed base (run e10) and has its own threshold swap (run e11): its whole `signoff run` is OPEN on the base's items, with setup -5.8 ps. ECO 2's edit now ends with a repair of its own (new gates of failing paths placed along them, buffers for far loads, `repair_design` on its nets, sizing), and the delivered `eco` revision (ECO 2 on the routed `eco1`) is edited, routed, swapped and checked again in run e12 (`runs/e12_eco2_edit_repair.rst`): its whole `signoff run` (`--record`) ends SIGNOFF OPEN with 26 checks passed, open on setup -5.6 ps (ECO 1's host term into bank 2's C-stage clock-gate enables; ECO 2's endpoints meet), the base's slew pins and port skew, and the placement rate; see the ECO table. `eco1`'s layout (e10, e11) was made with the edit of commit d547620, which had sizing alone; at this commit `make eco VARIANT=eco1` would add the new repair steps, which was not run. ECO 2 on the base alone (`eco2`) has its edit only (e12). Base figures come from r32's whole `signoff run` unless the last column names another run.
 
 ## Targets and measured results
 
@@ -36,8 +36,8 @@ The design is **not signed off**, and release 1.0 has not been made. The RTL at 
 | Revision | Cells added / moved (limit 200 / 1,000) | Logic check | Routed | Sign-off | Run |
 |---|---|---|---|---|---|
 | `eco1` on RTL 2dc7607 | 170 / 21 (and 29 resized in place), 32 removed, on r31's routed database; then 617 cells change threshold | `make eco-check` and `eco-frozen` pass; sign-off `equiv`, `rtl`, `gatesim` and `frozen` pass; `make scan-shift` passes (8 chains, 23,887 flops) | 373 nets routed again, 0 violations after 6 passes in the second attempt (1 h 12 min, 44.1 GB; the first ended in DRT-1231 after 2 passes, e10); `routing`, `drc` and `lvs` pass | SIGNOFF OPEN (whole run, `--record`), 25 checks passed; open: setup -5.8 ps at SS (18 endpoints, the base's worst path; e10 had -170.2 ps at 526 before the swap), hold met, slew 69/48/51 pins, port skew 52.5 ps, placement rate 1.287; goals `cells_added` 170 and `cells_moved` 21 met (575 cells resized in place) | e10, e11 |
-| `eco` on RTL 2dc7607 (delivered) | 122 added, 51 removed, on e10's routed `eco1`; then 673 cells change threshold | `make eco-check` and `eco-frozen` pass; `make scan-shift` passes (8 chains, 23,890 flops); `make handoff VARIANT=eco` passes `check-views` and the trial top | 0 violations after 5 passes (1 h 18 min of detailed routing, 45.3 GB, in the second attempt; the first also reached 0, but its fill never ended), fill read from the routed DEF | SIGNOFF FAIL (whole run, `--record`): 26 checks pass, including `frozen`, `equiv`, `rtl`, `gatesim`, `lvs`, `drc` and `routing`; it failed on items of ECO 2's own nets that had no row when it started: capacitance 49.4 fF on the new flop `u_cdc.ctrl_level[1]` (limit 46.08) and clock slew 125.8 ps at TT on the leaf that the new flops joined (21 pins over 60 ps). Those rows are now listed, and `signoff run --only electrical` with them ends OPEN; clocks was not run again. Open: setup -117.4 ps at SS (23 endpoints), slew 82/52/51 pins, port skew 55.3 ps, placement rate 1.287; hold met | e11 |
-| `eco2` on RTL 2dc7607 | 121 added, 52 removed, on r31's final database (the edit's own count) | patch script: every endpoint matches | route stopped by hand in its second pass (1,272 violations after the first); not routed since | not run | e10 |
+| `eco` on RTL 2dc7607 (delivered) | 130 / 0 (114 patch cells and 16 buffers of the edit's repair), 43 removed, on e10's routed `eco1`; then 620 cells change threshold | `make eco-check` and `eco-frozen` pass; sign-off `equiv`, `rtl`, `gatesim` and `frozen` pass; `make scan-shift` passes (8 chains, 23,890 flops); `make handoff VARIANT=eco` passes `check-views` and the trial top | 205 nets of the edit routed again, 0 violations after 5 passes in the first attempt (1 h 27 min of detailed routing, 45.6 GB), fill read from the routed DEF; `routing`, `drc` and `lvs` pass | SIGNOFF OPEN (whole run, `--record`, 1 h 12 min), 26 checks passed; open: setup -5.6 ps at SS (18 endpoints, ECO 1's host term from `g_bank[2].u_bank.host_read_q[0]`; e11 had -117.4 ps on ECO 2's gating), hold met, slew 69/48/51 pins (the base's, none on ECO 2's nets), port skew 52.7 ps, placement rate 1.287; capacitance and clock slew, which e11 missed on ECO 2's new flop, pass; goals `cells_added` 130 and `cells_moved` 0 met | e12 (e11 before the edit's repair) |
+| `eco2` on RTL 2dc7607 | 126 added (111 patch cells and 15 buffers of the edit's repair), 42 removed, on r32's routed database ahead of its swap (the edit's own count) | patch script: every endpoint matches; ECO 2's endpoints meet setup by 78 ps with placement parasitics at SS, no new net over the slew limit (scratch STA, run record e12) | not routed (e10's route of an earlier edit was stopped by hand in its second pass) | not run | e12 |
 | `eco1` (ECO 1, invalidations first), RTL 5420498 | 98 / 4 (and 10 resized in place), 30 removed, on r28's final database | `make eco-check` passes; sign-off `equiv`, `rtl` and `gatesim` pass | 270 nets routed again, 0 violations (42 min, 44.8 GB); `routing`, `drc` and `lvs` pass | SIGNOFF OPEN: setup -121.5 ps at SS (315 endpoints, the request mask into a bank's clock-gate enable), output setup -46.3 ps, hold -3.8 ps at FF, the base's 25 slew pins; every other item passes, goals `cells_added` 98 and `cells_moved` 4 met | e08 (earlier edits: e03, e04, e05, e07) |
 | `eco2` (ECO 2, PARK_OFF), RTL 5420498 | 56 / 0, 29 removed, on r23's final database (e06); 130 / 0, 52 removed, with the whole-cone patch on r27's and again on r28's final database (e07; the edit's own count) | e06's patch: sign-off `equiv`, `rtl` and `gatesim` failed on CTRL[1] (`hrdata[1]`, `u_cdc.config_word_data[1]`) although `make eco-check` passed; the whole-cone patch passes `equiv` on its edits of r27's and r28's final databases, and `equiv` and `rtl` on its edit of r27's clock-tree database (e07) | e06's patch routed on r23 to 0 violations (41 min 54 s, 47.6 GB); the whole-cone patch not yet routed (its edit on r28 leaves 43 nets without pins, 34 with wires, which the route step now removes first; e09) | e06: interrupted, with the failures above and 70 slew pins at SS; none since | e01, e05, e06, e07, e09 |
 | `eco` (ECO 1, then ECO 2), RTL 5420498 | 124 / 0, 57 removed, on e08's routed `eco1` (the edit's own count) | sign-off `equiv` passes on the edit | 191 nets routed again; the first route stopped with 3 violations, all on one net that the edit left without pins but with its old wires (54 min, 46.1 GB); with those nets removed first, the second reached 0 violations in 5 passes, its final report, GDS and checks not yet finished | not run; no hand-off views | e09 |
@@ -57,7 +57,7 @@ What is open, each with a row in `signoff/pending`:
 Weaknesses that are known and not mended:
 
 - ECO 2's routed database on `eco1` made filler placement loop in `dbInst::create` at one filler, in two sessions; why was not found. The ECO fill now reads the routed DEF, where the same fill takes seconds (run e11). `eco1`'s route (e10) was made before that change and was not run again.
-- ECO 2's edit copies the synthesized cone and neither sizes nor buffers it, and the threshold swap cannot take that up: the delivered `eco` misses setup by 117.4 ps at `u_miss.u_decide.open_ticket` (ECO 2's park-off gating drives 9 to 13 fF from an INVx1 and an OR3x1), its new flop `u_cdc.ctrl_level[1]` drives 49.4 fF against the 46.08 fF limit, its PARK_OFF nets add slew pins up to 0.539 ns, and the leaf that its three new flops joined has 125.8 ps of clock slew at TT. Sizing and buffers in ECO 2's edit, within its 200-cell budget (122 used), need a new ECO route.
+- The ECO edit's repair is a heuristic of the project's: a new gate on a failing path moves onto the line between the fixed cells of its run, which can leave its other inputs far away (ECO 2's gates moved up to 96 um from their mean; ten `BUFx4` carry those inputs), and the resizer's setup repair may only size, since it stops (RSZ-3006) at a held load. ECO 2's patch holds eight cells (ten on the base) that drive nothing and are swept; e10 and e11 counted them as added and removed (run e12).
 
 - The ECO edit's sweep leaves nets without pins (48 in `eco`'s edit on r28, 43 in `eco2`'s); the ECO route step removes them, wires and all, before it routes (run e09).
 - The bench's `inval_fill_starve` case bounds the wait for a fill's record and its INV_DONE at 400 cycles after the FILL, about three times the longest seen (126 cycles); it catches a starved mark, not a milder unfairness, and runs only at four banks on one bank.
