@@ -104,7 +104,7 @@ The project's sign-off is the machine's `signoff` command; only `SIGNOFF PASS` i
 | `make test-unit` | the unit benches of the RTL units |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow, each stage saving its database under `build/flow`; the detailed route is final (`ROUTE_REPAIR=none`, the default since run r31), and `final` ends with the threshold swap on the routed database (since run r32; the plan, "Threshold swap"); `ROUTE_REPAIR=full` repairs timing on its extracted parasitics and routes the whole design again (runs r23 and r28), `incremental` only the nets that the repair changed (run r25) |
-| `make eco VARIANT=eco1` (also `eco2`, and `eco` on the routed `eco1`) | the ECO stage on the routed base ahead of its threshold swap: the patch from the revision's synthesis, the edit with every old cell locked, the incremental route, fill, the revision's own threshold swap, the flow's final report and GDS, and both ECO checks (see the plan, "The ECO stage") |
+| `make eco VARIANT=eco1` (also `eco2`, and `eco` on the routed `eco1`) | the ECO stage on the routed base ahead of its threshold swap: the patch from the revision's synthesis, the edit with every old cell locked and its repair of the new cells (`ECO_REPAIR=0` leaves the repair out), the incremental route, fill, the revision's own threshold swap, the flow's final report and GDS, and both ECO checks (see the plan, "The ECO stage") |
 | `make bench RTL_REV=eco` (also `eco1`, `eco2`) | the bench of an ECO revision, whose RTL is `rtl/` with the patches in `eco/` applied in `build/rtl`; `RTL_REV` also reaches synthesis |
 
 `build/` should be a link to a folder outside the checkout; every result is rebuilt from committed files by `make`.
